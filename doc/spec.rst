@@ -487,7 +487,13 @@ value of ``PARITY_STAGES``. Synthesis shares XOR terms between parity bits and m
 XORs to full adders, so at two stages the parity lanes take 3,563 XOR and XNOR cells and 2,717
 full adders, against the plan's 22,800 two-input XORs. Neither value reaches the planned 38,600
 cells or the requirements' 48,000. ``PARITY_STAGES`` is set to 3, the nearer of the two, and
-the planned size is replaced by the measurement.
+the planned size is replaced by the measurement, about 21,000 cells.
+
+The specification's limits set the planned size that the sign-off's size check scales to
+42,000 cells, twice the measurement. Synthesis settings alone (the flop policy, the adder map,
+the Vt flavours and clock-gate inference) move the count of this RTL by about half, so a figure
+at the measurement would fail an equal netlist after a change of settings. A netlist past twice
+the planned size points to a change of architecture, not of settings.
 
 .. list-table::
    :header-rows: 1
@@ -572,6 +578,9 @@ change needs a reason from a report, a review finding or a failing test.
    * - utilization of the L
      - 32.9% placed (8,377 um2)
      - 43.9% placed (8,482 um2)
+
+The specification bounds the die area, taken as the bounding box, to 22,481 um2, the box of the
+freeze outline (22,480.1 um2). The framer-growth revision keeps the box and gives up only L area.
 
 The ECO strip holds no macro and no placed cell in the base, which is a hard placement blockage.
 Routing blockages cover it on every signal layer but M5, which carries the payload pins, so only

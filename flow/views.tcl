@@ -1,6 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(VIEW_CORNER)
-set out $::env(VIEW_DIR)
+set corner [string tolower $::env(VIEW_CORNER)]
 
 # libraries of one corner
 # A session holds one corner only, because with several loaded the fast view takes the
@@ -10,22 +8,15 @@ foreach lib $::env(VIEW_LIBS) {
 }
 
 read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_DIR)/cibch_tx.spef
 
 # constraints without the driving cell, which would be counted into every arc of the view
 set ::env(VIEW_NO_DRIVER) 1
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+read_sdc $::env(VIEW_SDC_DIR)/cibch_tx_func.sdc
 
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The SPEF is read again because loads set after it are timed wrongly until it is.
+read_spef $::env(VIEW_DIR)/cibch_tx.spef
 
-write_timing_model -library_name cibch_tx_$corner $out/cibch_tx_$corner.lib
-
-# corner-free views, once
-if {$corner eq "slow"} {
-  write_spef $out/cibch_tx.spef
-  write_verilog $out/cibch_tx.v
-  write_sdc -no_timestamp $out/cibch_tx.sdc
-  write_abstract_lef -bloat_occupied_layers $out/cibch_tx.lef
-}
+write_timing_model -library_name cibch_tx_$corner $::env(VIEW_DIR)/cibch_tx_$corner.lib
 exit

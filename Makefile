@@ -42,9 +42,7 @@ picture: place
 	PICTURE_DEF=$(abspath $(PLACED_DEF)) PICTURE_PNG=$(abspath build/flow/reports/3_place.png) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > build/flow/picture.log 2>&1
 
-# hand-off views: GDS, abstract LEF, netlist, SPEF, SDC and a Liberty view for each corner
-FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+# hand-off views of both revisions: GDS, abstract LEF, netlist, SPEF, SDC of each mode, Liberty at SS, TT and FF
 VIEW_DIR := build/views
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEW_VTS := RVT LVT SLVT
@@ -52,18 +50,36 @@ view_libs = $(foreach vt,$(VIEW_VTS),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
 	$(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
-view_run = @VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(2))" VIEW_ODB=$(abspath $(FINAL_ODB)) \
-	VIEW_SDC=$(abspath constraints/cibch_tx_func.sdc) VIEW_DIR=$(abspath $(VIEW_DIR)) \
-	$(OPENROAD_EXE) -threads 4 -exit flow/views.tcl > $(VIEW_DIR)/$(1).log 2>&1
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath flow) VIEW_SDC_DIR=$(abspath constraints)
 
-.PHONY: views
-views: final
-	mkdir -p $(VIEW_DIR)
-	$(call view_run,slow,SS)
-	$(call view_run,typical,TT)
-	$(call view_run,fast,FF)
-	cp $(FINAL_GDS) $(VIEW_DIR)/cibch_tx.gds
-	ls -l $(VIEW_DIR)
+# one revision: its folder, routed database, GDS and DEF
+define write_views
+	rm -rf $(VIEW_DIR)/$(1) && mkdir -p $(VIEW_DIR)/$(1)/logs
+	$(VIEW_ENV) VIEW_ODB=$(abspath $(2)) VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) \
+		$(OPENROAD_EXE) -threads 4 -exit flow/views_design.tcl > $(VIEW_DIR)/$(1)/logs/design.log 2>&1
+	for corner in SS TT FF; do \
+		case $$corner in SS) libs="$(call view_libs,SS)";; TT) libs="$(call view_libs,TT)";; FF) libs="$(call view_libs,FF)";; esac; \
+		$(VIEW_ENV) VIEW_ODB=$(abspath $(2)) VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+			$(OPENROAD_EXE) -threads 4 -exit flow/views.tcl > $(VIEW_DIR)/$(1)/logs/liberty_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+		$(VIEW_ENV) VIEW_ODB=$(abspath $(2)) VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) VIEW_MODE=$$mode VIEW_LIBS="$(call view_libs,SS)" \
+			$(OPENROAD_EXE) -threads 4 -exit flow/views_sdc.tcl > $(VIEW_DIR)/$(1)/logs/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(3) $(VIEW_DIR)/$(1)/cibch_tx.gds
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_views.py --views $(VIEW_DIR)/$(1) --def $(4) \
+		--slow-libs "$(call view_libs,SS)"
+endef
+
+.PHONY: views views-base views-eco
+views: views-base views-eco
+	ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco
+
+views-base: final
+	$(call write_views,base,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.gds,$(FLOW_RESULTS)/6_final.def)
+
+views-eco: eco
+	$(call write_views,eco,$(ECO_DIR)/cibch_tx_eco.odb,$(ECO_DIR)/cibch_tx_eco.gds,$(ECO_DIR)/cibch_tx_eco.def)
 
 # the routed block, its views, the whole sign-off and the project's own checks
 .PHONY: final signoff

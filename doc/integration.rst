@@ -9,7 +9,10 @@ The block is flat and has no partitions of its own.
 Views
 =====
 
-``make views`` builds the hand-off views from the routed database into ``build/views``.
+``make views`` builds the hand-off views of both revisions from their routed databases, the base
+into ``build/views/base`` and the framer-growth revision into ``build/views/eco``. The two folders
+hold the same file names, and the cell is ``cibch_tx`` in both, so the chip takes one folder or
+the other.
 
 .. list-table::
    :header-rows: 1
@@ -18,22 +21,37 @@ Views
    * - File
      - Content
    * - ``cibch_tx.gds``
-     - layout, register files as black boxes (their GDS comes from the platform)
+     - layout, with the register files as the empty cells ``fakeregfile_128x64`` and
+       ``fakeregfile_64x64``, because the platform has no layout for them
    * - ``cibch_tx.lef``
-     - abstract with the L outline, pins and blockages of every used layer
-   * - ``cibch_tx_slow.lib``, ``cibch_tx_typical.lib``, ``cibch_tx_fast.lib``
+     - abstract, ``CLASS BLOCK``, with pins and the L as obstructions on every layer in use
+   * - ``cibch_tx_ss.lib``, ``cibch_tx_tt.lib``, ``cibch_tx_ff.lib``
      - timing models at SS, TT and FF, each written in a session with that corner alone
    * - ``cibch_tx.v``
      - final netlist, with scan stitched and physical cells
    * - ``cibch_tx.spef``
-     - extracted parasitics of the final layout
-   * - ``cibch_tx.sdc``
-     - the block's functional constraints as the layout tool wrote them
+     - extracted parasitics of the final layout, for every corner
+   * - ``cibch_tx_func.sdc``, ``cibch_tx_shift.sdc``
+     - the block's constraints of each mode as the layout tool wrote them, port budgets resolved
+       against the block's own registers
+   * - ``check.rpt``
+     - what was loaded from each view and how it compares with the routed DEF
+
+The abstract's ``SIZE`` is the bounding box of the L. The kit's technology LEF has no
+``OVERLAP`` layer, so the L is given by obstructions over its two rectangles, and the notch
+carries no obstruction on any layer. The payload pins stand 0.2 um inside the notch's top edge.
+On M5 the obstruction leaves a column open from each payload pin down to the edge, so that the
+framer can reach the pins, and covers the gaps between the columns. In the framer-growth revision
+the router brought some payload nets into their pins from below, so the block's own wires and vias
+of those nets lie in their columns, and other wires run between the columns under the obstruction.
 
 The timing models are written from the functional constraints without the driving cell on the
 inputs, because a model counts that cell into every arc and the level above has its own
-drivers. Paths through the register files rest on their typical-only Liberty view, so the
-models are estimates there.
+drivers. The kit has one set of extraction rules, which sign-off also uses at every corner, so
+one SPEF serves all corners and the models differ by their cells alone. Paths through the
+register files rest on their typical-only Liberty view, so the models are estimates there. The
+models leave out path exceptions with ``-to`` or ``-through``, such as the bounds between
+``clk`` and ``hclk``, so they are tighter than the block's constraints there.
 
 Outline and pins
 ================

@@ -222,7 +222,9 @@ if rows:
         if sorted(expected["shapes"]) != sorted(found["shapes"]):
             moved.append(name)
     for name in moved[:5]:
-        fail(f"pin {name}: abstract {sorted(lef_pins[name]['shapes'])[:2]} against DEF {def_pins[name]['shapes'][:2]}")
+        only_lef = sorted(set(lef_pins[name]["shapes"]) - set(def_pins[name]["shapes"]))
+        only_def = sorted(set(def_pins[name]["shapes"]) - set(lef_pins[name]["shapes"]))
+        fail(f"pin {name}: abstract {only_lef[:2]} against DEF {only_def[:2]}")
     if moved:
         fail(f"{len(moved)} pins differ in shape, layer or position from the DEF")
     else:

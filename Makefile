@@ -57,17 +57,18 @@ define write_views
 	rm -rf $(VIEW_DIR)/$(1) && mkdir -p $(VIEW_DIR)/$(1)/logs
 	$(VIEW_ENV) VIEW_ODB=$(abspath $(2)) VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) \
 		$(OPENROAD_EXE) -threads 4 -exit flow/views_design.tcl > $(VIEW_DIR)/$(1)/logs/design.log 2>&1
-	for corner in SS TT FF; do \
+	@echo "timing models of $(1) at SS, TT and FF, constraints of func and shift"
+	@for corner in SS TT FF; do \
 		case $$corner in SS) libs="$(call view_libs,SS)";; TT) libs="$(call view_libs,TT)";; FF) libs="$(call view_libs,FF)";; esac; \
 		$(VIEW_ENV) VIEW_ODB=$(abspath $(2)) VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
 			$(OPENROAD_EXE) -threads 4 -exit flow/views.tcl > $(VIEW_DIR)/$(1)/logs/liberty_$$corner.log 2>&1 || exit 1; \
 	done
-	for mode in func shift; do \
+	@for mode in func shift; do \
 		$(VIEW_ENV) VIEW_ODB=$(abspath $(2)) VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) VIEW_MODE=$$mode VIEW_LIBS="$(call view_libs,SS)" \
 			$(OPENROAD_EXE) -threads 4 -exit flow/views_sdc.tcl > $(VIEW_DIR)/$(1)/logs/sdc_$$mode.log 2>&1 || exit 1; \
 	done
 	cp $(3) $(VIEW_DIR)/$(1)/cibch_tx.gds
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_views.py --views $(VIEW_DIR)/$(1) --def $(4) \
+	@FLOW_HOME=$(FLOW_HOME) python3 scripts/check_views.py --views $(VIEW_DIR)/$(1) --def $(4) \
 		--slow-libs "$(call view_libs,SS)"
 endef
 

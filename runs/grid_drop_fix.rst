@@ -59,7 +59,132 @@ and of the record had nothing left under them::
     FAIL  record       0 of 1 items passed, 0 s
             fail pending/*: nothing fails under the pending row cibch_tx:record: remove the row
 
-Both rows were removed and ``runs/signoff.csv`` committed from that run. Setup slack fell by
-37 ps between F1 and F2. The cause was not traced. Nothing in the flow checks that the four
-added straps exist, and the sign-off's count of pin shapes (22 on VDD, 23 on VSS, against 20
-and 21) is the only sign of them.
+Both rows were removed and ``runs/signoff.csv`` committed from that run. Nothing in the flow
+checks that the four added straps exist, and the sign-off's count of pin shapes (22 on VDD, 23
+on VSS, against 20 and 21) is the only sign of them.
+
+Setup slack after the fix
+=========================
+
+Setup slack fell by 37 ps between F1 and F2 because the placement changed, not because the
+added metal closed tracks. The flow repeats exactly at fixed thread counts, so F1's layout was
+rebuilt from commit 1400f9a (run F1r) and set against the routed base of commit b4cf2b0, which
+is F2's layout (run F2r). The sign-off's parasitics and slack checks, run on each, gave the
+figures of F1 and F2 again. The floorplans of the two runs hold the same macros and pins, but
+23,630 of the 28,396 cells that both placements share moved, by 0.35 um at the median, and the
+clock tree and the timing repair were built afresh around them. F1r ended with 768 SLVT and
+2,864 LVT cells, F2r with 118 and 1,929.
+
+The three worst setup paths of each layout at SS in func mode, from the sign-off's path
+reports, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slack (ps)
+     - Start
+     - End
+     - Dominant stages
+   * - F1r
+     - +95.6
+     - ``pl_valid``
+     - ``u_sequencer.g_line[3].g_pair.line_read_enable[1]``
+     - 350 ps input delay, the input buffer, two hold buffers and 12 gates of the read-enable
+       decode, none over 50 ps
+   * - F1r
+     - +97.2
+     - ``pl_valid``
+     - ``u_sequencer.g_line[9].g_pair.line_read_enable[1]``
+     - the same decode, then 60 um east to the register
+   * - F1r
+     - +105.5
+     - ``pl_valid``
+     - ``u_sequencer.g_line[0].line_read_address[5]``
+     - the same decode, then an AO221 and an AND2 of 69 ps each
+   * - F2r
+     - +58.6
+     - ``u_sequencer.read_row[1]``
+     - ``g_lane[1].u_parity.old_partial[28]``
+     - zeroing select to 43 loads, OA331x1 of 89 ps, two FAx1 sums of 128 and 91 ps, launch
+       clock 65 ps later than capture
+   * - F2r
+     - +62.4
+     - ``u_sequencer.read_row[1]``
+     - ``g_lane[1].u_parity.old_partial[26]``
+     - the same select, three XNOR2 and two FAx1 sums of 99 and 78 ps
+   * - F2r
+     - +66.3
+     - ``u_sequencer.read_row[1]``
+     - ``g_lane[0].u_parity.old_partial[0]``
+     - the same select through its lane 0 buffer, an FAx1 sum of 105 ps
+
+Every cell of F2r's three paths lies 27 um or more from the nearest added strap and 38 um or
+more from either 64x64 file. The 2,042 endpoints within 5 um of an added strap changed by
+-0.3 ps on average, and the worst of them keeps +101.6 ps. The paths out of the 64x64 files'
+own lines keep +131 ps. Read with run F1r's extracted parasitics, F2r's worst path has +141.4 ps
+in F1's layout (an OpenROAD report, not a figure of the check). Against F1r it is launched 30 ps
+earlier and captured 56 ps earlier, and its logic is 56 ps slower in RVT cells, while its net
+loads stay within 0.3 fF (28.4 fF on the select net against 28.1 fF). Global routing did not
+get worse either, with 8 overflowing gcell edges against 16 and 366,323 um of wire against
+367,573 um.
+
+Each part of the fix was then applied alone to F1's layout, with the parasitics and slack checks
+on each routed result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - Cells placed elsewhere than in F1r
+     - Flow WNS at global route (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+     - Router violations
+   * - F1r
+     - commit 1400f9a
+     - none
+     - +11.5
+     - +95.6
+     - +8.2
+     - 0
+   * - G0
+     - commit b4cf2b0 with the grid files of 1400f9a
+     - none
+     - +11.5
+     - +95.6
+     - +8.2
+     - 0
+   * - G1
+     - commit 1400f9a with the four-cut stacks over the files only
+     - 23,520
+     - +29.4
+     - +44.6
+     - +8.3
+     - 0
+   * - G2
+     - commit 1400f9a with the added straps only
+     - 23,571
+     - +25.8
+     - +72.0
+     - +8.0
+     - 0
+   * - F2r
+     - commit b4cf2b0
+     - 23,630
+     - +31.1
+     - +58.6
+     - +9.1
+     - 0
+
+G0 places every cell where F1 does, so the grid alone changed the layout. G1's stacks lie only
+over the register files, where no cell is placed, and yet it ends 14 ps below F2r with its worst
+path again from ``u_sequencer.read_row`` to a lane 1 partial register. The slack follows the
+placement, and the grid was left as it is. The zeroing select from ``u_sequencer.read_row`` to
+both lanes' partial registers moves most with the placement. It gives the worst path of F2r and
+G1 and the third worst of G2, whose worst path ends at a payload partial.
+
+The slack check passed in every mode and corner of runs F1r, F2r and G0 to G2, but only func at
+SS was compared path by path. The drop, DRC and LVS were not run again, because no grid file
+changed.

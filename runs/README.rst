@@ -110,3 +110,53 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,608
      - eco_framer_growth.rst
+   * - F1r rebuild of F1
+     - 1400f9a
+     - GDS, slack check
+     - +95.6
+     - 0
+     - +8.2
+     - 3 gcell edges, closed by the detailed route
+     - 0 (router)
+     - 4,668
+     - grid_drop_fix.rst
+   * - F2r routed base
+     - b4cf2b0
+     - GDS, slack check
+     - +58.6
+     - 0
+     - +9.1
+     - 4 gcell edges, closed by the detailed route
+     - 0 (router)
+     - 4,608
+     - grid_drop_fix.rst
+   * - G0 grid of F1 on the base
+     - b4cf2b0 with the grid files of 1400f9a
+     - GDS, slack check
+     - +95.6
+     - 0
+     - +8.2
+     - 3 gcell edges, closed by the detailed route
+     - 0 (router)
+     - 4,668
+     - grid_drop_fix.rst
+   * - G1 file stacks alone
+     - 1400f9a with the stacks of 5ce688e
+     - GDS, slack check
+     - +44.6
+     - 0
+     - +8.3
+     - 5 gcell edges, closed by the detailed route
+     - 0 (router)
+     - 4,621
+     - grid_drop_fix.rst
+   * - G2 added straps alone
+     - 1400f9a with the straps of 5ce688e
+     - GDS, slack check
+     - +72.0
+     - 0
+     - +8.0
+     - 1 gcell edge, closed by the detailed route
+     - 0 (router)
+     - 4,645
+     - grid_drop_fix.rst

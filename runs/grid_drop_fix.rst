@@ -120,14 +120,14 @@ reports, are these:
      - the same select through its lane 0 buffer, an FAx1 sum of 105 ps
 
 Every cell of F2r's three paths lies 27 um or more from the nearest added strap and 38 um or
-more from either 64x64 file. The 2,042 endpoints within 5 um of an added strap changed by
--0.3 ps on average, and the worst of them keeps +101.6 ps. The paths out of the 64x64 files'
-own lines keep +131 ps. The same start and end have +141.4 ps in F1r's layout, read with its
+more from either 64x64 file. The 2,042 endpoints within 5 um of an added strap changed by -0.3
+ps on average, and the worst of them keeps +101.6 ps. The paths out of the 64x64 files' own
+lines keep +131 ps. The same start and end have +141.4 ps in F1r's layout, read with its
 extracted parasitics (an OpenROAD report, not a figure of the check). Against F1r the path is
-launched 30 ps earlier and captured 56 ps earlier, and its logic is 56 ps slower in RVT cells, while its net
-loads stay within 0.3 fF (28.4 fF on the select net against 28.1 fF). Global routing was no
-worse either, with 4 overflowing gcell edges after repair against 3, all closed by the detailed
-route, and 366,323 um of wire against 367,573 um.
+launched 30 ps earlier and captured 56 ps earlier, and its logic is 56 ps slower in RVT cells,
+while its net loads stay within 0.3 fF (28.4 fF on the select net against 28.1 fF). Global
+routing was no worse either, with 4 overflowing gcell edges after repair against 3, all closed
+by the detailed route, and 366,323 um of wire against 367,573 um.
 
 Each part of the fix was then applied alone to commit 1400f9a, with the parasitics and slack checks
 on each routed result:

@@ -63,7 +63,7 @@
       "+test=core_access_reset +seed=8",
       "+test=errinj +seed=9",
       "+test=period +seed=10",
-      "+test=core_reset +seed=11",
+      "+test=fabric_reset_sweep +seed=13 +period_ns=1.5",
       "+test=core_access_reset +seed=12"
     ]
   },

@@ -402,6 +402,22 @@ ends. The core can still take a request in the first ``clk`` cycles after a fabr
 dropped it, and the acknowledge then rises and falls while the fabric's request is low. Without
 the count, that acknowledge could complete the next access before the core had acted on it.
 
+The count is long enough only while ``clk`` is fast against ``hclk``. In the worst case the
+fabric reset is low at a single ``hclk`` edge H0, which drops the request, and H1 to H5 are the
+edges after it. The request synchronizer may need one extra ``clk`` cycle to resolve, so the
+core can still take the request at the third ``clk`` edge after H0, and the acknowledge raised
+there falls at the fourth, no later than H0 + 4 Tclk (Tclk and Thclk are the ``clk`` and
+``hclk`` periods). The settle count runs out at H4, and the fabric raises a new request at H5 if
+the first stage of its acknowledge synchronizer sampled the acknowledge low at H3. That stage
+must then sample it low at H4 and later, or the old acknowledge ends the new access. An
+acknowledge sampled high at H3 is harmless, because the fabric then waits for it to read low.
+With one extra ``hclk`` cycle in the acknowledge synchronizer as well, the acknowledge must have
+fallen by H3, which gives 4 Tclk < 3 Thclk, or Tclk < 1.875 ns against ``hclk`` at 2.5 ns. The
+handshake is therefore specified for ``clk`` periods up to 1.5 ns, where the acknowledge falls
+at least 1.5 ns before H3 (3.5 ns at the specified 1.0 ns). The run ``test=fabric_reset_sweep``
+passes at that period and fails at 4 ns, and the simulator, which has no metastability, can show
+the fault only with ``clk`` slower than 3.75 ns (1.5 Thclk).
+
 The core reset flag is set by a core reset. It clears at a ``clk`` edge at which the core is out
 of reset, the flag returned by the fabric through its synchronizer is 1 and the synchronized
 request is 0. While it is set the core takes no request. If the fabric sees the flag before or

@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work, by working co
 through it and recomputing its budgets. Every finding below has a failing case, and its fix is
 in the specification. R10 to R12 came from a second reading of the reset and crossing rules.
 R13 was found when the testbench run ``test=core_access_reset`` with seed 8 failed with
-"ROWCOUNT 0 outside 503 .. 512 around a core reset". Runs named ``test=...`` are runs of the
+"ROWCOUNT 0 outside 503 .. 512 around a core reset", and R14 when a testbench run with ``clk``
+at 4 ns ended an access with a stale acknowledge. Runs named ``test=...`` are runs of the
 top-level testbench.
 
 .. list-table::
@@ -146,6 +147,21 @@ top-level testbench.
        gate needs none.
      - ``test=core_access_reset`` (seed 8)
      - fixed in the design
+   * - R14
+     - ``clk`` runs at 4 ns against ``hclk`` at 2.5 ns. A one-cycle fabric reset lands in the
+       cycle after a core-bound request rises. The core takes the request after the reset has
+       dropped it, and the fabric first samples its acknowledge after the settle count of 4
+       cycles has run out. The acknowledge ends the ROWCOUNT read or ERRINJ write that starts in
+       the first cycle after the reset, so the read returns an old snapshot and the write's
+       insertion is lost.
+     - minor (outside the specified clocks)
+     - None in this revision, because the RTL is frozen and the specified clocks run ``clk``
+       2.5 times as fast as ``hclk``. The handshake is correct for ``clk`` periods up to the
+       specification's limit (section Core-bound handshake), which the integration notes carry.
+       A later revision sizes the count from the slowest ``clk``, more than 1 + 4 Tclk / Thclk
+       cycles.
+     - ``test=fabric_reset_sweep`` at 1.5 ns (seed 13, passes). The same run at 4 ns fails.
+     - open
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737
 information bits), line depths against delays with no read and write collision, the 256-row
@@ -164,7 +180,8 @@ and found sound:
 * the saturating count kept as a reduction-stage row number and a first-period flag,
 * no reset term in the clock gates of the row register, the error-insertion position and the
   ROWCOUNT snapshot,
-* the settle count of 4 ``hclk`` cycles after a fabric reset,
+* the settle count of 4 ``hclk`` cycles after a fabric reset, for ``clk`` periods within the
+  limit of R14,
 * macro address and enable registers without reset, whose one stale write during a core reset
   zeroing covers,
 * a power grid without M8 straps, because horizontal M8 straps broke the rails' via stacks or

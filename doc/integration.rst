@@ -71,6 +71,12 @@ latency in the views. The register files are clocked ahead of the flops by their
 branches. ``scan_en`` is 0 in functional mode and 1 in shift mode, where both clocks run at
 10 ns.
 
+The register handshake between the two clocks holds only while ``clk`` is fast against
+``hclk``. Its period must stay below three quarters of the ``hclk`` period (1.875 ns with
+``hclk`` at 400 MHz), and the block is specified for ``clk`` periods up to 1.5 ns. A slower
+``clk`` can let an acknowledge left over from a fabric reset end the first register access
+after it. The specification derives the limit in section Core-bound handshake.
+
 Power
 =====
 

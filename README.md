@@ -39,7 +39,7 @@ Closed:
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
 - Reference model (`model/`) with its own test.
 - Full-size RTL (`rtl/`) at three parity stages, frozen as of commit `3d0b9d1`.
-- Self-checking testbench (`tb/`): twelve runs, 100% of lines and branches, 28 of 30 mutants
+- Self-checking testbench (`tb/`): twelve runs, 100% of lines and branches, 29 of 30 mutants
   and 19 of 20 in control logic.
 - Constraints for the func and shift modes (`constraints/`).
 - Floorplan on the frozen outline, pins, macro banks, power grid, taps, scan, clock trees,
@@ -55,9 +55,8 @@ Open (each stands in `signoff/pending` with its figure):
 
 Known weaknesses:
 - The four-cycle hold-off after a fabric reset, which keeps a stale acknowledge from ending the
-  next access, relies on `clk` being much faster than `hclk`. At the specified clocks no test
-  can see it (mutant survivor), and with `clk` at 4 ns a testbench run showed the stale
-  acknowledge ending an access.
+  next access, holds only for `clk` periods up to 1.5 ns against `hclk` at 2.5 ns (review
+  finding R14, open). The run `test=fabric_reset_sweep` passes at 1.5 ns and fails at 4 ns.
 - The register files are clocked 38 to 100 ps ahead of the flops at SS but only 14 to 51 ps at
   FF, and the final database of run R1 held 3,957 hold buffers, most on scan and payload-port
   paths.

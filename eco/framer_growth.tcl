@@ -30,21 +30,6 @@ close $out
 read_def -floorplan_initialize $die_def
 utl::report "Die area [join [[$block getDieAreaPolygon] getPoints]]"
 
-# strip blockages, now outside the die
-# The notch keeps its own blockages, which the die's new outline covers whole.
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box yMin] == $notch_y && [$box yMax] == $strip_y && [$box xMin] == 0} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box yMin] == $notch_y && [$box yMax] == $strip_y} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # payload pins move up with the edge
 set payload_nets {}
 foreach bterm [$block getBTerms] {
@@ -192,6 +177,29 @@ global_route -end_incremental
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(ECO_DIR)/route_drc.rpt
+
+# blockages outside the new die
+# The strip's and the notch's blockages keep the router out of the framer's area until the route
+# ends, and are removed only then, because the die's outline alone does not bound it.
+set notch_box [odb::Rect]
+$notch_box init 0 0 $notch_x $strip_y
+set die_box [$block getDieArea]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$notch_box contains [$box getBox]] || ![$die_box overlaps [$box getBox]]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$notch_box contains [$box getBox]] || ![$die_box overlaps [$box getBox]]} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::report "Removed $removed blockages outside the die"
 
 # outputs
 set cell_area 0

@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import floorplan  # noqa: E402
 
 RESULTS = "build/flow/results/asap7/cibch_tx/base"
+ECO_DEF = "build/eco/cibch_tx_eco.def"
 PAYLOAD = re.compile(r"^(pl_data\[\d+\]|pl_valid|pl_ready)$")
 PAYLOAD_NETS = 708
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
@@ -58,14 +59,21 @@ def wired_layers(routing, box):
 
 def main():
     parser = argparse.ArgumentParser(description="List the nets with wires in the ECO strip")
-    parser.add_argument("--def", dest="def_file", default=os.path.join(RESULTS, "6_final.def"))
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--eco", action="store_true",
+                        help="the ECO's layout (default its DEF), whose notch takes in the strip and may hold no wire")
     args = parser.parse_args()
+    if args.def_file is None:
+        args.def_file = ECO_DEF if args.eco else os.path.join(RESULTS, "6_final.def")
 
     with open(args.def_file) as handle:
         text = handle.read()
     scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    strip = [round(value * scale) for value in floorplan.derive()["strip"]]
-    print(f"strip {' '.join(f'{value / scale:g}' for value in strip)} um")
+    fp = floorplan.derive()
+    region = [0.0, 0.0, fp["notch_x"], fp["strip_y"]] if args.eco else fp["strip"]
+    strip = [round(value * scale) for value in region]
+    where = "notch" if args.eco else "strip"
+    print(f"{where} {' '.join(f'{value / scale:g}' for value in strip)} um")
 
     found = {}
     for block in section(text, "NETS").split(";"):
@@ -90,10 +98,13 @@ def main():
         print(f"{net}\t{','.join(sorted(found[net]))}")
     for net, layers in sorted(supply.items()):
         print(f"supply {net}\t{','.join(sorted(layers))}")
-    print(f"{len(found)} signal nets in the strip: {len(payload)} payload port nets of {PAYLOAD_NETS}, "
+    print(f"{len(found)} signal nets in the {where}: {len(payload)} payload port nets of {PAYLOAD_NETS}, "
           f"{len(others)} others")
     if others:
         print("strip check failed: " + " ".join(others[:20]) + (" ..." if len(others) > 20 else ""))
+        return 1
+    if args.eco and (found or supply):
+        print("strip check failed: the ECO's notch holds wires of " + " ".join(sorted(found)[:20] + sorted(supply)))
         return 1
     print("strip check passed")
     return 0

@@ -9,7 +9,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import floorplan  # noqa: E402
 
 RESULTS = "build/flow/results/asap7/cibch_tx/base"
+ECO_DEF = "build/eco/cibch_tx_eco.def"
 UTILIZATION_BAND = 0.04
+ECO_UTILIZATION = 0.47
 CHAIN_BALANCE = 0.02
 CORE_CHAINS = 11
 SIGNAL_PINS = 1593
@@ -37,7 +39,10 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    design = {"components": [], "pins": {}, "blockages": [], "supply_layers": set()}
+    design = {"components": [], "pins": {}, "pin_shapes": {}, "blockages": [], "supply_layers": set(),
+              "stripes": []}
+    die = re.search(r"^DIEAREA (.*?);", text, re.M).group(1)
+    design["die"] = [int(value) / scale for value in re.findall(r"-?\d+", die)]
     for name, master, x, y, orient in re.findall(
             r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)[^;]*;",
             section(text, "COMPONENTS"), re.M):
@@ -49,14 +54,30 @@ def read_def(path):
         if name and place and "USE POWER" not in block and "USE GROUND" not in block:
             design["pins"][name.group(1)] = (layer.group(1), int(place.group(1)) / scale,
                                              int(place.group(2)) / scale)
+            design["pin_shapes"][name.group(1)] = " ".join(block.split())
+    declared = re.search(r"^BLOCKAGES (\d+) ;", text, re.M)
+    design["blockages_declared"] = int(declared.group(1)) if declared else 0
     for layer, x1, y1, x2, y2 in re.findall(
-            r"- (LAYER \w+|PLACEMENT) RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", section(text, "BLOCKAGES")):
+            r"- (LAYER \w+|PLACEMENT)[^;(]*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES")):
         design["blockages"].append((layer.replace("LAYER ", ""),
                                     *(int(value) / scale for value in (x1, y1, x2, y2))))
     for layer in re.findall(r"(?:ROUTED|NEW) (\w+) \d+ \+ SHAPE (?:STRIPE|FOLLOWPIN|RING) "
                             r"\( [-\d*]+ [-\d*]+ \) \( [-\d*]+ [-\d*]+ \)", section(text, "SPECIALNETS")):
         design["supply_layers"].add(layer)
+    for block in section(text, "SPECIALNETS").split(";"):
+        net = re.match(r"\s*- (\S+)", block)
+        if not net:
+            continue
+        for width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", block):
+            if x2 in ("*", x1) and y2 != "*":
+                design["stripes"].append((net.group(1), int(x1) / scale, int(width) / scale,
+                                          min(int(y1), int(y2)) / scale, max(int(y1), int(y2)) / scale))
     return design
+
+
+def unplaced(pin):
+    return re.sub(r"\+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \)", "", pin)
 
 
 def footprint(component, sizes):
@@ -90,11 +111,16 @@ def read_pending(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to its floorplan and scan targets")
-    parser.add_argument("--def", dest="def_file", default=os.path.join(RESULTS, "3_place.def"))
+    parser.add_argument("--def", dest="def_file")
     parser.add_argument("--chains", default=os.path.join(RESULTS, "scan_chains.tsv"))
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--eco", action="store_true",
+                        help="hold --def (default the ECO's DEF) to the framer-growth ECO of the base in --base")
+    parser.add_argument("--base", default=os.path.join(RESULTS, "6_final.def"), help="routed base DEF")
     args = parser.parse_args()
+    if args.def_file is None:
+        args.def_file = ECO_DEF if args.eco else os.path.join(RESULTS, "3_place.def")
     pending = read_pending(args.pending)
 
     fp = floorplan.derive()
@@ -112,41 +138,58 @@ def main():
         else:
             misses.append(message)
 
+    # The ECO gives the strip to the notch, so its notch top is the base's strip top.
+    width, height = fp["width"], fp["height"]
+    notch_y = fp["strip_y"] if args.eco else fp["notch_y"]
+    notch = [0.0, 0.0, fp["notch_x"], notch_y]
+    die = floorplan.l_polygon(width, height, fp["notch_x"], notch_y)
+    l_area = floorplan.polygon_area(die)
+    target = ECO_UTILIZATION if args.eco else floorplan.UTILIZATION
+    check(sorted(zip(design["die"][0::2], design["die"][1::2])) == sorted(zip(die[0::2], die[1::2])),
+          f"die {design['die']} is not the L {die}")
+
     # utilization of the L
     cells = [c for c in design["components"] if not PHYSICAL_ONLY.match(c[1])]
     area = sum((lambda b: (b[2] - b[0]) * (b[3] - b[1]))(footprint(c, sizes)) for c in cells)
-    utilization = area / fp["l_area"]
-    print(f"utilization {100 * utilization:.1f}% of the L ({area:.0f} of {fp['l_area']:.0f} um2), "
-          f"target {100 * floorplan.UTILIZATION:.0f}%")
-    check(abs(utilization - floorplan.UTILIZATION) <= UTILIZATION_BAND,
+    utilization = area / l_area
+    print(f"utilization {100 * utilization:.1f}% of the L ({area:.0f} of {l_area:.0f} um2), "
+          f"target {100 * target:.0f}%")
+    check(abs(utilization - target) <= UTILIZATION_BAND,
           f"utilization {100 * utilization:.1f}% is more than {100 * UTILIZATION_BAND:.0f} points "
-          f"from {100 * floorplan.UTILIZATION:.0f}%", "floorplan_utilization")
+          f"from {100 * target:.0f}%", "eco_utilization" if args.eco else "floorplan_utilization")
 
     # notch, strip and macro keep-outs
     macros = [c for c in design["components"] if c[1].startswith("fakeregfile")]
+    regions = {"notch": notch} if args.eco else {"notch": notch, "strip": fp["strip"]}
     for component in design["components"]:
         box = footprint(component, sizes)
-        for region in ("notch", "strip"):
-            check(not overlaps(box, fp[region]), f"{component[0]} lies in the {region}")
+        for region, bounds in regions.items():
+            check(not overlaps(box, bounds), f"{component[0]} lies in the {region}")
         if component in macros or PHYSICAL_ONLY.match(component[1]):
             continue
         for macro in macros:
             check(not overlaps(box, footprint(macro, sizes), floorplan.MACRO_HALO),
                   f"{component[0]} lies in the halo of {macro[0]}")
-    blocked = {(b[0], tuple(round(v, 1) for v in b[1:3])) for b in design["blockages"]}
-    for layer in ("M1", "M2", "M3", "M4", "M6", "M7", "PLACEMENT"):
-        check((layer, tuple(round(v, 1) for v in fp["strip"][:2])) in blocked,
-              f"no {layer} blockage over the strip")
-    check(("M5", tuple(round(v, 1) for v in fp["strip"][:2])) not in blocked, "M5 is blocked over the strip")
-    for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
-        check((layer, (0.0, 0.0)) in blocked, f"no {layer} blockage over the notch")
+    check(len(design["blockages"]) == design["blockages_declared"],
+          f"{design['blockages_declared'] - len(design['blockages'])} blockages not read")
+    if args.eco:
+        for layer, *box in design["blockages"]:
+            check(not overlaps(box, notch) and box[0] >= 0 and box[1] >= 0 and box[2] <= width and box[3] <= height,
+                  f"{layer} blockage {box} reaches outside the die")
+    else:
+        blocked = {(b[0], tuple(round(v, 1) for v in b[1:3])) for b in design["blockages"]}
+        for layer in ("M1", "M2", "M3", "M4", "M6", "M7", "PLACEMENT"):
+            check((layer, tuple(round(v, 1) for v in fp["strip"][:2])) in blocked,
+                  f"no {layer} blockage over the strip")
+        check(("M5", tuple(round(v, 1) for v in fp["strip"][:2])) not in blocked, "M5 is blocked over the strip")
+        for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
+            check((layer, (0.0, 0.0)) in blocked, f"no {layer} blockage over the notch")
 
     # pin sides
-    width, height = fp["width"], fp["height"]
     north_start = fp["north_pins"][0]
     for name, (layer, x, y) in design["pins"].items():
         if name.startswith("pl_"):
-            check(abs(y - fp["notch_y"]) < EDGE_TOLERANCE and 0 < x < fp["notch_x"],
+            check(abs(y - notch_y) < EDGE_TOLERANCE and 0 < x < fp["notch_x"],
                   f"{name} is not on the notch top edge")
         elif name.startswith("row_"):
             check(abs(x - width) < EDGE_TOLERANCE, f"{name} is not on the east edge")
@@ -166,6 +209,20 @@ def main():
         check(orient in ("N", "FN"), f"{name} is not upright ({orient})")
         pin_x = x if orient == "N" else x + sizes[master][0]
         check(any(abs(pin_x - edge) < 0.06 for edge in channel_edges), f"{name} has no channel on its pin side")
+
+    # added M9 straps over the 64x64 files
+    for net, centre, strap_width in fp["extra_straps"]:
+        net_name = ("VSS", "VDD")[net]
+        under = [m for m in macros if m[1] == floorplan.EXTRA_STRAP_MASTER
+                 and footprint(m, sizes)[0] < centre < footprint(m, sizes)[2]]
+        check(len(under) == 1, f"no {floorplan.EXTRA_STRAP_MASTER} under the added {net_name} strap at x = {centre:g} um")
+        for macro in under:
+            box = footprint(macro, sizes)
+            found = [stripe for stripe in design["stripes"] if stripe[0] == net_name
+                     and abs(stripe[1] - centre) < 1e-6 and abs(stripe[2] - strap_width) < 1e-6
+                     and stripe[3] <= box[1] and stripe[4] >= box[3]]
+            check(found, f"no {strap_width:g} um M9 {net_name} strap at x = {centre:g} um over {macro[0]}")
+    print(f"{len(fp['extra_straps'])} added M9 straps planned over the {floorplan.EXTRA_STRAP_MASTER} files")
 
     # scan chains
     chains, clocks = {}, {}
@@ -189,6 +246,30 @@ def main():
         check(clocks[index] == {wanted}, f"chain {index} holds flops of {sorted(clocks[index])}, not only {wanted}")
     for index, chain in chains.items():
         check(not re.search(r"[./]stage1([$_]|$)", chain[-1]), f"chain {index} ends on {chain[-1]}")
+
+    # the ECO against its base
+    if args.eco:
+        base = read_def(args.base)
+        growth = fp["strip_y"] - fp["notch_y"]
+        base_macros = {c[0]: c for c in base["components"] if c[1].startswith("fakeregfile")}
+        eco_macros = {c[0]: c for c in macros}
+        check(set(base_macros) == set(eco_macros), "the register files differ from the base's")
+        for name in set(base_macros) & set(eco_macros):
+            check(base_macros[name] == eco_macros[name], f"{name} moved from {base_macros[name][2:]} "
+                  f"to {eco_macros[name][2:]}")
+        check(set(base["pins"]) == set(design["pins"]), "the signal pins differ from the base's")
+        payload = [name for name in design["pins"] if name.startswith("pl_") and name in base["pins"]]
+        for name in payload:
+            layer, x, y = base["pins"][name]
+            check(design["pins"][name][:2] == (layer, x) and abs(design["pins"][name][2] - y - growth) < 1e-6
+                  and unplaced(design["pin_shapes"][name]) == unplaced(base["pin_shapes"][name]),
+                  f"{name} did not move straight up by {growth:.3f} um")
+        check(sorted(payload, key=lambda name: design["pins"][name][1])
+              == sorted(payload, key=lambda name: base["pins"][name][1]), "the payload pins are not in the base's order")
+        for name in set(base["pins"]) & set(design["pins"]) - set(payload):
+            check(design["pin_shapes"][name] == base["pin_shapes"][name], f"{name} is not where it was in the base")
+        print(f"{len(eco_macros)} register files and {len(design['pins']) - len(payload)} other signal pins against the base, "
+              f"{len(payload)} payload pins moved up by {growth:.3f} um")
 
     # routing layers
     check(config_value(args.config, "MAX_ROUTING_LAYER") == "M7", "the top routing layer is not M7")

@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
-# the whole sign-off of the routed block, then the project's own checks; every step runs
+# the whole sign-off of both revisions, each followed by the project's own checks; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=${FLOW_RESULTS:-build/flow/results/asap7/cibch_tx/base}
+eco=${ECO_DIR:-build/eco}
+signoff_args=(${SIGNOFF_ARGS:-})
+if [[ ${RELEASE:-0} == 1 ]]; then
+    signoff_args+=(--release)
+fi
 log_dir=build/signoff/steps
 mkdir -p "$log_dir"
 passed=0
@@ -24,7 +29,7 @@ step() {
     tail -3 "$log_dir/$name.log" | sed 's/^/    /'
 }
 
-step signoff     signoff run signoff/cibch_tx.toml -j 8 ${SIGNOFF_ARGS:-} --out build/signoff/cibch_tx
+step signoff     signoff run signoff/cibch_tx.toml -j 8 "${signoff_args[@]}" --out build/signoff/cibch_tx
 step scan_shift  make verif-scan SCAN_NETLIST="$results/6_final.v" SCAN_CHAINS="$results/scan_chains.tsv"
 step four_state  make verif-four-state
 step latency     make verif-latency
@@ -32,9 +37,16 @@ step slvt_share  python3 scripts/vt_share.py "$results/6_final.v"
 step floorplan   python3 scripts/check_floorplan.py --def "$results/3_place.def" --chains "$results/scan_chains.tsv"
 step strip_nets  python3 scripts/strip_nets.py --def "$results/6_final.def"
 
-# the framer-growth ECO on the routed base, with its own sign-off
-step eco_build   make eco
-step signoff_eco signoff run signoff/cibch_tx_eco.toml -j 8 ${SIGNOFF_ARGS:-} --out build/signoff/cibch_tx_eco
+# the framer-growth ECO on the routed base, with its own sign-off and the checks that depend on the
+# outline; four-state and latency read only the RTL, so they are not run again
+step eco_build      make eco
+step signoff_eco    signoff run signoff/cibch_tx_eco.toml -j 8 "${signoff_args[@]}" --out build/signoff/cibch_tx_eco
+step eco_floorplan  python3 scripts/check_floorplan.py --eco --def "$eco/cibch_tx_eco.def" --base "$results/6_final.def" \
+    --chains "$results/scan_chains.tsv"
+step eco_strip      python3 scripts/strip_nets.py --eco --def "$eco/cibch_tx_eco.def"
+step eco_scan_shift make verif-scan SCAN_NETLIST="$eco/cibch_tx_eco.v" SCAN_CHAINS="$results/scan_chains.tsv" \
+    VERIF_DIR=build/verif/eco
+step eco_slvt_share python3 scripts/vt_share.py "$eco/cibch_tx_eco.v"
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

@@ -216,4 +216,14 @@ utl::report [format "Utilization of the L %.1f%% (%.0f um2 of cells, taps and ma
 
 write_db $::env(ECO_DIR)/cibch_tx_eco.odb
 write_def $::env(ECO_DIR)/cibch_tx_eco.def
-write_verilog $::env(ECO_DIR)/cibch_tx_eco.v
+
+# The netlist leaves out fill and taps, as the base's does, so that cell counts and shares agree.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(ECO_DIR)/cibch_tx_eco.v

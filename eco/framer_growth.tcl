@@ -12,6 +12,29 @@ lassign [to_dbu [list $floorplan(notch_x) $floorplan(notch_y) $floorplan(strip_y
   notch_x notch_y strip_y clearance
 set growth [expr {$strip_y - $notch_y}]
 
+# every obstruction and blockage west of x, between y1 and y2, or off the die
+proc remove_blockages {block x y1 y2} {
+  set area [odb::Rect]
+  $area init 0 $y1 $x $y2
+  set die [$block getDieArea]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [[$obstruction getBBox] getBox]
+    if {[$area contains $box] || ![$die overlaps $box]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [[$blockage getBBox] getBox]
+    if {[$area contains $box] || ![$die overlaps $box]} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  return $removed
+}
+
 set_thread_count $::env(ECO_THREADS)
 source $::env(FLOW_DIR)/fastroute.tcl
 global_route -start_incremental
@@ -29,6 +52,9 @@ puts $out "DIEAREA [join $points] ;\nEND DESIGN"
 close $out
 read_def -floorplan_initialize $die_def
 utl::report "Die area [join [[$block getDieAreaPolygon] getPoints]]"
+
+# strip blockages, now outside the die
+utl::report "Removed [remove_blockages $block $notch_x $notch_y $strip_y] strip blockages"
 
 # payload pins move up with the edge
 set payload_nets {}
@@ -179,27 +205,9 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $::env(ECO_DIR)/route_drc.rpt
 
 # blockages outside the new die
-# The strip's and the notch's blockages keep the router out of the framer's area until the route
-# ends, and are removed only then, because the die's outline alone does not bound it.
-set notch_box [odb::Rect]
-$notch_box init 0 0 $notch_x $strip_y
-set die_box [$block getDieArea]
-set removed 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$notch_box contains [$box getBox]] || ![$die_box overlaps [$box getBox]]} {
-    odb::dbObstruction_destroy $obstruction
-    incr removed
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$notch_box contains [$box getBox]] || ![$die_box overlaps [$box getBox]]} {
-    odb::dbBlockage_destroy $blockage
-    incr removed
-  }
-}
-utl::report "Removed $removed blockages outside the die"
+# The notch's own blockages stay through the route, which they keep out of the framer's area, and
+# go with everything else outside the die once it has ended.
+utl::report "Removed [remove_blockages $block $notch_x 0 $strip_y] blockages outside the die"
 
 # outputs
 set cell_area 0

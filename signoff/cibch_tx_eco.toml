@@ -15,6 +15,13 @@ gds = "$layout/cibch_tx_eco.gds"
 start = "build/flow/results/asap7/cibch_tx/base/6_final.def"
 keep = ["logic", "placement", "clock_tree"]
 
+# cells moved or resized by the ECO, as a share of the base's placed cells (taps, fill and
+# macros are not counted in placed_cells)
+[[goal]]
+figure = "eco_cells_changed_pct"
+value = "100.0 * (cells_moved + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max = 15.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cibch_tx_func.sdc"]

@@ -20,8 +20,10 @@ Changes
    * - Payload pins (``pl_data``, ``pl_valid``, ``pl_ready``)
      - Moved up by 13.230 um, so they stay 0.2 um above the notch top on M5 in the same order.
        Every other signal pin keeps its shape.
-   * - Strip blockages
-     - The placement blockage and the routing blockages on M1 to M4, M6 and M7 are removed.
+   * - Blockages outside the die
+     - The strip's placement and routing blockages are removed before the route. The notch's
+       blockages keep the router out of the framer's area until the route ends and are removed
+       after it, so the database and DEF hold no blockage outside the die.
    * - M9 straps and supply pins
      - Cut back west of the notch corner to end 0.2 um above the new notch top, which keeps them
        over the via stacks of the two lowest rails.
@@ -33,10 +35,44 @@ Changes
      - Wires removed and routed again by an incremental global and detailed route.
 
 No cell is added, moved or resized, and the clock tree is not touched. Cells, taps and macros
-take 47.9% of the new L (8,838 of 18,438 um2).
+take 47.9% of the new L (8,838 of 18,438 um2), and cells and macros without taps 47.3%, the
+figure that the floorplan check holds to 47% within 4 points.
 
 Sign-off
 --------
 
 ``signoff/cibch_tx_eco.toml`` holds the same limits as the base, with a ``[frozen]`` table that
-keeps the logic, the placement and the clock tree of the base DEF.
+keeps the logic, the placement and the clock tree of the base DEF. Its goal
+``eco_cells_changed_pct`` holds the cells moved and resized to 15% of the base's placed cells.
+The sign-off command gives no figure for macros alone, so unmoved register files rest on the
+frozen placement, which no moved cell passes, and on the floorplan check below.
+
+Own checks
+----------
+
+``make signoff`` runs these on the ECO layout after its sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Holds
+   * - Floorplan
+     - ``scripts/check_floorplan.py --eco``
+     - The die is the new L. Payload pins moved straight up by 13.230 um in the same order,
+       every other signal pin and every register file as in the base, nothing placed in the new
+       notch, no blockage outside the die, the added M9 straps over both 64x64 files, and
+       utilization within 4 points of 47%.
+   * - Notch wiring
+     - ``scripts/strip_nets.py --eco``
+     - No signal or supply wire in the new notch.
+   * - Scan shift
+     - ``make verif-scan SCAN_NETLIST=build/eco/cibch_tx_eco.v``
+     - Every chain shifts through the ECO netlist.
+   * - SLVT share
+     - ``scripts/vt_share.py build/eco/cibch_tx_eco.v``
+     - At most 32% of cells.
+
+The four-state and latency checks simulate the RTL alone, which the ECO does not change, so they
+run once, for the base.

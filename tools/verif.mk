@@ -7,9 +7,12 @@ VERIF_THREADS ?= 4
 .PHONY: verif verif-four-state verif-latency verif-scan
 verif: verif-four-state verif-latency verif-scan
 
+# the RTL, or a netlist given as FOUR_STATE_NETLIST
+FOUR_STATE_NETLIST ?=
+
 verif-four-state:
 	python3 scripts/four_state_check.py --work $(VERIF_DIR)/four_state $(VERIF_MODELS) \
-		--cells $(VERIF_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		--cells $(VERIF_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST)) \
 		--sim '$(SIM) sim --threads $(VERIF_THREADS) --seed 1 --top {top} -f {files}'
 
 # the workload run of the testbench, which prints the latency figures

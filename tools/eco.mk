@@ -4,8 +4,20 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cibch_tx/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/cibch_tx/$(ECO_VARIANT)
 
-.PHONY: eco
+# the ECO is redone when the content of the routed base or of its scripts changes, not their dates
+ECO_STAMP = $(ECO_DIR)/inputs.sha256
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb eco/framer_growth.tcl flow/floorplan.py flow/fastroute.tcl $(FLOW_CONFIG)
+
+.PHONY: eco eco-stamp
 eco: flow-final
+	$(MAKE) $(ECO_DIR)/cibch_tx_eco.gds
+
+$(ECO_STAMP): eco-stamp
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/cibch_tx_eco.gds: $(ECO_STAMP)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_BASE_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb ECO_DIR=$(abspath $(ECO_DIR)) FLOW_DIR=$(abspath flow) \
 		ECO_THREADS=8 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \

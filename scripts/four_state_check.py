@@ -4,8 +4,11 @@
 import argparse
 import os
 import shlex
+import re
 import subprocess
 import sys
+
+from scan_shift import write_cell_models
 
 TOP = "cibch_xcheck_tb"
 
@@ -21,6 +24,7 @@ def main():
     parser.add_argument("--rtl-dir", help="take the listed files' names from this folder instead")
     parser.add_argument("--model", action="append", default=[], help="macro model, repeated")
     parser.add_argument("--cells", required=True, help="kit cell Verilog with the clock gate")
+    parser.add_argument("--netlist", help="simulate this netlist with the kit's cell models instead of the RTL")
     parser.add_argument("--bench", default="tests/cibch_xcheck_tb.sv")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", default=os.environ.get("XCHECK_SIM"),
@@ -36,12 +40,22 @@ def main():
         rtl = [line.strip() for line in handle if line.strip()]
     if args.rtl_dir:
         rtl = [os.path.join(args.rtl_dir, os.path.basename(path)) for path in rtl]
-    files = rtl + args.model + [args.cells, args.bench]
+    os.makedirs(args.work, exist_ok=True)
+    if args.netlist:
+        if not os.path.exists(args.netlist):
+            fail(f"{args.netlist} not found")
+        with open(args.netlist) as handle:
+            cells = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", handle.read(), re.M))
+        if not cells:
+            fail(f"no kit cell in {args.netlist}")
+        design = [args.netlist] + write_cell_models(cells, os.path.dirname(args.cells), args.work)
+    else:
+        design = rtl + [args.cells]
+    files = design + args.model + [args.bench]
     for path in files:
         if not os.path.exists(path):
             fail(f"{path} not found")
 
-    os.makedirs(args.work, exist_ok=True)
     file_list = os.path.join(args.work, "xcheck_files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")

@@ -29,24 +29,58 @@ step() {
     tail -3 "$log_dir/$name.log" | sed 's/^/    /'
 }
 
-step signoff     signoff run signoff/cibch_tx.toml -j 8 "${signoff_args[@]}" --out build/signoff/cibch_tx
-step scan_shift  make verif-scan SCAN_NETLIST="$results/6_final.v" SCAN_CHAINS="$results/scan_chains.tsv"
-step four_state  make verif-four-state
-step latency     make verif-latency
-step slvt_share  python3 scripts/vt_share.py "$results/6_final.v"
-step floorplan   python3 scripts/check_floorplan.py --def "$results/3_place.def" --chains "$results/scan_chains.tsv"
-step strip_nets  python3 scripts/strip_nets.py --def "$results/6_final.def"
+# a step in the background, whose result is taken by finish
+start() {
+    local name=$1
+    shift
+    ( "$@" > "$log_dir/$name.log" 2>&1; echo $? > "$log_dir/$name.exit" ) &
+}
 
-# the framer-growth ECO on the routed base, with its own sign-off and the checks that depend on the
-# outline; four-state and latency read only the RTL, so they are not run again
+finish() {
+    local name=$1
+    if [[ $(cat "$log_dir/$name.exit" 2>/dev/null) == 0 ]]; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name"
+    fi
+    tail -3 "$log_dir/$name.log" | sed 's/^/    /'
+}
+
+# both sign-off runs go side by side, since most of each is single-threaded deck and drop work;
+# the ECO is built first, because its run reads its layout from the start
+rm -f "$log_dir"/*.exit
 step eco_build      make eco
-step signoff_eco    signoff run signoff/cibch_tx_eco.toml -j 8 "${signoff_args[@]}" --out build/signoff/cibch_tx_eco
+start signoff       signoff run signoff/cibch_tx.toml -j 8 "${signoff_args[@]}" --out build/signoff/cibch_tx
+start signoff_eco   signoff run signoff/cibch_tx_eco.toml -j 4 "${signoff_args[@]}" --out build/signoff/cibch_tx_eco
+
+# the base's own checks
+step scan_shift     make verif-scan SCAN_NETLIST="$results/6_final.v" SCAN_CHAINS="$results/scan_chains.tsv"
+step four_state     make verif-four-state
+step four_state_net make verif-four-state FOUR_STATE_NETLIST="$results/6_final.v" VERIF_DIR=build/verif/final
+step latency        make verif-latency
+step slvt_share     python3 scripts/vt_share.py "$results/6_final.v"
+step floorplan      python3 scripts/check_floorplan.py --def "$results/3_place.def" --chains "$results/scan_chains.tsv"
+step strip_nets     python3 scripts/strip_nets.py --def "$results/6_final.def"
+
+# the ECO's own checks, those that depend on the outline; latency reads only the RTL
 step eco_floorplan  python3 scripts/check_floorplan.py --eco --def "$eco/cibch_tx_eco.def" --base "$results/6_final.def" \
     --chains "$results/scan_chains.tsv"
 step eco_strip      python3 scripts/strip_nets.py --eco --def "$eco/cibch_tx_eco.def"
 step eco_scan_shift make verif-scan SCAN_NETLIST="$eco/cibch_tx_eco.v" SCAN_CHAINS="$results/scan_chains.tsv" \
     VERIF_DIR=build/verif/eco
+step eco_four_state make verif-four-state FOUR_STATE_NETLIST="$eco/cibch_tx_eco.v" VERIF_DIR=build/verif/eco
 step eco_slvt_share python3 scripts/vt_share.py "$eco/cibch_tx_eco.v"
+
+wait
+finish signoff
+finish signoff_eco
+
+# the worst paths of each mode, for the run records
+step paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx/timing
+step eco_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco/timing
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

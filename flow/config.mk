@@ -77,4 +77,4 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/che
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/place_checks.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_post.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route_reports.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/region_report.tcl

@@ -62,6 +62,10 @@ ROW_REGISTER_AREA = 315.0
 ROW_BAND_DENSITY = 0.5
 MOUTH_DEPTH = 10.0
 CORNER_REACH = 15.0
+# the pin and E1 payload registers, 1,412 flops of 0.365 um2, at the placement density of 0.5
+# across the notch's width
+PIN_BAND_DEPTH = 15.0
+DENSITY_BIN = 20 * ROW_HEIGHT
 
 # supply straps
 STRAP_WIDTH = 1.6
@@ -329,6 +333,7 @@ def derive(cell_area=CELL_AREA):
         "west_arm": [0.0, strip_y, notch_x, north_bottom],
         "north_mouth": [0.0, north_bottom - MOUTH_DEPTH, north_end, north_bottom],
         "south_mouth": [notch_x, south_top, south_end, south_top + MOUTH_DEPTH],
+        "pin_band": [0.0, strip_y, notch_x, snap(strip_y + PIN_BAND_DEPTH, ROW_HEIGHT)],
         "notch_corner": [notch_x - CORNER_REACH, notch_y, notch_x + CORNER_REACH, strip_y + CORNER_REACH],
         "east_edge": [snap(width - row_band, SITE_WIDTH), row_floor, width, height],
     }
@@ -409,6 +414,7 @@ def write_tcl(fp, path):
     lines.append(f"set floorplan(halo) {MACRO_HALO:g}")
     lines.append(f"set floorplan(clearance) {EDGE_CLEARANCE:g}")
     lines.append(f"set floorplan(strap_width) {STRAP_WIDTH:g}")
+    lines.append(f"set floorplan(bin) {DENSITY_BIN:g}")
     lines.append("set floorplan(slots) {")
     for slot in fp["slots"]:
         lines.append(f"  {{{slot['bank']} {slot['line']} {slot['index']} {slot['master']} "

@@ -5,3 +5,17 @@ report_worst_slack -min -digits 1 >> $timing
 report_tns -min -digits 1 >> $timing
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $timing
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing
+
+# density, pin density and overflow by region after the repairs
+# The last incremental route leaves no report when nothing overflows, so a report older than
+# this stage's input is not read.
+exec python3 $::env(FLOW_DIR)/floorplan.py --tcl $::env(OBJECTS_DIR)/floorplan.tcl
+source $::env(OBJECTS_DIR)/floorplan.tcl
+source $::env(FLOW_DIR)/region_report.tcl
+set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+if {[file exists $congestion] && [file mtime $congestion] < [file mtime $::env(RESULTS_DIR)/4_cts.odb]} {
+  set congestion ""
+}
+set whole [dict create block [list 0 0 $floorplan(width) $floorplan(height)]]
+region_report $::env(REPORTS_DIR)/5_global_route_regions.rpt [dict merge $whole $floorplan(regions)] \
+  $floorplan(bin) $congestion

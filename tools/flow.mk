@@ -53,9 +53,13 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/cibch_tx/base
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/cibch_tx/base
 
 .PHONY: flow-probe
+# the probe routes with the flow's layers, read from its settings
+PROBE_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
+	$(name)=$(shell sed -n 's/^export $(name) = //p' $(FLOW_CONFIG)))
+
 flow-probe: flow-place
 	FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) REPORTS_DIR=$(abspath $(FLOW_REPORTS)) \
-		OBJECTS_DIR=$(abspath $(FLOW_OBJECTS)) \
+		OBJECTS_DIR=$(abspath $(FLOW_OBJECTS)) $(PROBE_LAYERS) \
 		$(OPENROAD_EXE) -threads 4 -exit flow/placement_probe.tcl > $(FLOW_WORK)/logs/3_place_probe.log 2>&1
 	cat $(FLOW_REPORTS)/3_place_regions.rpt
 

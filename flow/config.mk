@@ -47,6 +47,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/partial_blockages.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/partial_blockages_remove.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
 # the stages clear SDC_FILE, and the hooks read the constraints again
@@ -75,6 +77,8 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/floorplan.py
 $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/floorplan.py
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/check_grid.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/partial_blockages.tcl \
+	$(FLOW_DIR)/partial_blockages_remove.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/place_reports.tcl $(FLOW_DIR)/place_checks.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_post.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route_reports.tcl $(FLOW_DIR)/region_report.tcl

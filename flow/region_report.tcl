@@ -15,8 +15,8 @@ proc inside {x y box} {
 }
 
 # Cell area, signal pins and row area of every region, with the pin density of its densest
-# square of side bin, and the gcell edges over capacity in the congestion report, if given.
-# Taps and edge cells count as cells, as in the runs' earlier density figures.
+# square of side bin, and the gcells over capacity in the congestion report with their tracks
+# over by direction. Taps and edge cells count as cells, as in the runs' earlier figures.
 proc region_report {path regions bin congestion} {
   set block [ord::get_db_block]
 
@@ -67,7 +67,7 @@ proc region_report {path regions bin congestion} {
 
   set report [open $path w]
   puts $report [format "%-16s %9s %9s %8s %7s %9s %9s %6s %6s %6s" region cells_um2 rows_um2 density pins pins_um2 \
-    peak_um2 edges over_h over_v]
+    peak_um2 gcells over_h over_v]
   dict for {name box} $regions {
     set row_area 0.0
     foreach row $rows {
@@ -97,17 +97,17 @@ proc region_report {path regions bin congestion} {
       set peak [expr {max($peak, $count / $area)}]
     }
 
-    set edges 0
+    set gcells 0
     set over [dict create Horizontal 0 Vertical 0]
     foreach edge $overflows {
       lassign $edge x y direction overflow
       if {[inside $x $y $box]} {
-        incr edges
+        incr gcells
         dict incr over $direction $overflow
       }
     }
     puts $report [format "%-16s %9.1f %9.1f %7.1f%% %7d %9.2f %9.2f %6d %6d %6d" $name $cell_area $row_area \
-      [expr {100 * $cell_area / $row_area}] $pins [expr {$pins / $row_area}] $peak $edges \
+      [expr {100 * $cell_area / $row_area}] $pins [expr {$pins / $row_area}] $peak $gcells \
       [dict get $over Horizontal] [dict get $over Vertical]]
   }
   close $report

@@ -87,11 +87,14 @@ top-level testbench.
        west arm above the strip is 52% to 57% full against a 35% average, at the 708-pin edge.
      - serious
      - Each lane's payload reduction sits beside its combiner and runs from that lane's E1
-       payload register. The west arm keeps the pin and E1 registers.
-     - the placement figures of runs P2 and R1: the west arm is placed at 37.9% against a block
-       average of 33.4% (open), and 3 gcell edges at the notch corner and the strip's top edge
-       overflow by one track at global route, which the detailed route closes
-     - fixed in the plan, density open
+       payload register. The west arm keeps the pin and E1 registers. The global placement sees
+       a partial blockage of 60% over the payload pin band along the strip's top edge, where
+       the pin density and the overflow were highest.
+     - run W2: the west arm is placed at 31.8% against a block average of 33.5% and the pin
+       band at 26.7% (37.9%, 33.4% and 41.6% before, run W0). After the global route 32
+       gcells at the arm's east end and the notch corner overflow, 30 of them by one track,
+       and the detailed route closes them all
+     - fixed in the base, ECO not rebuilt
    * - R8
      - A placement blockage alone leaves the strip free for routing, so lane 1 payload wires can
        cross it and end up in the framer's area after the ECO. A scan pin between 0.35 H and

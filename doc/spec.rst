@@ -745,6 +745,15 @@ port buffers, found from the row ports back through their drivers. It is 6.6 um 
 row register's measured 315 um2 at 50% density. The row pins stand beside it at two M4 tracks a
 pin, because the last macro of the south bank closes M4 behind it.
 
+The payload pin band runs along the strip's top edge across the notch's width and is 15.12 um
+deep, the room that the 1,412 pin and E1 payload registers (0.365 um2 each) take at the
+placement density of 0.5. The cells behind the 708 payload pins gave it 8.6 signal pins/um2
+placed, against 6.8 for the block, and the global route's overflow. The global placement sees
+a partial blockage over the band with a highest density of 60%, which holds the band near 27%
+and moves the payload reductions and copies up the arm. The blockage is removed before the
+detailed placement, which would otherwise empty the band. The west arm is then placed at 31.8%
+against the block's 33.5% (run W2).
+
 Power grid
 ----------
 

@@ -7,8 +7,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout c
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $timing
 
 # density, pin density and overflow by region after the repairs
-# The last incremental route leaves no report when nothing overflows, so a report older than
-# this stage's input is not read.
+# A report older than this stage's input is left from an earlier run and is not read.
 exec python3 $::env(FLOW_DIR)/floorplan.py --tcl $::env(OBJECTS_DIR)/floorplan.tcl
 source $::env(OBJECTS_DIR)/floorplan.tcl
 source $::env(FLOW_DIR)/region_report.tcl

@@ -6,19 +6,19 @@ cibch_tx,bench_payload_bits_per_cycle,706
 cibch_tx,bench_payload_to_row_cycles,4
 cibch_tx,bench_workload_end_ns,2168
 cibch_tx,bench_workload_start_ns,167
-cibch_tx,cell_area_um2,4608.34
+cibch_tx,cell_area_um2,4649.15
 cibch_tx,core_area_um2,22480.1
 cibch_tx,die_area_um2,22480.1
 cibch_tx,excepted_endpoints,208
 cibch_tx,exceptions,14
-cibch_tx,hold_slack_ns,0.009069
+cibch_tx,hold_slack_ns,0.008384
 cibch_tx,max_delays_ns,1
 cibch_tx,period_ns,1
-cibch_tx,power_mw,161.273
-cibch_tx,setup_slack_ns,0.058602
+cibch_tx,power_mw,161.767
+cibch_tx,setup_slack_ns,0.093435
 cibch_tx,synth_cells,20919
 cibch_tx,timed_endpoints,29074
-cibch_tx,wire_length_um,310752
+cibch_tx,wire_length_um,320979
 cibch_tx_eco,bench_cycles,2300
 cibch_tx_eco,bench_parity_loop_rows,4
 cibch_tx_eco,bench_parity_loop_rows_checked,2192
@@ -26,16 +26,17 @@ cibch_tx_eco,bench_payload_bits_per_cycle,706
 cibch_tx_eco,bench_payload_to_row_cycles,4
 cibch_tx_eco,bench_workload_end_ns,2168
 cibch_tx_eco,bench_workload_start_ns,167
-cibch_tx_eco,cell_area_um2,4608.34
+cibch_tx_eco,cell_area_um2,4649.15
 cibch_tx_eco,core_area_um2,22480.1
 cibch_tx_eco,die_area_um2,22480.1
+cibch_tx_eco,eco_cells_changed_pct,0
 cibch_tx_eco,excepted_endpoints,208
 cibch_tx_eco,exceptions,14
-cibch_tx_eco,hold_slack_ns,0.004968
+cibch_tx_eco,hold_slack_ns,0.008408
 cibch_tx_eco,max_delays_ns,1
 cibch_tx_eco,period_ns,1
-cibch_tx_eco,power_mw,161.277
-cibch_tx_eco,setup_slack_ns,0.058603
+cibch_tx_eco,power_mw,161.775
+cibch_tx_eco,setup_slack_ns,0.100039
 cibch_tx_eco,synth_cells,20919
 cibch_tx_eco,timed_endpoints,29074
-cibch_tx_eco,wire_length_um,301462
+cibch_tx_eco,wire_length_um,311740

@@ -8,7 +8,8 @@ in the specification. R10 to R12 came from a second reading of the reset and cro
 R13 was found when the testbench run ``test=core_access_reset`` with seed 8 failed with
 "ROWCOUNT 0 outside 503 .. 512 around a core reset", and R14 when a testbench run with ``clk``
 at 4 ns ended an access with a stale acknowledge. Runs named ``test=...`` are runs of the
-top-level testbench.
+top-level testbench, and the other runs are listed in the run table. The status gives the design
+as built, and the column before it the test or run that shows it, with its result.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +29,9 @@ top-level testbench.
      - serious
      - A clock gate whose flops have a synchronous reset ORs its domain's reset into its
        enable. Gates whose flops have no reset may leave it out (R13).
-     - ``test=fabric_reset``, ``test=first_access``, ``test=period``, and the four-state
-       power-up simulation
-     - fixed in the plan
+     - ``test=fabric_reset``, ``test=first_access`` and ``test=period`` pass, and the four-state
+       start-up check passes on the RTL and on both final netlists (run F4)
+     - fixed in the design
    * - R2
      - Zeroing a line until it has been written d times is four rows late. Writes trail reads by
        four cycles, so with no gaps rows 28 to 31 would read L1.1 as zero while the sent rows
@@ -40,16 +41,17 @@ top-level testbench.
        the core reset, is below d. The RTL keeps the count as a row number and a first-period
        flag.
      - ``test=zeroing`` (600 gapless rows across the wraps at 256 and 512, every syndrome
-       checked), ``test=gaps`` (gaps of 1, 3 and 4 cycles at row d)
-     - fixed in the plan
+       checked) and ``test=gaps`` (gaps of 1, 3 and 4 cycles at row d) pass (run F4)
+     - fixed in the design
    * - R3
      - With ``hresetn`` behind a two-flop synchronizer, a write started in the cycle after
        ``hresetn`` rises is answered OKAY while the slave is still in reset, and is lost.
      - serious
      - ``hresetn`` is deasserted synchronously to ``hclk`` as AMBA defines it and is used
        directly as the synchronous reset, timed as an AHB input.
-     - ``test=first_access`` (writes in the first two cycles after the reset, read back)
-     - fixed in the plan
+     - ``test=first_access`` (writes in the first two cycles after the reset, read back) passes
+       (run F4)
+     - fixed in the design
    * - R4
      - ``rst_n`` falls while an ERRINJ write waits for its acknowledge and stays low for 1 us.
        The bus stalls for about 400 cycles, and after the reset the core carries out the old
@@ -59,19 +61,20 @@ top-level testbench.
      - The fabric ends a waiting access with ERROR when it sees the core reset flag, drops its
        request and starts no other until the acknowledge is low. The core takes a request only
        after seeing it low. Synchronizers of fabric settings take no core reset.
-     - ``test=core_access_reset`` (reset 0 to 10 ns after the address phase, held 1 us),
-       ``test=core_reset`` (a ``rst_n`` pulse with HOLD set)
-     - fixed in the plan
+     - ``test=core_access_reset`` (reset 0 to 10 ns after the address phase, held 1 us) and
+       ``test=core_reset`` (a ``rst_n`` pulse with HOLD set) pass (run F4)
+     - fixed in the design
    * - R5
      - The M1 and M2 followpins run horizontally like M8, so joined only to M8 straps most rails
        get no via and float. The power grid check fails on both nets.
      - serious
      - The rails join vertical M9 straps by via stacks at every crossing, each M9 strap is a
        supply pin of the block, and the macros' M4 stripes join M9 by M4-to-M9 stacks.
-     - the floorplan-stage power grid check on VDD and VSS (clean in run R1), and the sign-off
-       grid and drop checks of run F1: the grid passed, the drop of 4.40% (VDD) and 4.96% (VSS)
-       at the two 64x64 register files is open
-     - fixed in the plan, drop open
+     - the floorplan-stage power grid check (clean since run R1) and the sign-off grid check
+       pass. The drop at the two 64x64 register files (4.40% and 4.96% in run F1) was fixed in
+       run F2 with four-cut stacks and added straps over the files, and the sign-off drop check
+       passes on both revisions (run F4)
+     - fixed in the design
    * - R6
      - A line's registers and 64-to-31 reduction (about 190 um2) in a 12 um channel beside a
        33.6 um macro fill it to 94% to 171%. Channels wide enough for 60% density need 131.5 um
@@ -79,9 +82,10 @@ top-level testbench.
      - serious
      - Channels hold only read registers. Reductions, zero gates and write registers sit in a
        band at each bank's mouth. Channels are sized from cell area and mouth crossings.
-     - the floorplan script's check that each bank fits its edge, and the placement figures of
-       runs P2 and R1 (channels 29% to 50% full, no global-route overflow at the mouths)
-     - fixed in the plan
+     - the floorplan script's check that each bank fits its edge passes, and the placement
+       figures of runs P2 and R1 (channels 29% to 50% full, no global-route overflow at the
+       mouths)
+     - fixed in the design
    * - R7
      - With the payload reductions (about 10,900 XORs) beside the pin registers, the 3,870 um2 of
        west arm above the strip is 52% to 57% full against a 35% average, at the 708-pin edge.
@@ -102,18 +106,19 @@ top-level testbench.
      - minor
      - Routing blockages over the strip on every signal layer but M5, payload pins on M5, and
        no other port on the outer west edge below 0.45 H.
-     - the strip net list after detailed routing in runs R1 and F1: the 708 payload nets and no
-       other signal net
-     - fixed in the plan
+     - the strip net list check passes on the base (the 708 payload nets and no other signal
+       net) and the notch check on the framer-growth revision (no wire of the block in the new
+       notch), run F4
+     - fixed in the design
    * - R9
      - The platform's register file model has other pins than the LEF and ORs each write into
        the old word, so from an unknown start a bit written 0 stays unknown.
      - minor
      - The project's own 1R1W model with the LEF's pins, a registered read, overwrite under
        ``wen_in`` and ``wmask_in``, and unknown initial contents.
-     - ``test=workload`` (four-state, no unknown on ``row_data`` after reset),
-       ``test=zeroing``, and the four-state start-up check of ``make verif``
-     - fixed in the plan
+     - ``test=workload`` (four-state, no unknown on ``row_data`` after reset) and
+       ``test=zeroing`` pass, and the four-state start-up check passes (run F4)
+     - fixed in the design
    * - R10
      - A core reset of 2 ns (``clk`` edges 0.3 and 1.3 ns) falls between ``hclk`` edges 0 and
        2.5 ns while an ERRINJ write waits. If the core reset flag clears with the reset, the
@@ -121,7 +126,7 @@ top-level testbench.
      - serious
      - The flag stays set until the fabric has returned it and the synchronized request is low,
        so the access ends with ERROR within the bound.
-     - ``test=core_access_reset``
+     - ``test=core_access_reset`` passes (run F4)
      - fixed in the design
    * - R11
      - A fabric reset drops the request while the core's synchronizer still shows it. If the
@@ -131,7 +136,7 @@ top-level testbench.
      - Held data has no reset and loads only at the edge that raises a request, while the
        request and the synchronized acknowledge are low. The acknowledge synchronizer takes no
        fabric reset, and a settle count holds requests back for 4 cycles after a fabric reset.
-     - ``test=fabric_reset``, ``test=errinj``
+     - ``test=fabric_reset`` and ``test=errinj`` pass (run F4)
      - fixed in the design
    * - R12
      - ``pl_ready`` cleared by the core reset itself is still 1 at the first reset edge, so a
@@ -139,7 +144,7 @@ top-level testbench.
      - serious
      - ``pl_ready`` is computed from the second stage of the three-stage reset synchronizer,
        so it is low at the first reset edge and rises at the last one.
-     - ``test=core_reset``
+     - ``test=core_reset`` passes (run F4)
      - fixed in the design
    * - R13
      - A core reset follows the edge at which the core took a ROWCOUNT read. The snapshot's
@@ -148,7 +153,7 @@ top-level testbench.
      - serious
      - The snapshot's clock gate has no reset term. The snapshot flops have no reset, so the
        gate needs none.
-     - ``test=core_access_reset`` (seed 8)
+     - ``test=core_access_reset`` (seed 8) passes (run F4)
      - fixed in the design
    * - R14
      - ``clk`` runs at 4 ns against ``hclk`` at 2.5 ns. A one-cycle fabric reset lands in the
@@ -163,7 +168,8 @@ top-level testbench.
        specification's limit (section Core-bound handshake), which the integration notes carry.
        A later revision sizes the count from the slowest ``clk``, more than 1 + 4 Tclk / Thclk
        cycles.
-     - ``test=fabric_reset_sweep`` at 1.5 ns (seed 13, passes). The same run at 4 ns fails.
+     - ``test=fabric_reset_sweep`` at 1.5 ns (seed 13) passes (run F4). The same run at 4 ns
+       fails.
      - open
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737

@@ -6,6 +6,42 @@ Integration notes
 carrier. The framer abuts it in the south-west notch and the symbol mapper is across the die.
 The block is flat and has no partitions of its own.
 
+Revisions
+=========
+
+Two revisions of the block ship, and the chip takes one of them. They share the netlist, the
+placement, the clock trees and every pin but the payload pins. The framer-growth revision is an
+ECO on the routed base that hands the strip above the notch to the framer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base
+     - Framer growth
+   * - bounding box
+     - 170.964 x 131.490 um
+     - 170.964 x 131.490 um
+   * - notch, width x height
+     - 68.364 x 45.900 um
+     - 68.364 x 59.130 um
+   * - payload pin row, centre of the M5 pins
+     - y = 46.196 um
+     - y = 59.426 um
+   * - strip above the notch (68.364 x 13.230 um)
+     - the block's, crossed only by the payload wires on M5
+     - the framer's, with nothing of the block in it
+   * - M9 straps west of the notch corner
+     - end 0.2 um above y = 45.900 um
+     - end 0.2 um above y = 59.130 um
+   * - area of the L
+     - 19,342 um2
+     - 18,438 um2
+
+Every pin on the north, east and outer west edges, and every macro, is at the same place in
+both. The payload pins keep their order and x positions and move up by 13.230 um.
+
 Views
 =====
 
@@ -65,21 +101,121 @@ M5, so that the later revision can hand it to the framer.
 Clocks and constraints
 ======================
 
-``clk`` and ``hclk`` are asynchronous. Port budgets count from the mean clock arrival at the
-block's registers, so the level above must time the block's ports against the clock tree's
-latency in the views. The register files are clocked ahead of the flops by their own clock
+``clk`` and ``hclk`` are asynchronous. Both enter on the north edge, and each has its own tree
+inside the block. The register files are clocked ahead of the flops by their own clock
 branches. ``scan_en`` is 0 in functional mode and 1 in shift mode, where both clocks run at
 10 ns.
 
-The register handshake between the two clocks holds only while ``clk`` is fast against
-``hclk``. Its period must stay below three quarters of the ``hclk`` period (1.875 ns with
-``hclk`` at 400 MHz), and the block is specified for ``clk`` periods up to 1.5 ns. A slower
-``clk`` can let an acknowledge left over from a fabric reset end the first register access
-after it. The specification derives the limit in section Core-bound handshake.
+Every port budget counts from the mean arrival of its clock at the block's registers on port
+paths, not from the clock port. An input delay of 350 ps therefore means data valid 350 ps
+after the mean arrival at the payload pin registers, and the level above must add the block's
+clock latency from the timing models when it times the framer and the mapper against the
+block. In the sign-off run the mean arrival of ``clk`` at those registers was
+354 ps after the ``clk`` port at SS and 163 ps at FF (run F4).
+
+The block was closed with these port delays, each against the mean arrival of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 34
+
+   * - Ports
+     - Maximum
+     - Minimum
+     - Asks of the level above
+   * - ``pl_data``, ``pl_valid`` in
+     - 350 ps
+     - 0 ps
+     - the framer's data is valid 350 ps after the block's clock and may change right at it
+   * - ``pl_ready`` out
+     - 350 ps
+     - 0 ps
+     - the framer captures with 650 ps of the period and needs no hold beyond the block's clock
+   * - ``row_data``, ``row_valid``, ``row_period_start`` out, 10 fF
+     - 500 ps
+     - 0 ps
+     - the mapper's route and setup fit in 500 ps, and it needs no hold beyond the block's clock
+   * - AHB-Lite in and out
+     - 1,100 ps
+     - 0 ps
+     - the fabric's paths fit in 1.1 ns of the 2.5 ns period each way
+   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out
+     - 40% of the period
+     - 0 ps
+     - the tester's paths fit in 40% of the shift period
+   * - ``rst_n`` in
+     - 1 ns to the first synchronizer stage
+     - none
+     - none, because the synchronizer resolves any arrival
+
+A minimum delay of 0 ps means that the block met hold with the framer's data changing at the
+block's mean clock arrival, and that the framer and the mapper must take no hold time beyond
+that arrival. The level above keeps its clock skew between the block and those partners inside
+their own hold margins. Every input is driven by a BUFx2 cell and every output has a 5 fF load
+unless the table says otherwise.
+
+Register files
+==============
+
+The fifteen register files have typical-only timing and power views in the kit. Every figure
+that rests on them is an estimate: the read, address and write paths at SS and FF (timed with a
+10% derate on the files), the files' share of the block's power (each file counts its Liberty
+power and the specification's 3.5 or 2.5 mW), the currents of the static drop analysis, and the
+arcs of the timing models that pass through a file. Real memories need their own views at SS
+and FF, and the block's paths to them timed again.
 
 Power
 =====
 
-The supply pins are the vertical M9 straps of VDD and VSS. The level above joins them from its
-own grid. The block's static drop adds to that of the level above, so the chip's drop limit
-must be shared out between the levels.
+The supply pins are the vertical M9 straps of VDD and VSS, 1.6 um wide, one strap of each net
+every 8.72 um, with four added 0.48 um straps over the two 64x64 register files. The level
+above joins each strap from its own grid, because the block's drop was measured with every
+strap fed.
+
+The specification allows 3% static drop per rail. The sign-off measures the drop at the
+typical supply of 0.7 V, where the limit is 21 mV, and the block's own drop comes on top of
+that of the level above. The rest of the limit is left for the level above. Run F4 measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Rail
+     - Block's drop
+     - Limit
+     - Left for the level above
+   * - VDD
+     - 2.13% (14.9 mV)
+     - 3% (21 mV)
+     - 0.87% (6.1 mV)
+   * - VSS
+     - 1.92% (13.4 mV)
+     - 3% (21 mV)
+     - 1.08% (7.6 mV)
+
+The framer-growth revision has the same drop, because it moves no cell and keeps every strap
+east of the notch corner. Its straps west of the corner end at the new notch edge.
+
+Restrictions
+============
+
+* ``clk`` must run at 1.5 ns or faster against ``hclk`` at 400 MHz. The register handshake
+  between the clocks holds only while the ``clk`` period stays below three quarters of the
+  ``hclk`` period (1.875 ns at 400 MHz). A slower ``clk`` can let an acknowledge left over from a
+  fabric reset end the first register access after it. The specification derives the limit in
+  section Core-bound handshake.
+* ``hresetn`` must be deasserted synchronously to ``hclk``, as AMBA defines it, because it is
+  used without a synchronizer.
+* ``rst_n`` must stay low for at least two ``clk`` cycles with ``clk`` running, because the core
+  reset synchronizer has no reset of its own and takes the reset from its first stage.
+* ``scan_en`` must be held at 0 in functional mode. The block was timed with it at 0 in func and
+  at 1 in shift.
+* The level above places nothing in the block's outline and routes nothing over it. The
+  abstract obstructs every layer over the L.
+* In the base revision the strip above the notch belongs to the block. The framer may reach the
+  payload pins only through the open M5 columns under them, and places and routes nothing else
+  above y = 45.900 um. In the framer-growth revision the same holds from y = 59.130 um.
+* The chip's static drop limit is shared between the levels. The level above may add at most
+  the share in the table above.
+* Each of the two instances needs its own clock trees from the chip, balanced to the block's
+  clock latency in the timing models of the corner being timed.

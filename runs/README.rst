@@ -160,3 +160,93 @@ Area is standard-cell area without macros, taps or fill.
      - 0 (router)
      - 4,645
      - grid_drop_fix.rst
+   * - W0 base with the region reports
+     - a1274c1
+     - GDS
+     - +42.2 (flow)
+     - 0
+     - +9.5 (flow)
+     - 2 gcells after repair, in the pin band, closed by the detailed route
+     - 0 (router)
+     - 4,566
+     - west_arm_density.rst
+   * - W1 80% over the whole west arm
+     - a1274c1 with the setting
+     - global route
+     - +22.6 (global route)
+     - 0
+     - not read
+     - 64 gcells after repair
+     - not routed
+     - n/a
+     - west_arm_density.rst
+   * - W2 60% over the payload pin band
+     - 364fa79
+     - GDS, slack and electrical checks
+     - +93.4
+     - 0
+     - +8.4
+     - 32 gcells after repair, at the arm's east end and the notch corner, closed by the detailed route
+     - 0 (router)
+     - 4,607 (flow)
+     - west_arm_density.rst
+   * - W3 pin registers held in the band
+     - a1274c1 with the setting
+     - global route
+     - +19.1 (global route)
+     - 0
+     - not read
+     - 43 gcells after repair
+     - not routed
+     - n/a
+     - west_arm_density.rst
+   * - W4 pin and E1 registers held in the band
+     - a1274c1 with the setting
+     - global route
+     - +16.5 (global route)
+     - 0
+     - not read
+     - 190 gcells after repair
+     - not routed
+     - n/a
+     - west_arm_density.rst
+   * - W5 W2 and W3 together
+     - a1274c1 with the setting
+     - global route
+     - +6.7 (global route)
+     - 0
+     - not read
+     - 47 gcells after repair
+     - not routed
+     - n/a
+     - west_arm_density.rst
+   * - E2 ECO with the blockage fix, on the base of b4cf2b0
+     - f953cae
+     - frozen, placement, goals, slack checks
+     - +58.6
+     - 0
+     - +5.0
+     - incremental
+     - 0 (router)
+     - 4,608
+     - eco_framer_growth.rst
+   * - T1 make signoff of both revisions, clean clone, base of F3
+     - 3fafcc7
+     - base SIGNOFF PASS, ECO failed the record check only (new goal figure not yet recorded)
+     - +58.6
+     - 0
+     - +5.0 (ECO), +9.1 (base)
+     - incremental (ECO)
+     - 0
+     - 4,608
+     - signoff_both.rst
+   * - F4 make signoff of both revisions with --record, clean clone
+     - 8a8e296
+     - SIGNOFF PASS, both
+     - +93.4 (base), +100.0 (ECO)
+     - 0
+     - +8.4
+     - 32 gcells closed by the detailed route (base), 783 nets rerouted (ECO)
+     - 0
+     - 4,649
+     - signoff_both.rst

@@ -134,6 +134,42 @@ Every payload path lost about 3.5 ps (median), the delay of the strip crossing. 
 met, but a change that shortens these wires further or speeds the corner's clock leaves nothing
 to spare, and a repair would add hold delay on the payload pin registers.
 
+On the placement of run W2 the payload inputs no longer set the ECO's hold. The partial blockage
+over the pin band draws the pin registers further from their pins (31.2 um on average against
+25.9 um), and the payload inputs carry 1,830 hold buffers against 1,441. In run F4 the worst
+hold of both revisions is +8.4 ps on a scan path, and the payload inputs were read separately in
+an OpenROAD session on the sign-off's database, FF parasitics and func constraints of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload inputs at FF, func, run F4
+     - Base
+     - ECO
+   * - worst hold slack
+     - +18.0 ps (``pl_data[483]``)
+     - +12.9 ps (``pl_data[370]``)
+   * - median of 706
+     - +27.0 ps
+     - +22.0 ps
+   * - ``pl_data[370]``: port net load and delay
+     - 15.24 fF, 23.5 ps
+     - 12.77 fF, 20.6 ps
+   * - ``pl_data[370]``: hold buffer and input buffer
+     - 30.2 ps, 14.2 ps
+     - 28.2 ps, 14.0 ps
+   * - ``pl_data[370]``: capture clock at the pin register
+     - 194.0 ps
+     - 197.3 ps
+   * - ``pl_data[370]``: hold slack
+     - +21.9 ps
+     - +12.9 ps
+
+The port wire loses the 13.2 um of the strip crossing, which takes 5.2 ps from the input-to-D
+delay. The router also rerouted the clock leaf net of that pin register's bank, one of the 783
+nets it touched, and the slew at the register's clock pin rose from 25.8 to 33.0 ps, which
+makes the capture clock 3.3 ps later.
+
 Checks of the ECO
 -----------------
 
@@ -180,9 +216,9 @@ placement, which fails on any moved cell, and by the floorplan check. Its ``util
 check's. That figure leaves out taps (47.3%), where the ECO script's own 47.9% counts them.
 
 Scan shift on the ECO netlist passed (12 chains, 6,242 flops, 658 cycles), and its SLVT share is
-0.41%. The four-state and latency checks simulate the RTL and do not depend on the outline. The
-four-state bench was also run once by hand on the ECO netlist, with a file list of the netlist
-and the cell models in place of the RTL list, and passed (1,191 rows, no unknown output).
+0.41%. The latency check simulates the RTL and does not depend on the outline. The four-state
+bench was first run by hand on the ECO netlist and passed (1,191 rows, no unknown output). It
+is now a step of ``make signoff`` on both final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -202,5 +238,5 @@ and the cell models in place of the RTL list, and passed (1,191 rows, no unknown
    * - ``check_floorplan.py --eco``, ``strip_nets.py --eco``, scan shift
      - 16 s, 10 s, 3 s
 
-Not run: ``make signoff`` as one command with these steps, and the whole ECO sign-off after the
-blockage change (its DEF differs from run E1's only in the ``BLOCKAGES`` section).
+``make signoff`` with these steps ran as one command in run F4, on the placement of run W2, and
+both configurations passed (record "Sign-off of both revisions").

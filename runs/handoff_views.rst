@@ -3,7 +3,7 @@ Hand-off views
 ==============
 
 ``make views`` was run on a build of the base and the ECO at commit b4cf2b0, with the view
-scripts of commit b002ef2. It writes the views of the base into ``build/views/base`` and those
+scripts of commit 02ac738. It writes the views of the base into ``build/views/base`` and those
 of the framer-growth revision into ``build/views/eco``, then loads each view in a fresh session and compares it with that
 revision's routed DEF. The whole target took about 6 minutes on 4 threads, the ECO's own rerun
 and the two GDS merges included. Writing one revision's views takes about a minute and checking

@@ -16,7 +16,7 @@ Cause
 -----
 
 The arm was not dense as a whole but along the strip's top edge. In run W0, the base of
-b4cf2b0 rebuilt at 1b45442 with the new reports and with the same figures, the pin band was
+b4cf2b0 rebuilt at a1274c1 with the new reports and with the same figures, the pin band was
 placed at 41.6%, with squares at 64% to 78% after the global route, while the arm's north-west
 corner under L0.1 held almost no cells. The band's pin density was 8.57 pins/um2 against the
 block's 6.82, and its densest square 20.6, three times the block. Both gcells that still

@@ -97,8 +97,9 @@ as built, and the column before it the test or run that shows it, with its resul
      - run W2: the west arm is placed at 31.8% against a block average of 33.5% and the pin
        band at 26.7% (37.9%, 33.4% and 41.6% before, run W0). After the global route 32
        gcells at the arm's east end and the notch corner overflow, 30 of them by one track,
-       and the detailed route closes them all. The ECO rebuilt on W2 routes with 0 violations
-     - fixed
+       and the detailed route closes them all. Both revisions on this placement pass sign-off
+       with 0 router violations (run F4)
+     - fixed in the design
    * - R8
      - A placement blockage alone leaves the strip free for routing, so lane 1 payload wires can
        cross it and end up in the framer's area after the ECO. A scan pin between 0.35 H and

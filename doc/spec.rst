@@ -606,7 +606,7 @@ In the framer-growth revision the notch top moves to the strip's top edge (59.13
 payload pins move up with it in the same order, and the straps west of the notch corner end
 0.2 um above the new edge. The moved pins lie over the lowest west-arm VSS rail, so that rail's
 via stacks keep only their M3 foot, joined on M3 to the stack of the next VSS rail two rows up.
-No cell moves, and cells, taps and macros take 47.9% of the new L. The revision is a script on
+No cell moves, and cells, taps and macros take 48.2% of the new L (run F4). The revision is a script on
 the routed base, described in ``eco/README.rst``.
 
 Banks and channels
@@ -775,8 +775,8 @@ Over the register files the stacks take four cuts on V4, V6, V7 and V8, with onl
 least width, because a file draws all its current through one stack a stripe under each strap.
 V5 stays one cut, which is all that the kit's rule makes between minimum-width M5 and M6. A
 64x64 file has only 18 stripes a net, so each gets one more 0.48 um strap of each net in the free
-gaps over it. With one-cut stacks the 64x64 files dropped 31 and 35 mV. The sign-off run F2
-measured 2.29% on VDD and 1.99% on VSS, with each file drawing its Liberty power and the
+gaps over it. With one-cut stacks the 64x64 files dropped 31 and 35 mV. The sign-off run F4
+measured 2.13% on VDD and 1.92% on VSS, with each file drawing its Liberty power and the
 specification's 3.5 or 2.5 mW.
 
 The limit is 3% static drop on VDD and on VSS, 18.9 mV at 0.63 V. The estimate uses the

@@ -34,9 +34,9 @@ Changes
    * - Payload nets
      - Wires removed and routed again by an incremental global and detailed route.
 
-No cell is added, moved or resized, and the clock tree is not touched. Cells, taps and macros
-take 47.9% of the new L (8,838 of 18,438 um2), and cells and macros without taps 47.3%, the
-figure that the floorplan check holds to 47% within 4 points.
+No cell is added, moved or resized, and the clock tree is not rebuilt. In run F4 cells, taps
+and macros take 48.2% of the new L (8,878 of 18,438 um2), and cells and macros without taps
+47.6%, the figure that the floorplan check holds to 47% within 4 points.
 
 Sign-off
 --------
@@ -50,7 +50,7 @@ frozen placement, which no moved cell passes, and on the floorplan check below.
 Own checks
 ----------
 
-``make signoff`` runs these on the ECO layout after its sign-off.
+``make signoff`` runs these on the ECO layout.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +70,13 @@ Own checks
    * - Scan shift
      - ``make verif-scan SCAN_NETLIST=build/eco/cibch_tx_eco.v``
      - Every chain shifts through the ECO netlist.
+   * - Four-state start-up
+     - ``make verif-four-state FOUR_STATE_NETLIST=build/eco/cibch_tx_eco.v``
+     - No control output of the ECO netlist is unknown after either reset.
    * - SLVT share
      - ``scripts/vt_share.py build/eco/cibch_tx_eco.v``
      - At most 32% of cells.
 
-The four-state and latency checks simulate the RTL alone, which the ECO does not change, so they
-run once, for the base.
+``make signoff`` runs ``make eco`` first and then both sign-off configurations side by side,
+so the own checks of both revisions run while the command works. The latency check simulates
+the RTL alone, which the ECO does not change, so it runs once, for the base.

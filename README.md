@@ -8,78 +8,87 @@ earlier rows held in ten delay lines on fifteen 1R1W register files and in two f
 every bit lies in two codewords. Control and status are on a 32-bit AHB-Lite port on its own
 clock. The block is L-shaped, with the framer in a south-west notch.
 
-![routed layout on the frozen outline](runs/layout_small.png)
+![routed base layout, register files in green, the framer's notch at the lower left](runs/layout_small.png)
 
-Both revisions are **signed off**. The base: `make signoff` on a clean clone of commit `20989cd`
-gave SIGNOFF PASS, and every check of the project's own passed (run F3 in `runs/`). The
-framer-growth ECO, a script on that routed base: SIGNOFF PASS for `signoff/cibch_tx_eco.toml`
-at commit `99b66c6` (run E1), with no cell added, moved or resized. Figures below come from F3
-unless a row names another run.
+**Release 1.0.** Both revisions, the base and the framer-growth ECO, are signed off.
+`make signoff RELEASE=1` on a clean clone of commit `079baa8` (run V1 in `runs/`) gave
+SIGNOFF PASS with the release bars for both sign-off configurations, with nothing open, and
+every own check of both revisions passed. The figures below come from that run, whose figures
+equal those recorded by run F4 (`runs/signoff.csv`).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | Framer growth |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +58.6 ps (func, SS, extracted, 5% OCV) | F3 |
-| Fabric clock | 400 MHz, asynchronous | met in the same run | F3 |
-| Scan shift | 100 MHz, 12 chains | setup slack +727 ps; 12 chains (68 fabric flops, 561 or 562 core flops each) shifted through the final netlist in simulation | F3 |
-| Hold | 8 ps uncertainty | +9.1 ps worst, both modes, FF | F3 |
-| Throughput | 706 payload bits per cycle | 706 | F3 (workload run) |
-| Payload to row | at most 7 cycles | 4 cycles | F3 |
-| SLVT share | at most 32% of cells | 0.41% of the final netlist | F3 |
-| Size | about 48,000 cells | 20,934 at synthesis, 28,454 placed with taps, fill and buffers | S2, F3 |
-| Utilization of the L | 44% at RTL freeze | 43.3% placed, outline 170.964 x 131.490 um | F3 |
-| Static IR drop | 3% per rail | 2.29% VDD, 1.99% VSS | F3 |
-| DRC, LVS, routing | clean | 0 router and DRC violations, LVS clean | F3 |
-| Power | | 161.3 mW at TT on the workload, 133.2 mW of it in the register files | F3 |
-| ECO revision | every target at about 47% | 47.9% of the new L; setup +58.6 ps, hold +5.0 ps, drop 2.29%; 742 nets rerouted, 0 cells moved or resized | E1 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +93.4 ps (func, SS, extracted, 5% OCV) | +100.0 ps |
+| Fabric clock | 400 MHz, asynchronous | setup slack +754.9 ps on `hclk` paths, +747.4 ps in the 1 ns bound between the clocks | same |
+| Scan shift | 100 MHz, 12 chains | setup slack +747.4 ps; 12 chains (68 fabric flops, 561 or 562 core flops each) shifted through the final netlist | same |
+| Hold | 8 ps uncertainty | +8.4 ps worst, both modes, FF | +8.4 ps |
+| Throughput | 706 payload bits per cycle | 706 (workload run) | 706 |
+| Payload to row | at most 7 cycles | 4 cycles | 4 cycles |
+| SLVT share | at most 32% of cells | 1.76% of the final netlist | 1.76% |
+| Size | about 48,000 cells; planned size 21,000 in the specification | 20,919 at synthesis, 28,922 placed without taps and fill | same cells |
+| Outline | L, 1.3:1, notch 40% W x 35% H; box at most 22,481 um2 | 170.964 x 131.490 um, notch 68.364 x 45.900 um, box 22,480 um2 | notch 68.364 x 59.130 um, same box |
+| Utilization | 44% at RTL freeze; about 47% after the ECO | 43.3% of the L | 47.6% of the new L (48.2% with taps) |
+| ECO changes | at most 15% of cells moved or resized, macros unmoved | | 0 cells added, moved or resized; 783 nets rerouted |
+| Static IR drop | 3% per rail | 2.13% VDD, 1.92% VSS | same |
+| DRC, LVS, routing | clean | 0 router and DRC violations, LVS clean | same |
+| Power | | 161.8 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 161.8 mW |
 
 ## Status
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
+  (`doc/design_review.rst`) and integration notes for both revisions (`doc/integration.rst`).
 - Reference model (`model/`) with its own test.
 - Full-size RTL (`rtl/`) at three parity stages, frozen as of commit `3d0b9d1`.
-- Self-checking testbench (`tb/`): twelve runs, 100% of lines and branches, 29 of 30 mutants
-  and 19 of 20 in control logic.
+- Self-checking testbench (`tb/`): twelve runs, among them a sweep of fabric resets across the
+  clock phase at the slowest allowed `clk`; 100% of lines and branches, 29 of 30 mutants and
+  19 of 20 in control logic.
 - Constraints for the func and shift modes (`constraints/`).
 - Floorplan on the frozen outline, pins, macro banks, power grid, taps, scan, clock trees,
-  routing, fill and GDS (`flow/`), and the hand-off views (`make views`).
-- Static IR drop, after the grid fix at the register files (run F2).
-- The framer-growth ECO (`eco/`, `make eco`, `signoff/cibch_tx_eco.toml`), signed off in run E1.
-- The project's own checks: scan shift, four-state start-up, latency and loop, SLVT share,
-  floorplan and strip net list.
+  routing, fill and GDS (`flow/`).
+- The west arm's density: a partial blockage over the payload pin band during global placement
+  places the arm at 31.8% against the block's 33.5% (run W2).
+- The framer-growth ECO (`eco/`, `make eco`, `signoff/cibch_tx_eco.toml`) with its own goals.
+- Hand-off views of both revisions (`make views`: GDS, abstract, Liberty at SS, TT and FF,
+  netlist, SPEF, SDC of each mode), each loaded and compared with its routed DEF.
+- The project's own checks, on both revisions where they depend on the outline: scan shift,
+  four-state start-up (RTL and both final netlists), latency and loop, SLVT share, floorplan
+  with the added M9 straps, and the strip and notch wiring.
 
-Open (each stands in `signoff/pending` with its figure):
-- The locked limits give a planned size of 96,000 cells, twice the requirements' 48,000.
-- The west arm is placed denser than the block average (37.9% against 33.4%).
+Open: nothing stands in `signoff/pending`.
 
 Known weaknesses:
-- The four-cycle hold-off after a fabric reset, which keeps a stale acknowledge from ending the
-  next access, holds only for `clk` periods up to 1.5 ns against `hclk` at 2.5 ns (review
-  finding R14, open). The run `test=fabric_reset_sweep` passes at 1.5 ns and fails at 4 ns.
-- The register files are clocked 38 to 100 ps ahead of the flops at SS but only 14 to 51 ps at
-  FF, and the final database of run R1 held 3,957 hold buffers, most on scan and payload-port
-  paths.
-- The register files have typical-only timing and power views, so their paths and power are
-  estimates.
-- Setup slack fell by 37 ps with the grid fix for the static drop (runs F1 and F2), and the
-  cause was not traced. Nothing in the flow checks that the four added M9 straps over the 64x64
-  register files exist.
-- The block's static drop leaves about 5 mV of the 21 mV limit to the level above.
-- The ECO's hold margin on the payload inputs is thin (+5.0 ps at FF), because the moved pins
-  shorten the payload wires. No hand-off views are written for the ECO outline yet, and
-  `make signoff` with the ECO included has not been run from a clean clone as one command (the
-  ECO's sign-off ran on the build of run F3).
+- The register handshake holds only for `clk` periods up to 1.5 ns against `hclk` at 2.5 ns
+  (review finding R14, open, fix deferred to a later revision). The run
+  `test=fabric_reset_sweep` passes at 1.5 ns and fails at 4 ns. The simulator has no
+  metastability, so the band from 1.875 to 3.75 ns rests on the derivation alone.
+- The register files have typical-only timing and power views, so their paths, their power,
+  the drop's currents and the timing models' arcs through them are estimates.
+- The final database holds 3,730 hold buffers, most on the payload and scan inputs. Two of them
+  (58 to 71 ps) sit on the worst setup path from `pl_valid`.
+- The density fix moved global-route overflow from 2 gcells in the pin band to 32 at the west
+  arm's east end and the notch corner. The detailed route clears them all.
+- The block's drop leaves 6.1 mV of VDD's and 7.6 mV of VSS's 21 mV to the level above.
+- The ECO's router rerouted 783 nets, clock leaf nets among them, which moved one pin
+  register's clock 3.3 ps later. In the ECO some payload nets reach their pins from below, so
+  the open M5 columns of the abstract hold the block's own wires.
+- The timing models leave out exceptions with `-to` or `-through` (the bounds between the
+  clocks), and no top level was built with the views.
+- The sign-off's proof against the RTL leaves 433 of 21,717 compare points to 20,000 random
+  cycles. Mutant survivors 5 and 99 only add loads or reads that no output uses.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model test, the function checks of the sign-off
 command (lock, design, bench, coverage, mutants), synthesis, the layout flow through placement,
 the scan shift, four-state and latency checks, the equivalence proof of the placed netlist, the
-early sign-off on the placed design and the floorplan check, and ends with a count of passed and failed steps. `make place` builds the
-placed design alone, and `make picture` draws it. `make signoff` rebuilds everything from a
-clean checkout to GDS, writes the hand-off views and runs the sign-off command and the
-project's own checks; it takes about 23 minutes.
+early sign-off on the placed design and the floorplan check, and ends with a count of passed
+and failed steps. `make place` builds the placed design alone, and `make picture` draws it.
+
+`make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the ECO on
+that base, the hand-off views of both revisions, both sign-off configurations side by side and
+every own check of both revisions. It takes about 40 minutes. `make signoff RELEASE=1` applies
+the release bars, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`.
 
 Results go to `build/`, which may be a link to a cache folder.
 

@@ -66,8 +66,11 @@ Known weaknesses:
   the drop's currents and the timing models' arcs through them are estimates.
 - The final database holds 3,730 hold buffers, most on the payload and scan inputs. Two of them
   (58 to 71 ps) sit on the worst setup path from `pl_valid`.
-- The density fix moved global-route overflow from 2 gcells in the pin band to 32 at the west
-  arm's east end and the notch corner. The detailed route clears them all.
+- The density fix holds at placement. After the clock tree and the hold repair the west arm is
+  again 0.9 points above the block (37.4% against 36.5% at global route, run F4), because hold
+  and clock buffers refill the pin band. The fix also moved global-route overflow from 2 gcells
+  in the pin band to 32 at the arm's east end and the notch corner, which the detailed route
+  clears.
 - The block's drop leaves 6.1 mV of VDD's and 7.6 mV of VSS's 21 mV to the level above.
 - The ECO's router rerouted 783 nets, clock leaf nets among them, which moved one pin
   register's clock 3.3 ps later. In the ECO some payload nets reach their pins from below, so

@@ -250,3 +250,13 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,649
      - signoff_both.rst
+   * - V1 release 1.0, make signoff RELEASE=1, clean clone
+     - 079baa8
+     - SIGNOFF PASS with the release bars, both
+     - +93.4 (base), +100.0 (ECO)
+     - 0
+     - +8.4
+     - as F4
+     - 0
+     - 4,649
+     - release_1_0.rst

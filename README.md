@@ -13,8 +13,8 @@ clock. The block is L-shaped, with the framer in a south-west notch.
 **Release 1.0.** Both revisions, the base and the framer-growth ECO, are signed off.
 `make signoff RELEASE=1` on a clean clone of commit `079baa8` (run V1 in `runs/`) gave
 SIGNOFF PASS with the release bars for both sign-off configurations, with nothing open, and
-every own check of both revisions passed. The figures below come from that run, whose figures
-equal those recorded by run F4 (`runs/signoff.csv`).
+every own check of both revisions passed (`runs/release_1_0.rst`). The figures below come from
+that run, and equal those that run F4 recorded in `runs/signoff.csv`.
 
 | Target | Specification | Base | Framer growth |
 |---|---|---|---|

@@ -158,6 +158,30 @@ with exit status 1, which stops ``make views``:
      FAIL pin pl_data[5]: abstract [('M5', 864, 46100, 888, 46292)] against DEF [('M5', 720, 46100, 744, 46292)]
      FAIL 1 pins differ in shape, layer or position from the DEF
 
+On the placement of run W2
+==========================
+
+``make signoff`` builds the views too, and a mismatch stops it before the sign-off command runs.
+In runs F4 and V1 both revisions' views were written on the placement of run W2 and checked with
+``0 mismatches``. The base's GDS had no shape where the abstract leaves a layer open, and the
+ECO's had 56 on M5, the block's own payload wires in the pin columns noted above. From run V1's
+``check.rpt``, identical for both revisions:
+
+.. list-table:: Clock to ``row_valid`` at 10 fF, rising output, early / late (ps), run V1
+   :header-rows: 1
+
+   * - Corner
+     - Base and ECO
+   * - SS
+     - 469.0 / 487.9
+   * - TT
+     - 322.5 / 334.8
+   * - FF
+     - 239.4 / 248.1
+
+The clock-to-output is about 20 ps later than on the earlier placement. Its cause was not
+traced.
+
 Not checked
 ===========
 

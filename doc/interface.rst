@@ -145,9 +145,10 @@ Ports
 The parameter ``PARITY_STAGES`` (2 or 3, default 3) sets the depth of the parity pipeline and
 changes only the row latency. The block is built with 3.
 
-At power-up both resets must be asserted with both clocks running for at least four cycles of
-the clock of each domain. ``pl_ready``, ``row_valid``, ``row_period_start``, ``hreadyout``,
-``hresp`` and ``hrdata`` are then defined.
+At power-up both resets must be asserted together, with both clocks running, for at least 7
+``clk`` cycles plus 3 ``hclk`` cycles (100 ns with both clocks at 10 ns). ``pl_ready``,
+``row_valid``, ``row_period_start``, ``hreadyout``, ``hresp`` and ``hrdata`` are then defined,
+and so is every later core-bound access. Release 1.0 needs four cycles of each clock.
 
 Payload interface
 =================
@@ -378,16 +379,23 @@ second with ``hreadyout`` 1 and ``hresp`` 1.
      - One wait state (``hresp`` 0), in which ``hwdata`` is checked, then the two ERROR cycles.
        Three cycles in all.
    * - Core-bound access, no earlier handshake closing
-     - Wait states, then one OKAY cycle. 5 to 7 cycles in all.
-   * - Core-bound access right after another one, or within 4 cycles after a fabric reset
-     - Waits first for the earlier handshake to close and for the settle count. At most 16
-       cycles in all.
+     - Wait states, then one OKAY cycle. At most 6 cycles plus 4 ``clk`` periods, 5 to 7
+       cycles at the specified clocks.
+   * - Core-bound access right after another one
+     - Waits first for the earlier handshake to close. At most 8 cycles plus 8 ``clk``
+       periods, 11 cycles at the specified clocks.
+   * - Core-bound access right after a fabric reset
+     - Waits first for the fabric reset flag's handshake. At most 12 cycles plus 13 ``clk``
+       periods, 17 cycles at the specified clocks.
    * - Core-bound access when the core enters reset
      - See the section Core-bound accesses.
 
 The cycles of a core-bound access are counted from the address phase to the edge that ends the
 data phase. They include two synchronizers in each direction, so the count depends on the phase
-of the two clocks, and a testbench must accept any count within the range.
+of the two clocks, and a testbench must accept any count within the range. The bounds hold for
+``clk`` from 1.0 to 10 ns against ``hclk`` from 2.5 to 10 ns, either one the faster, and with
+any synchronizer resolving a change a cycle late. The specification gives each bound with its
+derivation and the counts at other clock pairs (section Core-bound handshake).
 
 Core-bound accesses
 -------------------
@@ -396,18 +404,25 @@ An ERRINJ write and a ROWCOUNT read need the core. The fabric loads the request'
 position for a write) and raises a request. The core takes the request at a ``clk`` edge, acts on
 it and raises an acknowledge. When the fabric sees the acknowledge, it ends the data phase with
 OKAY (a read returns the snapshot in ``hrdata``) and drops the request. The core then drops the
-acknowledge. The fabric starts no other core-bound access until it sees the acknowledge low, nor
-within 4 cycles after a fabric reset ends, and it holds a new one in wait states until then.
+acknowledge. The fabric starts no other core-bound access until it sees the acknowledge low.
+After a fabric reset it first waits for the core to return its reset flag and for that return to
+fall, and it holds a new access in wait states until then.
 
 A core-bound access whose address phase falls while STATUS.CORE_RESET reads 1 ends with ERROR
 and sends nothing to the core. The flag stays visible to the fabric for a few cycles after the
 core has left reset, so right after a core reset an access may end with OKAY, and be carried
-out, or with ERROR, and not be. The order of the two is free. After a STATUS read has returned
-CORE_RESET = 0, every legal core-bound access ends with OKAY until the next core reset.
+out, or with ERROR, and not be. The order of the two is free. A core reset that follows the fall
+of an earlier one's flag closely is held back until that flag's return has fallen, so
+STATUS.CORE_RESET can read 0 for a few cycles while such a reset waits. A STATUS read whose
+address phase comes at least 8 ``hclk`` cycles plus 3 ``clk`` cycles after the last ``clk`` edge
+at which the core was in reset shows every such flag. If it returns CORE_RESET = 0, every legal
+core-bound access after it ends with OKAY until the core is reset again.
 
 If the core enters reset while a core-bound access waits, the access ends with OKAY when the
-acknowledge reaches the fabric first and with ERROR otherwise. Either way it ends within 8
-``hclk`` cycles after the first ``clk`` edge at which the core is in reset. The reset drops what
+acknowledge reaches the fabric first and with ERROR otherwise. Either way it ends within 10
+``hclk`` cycles plus 3 ``clk`` cycles after the first ``clk`` edge at which the core is in reset
+(12 ``hclk`` cycles at the specified clocks). An access that ends with ERROR has no effect in
+the core. The reset drops what
 the request set, so a pending insertion is lost. A ROWCOUNT read that ends with OKAY returns the
 snapshot taken before the reset.
 
@@ -450,12 +465,16 @@ Collisions and order
        request low, so the fabric always sees it. The access ends with ERROR (or OKAY if the
        acknowledge came first) within the bound, and the old request is never carried out
        after the reset.
+   * - A second core reset while the return of the first one's flag falls
+     - Recorded, and the flag rises once the return has fallen. The core takes no request in
+       between, so a waiting access ends with ERROR and is not carried out.
    * - A core-bound access right after the core leaves reset
      - OKAY and carried out, or ERROR and not carried out. The order is free. ERROR whenever
        STATUS.CORE_RESET reads 1 at the address phase.
    * - A fabric reset while the core captures held data
-     - The held data has no reset and changes only at the edge that raises a request, so it is
-       stable while the core may capture it. The core inserts at the requested position or, if
+     - The held data has no reset and changes only at the edge that raises a request, and no
+       request is raised after the reset until the core has returned the fabric reset flag, so
+       the data is stable while the core may capture it. The core inserts at the requested position or, if
        the request fell before the core took it, not at all. The bus transfer is abandoned by
        the reset, and ERRINJ reads 0 after it even when the insertion is carried out.
    * - An ERRINJ write that the core took just before a fabric reset

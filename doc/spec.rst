@@ -285,12 +285,14 @@ reset.
      - ``rst_n``
      - three stages without reset, core reset = NOT stage 3
      - pipeline valid bits, row counter, reduction-stage and write-stage row numbers,
-       first-period flag (set), count of rows sent, pending error insertion, acknowledge, core
-       reset flag (set), ``row_valid``, ``row_period_start``, and ``pl_ready`` through stage 2
+       first-period flag (set), count of rows sent, pending error insertion, acknowledge,
+       ``row_valid``, ``row_period_start``, and ``pl_ready`` through stage 2. It sets the core
+       reset flag or records itself, as the section Core-bound handshake gives.
    * - fabric
      - ``hresetn``
      - none, deasserted synchronously to ``hclk`` as AMBA defines it
-     - CTRL, ERRINJ read-back, request, transfer state, ``hrdata``, settle count (set to 4)
+     - CTRL, ERRINJ read-back, request, transfer state, ``hrdata``, fabric reset flag (set),
+       core flag return
 
 ``hresetn`` has no synchronizer because one would hold the slave in reset for two cycles in
 which a master may already start a transfer. It is timed as an AHB input.
@@ -351,18 +353,6 @@ and acknowledge handshake with held data. No Gray code is used.
      - ``hclk`` to ``clk``
      - two-flop synchronizer
      - every edge
-   * - core reset flag
-     - ``clk`` to ``hclk``
-     - two-flop synchronizer
-     - every edge
-   * - returned flag
-     - ``hclk`` to ``clk``
-     - two-flop synchronizer
-     - every edge
-   * - error pending
-     - ``clk`` to ``hclk``
-     - two-flop synchronizer
-     - every edge
    * - request
      - ``hclk`` to ``clk``
      - two-flop synchronizer
@@ -371,64 +361,225 @@ and acknowledge handshake with held data. No Gray code is used.
      - ``clk`` to ``hclk``
      - two-flop synchronizer
      - every edge
+   * - core reset flag
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer
+     - every edge
+   * - core flag return
+     - ``hclk`` to ``clk``
+     - two-flop synchronizer
+     - every edge
+   * - fabric reset flag
+     - ``hclk`` to ``clk``
+     - two-flop synchronizer
+     - every edge
+   * - fabric flag return
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer
+     - every edge
+   * - error pending
+     - ``clk`` to ``hclk``
+     - two-flop synchronizer
+     - every edge
    * - ERRINJ position and write bit
      - ``hclk`` to ``clk``
      - 11 held flops
-     - at the edge that raises the request, while the request and the synchronized
-       acknowledge are low
+     - at the edge that raises the request
    * - ROWCOUNT snapshot
      - ``clk`` to ``hclk``
      - 32 held flops
      - at the edge at which the core takes a read request
 
-No flop in this table has a reset. A reset of one domain therefore never makes it forget what
-the other domain still shows. In particular the acknowledge synchronizer keeps an acknowledge
-raised before a fabric reset, and the fabric starts no core-bound access until it reads low.
+No synchronizer has a reset, so a reset of one domain never makes it forget what the other
+domain still shows. A synchronizer output that has fallen stays low until its input rises again.
+
+Every bound below allows each synchronizer to resolve a change one cycle late. A change at an
+input is then seen by the logic behind the synchronizer at the third or fourth edge of that
+logic's clock after the change, so it is seen more than 2 and at most 4 periods later.
 
 Core-bound handshake
 --------------------
 
-The fabric raises the request in the data phase of an ERRINJ write or a ROWCOUNT read, at an
-edge at which the request, the synchronized acknowledge and the synchronized core reset flag are
-all low and the settle count below has run out. It loads the held data at the same edge. The
-core takes the request at a ``clk`` edge at which its synchronized request is 1, its
-acknowledge is 0 and its core reset flag is clear, then acts (sets the pending insertion or
-takes the ROWCOUNT snapshot) and raises the acknowledge. The fabric ends the access with OKAY
-when it sees the acknowledge, and drops the request. The core drops the acknowledge when it sees
-the request low.
+The fabric raises the request in the data phase of an ERRINJ write or a ROWCOUNT read and loads
+the held data at the same edge. The core takes the request at a ``clk`` edge at which its
+synchronized request is 1 and its acknowledge, its core reset flag and its recorded core reset
+are all 0. It then acts (sets the pending insertion or takes the ROWCOUNT snapshot) and raises
+the acknowledge. The fabric ends the access with OKAY when it sees the acknowledge, and drops
+the request. The core drops the acknowledge when it sees the request low.
 
-A settle count holds every request back until at least 4 ``hclk`` cycles after a fabric reset
-ends. The core can still take a request in the first ``clk`` cycles after a fabric reset has
-dropped it, and the acknowledge then rises and falls while the fabric's request is low. Without
-the count, that acknowledge could complete the next access before the core had acted on it.
+The fabric raises the request only at an edge at which all of these are 0: the request, the
+synchronized acknowledge, the synchronized core reset flag, the fabric reset flag and the
+synchronized return of the fabric reset flag. Until then the access waits in the data phase.
 
-The count is long enough only while ``clk`` is fast against ``hclk``. In the worst case the
-fabric reset is low at a single ``hclk`` edge H0, which drops the request, and H1 to H5 are the
-edges after it. The request synchronizer may need one extra ``clk`` cycle to resolve, so the
-core can still take the request at the third ``clk`` edge after H0, and the acknowledge raised
-there falls at the fourth, no later than H0 + 4 Tclk (Tclk and Thclk are the ``clk`` and
-``hclk`` periods). The settle count runs out at H4, and the fabric raises a new request at H5 if
-the first stage of its acknowledge synchronizer sampled the acknowledge low at H3. That stage
-must then sample it low at H4 and later, or the old acknowledge ends the new access. An
-acknowledge sampled high at H3 is harmless, because the fabric then waits for it to read low.
-With one extra ``hclk`` cycle in the acknowledge synchronizer as well, the acknowledge must have
-fallen by H3, which gives 4 Tclk < 3 Thclk, or Tclk < 1.875 ns against ``hclk`` at 2.5 ns. The
-handshake is therefore specified for ``clk`` periods up to 1.5 ns, where the acknowledge falls
-at least 1.5 ns before H3 (3.5 ns at the specified 1.0 ns). The run ``test=fabric_reset_sweep``
-passes at that period and fails at 4 ns, and the simulator, which has no metastability, can show
-the fault only with ``clk`` slower than 3.75 ns (1.5 Thclk).
+Each domain's reset flag is a four-phase handshake with the other domain. The flag rises on a
+reset, the other domain returns it once it has seen the flag and holds nothing from before it,
+the flag falls on the return, and the return falls when the other domain sees the flag fall. A
+return is therefore raised only while the returning side has no request or acknowledge
+outstanding, and no request from before a reset is carried out after the flag has fallen,
+whatever the ratio of the clock periods.
 
-The core reset flag is set by a core reset. It clears at a ``clk`` edge at which the core is out
-of reset, the flag returned by the fabric through its synchronizer is 1 and the synchronized
-request is 0. While it is set the core takes no request. If the fabric sees the flag before or
-while it waits, it ends the access with ERROR, drops the request and starts no other core
-access until the acknowledge reads low. A waiting access therefore ends within 8 ``hclk``
-cycles after the first ``clk`` edge at which the core is in reset, with OKAY if the acknowledge
-arrived first. The design needs at most 6 ``hclk`` edges, which are up to three for the
-flag's synchronizer, one to leave the wait and two for the ERROR response. No request from before
-a core reset is carried out after it. A second core reset that follows the first before its
-returned flag has fallen, with no access waiting, can clear without STATUS.CORE_RESET showing it.
-No request is exposed by that, because none was raised.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Flop
+     - Clock
+     - Rises
+     - Falls
+   * - fabric reset flag
+     - ``hclk``
+     - at every edge with ``hresetn`` low
+     - at an edge at which the synchronized fabric flag return is 1 and the synchronized
+       acknowledge is 0
+   * - fabric flag return
+     - ``clk``
+     - loads (synchronized fabric flag AND NOT synchronized request AND NOT acknowledge) at
+       every edge
+     - as loaded
+   * - core reset flag
+     - ``clk``
+     - at an edge at which the core is in reset, or holds a recorded core reset, and the
+       synchronized core flag return is 0
+     - at an edge at which the core is out of reset, holds no recorded core reset, the
+       synchronized core flag return is 1 and the synchronized request is 0
+   * - recorded core reset
+     - ``clk``
+     - at an edge at which the core is in reset, the core flag is 0 and the synchronized core
+       flag return is 1
+     - when the core flag rises
+   * - core flag return
+     - ``hclk``
+     - loads (synchronized core flag AND NOT request) at every edge, and 0 while ``hresetn`` is
+       low
+     - as loaded
+
+A core reset that finds the core flag's return still high, because the flag of an earlier core
+reset has just fallen, must not set the flag at once, or the old return would clear it before
+the fabric had seen it. It is recorded instead and sets the flag when the return has fallen.
+The core takes no request while a reset is recorded. While the core is in reset the flag never
+falls.
+
+The core flag return comes from a flop of its own rather than from the synchronized flag, so it
+rises at least one ``hclk`` cycle after the request has fallen. The core's two synchronizers can
+then not show the return before the request's fall, even with one of them a cycle late.
+
+A core-bound access during a core reset still ends with ERROR. If the fabric sees the core flag
+before or while it waits, it ends the access with ERROR and drops its request. An access that
+ends with ERROR has no effect in the core, and an access that ends with OKAY is carried out
+exactly once. A request that the core takes just before a fabric reset is carried out, although
+the reset cuts the bus transfer short.
+
+Access lengths and reset waits
+------------------------------
+
+Tclk and Thclk are the ``clk`` and ``hclk`` periods. The handshake holds for ``clk`` from 1.0 to
+10 ns against ``hclk`` from 2.5 to 10 ns, with either one the faster, and the bounds below hold
+over that range. An access is counted from its address phase A to the ``hclk`` edge that ends
+its data phase, in ``hclk`` cycles. The bounds are times, and the cycle count is the whole
+number of ``hclk`` cycles within them.
+
+A request raised at an edge R is seen by the core within 4 Tclk. The acknowledge that the core
+raises there is seen by the fabric within 4 Thclk, and the OKAY cycle follows, so the access
+ends within R + 5 Thclk + 4 Tclk. The waits that can hold R back are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Wait
+     - Bound
+   * - none (the flags and the earlier handshake are closed)
+     - R = A + Thclk
+   * - acknowledge of the previous core-bound access, which dropped its request at edge D
+     - R ≤ D + 4 Thclk + 4 Tclk. The core sees the request low within 4 Tclk after D and
+       drops the acknowledge, and the fabric sees that within 4 Thclk.
+   * - fabric reset whose last edge with ``hresetn`` low is F
+     - R ≤ F + 8 Thclk + 9 Tclk. The core sees the reset's drop of the request and of any
+       acknowledge to it within 5 Tclk and returns the flag, the fabric sees the return
+       within 4 Thclk and clears the flag, the core sees that within 4 Tclk and drops the
+       return, and the fabric sees that within 4 Thclk.
+   * - core reset
+     - The access ends with ERROR, or with OKAY if the acknowledge came first (below).
+
+The access lengths that follow from these bounds are below. The middle column is for an access
+whose address phase is the edge that ends the previous access, and the last column for one whose
+address phase is the first edge after F. An access whose address phase comes later ends within
+the later of its own bound without a wait and the end that the column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - ``clk``
+     - ``hclk``
+     - No wait, 6 Thclk + 4 Tclk
+     - Right after another access, 8 Thclk + 8 Tclk
+     - After a fabric reset, 12 Thclk + 13 Tclk
+   * - 1.0 ns
+     - 2.5 ns
+     - 5 to 7 cycles
+     - 11 cycles
+     - 17 cycles
+   * - 1.5 ns
+     - 2.5 ns
+     - 6 to 8 cycles
+     - 12 cycles
+     - 19 cycles
+   * - 4 ns
+     - 2.5 ns
+     - 8 to 12 cycles
+     - 20 cycles
+     - 32 cycles
+   * - 10 ns
+     - 2.5 ns
+     - 13 to 22 cycles
+     - 40 cycles
+     - 64 cycles
+   * - 1.0 ns
+     - 10 ns
+     - 5 to 6 cycles
+     - 8 cycles
+     - 13 cycles
+   * - 10 ns
+     - 10 ns
+     - 7 to 10 cycles
+     - 16 cycles
+     - 25 cycles
+
+An access without a wait takes at least 4 Thclk + 2 Tclk, because every synchronizer takes more
+than two periods, so the shortest count is the first whole number of cycles above that.
+
+Let C be the first ``clk`` edge at which the core is in reset. The fabric sees the core flag
+within 4 Thclk after the flag rises, ends a waiting access with the two ERROR cycles and drops
+the request. The flag rises at C unless the return of an earlier flag is still high, and then
+within 4 Thclk + 3 Tclk after C, because the earlier flag fell before C. A core-bound access that
+waits when the core enters reset therefore ends within 10 Thclk + 3 Tclk after C, with OKAY if
+the acknowledge reaches the fabric first and with ERROR otherwise.
+
+The flag falls within 5 Thclk + 4 Tclk after it rose, or at the first edge after the core
+leaves reset if that is later. The fabric sees it fall within 4 Thclk more, and a core-bound
+access after that ends with OKAY unless the core is reset again. A core-bound access whose
+address phase falls while STATUS.CORE_RESET reads 1 ends with ERROR in two cycles.
+
+At power-up both resets must be low together, with both clocks running, for at least 7 Tclk +
+3 Thclk (100 ns at 10 ns for both clocks). The core reset reaches the acknowledge in 4 ``clk``
+cycles, and each flag and its return are then defined within 3 more cycles of each clock.
+A shorter ``hresetn`` leaves the fabric flag undefined in four-state simulation, and the first
+core-bound access then drives ``hreadyout`` undefined.
+
+Release 1.0
+-----------
+
+Release 1.0 has no fabric reset flag and no recorded core reset. It holds the first request
+after a fabric reset back with a settle count of 4 ``hclk`` cycles, and the fabric returns the
+core flag straight from the flag's synchronizer. The settle count covers a request that the
+reset cut short only while 4 Tclk < 3 Thclk, so release 1.0 is specified for ``clk`` up to
+1.5 ns against ``hclk`` at 2.5 ns. Its core flag return can rise at the same ``hclk`` edge as a
+new request, and at the specified clocks a core whose return synchronizer resolves a cycle before
+its request synchronizer then clears the flag and carries out an ERRINJ write that the fabric
+has already ended with ERROR. A second core reset during the fall of the first one's return can
+do the same when ``clk`` is slower than ``hclk``. Release 1.1 removes the settle count and makes
+both flags four-phase handshakes as above.
 
 Error insertion
 ===============
@@ -465,19 +616,41 @@ Short core reset during a register access
     The fabric waits for the acknowledge of a core-bound access. ``hclk`` edges are at 0, 2.5,
     5, 7.5, 10 and 12.5 ns, ``clk`` edges at 0.3, 1.3 and 2.3 ns, and the core is in reset at
     0.3 and 1.3 ns only. Without more, the reset would end before the fabric sampled it, and at
-    2.3 ns the core would take the old request, which is still high. The core reset flag, set at
-    0.3 ns, therefore stays set until the fabric has returned it and the synchronized request is
-    low. The fabric sees the flag after its two synchronizer stages (at 5 ns), leaves the wait at
-    7.5 ns and drops the request, and the ERROR response ends the access at 12.5 ns, the fifth
-    ``hclk`` edge after 0.3 ns. The core clears the flag only after it has seen the request low,
-    so the old request is never carried out.
+    2.3 ns the core would take the old request, which is still high. The core reset flag rises
+    at 0.3 ns, because its return is low, and the core takes no request while it is set. The
+    fabric's synchronized flag rises at 5 ns, the fabric leaves the wait at 7.5 ns and drops the
+    request, and the ERROR response ends the access at 12.5 ns. The core flag return rises at
+    10 ns, one cycle after the request fell, and the core clears the flag at 12.3 ns, when it
+    sees the return with the request already low. The old request is never carried out.
+
+Second core reset during the fall of the return
+    ``clk`` runs at 10 ns against ``hclk`` at 2.5 ns. A first core reset's flag has just fallen
+    while the core's synchronized return is still 1, and the fabric, which has seen the flag
+    fall, raises an ERRINJ request. A one-edge core reset then finds the return high. Setting
+    the flag at once would let the old return clear it at the next edge, before the fabric had
+    seen it, and the core would then take the request that the fabric is about to end with
+    ERROR. The reset is recorded instead, the core takes no request while it is recorded, and
+    the flag rises when the return has fallen. The fabric sees the flag and ends the write with
+    ERROR, and the flag falls only after the return of this second flag.
+
+Core flag return and a new request
+    ``clk`` runs at 1 ns against ``hclk`` at 2.5 ns. A one-edge core reset sets the flag just
+    after the address phase of an ERRINJ write. The fabric raises the request and sees the flag
+    at the same edge or the next one. The return comes from its own flop and rises only at an
+    edge at which the request is already low, so the core sees the request fall no later than
+    it sees the return rise, even when its return synchronizer resolves a cycle before its
+    request synchronizer. The core therefore clears the flag only with the request low, and
+    does not carry out the write that ended with ERROR. STATUS.ERR_PENDING stays 0.
 
 Fabric reset while the core captures held data
-    A fabric reset drops the request while the core's synchronizer may still show it high for two
-    or three ``clk`` edges, at which the core can still take it. The held data flops have no reset
-    and load only at the edge that raises a request, after the settle count has run out and
-    while the synchronized acknowledge is low. The core therefore inverts the requested bit or
-    none, never a bit of a mixed position.
+    A fabric reset drops the request while the core's synchronizer may still show it high for
+    two or three ``clk`` edges, at which the core can still take it. The held data flops have no
+    reset and load only at the edge that raises a request. After the reset no request is raised
+    until the core has returned the fabric reset flag, which it does only once it sees the
+    request low and its acknowledge is low, and until that return has fallen again. The core
+    therefore inverts the requested bit or none, never a bit of a mixed position, and a late
+    acknowledge of the old request can never end a new access. This holds for any ratio of the
+    clock periods.
 
 ``pl_ready`` at the first edge of a core reset
     ``pl_ready`` is computed from the second stage of the reset synchronizer, so it is already
@@ -491,6 +664,15 @@ Core reset after the core took a ROWCOUNT read
     synchronizer, so the access can still end with OKAY. The snapshot's clock gate has no reset
     term, so the reset cannot overwrite the snapshot with the cleared count, and the read returns
     the rows sent before the reset.
+
+Short power-up fabric reset
+    Both resets are low at power-up and every synchronizer starts unknown. The fabric reset flag
+    is defined once its return is, and the return needs the acknowledge, which only the core
+    reset defines, 4 ``clk`` cycles after power-up. If ``hresetn`` rises before that, the flag
+    takes an unknown value that only its return loop reads, and it stays unknown. The shortest
+    power-up reset of the section Core-bound handshake avoids it, and the four-state check of
+    the final netlists uses exactly that length.
+
 
 Sizes and margins
 =================

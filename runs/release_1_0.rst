@@ -23,7 +23,8 @@ open item fails, and ``signoff/pending`` was empty. Both verdicts, as printed::
 The record check compared every recorded figure with run F4 and found them within its bounds.
 Setup, hold, drop, power, cell counts and the worst paths were the same as in F4, to the last
 digit of the reports, because the flow runs at fixed thread counts. The record "Sign-off of both
-revisions" gives the figures and the worst paths. All 15 own steps passed::
+revisions" gives the figures and the worst paths. All 17 steps of the run passed: the ECO
+build, the 12 own checks, both sign-off runs and both path excerpts::
 
     PASS eco_build     PASS scan_shift     PASS four_state     PASS four_state_net
     PASS latency       PASS slvt_share     PASS floorplan      PASS strip_nets

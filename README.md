@@ -55,13 +55,18 @@ Closed:
   four-state start-up (RTL and both final netlists), latency and loop, SLVT share, floorplan
   with the added M9 straps, and the strip and notch wiring.
 
-Open: nothing stands in `signoff/pending`.
+Open: release 1.1, the four-phase reset flags of the core-bound handshake (specification
+section Core-bound handshake), made as a functional ECO on both revisions, is in work. Nothing
+stands in `signoff/pending`.
 
 Known weaknesses:
-- The register handshake holds only for `clk` periods up to 1.5 ns against `hclk` at 2.5 ns
-  (review finding R14, open, fix deferred to a later revision). The run
-  `test=fabric_reset_sweep` passes at 1.5 ns and fails at 4 ns. The simulator has no
-  metastability, so the band from 1.875 to 3.75 ns rests on the derivation alone.
+- Release 1.0 (both revisions) carries review finding R1.1-2 at the specified clocks: a one-edge
+  core reset just after the address phase of an ERRINJ write, with the core's return
+  synchronizer resolving a cycle before its request synchronizer, lets the core carry out the
+  write after the fabric has ended it with ERROR. Release 1.0 also carries R1.1-1 with `clk`
+  slower than `hclk`, and its handshake holds only for `clk` periods up to 1.5 ns against
+  `hclk` at 2.5 ns (R14): the run `test=fabric_reset_sweep` passes at 1.5 ns and fails at 4 ns.
+  Release 1.1 fixes all three.
 - The register files have typical-only timing and power views, so their paths, their power,
   the drop's currents and the timing models' arcs through them are estimates.
 - The final database holds 3,730 hold buffers, most on the payload and scan inputs. Two of them

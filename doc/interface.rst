@@ -485,7 +485,9 @@ Collisions and order
    * - A payload word at the first edge after a core reset
      - Accepted, because ``pl_ready`` rises at the last reset edge.
    * - A transfer in the first cycle after ``hresetn`` rises
-     - Taken and carried out, as AMBA allows, because ``hresetn`` has no synchronizer.
+     - Taken, as AMBA allows, because ``hresetn`` has no synchronizer. A register access is
+       carried out at once. A core-bound access waits for the fabric reset flag's handshake,
+       and ends with ERROR if the core reset flag is still set, as it is after power-up.
    * - Fabric reset alone
      - Registers return to their reset values, so HOLD becomes 0. Traffic never stops, and a
        pending insertion in the core stays pending. ``hreadyout`` is 1 and ``hresp`` 0 during

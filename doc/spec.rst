@@ -556,9 +556,12 @@ within 4 Thclk + 3 Tclk after C, because the earlier flag fell before C. A core-
 waits when the core enters reset therefore ends within 10 Thclk + 3 Tclk after C, with OKAY if
 the acknowledge reaches the fabric first and with ERROR otherwise.
 
-The flag falls within 5 Thclk + 4 Tclk after it rose, or at the first edge after the core
-leaves reset if that is later. The fabric sees it fall within 4 Thclk more, and a core-bound
-access after that ends with OKAY unless the core is reset again. A core-bound access whose
+The flag falls at the latest at the last of three times: 5 Thclk + 4 Tclk after it rose, the
+first edge after the core leaves reset, and Thclk + 4 Tclk after the last edge of a fabric
+reset, because a fabric reset holds the return low. The fabric sees it fall within 4 Thclk
+more, and a core-bound access after that ends with OKAY unless the core is reset again. After
+power-up, core-bound accesses therefore end with ERROR until at most 5 Thclk + 4 Tclk after
+both resets have ended. A core-bound access whose
 address phase falls while STATUS.CORE_RESET reads 1 ends with ERROR in two cycles.
 
 At power-up both resets must be low together, with both clocks running, for at least 7 Tclk +

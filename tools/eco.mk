@@ -28,3 +28,38 @@ $(ECO_DIR)/cibch_tx_eco.gds: $(ECO_STAMP)
 	cp $(ECO_DIR)/cibch_tx_eco.def $(ECO_RESULTS)/6_final.def
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/cibch_tx_eco.gds
+
+# handshake change of release 1.1, applied to a copy of the sources
+HANDSHAKE_DIR ?= build/handshake
+HANDSHAKE_SRC = $(HANDSHAKE_DIR)/src
+HANDSHAKE_PATCHES = eco/handshake/rtl.patch $(wildcard eco/handshake/bench.patch)
+HANDSHAKE_COPIED = $(sort $(shell find rtl tb sim tests constraints -type f -not -path '*/__pycache__/*'))
+
+# the copy is redone when the content of the patches or of the copied files changes, not their dates
+HANDSHAKE_STAMP = $(HANDSHAKE_DIR)/src.sha256
+
+.PHONY: handshake-src handshake-src-stamp handshake-synth handshake-eqcheck
+handshake-src: $(HANDSHAKE_SRC)/rtl/files.f
+
+$(HANDSHAKE_STAMP): handshake-src-stamp
+	@mkdir -p $(@D)
+	@sha256sum $(HANDSHAKE_COPIED) $(HANDSHAKE_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a hunk that fails or needs fuzz stops the copy
+$(HANDSHAKE_SRC)/rtl/files.f: $(HANDSHAKE_STAMP)
+	rm -rf $(HANDSHAKE_SRC)
+	mkdir -p $(HANDSHAKE_SRC)
+	tar -cf - $(HANDSHAKE_COPIED) | tar -xf - -C $(HANDSHAKE_SRC)
+	for patch in $(HANDSHAKE_PATCHES); do \
+		patch -d $(HANDSHAKE_SRC) -p1 --no-backup-if-mismatch --forward --fuzz=0 -i $(abspath .)/$$patch \
+			|| { rm -rf $(HANDSHAKE_SRC); exit 1; }; \
+	done
+	sed -i 's|^rtl/|$(HANDSHAKE_SRC)/rtl/|' $@
+
+# synthesis and equivalence of the patched RTL, with the base's script and settings
+handshake-synth: handshake-src
+	$(MAKE) synth RTL_DIR=$(HANDSHAKE_SRC)/rtl SYNTH_DIR=$(HANDSHAKE_DIR)/synth
+
+handshake-eqcheck: handshake-synth
+	$(MAKE) eqcheck RTL_DIR=$(HANDSHAKE_SRC)/rtl SYNTH_DIR=$(HANDSHAKE_DIR)/synth

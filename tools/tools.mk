@@ -10,14 +10,15 @@ export OPENROAD_EXE
 
 DESIGN_TOP ?= cibch_tx
 PARITY_STAGES ?= 3
-RTL_LIST ?= rtl/files.f
+RTL_DIR ?= rtl
+RTL_LIST ?= $(RTL_DIR)/files.f
 
 # synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
 SYNTH_INPUTS := tools/synth.tcl constraints/cibch_tx_func.sdc $(RTL_LIST) \
-	$(wildcard rtl/*.sv rtl/*.svh)
+	$(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/*.svh)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)

@@ -1,5 +1,5 @@
 diff --git a/rtl/cibch_ahb_slave.sv b/rtl/cibch_ahb_slave.sv
-index 49fbf7d..559c3a7 100644
+index 49fbf7d..d69d69f 100644
 --- a/rtl/cibch_ahb_slave.sv
 +++ b/rtl/cibch_ahb_slave.sv
 @@ -19,9 +19,11 @@ module cibch_ahb_slave import cibch_pkg::*; (
@@ -45,7 +45,7 @@ index 49fbf7d..559c3a7 100644
    // address phase decode
    assign transfer = hsel & hready & htrans[1];
    assign word = haddr[4:2];
-@@ -109,16 +118,26 @@ module cibch_ahb_slave import cibch_pkg::*; (
+@@ -109,16 +118,27 @@ module cibch_ahb_slave import cibch_pkg::*; (
                         & ~request
                         & ~acknowledge_synced
                         & ~core_flag_synced
@@ -67,7 +67,8 @@ index 49fbf7d..559c3a7 100644
 -  // hold the first request after a fabric reset back until an acknowledge to a request
 -  // that the reset cut short has come and gone
 +  // core reset flag return
-+  // returned from a flop of its own so that it rises only after the request has fallen
++  // Returned from a flop of its own, so that it rises only after the request has fallen. The
++  // fabric reset clears it because the core flag loop would otherwise stay unknown from power-up.
    always_ff @(posedge hclk)
      if (!hresetn)
 -      settle <= 3'd4;

@@ -418,8 +418,8 @@ address phase comes at least 8 ``hclk`` cycles plus 3 ``clk`` cycles after the l
 at which the core was in reset shows every such flag. If it returns CORE_RESET = 0, every legal
 core-bound access after it ends with OKAY until the core is reset again.
 
-If the core enters reset while a core-bound access waits, the access ends with OKAY when the
-acknowledge reaches the fabric first and with ERROR otherwise. Either way it ends within 10
+If the core enters reset while a core-bound access waits, the access ends with OKAY if the core
+took the request before the reset, and with ERROR otherwise. Either way it ends within 10
 ``hclk`` cycles plus 3 ``clk`` cycles after the first ``clk`` edge at which the core is in reset
 (12 ``hclk`` cycles at the specified clocks). An access that ends with ERROR has no effect in
 the core. The reset drops what
@@ -458,8 +458,9 @@ Collisions and order
    * - Core-bound accesses from the bus
      - Carried out one at a time in bus order. AHB-Lite has one master, so no other order arises.
    * - A core-bound access when the core enters reset
-     - OKAY if the acknowledge reaches the fabric first, ERROR otherwise, within the bound
-       given in the section Core-bound accesses.
+     - OKAY if the core took the request before the reset, ERROR otherwise, within the bound
+       given in the section Core-bound accesses. The acknowledge takes no core reset, so the
+       fabric sees every request that the core took.
    * - A core reset shorter than an ``hclk`` cycle during a core-bound access
      - The core reset flag stays set until the fabric has returned it and the core has seen the
        request low, so the fabric always sees it. The access ends with ERROR (or OKAY if the

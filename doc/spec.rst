@@ -285,7 +285,7 @@ reset.
      - ``rst_n``
      - three stages without reset, core reset = NOT stage 3
      - pipeline valid bits, row counter, reduction-stage and write-stage row numbers,
-       first-period flag (set), count of rows sent, pending error insertion, acknowledge,
+       first-period flag (set), count of rows sent, pending error insertion,
        ``row_valid``, ``row_period_start``, and ``pl_ready`` through stage 2. It sets the core
        reset flag or records itself, as the section Core-bound handshake gives.
    * - fabric
@@ -439,13 +439,13 @@ whatever the ratio of the clock periods.
    * - core reset flag
      - ``clk``
      - at an edge at which the core is in reset, or holds a recorded core reset, and the
-       synchronized core flag return is 0
+       synchronized core flag return and the acknowledge are 0
      - at an edge at which the core is out of reset, holds no recorded core reset, the
        synchronized core flag return is 1 and the synchronized request is 0
    * - recorded core reset
      - ``clk``
-     - at an edge at which the core is in reset, the core flag is 0 and the synchronized core
-       flag return is 1
+     - at an edge at which the core is in reset, the core flag is 0, and the synchronized core
+       flag return or the acknowledge is 1
      - when the core flag rises
    * - core flag return
      - ``hclk``
@@ -456,6 +456,11 @@ whatever the ratio of the clock periods.
 A core reset that finds the core flag's return still high, because the flag of an earlier core
 reset has just fallen, must not set the flag at once, or the old return would clear it before
 the fabric had seen it. It is recorded instead and sets the flag when the return has fallen.
+A core reset that finds the acknowledge high, because the core has just taken a request, is
+recorded too. The acknowledge takes no core reset, so the fabric sees it and ends that access
+with OKAY, and the flag rises once the core has seen the request fall and dropped the
+acknowledge. Without that, a reset could clear the acknowledge of a request that the core has
+already carried out before the fabric saw it, and the fabric would end the access with ERROR.
 The core takes no request while a reset is recorded. While the core is in reset the flag never
 falls.
 
@@ -551,10 +556,13 @@ than two periods, so the shortest count is the first whole number of cycles abov
 
 Let C be the first ``clk`` edge at which the core is in reset. The fabric sees the core flag
 within 4 Thclk after the flag rises, ends a waiting access with the two ERROR cycles and drops
-the request. The flag rises at C unless the return of an earlier flag is still high, and then
-within 4 Thclk + 3 Tclk after C, because the earlier flag fell before C. A core-bound access that
-waits when the core enters reset therefore ends within 10 Thclk + 3 Tclk after C, with OKAY if
-the acknowledge reaches the fabric first and with ERROR otherwise.
+the request. The flag rises at C unless the return of an earlier flag or the acknowledge is
+still high. A high return falls, and the flag rises, within 4 Thclk + 3 Tclk after C, because
+the earlier flag fell before C. A high acknowledge is seen by the fabric within 4 Thclk, the
+core sees the request fall within 4 Tclk more and drops the acknowledge, and the flag rises at
+the next edge, so within 4 Thclk + 5 Tclk after C. A core-bound access that waits when the core
+enters reset ends with OKAY if the core took its request before C, within 5 Thclk after C, and
+otherwise with ERROR, within 10 Thclk + 3 Tclk after C.
 
 The flag falls at the latest at the last of three times: 5 Thclk + 4 Tclk after it rose, the
 first edge after the core leaves reset, and Thclk + 4 Tclk after the last edge of a fabric
@@ -565,8 +573,9 @@ both resets have ended. A core-bound access whose
 address phase falls while STATUS.CORE_RESET reads 1 ends with ERROR in two cycles.
 
 At power-up both resets must be low together, with both clocks running, for at least 7 Tclk +
-3 Thclk (100 ns at 10 ns for both clocks). The core reset reaches the acknowledge in 4 ``clk``
-cycles, and each flag and its return are then defined within 3 more cycles of each clock.
+3 Thclk (100 ns at 10 ns for both clocks). The fabric reset clears the request at its first
+``hclk`` edge, the acknowledge follows within 3 ``clk`` edges and the core reset within 4, and
+each flag and its return are then defined within 3 more cycles of each clock.
 A shorter ``hresetn`` leaves the fabric flag undefined in four-state simulation, and the first
 core-bound access then drives ``hreadyout`` undefined.
 
@@ -581,8 +590,10 @@ reset cut short only while 4 Tclk < 3 Thclk, so release 1.0 is specified for ``c
 new request, and at the specified clocks a core whose return synchronizer resolves a cycle before
 its request synchronizer then clears the flag and carries out an ERRINJ write that the fabric
 has already ended with ERROR. A second core reset during the fall of the first one's return can
-do the same when ``clk`` is slower than ``hclk``. Release 1.1 removes the settle count and makes
-both flags four-phase handshakes as above.
+do the same when ``clk`` is slower than ``hclk``. Its acknowledge is cleared by a core reset, so
+a reset right after the core took a request can end the access with ERROR although the core has
+carried it out. Release 1.1 removes the settle count, makes both flags four-phase handshakes as
+above and keeps the acknowledge through a core reset.
 
 Error insertion
 ===============
@@ -661,12 +672,14 @@ Fabric reset while the core captures held data
     the pin register is reset. At the end of the reset ``pl_ready`` rises at the last reset edge,
     so a word offered at the first edge after the reset is accepted.
 
-Core reset after the core took a ROWCOUNT read
-    The core takes the request at edge t, loads the snapshot and raises the acknowledge, and a
-    core reset follows at t + 1. The acknowledge may already be on its way through the fabric's
-    synchronizer, so the access can still end with OKAY. The snapshot's clock gate has no reset
-    term, so the reset cannot overwrite the snapshot with the cleared count, and the read returns
-    the rows sent before the reset.
+Core reset after the core took a request
+    The core takes the request at edge t, acts on it and raises the acknowledge, and a core
+    reset follows at t + 1. The acknowledge takes no core reset and the reset is recorded until
+    the acknowledge has fallen, so the fabric sees the acknowledge and ends the access with
+    OKAY, whatever the clock ratio. The snapshot's clock gate has no reset term, so the reset
+    cannot overwrite the snapshot with the cleared count, and a ROWCOUNT read returns the rows
+    sent before the reset. An ERRINJ write inverts its bit in a row that leaves before the reset,
+    and the reset drops the insertion otherwise.
 
 Short power-up fabric reset
     Both resets are low at power-up and every synchronizer starts unknown. The fabric reset flag

@@ -81,7 +81,7 @@ index 49fbf7d..d69d69f 100644
    // transfer state
    always_ff @(posedge hclk)
 diff --git a/rtl/cibch_core_control.sv b/rtl/cibch_core_control.sv
-index 6cbaa7a..4fc4a0b 100644
+index 6cbaa7a..7edf174 100644
 --- a/rtl/cibch_core_control.sv
 +++ b/rtl/cibch_core_control.sv
 @@ -6,10 +6,12 @@ module cibch_core_control import cibch_pkg::*; (
@@ -119,17 +119,18 @@ index 6cbaa7a..4fc4a0b 100644
    cibch_sync u_hold_sync (
      .clk    (clk),
      .data   (hold_setting),
-@@ -43,16 +53,24 @@ module cibch_core_control import cibch_pkg::*; (
+@@ -43,21 +53,30 @@ module cibch_core_control import cibch_pkg::*; (
    );
  
    // core reset flag
 -  // the flag stays set after a core reset until the fabric has returned it with its
 -  // request low, so no request from before the reset is carried out after it
 +  // The flag rises only while its return reads 0, so a return left high by an earlier flag
-+  // cannot clear it. A core reset that finds the return high is recorded until it falls.
++  // cannot clear it, and only while the acknowledge is 0, so a request that the core has
++  // already taken ends with OKAY. A core reset that finds either high is recorded.
    always_ff @(posedge clk)
 -    if (core_reset)
-+    if ((core_reset | core_reset_recorded) & ~flag_returned_synced) begin
++    if ((core_reset | core_reset_recorded) & ~flag_returned_synced & ~acknowledge) begin
        core_flag <= 1'b1;
 -    else if (flag_returned_synced & ~request_synced)
 +      core_reset_recorded <= 1'b0;
@@ -147,8 +148,16 @@ index 6cbaa7a..4fc4a0b 100644
 -  assign take = request_synced & ~acknowledge & ~core_flag;
 +  assign take = request_synced & ~acknowledge & ~core_flag & ~core_reset_recorded;
  
++  // no core reset here, because an acknowledge that a reset cleared before the fabric saw it
++  // would let the fabric end an access with ERROR that the core has carried out
    always_ff @(posedge clk)
-     if (core_reset)
+-    if (core_reset)
+-      acknowledge <= 1'b0;
+-    else if (~request_synced)
++    if (~request_synced)
+       acknowledge <= 1'b0;
+     else if (take)
+       acknowledge <= 1'b1;
 diff --git a/rtl/cibch_sync.sv b/rtl/cibch_sync.sv
 index 0719c6e..82c3fd1 100644
 --- a/rtl/cibch_sync.sv

@@ -9,9 +9,12 @@ The block is flat and has no partitions of its own.
 Revisions
 =========
 
-Two revisions of the block ship, and the chip takes one of them. They share the netlist, the
-placement, the clock trees and every pin but the payload pins. The framer-growth revision is an
-ECO on the routed base that hands the strip above the notch to the framer.
+Two layouts of the block ship, each in release 1.0 and release 1.1, and the chip takes one of the
+four. The base and the framer-growth layout share the netlist, the placement, the clock trees and
+every pin but the payload pins. The framer-growth layout is an ECO on the routed base that hands
+the strip above the notch to the framer. Release 1.1 is a functional ECO on the routed database
+of each 1.0 layout that changes the core-bound register handshake (section Release 1.1) and
+keeps the outline, the pins and the macros of its 1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +43,35 @@ ECO on the routed base that hands the strip above the notch to the framer.
      - 18,438 um2
 
 Every pin on the north, east and outer west edges, and every macro, is at the same place in
-both. The payload pins keep their order and x positions and move up by 13.230 um.
+both. The payload pins keep their order and x positions and move up by 13.230 um. The table
+holds for release 1.1 unchanged.
+
+Release 1.1
+===========
+
+Release 1.0 guards the core-bound register handshake with a settle count that holds only for
+``clk`` periods up to 1.5 ns against ``hclk`` at 2.5 ns, and at the specified clocks a core reset
+just after an ERRINJ write can let the core carry out a write that the fabric ended with ERROR
+(review rows R1.1-2 and R1.1-5). Release 1.1 makes each domain's reset flag a four-phase
+handshake with the other domain and keeps the acknowledge through a core reset. For the
+integrator this changes the following.
+
+* The handshake holds for ``clk`` from 1.0 to 10 ns against ``hclk`` from 2.5 to 10 ns, either
+  one the faster, so the ``clk`` restriction of release 1.0 is gone.
+* Core-bound accesses (ERRINJ writes and ROWCOUNT reads) have new bounds in ``hclk`` and ``clk``
+  cycles. At the specified clocks an access takes 5 to 7 ``hclk`` cycles as before, at most 11
+  right after another one and at most 17 right after a fabric reset (16 in release 1.0). An
+  access that waits when the core enters reset ends within 12 ``hclk`` cycles of it (8 in
+  release 1.0). The interface specification gives the bounds, and the specification derives
+  them for the whole clock range.
+* An access that ends with ERROR never has an effect in the core, and one that ends with OKAY
+  is carried out exactly once.
+* At power-up both resets must be low together, with both clocks running, for at least 7
+  ``clk`` cycles plus 3 ``hclk`` cycles (100 ns with both clocks at 10 ns). Release 1.0 needs
+  four cycles of each clock. Core-bound accesses right after power-up end with ERROR until
+  STATUS.CORE_RESET reads 0.
+* Ports, pin shapes, outline, abstract, supply straps and macro places are those of the 1.0
+  layout that each 1.1 revision starts from. The register map is unchanged.
 
 Views
 =====
@@ -199,11 +230,15 @@ east of the notch corner. Its straps west of the corner end at the new notch edg
 Restrictions
 ============
 
-* ``clk`` must run at 1.5 ns or faster against ``hclk`` at 400 MHz. The register handshake
-  between the clocks holds only while the ``clk`` period stays below three quarters of the
+* In release 1.0, ``clk`` must run at 1.5 ns or faster against ``hclk`` at 400 MHz. Its
+  register handshake holds only while the ``clk`` period stays below three quarters of the
   ``hclk`` period (1.875 ns at 400 MHz). A slower ``clk`` can let an acknowledge left over from a
-  fabric reset end the first register access after it. The specification derives the limit in
-  section Core-bound handshake.
+  fabric reset end the first register access after it. The specification gives the limit in
+  section Core-bound handshake. Release 1.1 holds for ``clk`` from 1.0 to 10 ns against
+  ``hclk`` from 2.5 to 10 ns.
+* In release 1.1 both resets must be low together at power-up, with both clocks running, for at
+  least 7 ``clk`` cycles plus 3 ``hclk`` cycles. A shorter fabric reset can leave the fabric
+  reset flag undefined.
 * ``hresetn`` must be deasserted synchronously to ``hclk``, as AMBA defines it, because it is
   used without a synchronizer.
 * ``rst_n`` must stay low for at least two ``clk`` cycles with ``clk`` running, because the core

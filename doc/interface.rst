@@ -413,9 +413,10 @@ and sends nothing to the core. The flag stays visible to the fabric for a few cy
 core has left reset, so right after a core reset an access may end with OKAY, and be carried
 out, or with ERROR, and not be. The order of the two is free. A core reset that follows the fall
 of an earlier one's flag closely is held back until that flag's return has fallen, so
-STATUS.CORE_RESET can read 0 for a few cycles while such a reset waits. A STATUS read whose
-address phase comes at least 8 ``hclk`` cycles plus 3 ``clk`` cycles after the last ``clk`` edge
-at which the core was in reset shows every such flag. If it returns CORE_RESET = 0, every legal
+STATUS.CORE_RESET can read 0 for a few cycles while such a reset waits, and so can a reset that
+finds the acknowledge of a request that the core has just taken. A STATUS read whose address
+phase comes at least 8 ``hclk`` cycles plus 5 ``clk`` cycles after the last ``clk`` edge at which
+the core was in reset shows every such flag. If it returns CORE_RESET = 0, every legal
 core-bound access after it ends with OKAY until the core is reset again.
 
 If the core enters reset while a core-bound access waits, the access ends with OKAY if the core

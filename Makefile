@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/verif.mk
 include tools/eco.mk
+include tools/handshake.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/cibch_tx.toml

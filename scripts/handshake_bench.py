@@ -26,27 +26,33 @@ def parse_args():
     return parser.parse_args()
 
 
-def file_list(args):
-    with open(args.rtl_list) as handle:
+def rtl_files(rtl_list, override):
+    with open(rtl_list) as handle:
         rtl = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    replaced = {os.path.basename(path): path for path in args.override}
+    replaced = {os.path.basename(path): path for path in override}
     missing = set(replaced) - {os.path.basename(path) for path in rtl}
     if missing:
         sys.exit(f"override of no listed file: {' '.join(sorted(missing))}")
-    rtl = [replaced.get(os.path.basename(path), path) for path in rtl]
-    files = rtl + args.models + [args.cells] + args.bench
+    return [replaced.get(os.path.basename(path), path) for path in rtl]
+
+
+def write_file_list(work, rtl, models, cells, bench):
+    files = rtl + models + [cells] + bench
     for path in files:
         if not os.path.isfile(path):
             sys.exit(f"missing source {path}")
-    return [os.path.abspath(path) for path in files]
+    files_path = os.path.abspath(os.path.join(work, "files.f"))
+    with open(files_path, "w") as handle:
+        handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
+    return files_path
 
 
-def run_names(args):
+def run_names(runs_file, extra):
     runs = []
-    if args.runs:
-        with open(args.runs) as handle:
+    if runs_file:
+        with open(runs_file) as handle:
             runs += [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    runs += args.run
+    runs += extra
     if not runs:
         sys.exit("no runs given")
     return runs
@@ -62,19 +68,19 @@ def verdict(text):
     return "pass", ""
 
 
-def simulate(args, files_path, plusargs, index):
+def simulate(sim, files_path, plusargs, log_path, period_ns, timeout):
     name = plusargs.replace("+", "").replace(" ", ",")
-    log_path = os.path.join(args.work, f"run{index:02d}.log")
-    command = args.sim.format(files=files_path) + " " + plusargs + f" +period_ns={args.period_ns}"
+    command = sim.format(files=files_path) + " " + plusargs + f" +period_ns={period_ns}"
     start = time.monotonic()
     try:
         result = subprocess.run(shlex.split(command), stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=args.timeout)
+                                timeout=timeout)
         text = result.stdout
         if result.returncode != 0:
             text += f"\nsimulator exit code {result.returncode}\n"
     except subprocess.TimeoutExpired as error:
-        text = (error.stdout or "") + f"\ntime-out after {args.timeout} s\n"
+        partial = error.stdout.decode() if isinstance(error.stdout, bytes) else (error.stdout or "")
+        text = partial + f"\ntime-out after {timeout} s\n"
     seconds = time.monotonic() - start
     with open(log_path, "w") as handle:
         handle.write(command + "\n" + text)
@@ -85,16 +91,20 @@ def simulate(args, files_path, plusargs, index):
     return name, state, first, seconds, pairs, log_path
 
 
+def run_all(sim, files_path, runs, work, period_ns, jobs, timeout):
+    def one(item):
+        return simulate(sim, files_path, item[1], os.path.join(work, f"run{item[0]:02d}.log"), period_ns, timeout)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        return list(pool.map(one, enumerate(runs)))
+
+
 def main():
     args = parse_args()
     os.makedirs(args.work, exist_ok=True)
-    files_path = os.path.abspath(os.path.join(args.work, "files.f"))
-    with open(files_path, "w") as handle:
-        handle.write("\n".join(file_list(args)) + "\n")
-    runs = run_names(args)
-
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda item: simulate(args, files_path, item[1], item[0]), enumerate(runs)))
+    files_path = write_file_list(args.work, rtl_files(args.rtl_list, args.override), args.models, args.cells,
+                                 args.bench)
+    results = run_all(args.sim, files_path, run_names(args.runs, args.run), args.work, args.period_ns, args.jobs,
+                      args.timeout)
 
     wrong = 0
     for name, state, first, seconds, pairs, log_path in results:

@@ -41,17 +41,26 @@ MUTANTS = [
     ("core flag return: flag term stuck", SLAVE,
      "core_flag_return <= core_flag_synced & ~request;", "core_flag_return <= ~request;"),
     ("core flag rise: return term stuck", CONTROL,
-     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced) begin",
-     "if (core_reset | core_reset_recorded) begin"),
+     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced & ~acknowledge) begin",
+     "if ((core_reset | core_reset_recorded) & ~acknowledge) begin"),
     ("core flag rise: return term inverted", CONTROL,
-     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced) begin",
-     "if ((core_reset | core_reset_recorded) & flag_returned_synced) begin"),
+     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced & ~acknowledge) begin",
+     "if ((core_reset | core_reset_recorded) & flag_returned_synced & ~acknowledge) begin"),
     ("core flag rise: recorded reset term stuck at 0", CONTROL,
-     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced) begin",
-     "if (core_reset & ~flag_returned_synced) begin"),
+     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced & ~acknowledge) begin",
+     "if (core_reset & ~flag_returned_synced & ~acknowledge) begin"),
     ("core flag: lost reset", CONTROL,
-     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced) begin",
-     "if (core_reset_recorded & ~flag_returned_synced) begin"),
+     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced & ~acknowledge) begin",
+     "if (core_reset_recorded & ~flag_returned_synced & ~acknowledge) begin"),
+    ("core flag rise: acknowledge term stuck", CONTROL,
+     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced & ~acknowledge) begin",
+     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced) begin"),
+    ("core flag rise: acknowledge term inverted", CONTROL,
+     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced & ~acknowledge) begin",
+     "if ((core_reset | core_reset_recorded) & ~flag_returned_synced & acknowledge) begin"),
+    ("acknowledge: cleared by a core reset", CONTROL,
+     "    if (~request_synced)\n      acknowledge <= 1'b0;",
+     "    if (core_reset | ~request_synced)\n      acknowledge <= 1'b0;"),
     ("recorded reset: never cleared", CONTROL,
      "      core_flag <= 1'b1;\n      core_reset_recorded <= 1'b0;", "      core_flag <= 1'b1;"),
     ("recorded reset: flag term stuck", CONTROL,
@@ -91,6 +100,35 @@ MUTANTS = [
     ("take stuck at 0", CONTROL,
      "assign take = request_synced & ~acknowledge & ~core_flag & ~core_reset_recorded;", "assign take = 1'b0;"),
 ]
+
+# mutants that no input is believed to reveal, with the reason
+EQUIVALENT = {
+    "fabric flag fall: acknowledge term stuck":
+        "the core returns the fabric flag only at an edge after its acknowledge has fallen, and the acknowledge "
+        "rises again only for a new request, which the fabric raises only while its synchronized acknowledge "
+        "is 0, so a fall one hclk edge early with a stale acknowledge in the synchronizer changes nothing",
+    "fabric flag return: acknowledge term stuck":
+        "the acknowledge falls at every edge at which the synchronized request is 0, which the return needs as "
+        "well, so the return rises at the edge at which the acknowledge falls instead of one edge later, and "
+        "the fabric flag's acknowledge term holds the flag until the fabric sees that fall",
+    "fabric flag return: request term stuck":
+        "with the synchronized request 1 and the acknowledge 0 the core either takes the request at that edge, "
+        "so the acknowledge rises with the return and the fabric sees it before it can raise a request, or it "
+        "cannot take it because its flag or a recorded reset is set, and it clears those only after it sees "
+        "the request low",
+    "core flag return: request term stuck":
+        "the fabric drops its request at the edge after it first sees the core flag, and the return, loaded "
+        "from that synchronized flag, rises at that edge at the earliest, so request and return are never 1 "
+        "together and the core, which clears its flag only with the synchronized request 0, cannot see the old "
+        "request again",
+    "core flag fall: request term stuck":
+        "the return rises at least one hclk cycle after the request has fallen, so the core sees the request "
+        "fall at most one clk edge after it sees the return rise, and a flag that falls one edge early is "
+        "still set for the take at that edge, with the synchronized request 0 at the next",
+    "core flag fall: recorded term stuck":
+        "a reset is recorded only while the flag is 0 and the record is cleared when the flag rises, so the "
+        "fall branch never meets a recorded reset with the flag set",
+}
 
 
 def parse_args():
@@ -151,19 +189,28 @@ def main():
         results = judge(args, [target if os.path.basename(path) == file_name else path for path in rtl], work)
         caught = [(run, first) for run, state, first in results if state != "pass"]
         seconds = time.monotonic() - start
-        if caught:
+        if caught and name in EQUIVALENT:
+            survivors += 1
+            rows.append((name, "caught, but listed as equivalent", caught[0][0], caught[0][1], seconds))
+        elif caught:
             rows.append((name, "caught", caught[0][0], caught[0][1], seconds))
+        elif name in EQUIVALENT:
+            rows.append((name, "not caught", "", "believed equivalent because " + EQUIVALENT[name], seconds))
         else:
             survivors += 1
             rows.append((name, "SURVIVED", "", "", seconds))
         print(f"{rows[-1][1]:8s} {seconds:5.1f} s  {name}  {rows[-1][2]}", flush=True)
 
     print()
-    print("| mutant | verdict | first run that fails | its first failure |")
+    print("| mutant | verdict | first run that fails | its first failure, or the reason |")
     print("|---|---|---|---|")
     for name, verdict, run, first, _ in rows:
-        print(f"| {name} | {verdict} | {run} | {first.replace('|', '/')[:160]} |")
-    print(f"{len(rows)} mutants, {len(rows) - survivors} caught, {survivors} survived")
+        limit = 400 if name in EQUIVALENT else 160
+        print(f"| {name} | {verdict} | {run} | {first.replace('|', '/')[:limit]} |")
+    caught = sum(1 for row in rows if row[1] == "caught")
+    equivalent = sum(1 for row in rows if row[1] == "not caught")
+    print(f"{len(rows)} mutants, {caught} caught, {equivalent} not caught and believed equivalent, "
+          f"{survivors} survived or listed wrongly")
     return 1 if survivors else 0
 
 

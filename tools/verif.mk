@@ -7,22 +7,27 @@ VERIF_THREADS ?= 4
 .PHONY: verif verif-four-state verif-latency verif-scan
 verif: verif-four-state verif-latency verif-scan
 
-# the RTL, or a netlist given as FOUR_STATE_NETLIST
+# the RTL, or a netlist given as FOUR_STATE_NETLIST; another bench and a file of runs, one line
+# of plusargs each, as FOUR_STATE_BENCH and FOUR_STATE_RUNS
 FOUR_STATE_NETLIST ?=
+FOUR_STATE_BENCH ?= tests/cibch_xcheck_tb.sv
+FOUR_STATE_RUNS ?=
 
 verif-four-state:
-	python3 scripts/four_state_check.py --work $(VERIF_DIR)/four_state $(VERIF_MODELS) \
+	python3 scripts/four_state_check.py --work $(VERIF_DIR)/four_state $(VERIF_MODELS) --rtl-list $(RTL_LIST) \
 		--cells $(VERIF_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST)) \
+		--bench $(FOUR_STATE_BENCH) $(if $(FOUR_STATE_RUNS),--runs $(FOUR_STATE_RUNS)) \
 		--sim '$(SIM) sim --threads $(VERIF_THREADS) --seed 1 --top {top} -f {files}'
 
 # the workload run of the testbench, which prints the latency figures
 VERIF_BENCH_FILES = $(VERIF_DIR)/latency/bench_files.f
+VERIF_TB_DIR ?= tb
 
 verif-latency:
 	mkdir -p $(VERIF_DIR)/latency
 	{ sed 's|^|$(CURDIR)/|' $(RTL_LIST); echo $(CURDIR)/sim/fakeregfile_128x64.sv; \
 	  echo $(CURDIR)/sim/fakeregfile_64x64.sv; echo $(VERIF_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
-	  echo $(CURDIR)/tb/cibch_tb_pkg.sv; echo $(CURDIR)/tb/cibch_tx_tb.sv; } > $(VERIF_BENCH_FILES)
+	  echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_tb_pkg.sv; echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_tx_tb.sv; } > $(VERIF_BENCH_FILES)
 	python3 scripts/latency_check.py --stages $(PARITY_STAGES) \
 		--run '$(SIM) sim --threads $(VERIF_THREADS) --seed 1 -f $(VERIF_BENCH_FILES) --top cibch_tx_tb \
 		+test=workload +seed=1 +period_ns=1'

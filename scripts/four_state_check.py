@@ -10,12 +10,30 @@ import sys
 
 from scan_shift import write_cell_models
 
-TOP = "cibch_xcheck_tb"
-
 
 def fail(text):
     print(f"FAIL four-state: {text}")
     sys.exit(1)
+
+
+def simulate(command, log, timeout):
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return f"simulation passed its {timeout} s limit, see {log}"
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    for line in lines:
+        if " ns: " in line or line.startswith("four-state check:"):
+            print(line)
+    if result.returncode != 0:
+        return f"simulator exit {result.returncode}, see {log}"
+    if any(line.startswith("XCHECK FAIL") for line in lines):
+        return f"unknown outputs after reset, see {log}"
+    if "XCHECK PASS" not in lines:
+        return f"no pass line from the simulation, see {log}"
+    return None
 
 
 def main():
@@ -25,7 +43,10 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="macro model, repeated")
     parser.add_argument("--cells", required=True, help="kit cell Verilog with the clock gate")
     parser.add_argument("--netlist", help="simulate this netlist with the kit's cell models instead of the RTL")
-    parser.add_argument("--bench", default="tests/cibch_xcheck_tb.sv")
+    parser.add_argument("--bench", default="tests/cibch_xcheck_tb.sv", help="bench, whose module is named as the file")
+    parser.add_argument("--plusargs", action="append", default=[],
+                        help="plusargs of one simulation, repeated for one simulation each")
+    parser.add_argument("--runs", help="file with the plusargs of one simulation a line")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", default=os.environ.get("XCHECK_SIM"),
                         help="simulator command with {top}, {files} and {work} (default: $XCHECK_SIM)")
@@ -40,6 +61,13 @@ def main():
         rtl = [line.strip() for line in handle if line.strip()]
     if args.rtl_dir:
         rtl = [os.path.join(args.rtl_dir, os.path.basename(path)) for path in rtl]
+    if args.runs:
+        if not os.path.exists(args.runs):
+            fail(f"{args.runs} not found")
+        with open(args.runs) as handle:
+            args.plusargs += [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        if not args.plusargs:
+            fail(f"no run in {args.runs}")
     os.makedirs(args.work, exist_ok=True)
     if args.netlist:
         if not os.path.exists(args.netlist):
@@ -59,26 +87,22 @@ def main():
     file_list = os.path.join(args.work, "xcheck_files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
-    command = args.sim.format(top=TOP, files=shlex.quote(file_list), work=shlex.quote(args.work))
-    log = os.path.join(args.work, "xcheck_sim.log")
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"simulation passed its {args.timeout} s limit, see {log}")
-
-    with open(log) as handle:
-        lines = handle.read().splitlines()
-    for line in lines:
-        if " ns: " in line or line.startswith("four-state check:"):
-            print(line)
-    if result.returncode != 0:
-        fail(f"simulator exit {result.returncode}, see {log}")
-    if "XCHECK FAIL" in lines or any(line.startswith("XCHECK FAIL") for line in lines):
-        fail(f"unknown outputs after reset, see {log}")
-    if "XCHECK PASS" not in lines:
-        fail(f"no pass line from the simulation, see {log}")
+    top = os.path.splitext(os.path.basename(args.bench))[0]
+    runs = args.plusargs or [""]
+    failures = []
+    for index, plusargs in enumerate(runs):
+        work = os.path.join(args.work, f"run{index}") if args.plusargs else args.work
+        os.makedirs(work, exist_ok=True)
+        command = args.sim.format(top=top, files=shlex.quote(file_list), work=shlex.quote(work))
+        if plusargs:
+            command += " " + plusargs
+            print(f"four-state check: {plusargs}")
+        problem = simulate(command, os.path.join(work, "xcheck_sim.log"), args.timeout)
+        if problem:
+            print(f"MISS four-state: {plusargs or top}: {problem}")
+            failures.append(plusargs or top)
+    if failures:
+        fail(f"{len(failures)} of {len(runs)} simulations failed: {'; '.join(failures)}")
     print("PASS four-state: pl_ready, row_valid, row_period_start, hreadyout, hresp, hrdata and valid rows "
           "known after both resets")
 

@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--eco", action="store_true",
                         help="hold --def (default the ECO's DEF) to the framer-growth ECO of the base in --base")
     parser.add_argument("--base", default=os.path.join(RESULTS, "6_final.def"), help="routed base DEF")
+    parser.add_argument("--start", help="routed DEF from which a functional ECO made --def; its macros, pins and "
+                                        "blockages must stay as they are there")
     args = parser.parse_args()
     if args.def_file is None:
         args.def_file = ECO_DEF if args.eco else os.path.join(RESULTS, "3_place.def")
@@ -172,7 +174,9 @@ def main():
                   f"{component[0]} lies in the halo of {macro[0]}")
     check(len(design["blockages"]) == design["blockages_declared"],
           f"{design['blockages_declared'] - len(design['blockages'])} blockages not read")
-    if args.eco:
+    if args.start:
+        pass
+    elif args.eco:
         for layer, *box in design["blockages"]:
             check(not overlaps(box, notch) and box[0] >= 0 and box[1] >= 0 and box[2] <= width and box[3] <= height,
                   f"{layer} blockage {box} reaches outside the die")
@@ -270,6 +274,22 @@ def main():
             check(design["pin_shapes"][name] == base["pin_shapes"][name], f"{name} is not where it was in the base")
         print(f"{len(eco_macros)} register files and {len(design['pins']) - len(payload)} other signal pins against the base, "
               f"{len(payload)} payload pins moved up by {growth:.3f} um")
+
+    # a functional ECO against the routed layout it started from
+    # The routed DEF keeps only the placement blockage, so the strip's wires are held by the strip
+    # check on the routed layout instead.
+    if args.start:
+        start = read_def(args.start)
+        start_macros = {c[0]: c for c in start["components"] if c[1].startswith("fakeregfile")}
+        for name, macro in start_macros.items():
+            check(name in {c[0] for c in macros}, f"{name} is missing")
+        for macro in macros:
+            check(start_macros.get(macro[0]) == macro, f"{macro[0]} is not where it was in {args.start}")
+        check(start["die"] == design["die"], f"the die differs from {args.start}")
+        check(sorted(start["blockages"]) == sorted(design["blockages"]), f"the blockages differ from {args.start}")
+        check(start["pin_shapes"] == design["pin_shapes"], f"the signal pins differ from {args.start}")
+        print(f"{len(macros)} register files, {len(design['pins'])} signal pins and {len(design['blockages'])} "
+              f"blockages against {args.start}")
 
     # routing layers
     check(config_value(args.config, "MAX_ROUTING_LAYER") == "M7", "the top routing layer is not M7")

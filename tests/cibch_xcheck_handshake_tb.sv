@@ -10,7 +10,7 @@ module cibch_xcheck_handshake_tb;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] SCRATCH = 12'h00C;
 
-  // shortest power-up reset of the integration notes, both resets low from power-up
+  // shortest power-up reset (specification, section Core-bound handshake), both resets low together
   localparam int RESET_CLK_CYCLES = 7;
   localparam int RESET_HCLK_CYCLES = 3;
 

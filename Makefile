@@ -73,15 +73,26 @@ define write_views
 		--slow-libs "$(call view_libs,SS)"
 endef
 
-.PHONY: views views-base views-eco
-views: views-base views-eco
-	ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco
+.PHONY: views views-base views-eco views-handshake views-eco-handshake
+views: views-base views-eco views-handshake views-eco-handshake
+	ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco $(VIEW_DIR)/handshake $(VIEW_DIR)/eco_handshake
 
 views-base: final
 	$(call write_views,base,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.gds,$(FLOW_RESULTS)/6_final.def)
 
 views-eco: eco
 	$(call write_views,eco,$(ECO_DIR)/cibch_tx_eco.odb,$(ECO_DIR)/cibch_tx_eco.gds,$(ECO_DIR)/cibch_tx_eco.def)
+
+# release 1.1, the handshake change on each revision
+HANDSHAKE_DIR ?= build/handshake
+HANDSHAKE_BASE = $(HANDSHAKE_DIR)/base/cibch_tx_handshake
+HANDSHAKE_ECO = $(HANDSHAKE_DIR)/eco/cibch_tx_eco_handshake
+
+views-handshake: handshake-eco-base
+	$(call write_views,handshake,$(HANDSHAKE_BASE).odb,$(HANDSHAKE_BASE).gds,$(HANDSHAKE_BASE).def)
+
+views-eco-handshake: handshake-eco-eco
+	$(call write_views,eco_handshake,$(HANDSHAKE_ECO).odb,$(HANDSHAKE_ECO).gds,$(HANDSHAKE_ECO).def)
 
 # the routed block, its views, the whole sign-off and the project's own checks
 .PHONY: final signoff

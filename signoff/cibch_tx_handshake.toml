@@ -11,6 +11,8 @@ synth = "build/handshake/synth/cibch_tx.v"
 def = "$layout/cibch_tx_handshake.def"
 gds = "$layout/cibch_tx_handshake.gds"
 
+# The command counts no moved macro. The register files are start cells, so frozen placement
+# fails on any of them that moves, and the floorplan check compares each with the start layout.
 [frozen]
 start = "build/flow/results/asap7/cibch_tx/base/6_final.def"
 keep = ["placement", "clock_tree"]

@@ -85,14 +85,14 @@ views-eco: eco
 
 # release 1.1, the handshake change on each revision
 HANDSHAKE_DIR ?= build/handshake
-HANDSHAKE_BASE = $(HANDSHAKE_DIR)/base/cibch_tx_handshake
-HANDSHAKE_ECO = $(HANDSHAKE_DIR)/eco/cibch_tx_eco_handshake
+HANDSHAKE_BASE_LAYOUT = $(HANDSHAKE_DIR)/base/cibch_tx_handshake
+HANDSHAKE_ECO_LAYOUT = $(HANDSHAKE_DIR)/eco/cibch_tx_eco_handshake
 
 views-handshake: handshake-eco-base
-	$(call write_views,handshake,$(HANDSHAKE_BASE).odb,$(HANDSHAKE_BASE).gds,$(HANDSHAKE_BASE).def)
+	$(call write_views,handshake,$(HANDSHAKE_BASE_LAYOUT).odb,$(HANDSHAKE_BASE_LAYOUT).gds,$(HANDSHAKE_BASE_LAYOUT).def)
 
 views-eco-handshake: handshake-eco-eco
-	$(call write_views,eco_handshake,$(HANDSHAKE_ECO).odb,$(HANDSHAKE_ECO).gds,$(HANDSHAKE_ECO).def)
+	$(call write_views,eco_handshake,$(HANDSHAKE_ECO_LAYOUT).odb,$(HANDSHAKE_ECO_LAYOUT).gds,$(HANDSHAKE_ECO_LAYOUT).def)
 
 # the routed block, its views, the whole sign-off and the project's own checks
 .PHONY: final signoff

@@ -174,20 +174,18 @@ def main():
                   f"{component[0]} lies in the halo of {macro[0]}")
     check(len(design["blockages"]) == design["blockages_declared"],
           f"{design['blockages_declared'] - len(design['blockages'])} blockages not read")
-    if args.start:
-        pass
-    elif args.eco:
+    planned = {(layer, tuple(round(v, 1) for v in fp["strip"][:2]))
+               for layer in ("M1", "M2", "M3", "M4", "M6", "M7", "PLACEMENT")}
+    planned |= {(layer, (0.0, 0.0)) for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7")}
+    blocked = {(b[0], tuple(round(v, 1) for v in b[1:3])) for b in design["blockages"]}
+    if args.eco:
         for layer, *box in design["blockages"]:
             check(not overlaps(box, notch) and box[0] >= 0 and box[1] >= 0 and box[2] <= width and box[3] <= height,
                   f"{layer} blockage {box} reaches outside the die")
-    else:
-        blocked = {(b[0], tuple(round(v, 1) for v in b[1:3])) for b in design["blockages"]}
-        for layer in ("M1", "M2", "M3", "M4", "M6", "M7", "PLACEMENT"):
-            check((layer, tuple(round(v, 1) for v in fp["strip"][:2])) in blocked,
-                  f"no {layer} blockage over the strip")
+    elif not args.start:
+        for layer, corner in sorted(planned):
+            check((layer, corner) in blocked, f"no {layer} blockage over the {'notch' if corner == (0.0, 0.0) else 'strip'}")
         check(("M5", tuple(round(v, 1) for v in fp["strip"][:2])) not in blocked, "M5 is blocked over the strip")
-        for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
-            check((layer, (0.0, 0.0)) in blocked, f"no {layer} blockage over the notch")
 
     # pin sides
     north_start = fp["north_pins"][0]
@@ -276,8 +274,6 @@ def main():
               f"{len(payload)} payload pins moved up by {growth:.3f} um")
 
     # a functional ECO against the routed layout it started from
-    # The routed DEF keeps only the placement blockage, so the strip's wires are held by the strip
-    # check on the routed layout instead.
     if args.start:
         start = read_def(args.start)
         start_macros = {c[0]: c for c in start["components"] if c[1].startswith("fakeregfile")}
@@ -286,7 +282,14 @@ def main():
         for macro in macros:
             check(start_macros.get(macro[0]) == macro, f"{macro[0]} is not where it was in {args.start}")
         check(start["die"] == design["die"], f"the die differs from {args.start}")
-        check(sorted(start["blockages"]) == sorted(design["blockages"]), f"the blockages differ from {args.start}")
+        # The routed DEF keeps only the placement blockage. An ECO may put back the floorplan's
+        # routing blockages, and may drop none.
+        for blockage in start["blockages"]:
+            check(blockage in design["blockages"], f"{blockage[0]} blockage {blockage[1:]} of {args.start} is missing")
+        for blockage in design["blockages"]:
+            check(blockage in start["blockages"] or args.eco
+                  or (blockage[0], tuple(round(v, 1) for v in blockage[1:3])) in planned,
+                  f"{blockage[0]} blockage {blockage[1:]} is neither in {args.start} nor in the floorplan")
         check(start["pin_shapes"] == design["pin_shapes"], f"the signal pins differ from {args.start}")
         print(f"{len(macros)} register files, {len(design['pins'])} signal pins and {len(design['blockages'])} "
               f"blockages against {args.start}")

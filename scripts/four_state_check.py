@@ -46,7 +46,7 @@ def main():
     parser.add_argument("--bench", default="tests/cibch_xcheck_tb.sv", help="bench, whose module is named as the file")
     parser.add_argument("--plusargs", action="append", default=[],
                         help="plusargs of one simulation, repeated for one simulation each")
-    parser.add_argument("--runs", help="file with the plusargs of one simulation a line")
+    parser.add_argument("--clock-pairs", help="file with the clk and hclk periods in ns of one simulation a line")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", default=os.environ.get("XCHECK_SIM"),
                         help="simulator command with {top}, {files} and {work} (default: $XCHECK_SIM)")
@@ -61,13 +61,23 @@ def main():
         rtl = [line.strip() for line in handle if line.strip()]
     if args.rtl_dir:
         rtl = [os.path.join(args.rtl_dir, os.path.basename(path)) for path in rtl]
-    if args.runs:
-        if not os.path.exists(args.runs):
-            fail(f"{args.runs} not found")
-        with open(args.runs) as handle:
-            args.plusargs += [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-        if not args.plusargs:
-            fail(f"no run in {args.runs}")
+    if args.clock_pairs:
+        if not os.path.exists(args.clock_pairs):
+            fail(f"{args.clock_pairs} not found")
+        pairs = []
+        with open(args.clock_pairs) as handle:
+            for line in handle:
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                try:
+                    clk, hclk = (float(word) for word in words)
+                except ValueError:
+                    fail(f"{args.clock_pairs}: cannot read the clock pair '{line.strip()}'")
+                pairs.append(f"+clk_ns={clk:g} +hclk_ns={hclk:g}")
+        if not pairs:
+            fail(f"no clock pair in {args.clock_pairs}")
+        args.plusargs += pairs
     os.makedirs(args.work, exist_ok=True)
     if args.netlist:
         if not os.path.exists(args.netlist):

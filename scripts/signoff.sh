@@ -89,8 +89,8 @@ start signoff_eco_handshake signoff run signoff/cibch_tx_eco_handshake.toml -j 4
 
 # the handshake change's own checks on the patched RTL
 # The four-state runs hold both resets for the shortest power-up reset that the specification gives,
-# at each clock pair of the list, and read ROWCOUNT first after the resets.
-xcheck=(FOUR_STATE_BENCH=tests/cibch_xcheck_handshake_tb.sv FOUR_STATE_RUNS=tests/cases/four_state_clock_pairs.txt)
+# at each clock pair of the handshake sweeps, and read ROWCOUNT first after the resets.
+xcheck=(FOUR_STATE_BENCH=tests/cibch_xcheck_handshake_tb.sv FOUR_STATE_CLOCKS=tests/cases/clock_pairs.txt)
 handshake_rtl=$handshake/src/rtl/files.f
 step hs_four_state_rtl  make verif-four-state RTL_LIST="$handshake_rtl" "${xcheck[@]}" VERIF_DIR=build/verif/handshake_rtl
 step hs_latency         make verif-latency RTL_LIST="$handshake_rtl" VERIF_TB_DIR="$handshake/src/tb" \

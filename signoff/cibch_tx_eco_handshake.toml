@@ -23,10 +23,11 @@ except = [
     "u_ahb.settle*",
     "u_ahb.fabric_flag*", "u_ahb.core_flag_return*", "u_ahb.u_fabric_flag_return_sync.*",
     "u_control.fabric_flag_return*", "u_control.core_reset_recorded*", "u_control.u_fabric_flag_sync.*",
-    "_25417_", "_25434_", "_37835_", "_37836_", "_37838_", "_37839_", "_37840_",
-    "_37841_", "_37842_", "_37843_", "_37844_", "_37845_", "_37846_", "_37847_", "_37848_",
-    "_37849_", "_38346_", "_38347_", "_38348_", "_38349_", "_38350_", "_38364_", "_38365_",
-    "_38372_", "_38393_", "_38395_", "rebuffer1645", "rebuffer1646", "rebuffer4812"
+    "_25417_", "_25434_", "_37835_", "_37836_", "_37837_", "_37838_", "_37839_",
+    "_37840_", "_37841_", "_37842_", "_37843_", "_37844_", "_37845_", "_37846_",
+    "_37847_", "_37848_", "_37849_", "_38346_", "_38347_", "_38348_", "_38349_",
+    "_38350_", "_38364_", "_38365_", "_38372_", "_38393_", "_38395_", "rebuffer1645",
+    "rebuffer1646", "rebuffer4812"
 ]
 reason = "the handshake change removes the settle count and the gates that only its old cones used, and adds the reset flag registers and their synchronizers on existing clock tree leaves"
 

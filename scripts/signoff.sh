@@ -31,10 +31,12 @@ step() {
 }
 
 # a step in the background, whose result is taken by finish
+declare -A jobs
 start() {
     local name=$1
     shift
     ( "$@" > "$log_dir/$name.log" 2>&1; echo $? > "$log_dir/$name.exit" ) &
+    jobs[$name]=$!
 }
 
 finish() {
@@ -50,15 +52,17 @@ finish() {
     tail -3 "$log_dir/$name.log" | sed 's/^/    /'
 }
 
-# Two sign-off runs go side by side, since most of each is single-threaded deck and drop work.
-# Two together peak at about 25 GB, so all four would not fit in the machine's 48 GB. Release 1.0
-# goes first, then the handshake change of release 1.1. The layouts are built first, because each
-# run reads its layout from the start.
+# Three sign-off runs go side by side, since most of each is single-threaded deck and drop work,
+# and each peaks at about 11 GB, so all four would not fit in the machine's 48 GB. The base's run
+# is the shortest, and the base with the handshake change starts when it has ended. The layouts
+# are built first, because each run reads its layout from the start.
 rm -f "$log_dir"/*.exit
 step eco_build       make eco
 step handshake_build make handshake-eco
-start signoff       signoff run signoff/cibch_tx.toml -j 8 "${signoff_args[@]}" --out build/signoff/cibch_tx
+start signoff       signoff run signoff/cibch_tx.toml -j 5 "${signoff_args[@]}" --out build/signoff/cibch_tx
 start signoff_eco   signoff run signoff/cibch_tx_eco.toml -j 4 "${signoff_args[@]}" --out build/signoff/cibch_tx_eco
+start signoff_eco_handshake signoff run signoff/cibch_tx_eco_handshake.toml -j 4 "${signoff_args[@]}" \
+    --out build/signoff/cibch_tx_eco_handshake
 
 # the base's own checks
 step scan_shift     make verif-scan SCAN_NETLIST="$results/6_final.v" SCAN_CHAINS="$results/scan_chains.tsv"
@@ -78,14 +82,9 @@ step eco_scan_shift make verif-scan SCAN_NETLIST="$eco/cibch_tx_eco.v" SCAN_CHAI
 step eco_four_state make verif-four-state FOUR_STATE_NETLIST="$eco/cibch_tx_eco.v" VERIF_DIR=build/verif/eco
 step eco_slvt_share python3 scripts/vt_share.py "$eco/cibch_tx_eco.v"
 
-wait
-finish signoff
-finish signoff_eco
-
-start signoff_handshake     signoff run signoff/cibch_tx_handshake.toml -j 8 "${signoff_args[@]}" \
+wait "${jobs[signoff]}"
+start signoff_handshake signoff run signoff/cibch_tx_handshake.toml -j 5 "${signoff_args[@]}" \
     --out build/signoff/cibch_tx_handshake
-start signoff_eco_handshake signoff run signoff/cibch_tx_eco_handshake.toml -j 4 "${signoff_args[@]}" \
-    --out build/signoff/cibch_tx_eco_handshake
 
 # the handshake change's own checks on the patched RTL
 # The four-state runs hold both resets for the shortest power-up reset that the specification gives,
@@ -119,6 +118,8 @@ step eco_hs_floorplan   python3 scripts/check_floorplan.py --eco --def "$eco_hs/
 step eco_hs_strip       python3 scripts/strip_nets.py --eco --def "$eco_hs/cibch_tx_eco_handshake.def"
 
 wait
+finish signoff
+finish signoff_eco
 finish signoff_handshake
 finish signoff_eco_handshake
 

@@ -12,7 +12,8 @@ CONFIG := signoff/cibch_tx.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
-.PHONY: all ci model-test place picture signoff-function signoff-early check-floorplan equivalence-place
+.PHONY: all ci model-test place picture signoff-function signoff-function-handshake signoff-early check-floorplan \
+	equivalence-place
 
 all: place
 
@@ -24,9 +25,13 @@ model-test:
 
 place: flow-place
 
-# function checks that need only the sources
+# function checks that need only the sources, of release 1.0 and of the handshake change
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+signoff-function-handshake: handshake-src
+	$(SIGNOFF) run signoff/cibch_tx_handshake.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/function_handshake
 
 # constraints and taps on the placed design
 signoff-early: place

@@ -87,27 +87,27 @@ Both revisions take the same edit. Timing is from the router at the flow's corne
    * - Figure
      - Base
      - Framer growth
-   * - Cells added (8 flops, 36 gates, 3 hold buffers)
-     - 47
-     - 47
-   * - Cells removed (3 flops, 29 gates)
-     - 32
-     - 32
+   * - Cells added (8 flops, 41 gates, 3 hold buffers)
+     - 52
+     - 52
+   * - Cells removed (3 flops, 30 gates)
+     - 33
+     - 33
    * - Cells moved or resized
      - 0
      - 0
    * - Added, moved and resized, of 28,922 placed cells
-     - 0.16%
-     - 0.16%
+     - 0.18%
+     - 0.18%
    * - Nets whose wires were removed and routed again
-     - 107
-     - 107
+     - 130
+     - 130
    * - Detailed route violations at the end
      - 0
      - 0
    * - Setup worst slack at SS, before and after (ps)
-     - 64.9, 54.3
-     - 62.9, 52.2
+     - 64.9, 52.9
+     - 62.9, 50.8
    * - Hold worst slack at FF, before and after (ps)
      - 8.4, 8.4
      - 8.4, 8.4
@@ -165,7 +165,7 @@ Checks
 
 The sign-off configurations of the two revisions check the frozen placement and clock tree, the
 equivalence with the patched netlist, the structure, the crossings, the placement and the
-routing. Their ``[frozen]`` tables must except the 29 gates that the edit removes and the 8 new
+routing. Their ``[frozen]`` tables must except the 30 gates that the edit removes and the 8 new
 flops of the clock tree, which ``changes.txt`` lists by name. ``make verif-scan`` with
 ``SCAN_NETLIST`` and ``SCAN_CHAINS`` set to a revision's netlist and chain file shifts every
 chain, and ``scripts/check_floorplan.py`` holds the chains to their balance.

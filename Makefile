@@ -99,6 +99,19 @@ views-handshake: handshake-eco-base
 views-eco-handshake: handshake-eco-eco
 	$(call write_views,eco_handshake,$(HANDSHAKE_ECO_LAYOUT).odb,$(HANDSHAKE_ECO_LAYOUT).gds,$(HANDSHAKE_ECO_LAYOUT).def)
 
+# close view of the handshake change on the base, its added cells from the change list
+.PHONY: picture-handshake
+HANDSHAKE_PICTURE ?= $(HANDSHAKE_DIR)/base/eco_cells.png
+picture-handshake: handshake-eco-base
+	rm -f $(HANDSHAKE_PICTURE)
+	awk '/^Added cells/ {added = 1; next} /^[^ ]/ {added = 0} added {print $$1}' \
+		$(HANDSHAKE_DIR)/base/changes.txt > $(HANDSHAKE_PICTURE:.png=.txt)
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(HANDSHAKE_BASE_LAYOUT).def) PICTURE_PNG=$(abspath $(HANDSHAKE_PICTURE)) \
+		PICTURE_CELLS=$(abspath $(HANDSHAKE_PICTURE:.png=.txt)) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_eco_cells.tcl > $(HANDSHAKE_PICTURE:.png=.log) 2>&1 \
+		|| { tail -20 $(HANDSHAKE_PICTURE:.png=.log); exit 1; }
+	grep '^picture:' $(HANDSHAKE_PICTURE:.png=.log)
+
 # the routed block, its views, the whole sign-off and the project's own checks
 .PHONY: final signoff
 final: flow-final

@@ -11,6 +11,14 @@ at 4 ns ended an access with a stale acknowledge. Runs named ``test=...`` are ru
 top-level testbench, and the other runs are listed in the run table. The status gives the design
 as built, and the column before it the test or run that shows it, with its result.
 
+Release 1.1 was reviewed in the same way before its RTL was written, by reading the reset and
+crossing rules of the specification and the RTL of the slave and the core control against
+clock ratios, late synchronizers, resets of every length and phase, power-up and scan. R1.1-1 to
+R1.1-4 came from that reading. R1.1-5 was found when ``test=handshake_sweep`` with
+``reset=core`` failed with "ERRINJ write ... ended with ERROR and was carried out" on the first
+release 1.1 RTL. The sweeps run with the testbench's late synchronizer model, which adds one
+cycle at random to each change that a synchronizer passes.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 27 18 10
@@ -169,9 +177,83 @@ as built, and the column before it the test or run that shows it, with its resul
        specification's limit (section Core-bound handshake), which the integration notes carry.
        A later revision sizes the count from the slowest ``clk``, more than 1 + 4 Tclk / Thclk
        cycles.
-     - ``test=fabric_reset_sweep`` at 1.5 ns (seed 13) passes (run F4). The same run at 4 ns
-       fails.
-     - open
+     - ``test=fabric_reset_sweep`` at 1.5 ns (seed 13) passes on release 1.0 (run F4) and fails
+       at 4 ns. In release 1.1 the fabric reset flag replaces the settle count, and
+       ``test=handshake_sweep`` with ``reset=fabric`` passes at eight clock pairs from
+       ``clk`` 1 to 10 ns against ``hclk`` 2.5 and 10 ns (run H1), and fails on the release
+       1.0 RTL at 4 ns against 2.5 ns
+     - release 1.0 (both revisions): open, outside its specified clocks. Release 1.1: fixed in
+       the design
+   * - R1.1-1
+     - ``clk`` runs at 10 ns against ``hclk`` at 2.5 ns. A first core reset's flag has just
+       fallen while the core's synchronized return is still 1, and the fabric raises an ERRINJ
+       request. A one-edge core reset sets the flag again, and the old return clears it at the
+       next edge. The fabric then sees the flag, ends the write with ERROR and drops the
+       request, but the core's synchronizer still shows the request and the core inverts the
+       bit.
+     - serious
+     - The core flag rises only while its synchronized return is 0. A core reset that finds the
+       return high is recorded and sets the flag once the return has fallen, and the core takes
+       no request while a reset is recorded.
+     - ``test=handshake_sweep`` with ``reset=core`` sweeps a second one-edge core reset across
+       the fall of the first flag's return at eight clock pairs, 10 ns against 2.5 ns among them,
+       and passes (run H1)
+     - release 1.0 (both revisions): open. Release 1.1: fixed in the design
+   * - R1.1-2
+     - ``clk`` runs at 1 ns against ``hclk`` at 2.5 ns. A one-edge core reset sets the flag just
+       after an ERRINJ address phase. The fabric's synchronized flag, which is also the return,
+       rises at the same ``hclk`` edge as the request. The core's return synchronizer resolves a
+       cycle before its request synchronizer, so the core clears the flag with the request
+       still reading 0 and takes the request a cycle later, after the fabric has ended the write
+       with ERROR. ERR_PENDING reads 1 after an ERROR response. Both 1.0 revisions are affected
+       at the specified clocks.
+     - serious
+     - The fabric returns the core flag from a flop of its own, which loads the synchronized
+       flag AND NOT the request, so the return rises at least one ``hclk`` cycle after the
+       request has fallen.
+     - ``test=handshake_sweep`` with ``reset=core`` at ``clk`` 1 ns against ``hclk`` 2.5 ns with the
+       late synchronizer model passes (run H1). On the release 1.0 RTL the sweep fails first on
+       R1.1-5 and stops after 20 failures, so R1.1-2 was not shown there on its own
+     - release 1.0 (both revisions): open. Release 1.1: fixed in the design
+   * - R1.1-3
+     - In four-state simulation of the netlist both resets start low and ``hresetn`` rises after
+       10 ``hclk`` cycles, before the core reset has reached the acknowledge. The fabric reset
+       flag takes an unknown value that only its return loop reads, so it stays unknown, and the
+       first ROWCOUNT read drives ``hreadyout`` unknown. Simulation of the RTL hides it.
+     - minor
+     - The specification and the integration notes give the shortest power-up reset, both
+       resets low together for 7 ``clk`` plus 3 ``hclk`` cycles, and the core flag return is
+       cleared by the fabric reset so that the core flag loop is defined too. The testbench and
+       the four-state check keep to that length.
+     - the four-state check of the RTL and of both release 1.1 netlists with that reset, at the
+       eight clock pairs of the sweeps, reading ROWCOUNT first, passes (run H1). With a reset of
+       1 ``clk`` plus 7 ``hclk`` cycles at 10 ns against 2.5 ns it fails
+     - fixed in the specification
+   * - R1.1-4
+     - At ``clk`` 10 ns a plain ROWCOUNT read takes 12 to 17 ``hclk`` cycles, against the 5 to 7
+       that the interface gave, so a sweep at slow ``clk`` fails the testbench's length check.
+     - minor
+     - The specification gives every core-bound access length and each wait after a reset as a
+       bound in ``hclk`` and ``clk`` periods, derived with every synchronizer one cycle late,
+       with the counts at six clock pairs.
+     - every core-bound access of both sweeps is checked against its bound at eight clock pairs,
+       and the sweeps pass (run H1)
+     - fixed in the specification
+   * - R1.1-5
+     - ``clk`` runs at 1 ns against ``hclk`` at 10 ns. The core takes an ERRINJ request, raises
+       the acknowledge and sends the next row with the bit inverted, and a one-edge core reset
+       follows a cycle later. The reset clears the acknowledge before the fabric's synchronizer
+       has sampled it, the fabric sees the core flag and ends the write with ERROR, although the
+       core has carried it out. The same happens at 1.5 ns against 2.5 ns with a late
+       acknowledge synchronizer. Both 1.0 revisions are affected.
+     - serious
+     - The acknowledge takes no core reset. A core reset that finds it high is recorded, and the
+       core flag rises only after the fabric has seen the acknowledge, ended the access with
+       OKAY and dropped the request, and the core has dropped the acknowledge.
+     - ``test=handshake_sweep`` with ``reset=core``, with one-edge resets right after the core
+       takes a write, passes (run H1). The same sweep on the release 1.0 RTL fails with "ended
+       with ERROR and was carried out" at 1 ns against 2.5 ns
+     - release 1.0 (both revisions): open. Release 1.1: fixed in the design
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737
 information bits), line depths against delays with no read and write collision, the 256-row

@@ -78,7 +78,9 @@ Layout edit
 Results
 -------
 
-Both revisions take the same edit. Timing is from the router at the flow's corners with
+Both revisions take the same edit. The figures come from ``make handshake-eco`` in the build of
+run H1 (the runs table gives its commit), and a second build of the same commit wrote the same
+DEF, netlist and chains. Timing in the first table is from the router at the flow's corners with
 ``scan_en`` free, on parasitics extracted with the platform's rules.
 
 .. list-table::
@@ -131,8 +133,10 @@ flops, which have a longer setup on SE than the flops that they sit beside. Sign
      - ``u_control.core_reset_recorded``, ``u_control.fabric_flag_return``,
        ``u_control.u_fabric_flag_sync.synced``, ``u_control.u_fabric_flag_sync.stage1``
 
-Sign-off timing, with the command's own extraction and corners, is unchanged in the functional
-mode. Only the shift mode's setup falls, on the same scan enable path.
+Sign-off timing, with the command's own extraction and corners (run H1), is unchanged in the
+functional mode. In the shift mode the worst setup is the 1 ns bound between the clocks from the
+held write bit to the pending insertion, whose cone the change rebuilt. It falls from 747.4 to
+725.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +158,10 @@ mode. Only the shift mode's setup falls, on the same scan enable path.
      - 8.4
    * - Setup, shift, SS
      - 747.4
-     - 725.9
+     - 725.8
      - 747.4
-     - 725.9
+     - 725.8
 
-The edit is repeatable: a second run of both revisions wrote the same DEF, netlist and chains.
 
 Checks
 ------

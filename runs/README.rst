@@ -260,3 +260,14 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,649
      - release_1_0.rst
+   * - H1 sign-off of both handshake revisions with --record, on the build of V1 with the
+       handshake ECO made in place
+     - bdb6629
+     - SIGNOFF PASS, both (lock not applicable outside the project folder)
+     - +93.5 (base), +100.0 (framer growth)
+     - 0
+     - +8.4
+     - 130 nets rerouted (each)
+     - 0
+     - 4,652
+     - release_1_1.rst

@@ -40,3 +40,45 @@ cibch_tx_eco,setup_slack_ns,0.100039
 cibch_tx_eco,synth_cells,20919
 cibch_tx_eco,timed_endpoints,29074
 cibch_tx_eco,wire_length_um,311740
+cibch_tx_eco_handshake,bench_cycles,2314
+cibch_tx_eco_handshake,bench_parity_loop_rows,4
+cibch_tx_eco_handshake,bench_parity_loop_rows_checked,2192
+cibch_tx_eco_handshake,bench_payload_bits_per_cycle,706
+cibch_tx_eco_handshake,bench_payload_to_row_cycles,4
+cibch_tx_eco_handshake,bench_workload_end_ns,2177
+cibch_tx_eco_handshake,bench_workload_start_ns,176
+cibch_tx_eco_handshake,cell_area_um2,4651.76
+cibch_tx_eco_handshake,core_area_um2,22480.1
+cibch_tx_eco_handshake,die_area_um2,22480.1
+cibch_tx_eco_handshake,excepted_endpoints,216
+cibch_tx_eco_handshake,exceptions,14
+cibch_tx_eco_handshake,handshake_cells_changed_pct,0.179794
+cibch_tx_eco_handshake,hold_slack_ns,0.008408
+cibch_tx_eco_handshake,max_delays_ns,1
+cibch_tx_eco_handshake,period_ns,1
+cibch_tx_eco_handshake,power_mw,161.528
+cibch_tx_eco_handshake,setup_slack_ns,0.100046
+cibch_tx_eco_handshake,synth_cells,20889
+cibch_tx_eco_handshake,timed_endpoints,29094
+cibch_tx_eco_handshake,wire_length_um,311992
+cibch_tx_handshake,bench_cycles,2314
+cibch_tx_handshake,bench_parity_loop_rows,4
+cibch_tx_handshake,bench_parity_loop_rows_checked,2192
+cibch_tx_handshake,bench_payload_bits_per_cycle,706
+cibch_tx_handshake,bench_payload_to_row_cycles,4
+cibch_tx_handshake,bench_workload_end_ns,2177
+cibch_tx_handshake,bench_workload_start_ns,176
+cibch_tx_handshake,cell_area_um2,4651.76
+cibch_tx_handshake,core_area_um2,22480.1
+cibch_tx_handshake,die_area_um2,22480.1
+cibch_tx_handshake,excepted_endpoints,216
+cibch_tx_handshake,exceptions,14
+cibch_tx_handshake,handshake_cells_changed_pct,0.179794
+cibch_tx_handshake,hold_slack_ns,0.008384
+cibch_tx_handshake,max_delays_ns,1
+cibch_tx_handshake,period_ns,1
+cibch_tx_handshake,power_mw,161.52
+cibch_tx_handshake,setup_slack_ns,0.093526
+cibch_tx_handshake,synth_cells,20889
+cibch_tx_handshake,timed_endpoints,29094
+cibch_tx_handshake,wire_length_um,321232

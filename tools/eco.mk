@@ -38,7 +38,7 @@ HANDSHAKE_COPIED = $(sort $(shell find rtl tb sim tests constraints -type f -not
 # the copy is redone when the content of the patches or of the copied files changes, not their dates
 HANDSHAKE_STAMP = $(HANDSHAKE_DIR)/src.sha256
 
-.PHONY: handshake-src handshake-src-stamp handshake-synth handshake-eqcheck
+.PHONY: handshake-src handshake-src-stamp handshake-synth handshake-eqcheck handshake-equivalence
 handshake-src: $(HANDSHAKE_SRC)/rtl/files.f
 
 $(HANDSHAKE_STAMP): handshake-src-stamp
@@ -63,6 +63,8 @@ handshake-synth: handshake-src
 
 handshake-eqcheck: handshake-synth
 	$(MAKE) eqcheck RTL_DIR=$(HANDSHAKE_SRC)/rtl SYNTH_DIR=$(HANDSHAKE_DIR)/synth
+
+handshake-equivalence: handshake-eqcheck
 
 # handshake ECO of release 1.1 on the routed database of each revision
 HANDSHAKE_SYNTH ?= $(HANDSHAKE_DIR)/synth/cibch_tx.v

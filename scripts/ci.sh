@@ -32,7 +32,7 @@ step verif      make verif
 step equivalence make equivalence-place
 step early      make signoff-early
 step floorplan  make check-floorplan
-step handshake  make handshake-eqcheck
+step handshake  make handshake-equivalence
 step handshake_function make signoff-function-handshake
 
 if ((failed)); then

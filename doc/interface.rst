@@ -504,5 +504,6 @@ Scan and modes
 In the functional mode ``scan_en`` is 0, ``scan_in`` is ignored and ``scan_out`` carries no
 function. In scan shift ``scan_en`` is 1, both clocks run at 10 ns, and every flop is on one of
 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 11 holds the 68 ``hclk`` flops and chains
-0 to 10 hold 561 or 562 ``clk`` flops each. The chains exist only after stitching, so the RTL
+0 to 10 hold 561 or 562 ``clk`` flops each. In release 1.1 chain 11 holds 69 and chain 10 holds
+566. The chains exist only after stitching, so the RTL
 ties ``scan_out`` to 0.

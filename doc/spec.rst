@@ -617,7 +617,10 @@ analysis and both clocks run at 10 ns from their own ports. In ``func`` ``scan_e
 Every flop is on one of 12 chains, 6,242 flops with three parity stages. Chain 11 holds the 68
 ``hclk`` flops and chains 0 to 10 hold 561 or 562 ``clk`` flops each. No chain crosses clocks,
 so no lockup latch is needed. Scan flops are swapped in after the floorplan, and the chains are
-stitched by location after the first global placement. No chain ends on a synchronizer's first
+stitched by location after the first global placement. Release 1.1 has 6,247 flops. Its four new
+``hclk`` flops take the settle count's place at the head of chain 11, which holds 69, and its
+four new ``clk`` flops join chain 10 beside the core control, which holds 566, so the core
+chains stay within 1% of each other. No chain ends on a synchronizer's first
 stage, because the route to ``scan_out`` would load the node that must resolve metastability.
 The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0.
 

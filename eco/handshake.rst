@@ -104,6 +104,9 @@ DEF, netlist and chains. Timing in the first table is from the router at the flo
    * - Nets whose wires were removed and routed again
      - 130
      - 130
+   * - Nets rerouted as the sign-off counts them, neighbours that the router moved included (run H1)
+     - 169
+     - 169
    * - Detailed route violations at the end
      - 0
      - 0

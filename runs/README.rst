@@ -267,7 +267,7 @@ Area is standard-cell area without macros, taps or fill.
      - +93.5 (base), +100.0 (framer growth)
      - 0
      - +8.4
-     - 130 nets rerouted (each)
+     - 169 nets rerouted (each)
      - 0
      - 4,652
      - release_1_1.rst

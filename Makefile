@@ -112,6 +112,47 @@ picture-handshake: handshake-eco-base
 		|| { tail -20 $(HANDSHAKE_PICTURE:.png=.log); exit 1; }
 	grep '^picture:' $(HANDSHAKE_PICTURE:.png=.log)
 
+# worst paths through the handshake change's added cells of each revision, setup at SS in both modes
+# and hold at FF, on the routed layout with the sign-off run's parasitics
+.PHONY: new-logic-paths new-logic-paths-revision
+NEW_LOGIC_REVISIONS ?= $(HANDSHAKE_DIR)/base $(HANDSHAKE_DIR)/eco
+NEW_LOGIC_OUT ?=
+NEW_LOGIC_SIGNOFF ?= build/signoff
+NEW_LOGIC_FORMAT ?= odb
+NEW_LOGIC_THREADS ?= 4
+NEW_LOGIC_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) fakeregfile_128x64.lef fakeregfile_64x64.lef)
+new_logic_layout = $(wildcard $(NEW_LOGIC_REVISION)/*.$(NEW_LOGIC_FORMAT))
+new_logic_name = $(basename $(notdir $(new_logic_layout)))
+new_logic_dir = $(if $(NEW_LOGIC_OUT),$(NEW_LOGIC_OUT)/$(notdir $(NEW_LOGIC_REVISION)),$(NEW_LOGIC_REVISION))
+new_logic_work = $(new_logic_dir)/new_logic_paths
+
+new-logic-paths:
+	$(if $(NEW_LOGIC_REVISIONS),,$(error NEW_LOGIC_REVISIONS names no revision))
+	for revision in $(NEW_LOGIC_REVISIONS); do \
+		$(MAKE) --no-print-directory new-logic-paths-revision NEW_LOGIC_REVISION=$$revision || exit 1; \
+	done
+
+new-logic-paths-revision:
+	$(if $(filter 1,$(words $(new_logic_layout))),,$(error want one .$(NEW_LOGIC_FORMAT) layout in '$(NEW_LOGIC_REVISION)', found '$(new_logic_layout)'))
+	rm -rf $(new_logic_work) $(new_logic_dir)/new_logic_paths.rpt
+	mkdir -p $(new_logic_work)
+	awk '/^Added cells/ {added = 1; next} /^[^ ]/ {added = 0} added {print $$1}' \
+		$(NEW_LOGIC_REVISION)/changes.txt > $(new_logic_work)/cells.txt
+	@for session in "func SS setup" "shift SS setup" "func FF hold"; do \
+		set -- $$session; \
+		case $$2 in SS) libs="$(call view_libs,SS)";; FF) libs="$(call view_libs,FF)";; esac; \
+		echo "$(new_logic_name): $$1 $$2 $$3"; \
+		PATHS_LIBS="$$libs" PATHS_LAYOUT=$(new_logic_layout) PATHS_LEFS="$(NEW_LOGIC_LEFS)" \
+			PATHS_SPEF=$(NEW_LOGIC_SIGNOFF)/$(new_logic_name)/parasitics/$$2.spef PATHS_SDC=constraints/cibch_tx_$$1.sdc \
+			PATHS_CELLS=$(new_logic_work)/cells.txt PATHS_MODE=$$1 PATHS_CORNER=$$2 PATHS_CHECK=$$3 \
+			PATHS_REPORT=$(new_logic_work)/$$1_$$2_$$3.rpt \
+			$(OPENROAD_EXE) -threads $(NEW_LOGIC_THREADS) -exit scripts/new_logic_paths.tcl \
+			> $(new_logic_work)/$$1_$$2_$$3.log 2>&1 || { tail -5 $(new_logic_work)/$$1_$$2_$$3.log; exit 1; }; \
+	done
+	cat $(addprefix $(new_logic_work)/,func_SS_setup.rpt shift_SS_setup.rpt func_FF_hold.rpt) > $(new_logic_dir)/new_logic_paths.rpt
+	$(PYTHON) scripts/new_logic_excerpt.py $(new_logic_dir)/new_logic_paths.rpt
+
 # the routed block, its views, the whole sign-off and the project's own checks
 .PHONY: final signoff
 final: flow-final

@@ -10,34 +10,41 @@ clock. The block is L-shaped, with the framer in a south-west notch.
 
 ![routed base layout, register files in green, the framer's notch at the lower left](runs/layout_small.png)
 
-**Release 1.0.** Both revisions, the base and the framer-growth ECO, are signed off.
-`make signoff RELEASE=1` on a clean clone of commit `079baa8` (run V1 in `runs/`) gave
-SIGNOFF PASS with the release bars for both sign-off configurations, with nothing open, and
-every own check of both revisions passed (`runs/release_1_0.rst`). The figures below come from
-that run, and equal those that run F4 recorded in `runs/signoff.csv`.
+**Release 1.1.** All four revisions are signed off: the base and the framer-growth layout of
+release 1.0, and each of them with the handshake change of release 1.1, a functional ECO on its
+routed database that makes the core-bound register handshake correct for any clock ratio.
+`make signoff RELEASE=1` on a clean clone of commit `6a0c71c` (run V2 in `runs/`) gave
+SIGNOFF PASS with the release bars for all four sign-off configurations, with nothing open, and
+every own check of every revision passed (`runs/release_1_1.rst`). The figures below come from
+that run, and equal those that runs F4 (release 1.0) and H1 (release 1.1) recorded in
+`runs/signoff.csv`.
 
-| Target | Specification | Base | Framer growth |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +93.4 ps (func, SS, extracted, 5% OCV) | +100.0 ps |
-| Fabric clock | 400 MHz, asynchronous | setup slack +754.9 ps on `hclk` paths, +747.4 ps in the 1 ns bound between the clocks | same |
-| Scan shift | 100 MHz, 12 chains | setup slack +747.4 ps; 12 chains (68 fabric flops, 561 or 562 core flops each) shifted through the final netlist | same |
-| Hold | 8 ps uncertainty | +8.4 ps worst, both modes, FF | +8.4 ps |
-| Throughput | 706 payload bits per cycle | 706 (workload run) | 706 |
-| Payload to row | at most 7 cycles | 4 cycles | 4 cycles |
-| SLVT share | at most 32% of cells | 1.76% of the final netlist | 1.76% |
-| Size | about 48,000 cells; planned size 21,000 in the specification | 20,919 at synthesis, 28,922 placed without taps and fill | same cells |
-| Outline | L, 1.3:1, notch 40% W x 35% H; box at most 22,481 um2 | 170.964 x 131.490 um, notch 68.364 x 45.900 um, box 22,480 um2 | notch 68.364 x 59.130 um, same box |
-| Utilization | 44% at RTL freeze; about 47% after the ECO | 43.3% of the L | 47.6% of the new L (48.2% with taps) |
-| ECO changes | at most 15% of cells moved or resized, macros unmoved | | 0 cells added, moved or resized; 783 nets rerouted |
-| Static IR drop | 3% per rail | 2.13% VDD, 1.92% VSS | same |
-| DRC, LVS, routing | clean | 0 router and DRC violations, LVS clean | same |
-| Power | | 161.8 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 161.8 mW |
+| Target | Specification | 1.0 base | 1.0 framer growth | 1.1 base | 1.1 framer growth |
+|---|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +93.4 ps (func, SS, extracted, 5% OCV) | +100.0 ps | +93.5 ps | +100.0 ps |
+| Fabric clock | 400 MHz, asynchronous | +754.9 ps on `hclk` paths, +747.4 ps in the 1 ns bound between the clocks | same | +745.2 ps on `hclk` paths, +725.8 ps in the bound between the clocks | same as 1.1 base |
+| Register handshake | correct for any clock ratio | `clk` up to 1.5 ns against `hclk` 2.5 ns; R1.1-2 and R1.1-5 at the specified clocks | same | `clk` 1 to 10 ns against `hclk` 2.5 to 10 ns, swept at eight pairs with late synchronizers | same |
+| Scan shift | 100 MHz, 12 chains | setup slack +747.4 ps; 12 chains (68 fabric flops, 561 or 562 core flops each) shifted through the final netlist | same | +725.8 ps; 69 fabric flops, core chains of 561 to 566 | same |
+| Hold | 8 ps uncertainty | +8.4 ps worst, both modes, FF | +8.4 ps | +8.4 ps | +8.4 ps |
+| Throughput | 706 payload bits per cycle | 706 (workload run) | 706 | 706 | 706 |
+| Payload to row | at most 7 cycles | 4 cycles | 4 | 4 | 4 |
+| SLVT share | at most 32% of cells | 1.76% of the final netlist | 1.76% | 1.76% | 1.76% |
+| Size | about 48,000 cells; planned size 21,000 in the specification | 20,919 at synthesis, 28,922 placed without taps and fill | same cells | 20,889 at synthesis, 28,941 placed | same cells |
+| Outline | L, 1.3:1, notch 40% W x 35% H; box at most 22,481 um2 | 170.964 x 131.490 um, notch 68.364 x 45.900 um, box 22,480 um2 | notch 68.364 x 59.130 um, same box | as 1.0 base | as 1.0 framer growth |
+| Utilization | 44% at RTL freeze; about 47% after the ECO | 43.3% of the L | 47.6% of the new L (48.2% with taps) | as 1.0 base | as 1.0 framer growth |
+| Framer ECO | at most 15% of cells moved or resized, macros unmoved | | 0 cells added, moved or resized; 783 nets rerouted | | |
+| Handshake ECO | at most 2% of the 1.0 placed cells added, moved or resized; no macro moved | | | 52 added, 0 moved or resized (0.18%), 33 removed, 169 nets rerouted, no macro moved | same |
+| Static IR drop | 3% per rail | 2.13% VDD, 1.92% VSS | same | 2.13% worst rail | same |
+| DRC, LVS, routing | clean | 0 router and DRC violations, LVS clean | same | same | same |
+| Power | | 161.8 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 161.8 mW | 161.5 mW | 161.5 mW |
 
 ## Status
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes for both revisions (`doc/integration.rst`).
+  (`doc/design_review.rst`) and integration notes for all four revisions
+  (`doc/integration.rst`), with release 1.1's handshake, access lengths for `clk` from 1 to
+  10 ns against `hclk` from 2.5 to 10 ns, and the power-up reset.
 - Reference model (`model/`) with its own test.
 - Full-size RTL (`rtl/`) at three parity stages, frozen as of commit `3d0b9d1`.
 - Self-checking testbench (`tb/`): twelve runs, among them a sweep of fabric resets across the
@@ -51,22 +58,45 @@ Closed:
 - The framer-growth ECO (`eco/`, `make eco`, `signoff/cibch_tx_eco.toml`) with its own goals.
 - Hand-off views of both revisions (`make views`: GDS, abstract, Liberty at SS, TT and FF,
   netlist, SPEF, SDC of each mode), each loaded and compared with its routed DEF.
-- The project's own checks, on both revisions where they depend on the outline: scan shift,
-  four-state start-up (RTL and both final netlists), latency and loop, SLVT share, floorplan
+- The project's own checks, on every revision where they depend on the outline: scan shift,
+  four-state start-up (RTL and every final netlist), latency and loop, SLVT share, floorplan
   with the added M9 straps, and the strip and notch wiring.
+- Release 1.1, the four-phase reset flags of the core-bound handshake and the acknowledge kept
+  through a core reset (review rows R1.1-1 to R1.1-5): the RTL and testbench change as patches in
+  `eco/handshake/`, which `make handshake-src` applies to a copy; two sweeps of fabric and core
+  resets across every phase of an ERRINJ write and a ROWCOUNT read at eight clock pairs with the
+  late synchronizer model (`tests/cases/clock_pairs.txt`), which fail on the 1.0 RTL; every 1.0
+  run passing on the patched RTL (`make handshake-bench`); 100% of lines and branches, 29 of 30
+  mutants and 19 of 20 in control logic, and 28 of 34 mutants of the new logic caught
+  (`make handshake-mutants`); the functional ECO on both routed 1.0 databases (`eco/handshake.rst`,
+  `make handshake-eco`) with its own sign-off configurations, goals and frozen tables
+  (`signoff/cibch_tx_handshake.toml`, `signoff/cibch_tx_eco_handshake.toml`); views of both new
+  revisions; the four-state check at the shortest power-up reset at eight clock pairs.
 
-Open: release 1.1, the four-phase reset flags of the core-bound handshake (specification
-section Core-bound handshake), made as a functional ECO on both revisions, is in work. Nothing
-stands in `signoff/pending`.
+Open: nothing stands in `signoff/pending`.
 
 Known weaknesses:
 - Release 1.0 (both revisions) carries review finding R1.1-2 at the specified clocks: a one-edge
   core reset just after the address phase of an ERRINJ write, with the core's return
   synchronizer resolving a cycle before its request synchronizer, lets the core carry out the
-  write after the fabric has ended it with ERROR. Release 1.0 also carries R1.1-1 with `clk`
-  slower than `hclk`, and its handshake holds only for `clk` periods up to 1.5 ns against
-  `hclk` at 2.5 ns (R14): the run `test=fabric_reset_sweep` passes at 1.5 ns and fails at 4 ns.
-  Release 1.1 fixes all three.
+  write after the fabric has ended it with ERROR. It also carries R1.1-5 at the specified
+  clocks (a core reset right after the core took a write clears the acknowledge, and the
+  fabric ends the carried-out write with ERROR), R1.1-1 with `clk` slower than `hclk`, and
+  its handshake holds only for `clk` periods up to 1.5 ns against `hclk` at 2.5 ns (R14).
+  Release 1.1 fixes all four. On the 1.0 RTL the core sweep stops on R1.1-5 first, so R1.1-1
+  and R1.1-2 were not shown there on their own.
+- Six mutants of the new handshake logic are not caught and are believed equivalent, each for
+  a reason given in `scripts/handshake_mutants.py` (for example the request term of the core
+  flag return, which the fabric's own drop of the request makes redundant). That rests on
+  reasoning, not on a proof.
+- The sweeps check the specified bounds at eight clock pairs, each with one seed of the late
+  synchronizer model, and several pairs reach their bound exactly (least margin 0 cycles). In
+  the case of a core reset that finds the acknowledge high the testbench cannot see the
+  acknowledge, so it applies the longer bound whenever the last OKAY access's acknowledge may
+  still be high.
+- The handshake ECO judges hold on the new nets before routing, on the worse of two corners,
+  and takes each new flop's clock leaf from its nearest flop; sign-off found hold +8.4 ps and
+  no skew violation. It moves fillers in a window round the edit and restores them.
 - The register files have typical-only timing and power views, so their paths, their power,
   the drop's currents and the timing models' arcs through them are estimates.
 - The final database holds 3,730 hold buffers, most on the payload and scan inputs. Two of them
@@ -83,20 +113,28 @@ Known weaknesses:
 - The timing models leave out exceptions with `-to` or `-through` (the bounds between the
   clocks), and no top level was built with the views.
 - The sign-off's proof against the RTL leaves 433 of 21,717 compare points to 20,000 random
-  cycles. Mutant survivors 5 and 99 only add loads or reads that no output uses.
+  cycles (434 of 21,732 in release 1.1). Mutant survivors 5 and 99 (6 and 101 in release 1.1)
+  only add loads or reads that no output uses.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model test, the function checks of the sign-off
 command (lock, design, bench, coverage, mutants), synthesis, the layout flow through placement,
 the scan shift, four-state and latency checks, the equivalence proof of the placed netlist, the
-early sign-off on the placed design and the floorplan check, and ends with a count of passed
-and failed steps. `make place` builds the placed design alone, and `make picture` draws it.
+early sign-off on the placed design, the floorplan check, the synthesis and equivalence proof
+of the patched RTL of release 1.1 and the function checks of its sign-off configuration, and
+ends with a count of passed and failed steps. `make place` builds the placed design alone, and
+`make picture` draws it. `make handshake-bench`, `make handshake-sweep-10` and
+`make handshake-mutants` run the release 1.1 testbench runs, the sweeps on the 1.0 RTL and the
+mutants of the new logic, and `make new-logic-paths` reports the worst paths through the
+handshake change's cells.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the ECO on
-that base, the hand-off views of both revisions, both sign-off configurations side by side and
-every own check of both revisions. It takes about 40 minutes. `make signoff RELEASE=1` applies
-the release bars, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the
+framer-growth ECO on that base, the patched RTL's synthesis and the handshake ECO on both 1.0
+layouts, the hand-off views of all four revisions, the four sign-off configurations, three of
+them side by side, and every own check of every revision. It takes about TIME minutes.
+`make signoff RELEASE=1` applies the release bars, and `SIGNOFF_ARGS=--record` writes
+`runs/signoff.csv`.
 
 Results go to `build/`, which may be a link to a cache folder.
 

@@ -271,3 +271,14 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,652
      - release_1_1.rst
+   * - V2 release 1.1, make signoff RELEASE=1 of all four revisions, clean clone
+     - 6a0c71c
+     - SIGNOFF PASS with the release bars, all four
+     - +93.4 (1.0 base), +100.0 (1.0 framer growth), +93.5 (1.1 base), +100.0 (1.1 framer
+       growth)
+     - 0
+     - +8.4
+     - as F4 (1.0), 169 nets rerouted (1.1)
+     - 0
+     - 4,649 (1.0), 4,652 (1.1)
+     - release_1_1.rst

@@ -17,7 +17,9 @@ routed database that makes the core-bound register handshake correct for any clo
 SIGNOFF PASS with the release bars for all four sign-off configurations, with nothing open, and
 every own check of every revision passed (`runs/release_1_1.rst`). The figures below come from
 that run, and equal those that runs F4 (release 1.0) and H1 (release 1.1) recorded in
-`runs/signoff.csv`.
+`runs/signoff.csv`. `runs/release_1_1.rst` also gives the handshake ECO's figures and the worst
+paths through its new logic, and `runs/handshake_eco_cells.png` shows its added cells beside the
+AHB-Lite slave and the core control.
 
 | Target | Specification | 1.0 base | 1.0 framer growth | 1.1 base | 1.1 framer growth |
 |---|---|---|---|---|---|
@@ -132,7 +134,7 @@ handshake change's cells.
 `make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the
 framer-growth ECO on that base, the patched RTL's synthesis and the handshake ECO on both 1.0
 layouts, the hand-off views of all four revisions, the four sign-off configurations, three of
-them side by side, and every own check of every revision. It takes about TIME minutes.
+them side by side, and every own check of every revision. It took 79 minutes in run V2.
 `make signoff RELEASE=1` applies the release bars, and `SIGNOFF_ARGS=--record` writes
 `runs/signoff.csv`.
 

@@ -15,7 +15,9 @@ release 1.0, and each of them with the handshake change of release 1.1, a functi
 routed database that makes the core-bound register handshake correct for any clock ratio.
 `make signoff RELEASE=1` on a clean clone of commit `6a0c71c` (run V2 in `runs/`) gave
 SIGNOFF PASS with the release bars for all four sign-off configurations, with nothing open, and
-every own check of every revision passed (`runs/release_1_1.rst`). The figures below come from
+every own check of every revision passed (`runs/release_1_1.rst`). The commits after it add the
+report of paths through the new logic, a CI step's target name and documents, and change no
+input of `make signoff`. The figures below come from
 that run, and equal those that runs F4 (release 1.0) and H1 (release 1.1) recorded in
 `runs/signoff.csv`. `runs/release_1_1.rst` also gives the handshake ECO's figures and the worst
 paths through its new logic, and `runs/handshake_eco_cells.png` shows its added cells beside the

@@ -226,8 +226,9 @@ cycle at random to each change that a synchronizer passes.
        cleared by the fabric reset so that the core flag loop is defined too. The testbench and
        the four-state check keep to that length.
      - the four-state check of the RTL and of both release 1.1 netlists with that reset, at the
-       eight clock pairs of the sweeps, reading ROWCOUNT first, passes (run H1). With a reset of
-       1 ``clk`` plus 7 ``hclk`` cycles at 10 ns against 2.5 ns it fails
+       eight clock pairs of the sweeps, reading ROWCOUNT first, passes (run V2). With a reset of
+       1 ``clk`` plus 7 ``hclk`` cycles at 10 ns against 2.5 ns it fails on the base netlist,
+       with ``hreadyout`` and ``hresp`` unknown from 34 ns
      - fixed in the specification
    * - R1.1-4
      - At ``clk`` 10 ns a plain ROWCOUNT read takes 12 to 17 ``hclk`` cycles, against the 5 to 7

@@ -12,15 +12,15 @@ clock. The block is L-shaped, with the framer in a south-west notch.
 
 **Release 1.1.** All four revisions are signed off: the base and the framer-growth layout of
 release 1.0, and each of them with the handshake change of release 1.1, a functional ECO on its
-routed database that makes the core-bound register handshake correct for any clock ratio.
-`make signoff RELEASE=1` on a clean clone of commit `6a0c71c` (run V2 in `runs/`) gave
-SIGNOFF PASS with the release bars for all four sign-off configurations, with nothing open, and
-every own check of every revision passed (`runs/release_1_1.rst`). The commits after it add the
-report of paths through the new logic, a CI step's target name and documents, and change no
-input of `make signoff`. The figures below come from
-that run, and equal those that runs F4 (release 1.0) and H1 (release 1.1) recorded in
-`runs/signoff.csv`. `runs/release_1_1.rst` also gives the handshake ECO's figures and the worst
-paths through its new logic, and `runs/handshake_eco_cells.png` shows its added cells beside the
+routed database that makes the core-bound register handshake correct for `clk` from 1 to 10 ns
+against `hclk` from 2.5 to 10 ns, either one the faster. `make signoff RELEASE=1` on a clean
+clone of commit `6a0c71c` (run V2 in `runs/`) gave SIGNOFF PASS with the release bars for all
+four sign-off configurations, with nothing open, and every own check of every revision passed
+(`runs/release_1_1.rst`). The commits after it add the report of paths through the new logic, a
+CI step's target name and documents, and change no input of `make signoff`. The figures below
+come from that run, and equal those that runs F4 (release 1.0) and H1 (release 1.1) recorded in
+`runs/signoff.csv`. The release record also gives the handshake ECO's figures and the worst paths
+through its new logic, and `runs/handshake_eco_cells.png` shows its added cells beside the
 AHB-Lite slave and the core control.
 
 | Target | Specification | 1.0 base | 1.0 framer growth | 1.1 base | 1.1 framer growth |

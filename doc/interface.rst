@@ -465,7 +465,7 @@ Collisions and order
    * - A core reset shorter than an ``hclk`` cycle during a core-bound access
      - The core reset flag stays set until the fabric has returned it and the core has seen the
        request low, so the fabric always sees it. The access ends with ERROR (or OKAY if the
-       acknowledge came first) within the bound, and the old request is never carried out
+       core took the request before the reset) within the bound, and the old request is never carried out
        after the reset.
    * - A second core reset while the return of the first one's flag falls
      - Recorded, and the flag rises once the return has fallen. The core takes no request in

@@ -504,7 +504,8 @@ ends within R + 5 Thclk + 4 Tclk. The waits that can hold R back are these.
        within 4 Thclk and clears the flag, the core sees that within 4 Tclk and drops the
        return, and the fabric sees that within 4 Thclk.
    * - core reset
-     - The access ends with ERROR, or with OKAY if the acknowledge came first (below).
+     - The access ends with ERROR, or with OKAY if the core took the request before the reset
+       (below).
 
 The access lengths that follow from these bounds are below. The middle column is for an access
 whose address phase is the edge that ends the previous access, and the last column for one whose

@@ -465,8 +465,8 @@ Collisions and order
    * - A core reset shorter than an ``hclk`` cycle during a core-bound access
      - The core reset flag stays set until the fabric has returned it and the core has seen the
        request low, so the fabric always sees it. The access ends with ERROR (or OKAY if the
-       core took the request before the reset) within the bound, and the old request is never carried out
-       after the reset.
+       core took the request before the reset) within the bound, and the old request is never
+       carried out after the reset.
    * - A second core reset while the return of the first one's flag falls
      - Recorded, and the flag rises once the return has fallen. The core takes no request in
        between, so a waiting access ends with ERROR and is not carried out.

@@ -98,6 +98,12 @@ Known weaknesses:
   the case of a core reset that finds the acknowledge high the testbench cannot see the
   acknowledge, so it applies the longer bound whenever the last OKAY access's acknowledge may
   still be high.
+- The release 1.1 sign-off bench holds ten of the twelve release 1.0 runs and the two sweeps,
+  because the command allows twelve runs. The other two (`test=fabric_reset_sweep` at 1.5 ns
+  and `test=core_access_reset` with seed 12) pass on the patched RTL in `make handshake-bench`,
+  which the release run does not include.
+- The plan estimated about fifteen flops and thirty gates for the handshake change; it adds 8
+  flops and 41 gates and removes 3 flops.
 - The handshake ECO judges hold on the new nets before routing, on the worse of two corners,
   and takes each new flop's clock leaf from its nearest flop; sign-off found hold +8.4 ps and
   no skew violation. It moves fillers in a window round the edit and restores them.

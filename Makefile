@@ -159,3 +159,30 @@ final: flow-final
 
 signoff: views
 	scripts/signoff.sh
+
+# release 1.2: a new implementation of the release 1.1 function with its own flow settings
+FLOW_1_2_WORK ?= build/flow_1_2
+FLOW_1_2_CONFIG = flow/config_1_2.mk
+FLOW_1_2_RESULTS = $(FLOW_1_2_WORK)/results/asap7/cibch_tx/base
+flow_1_2 = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_1_2_WORK) FLOW_CONFIG=$(FLOW_1_2_CONFIG) \
+	FLOW_NETLIST=$(HANDSHAKE_SYNTH)
+
+.PHONY: r12-place r12-cts r12-grt r12-final
+r12-place: handshake-synth
+	$(flow_1_2) flow-place
+
+r12-cts: handshake-synth
+	$(flow_1_2) flow-cts
+
+r12-grt: handshake-synth
+	$(flow_1_2) flow-grt
+
+r12-final: handshake-synth
+	$(flow_1_2) flow-final
+
+# the framer-growth ECO on the release 1.2 base, with the release 1.0 script
+ECO_1_2_DIR ?= build/eco_1_2
+
+.PHONY: r12-eco
+r12-eco: handshake-synth
+	$(flow_1_2) ECO_DIR=$(ECO_1_2_DIR) eco

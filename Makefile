@@ -6,6 +6,7 @@ include tools/flow.mk
 include tools/verif.mk
 include tools/eco.mk
 include tools/handshake.mk
+include tools/measure.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/cibch_tx.toml

@@ -473,6 +473,20 @@ def report(args):
     func_ss, sinks_ss, _ = read_sta(signoff / "timing/func/SS/sta.tsv")
     shift_ff = read_sta(signoff / "timing/shift/FF/sta.tsv")[0]
 
+    # the session against sign-off on the same endpoints
+    session = read_flow(work / "signoff_slack.tsv")
+    gaps = sorted((abs(session[endpoint] - slack), endpoint, slack) for endpoint, (slack, start, output)
+                  in func_ff.items() if not output and endpoint in session)
+    if len(gaps) < len(func_ff) * 0.9:
+        fail(f"only {len(gaps)} of {len(func_ff)} sign-off endpoints timed in this session")
+    close_gaps = [gap for gap in gaps if gap[2] <= args.margin + args.near]
+    above = [gap for gap in gaps if gap[0] > 0.5]
+    say(f"this session against sign-off, func FF: {len(gaps)} endpoints, largest gap {gaps[-1][0]:.2f} ps"
+        f" ({gaps[-1][1]}); {len(above)} above 0.5 ps, least sign-off slack among them"
+        f" {min((gap[2] for gap in above), default=0):.1f} ps; largest gap up to {args.margin + args.near:g} ps"
+        f" of sign-off slack {close_gaps[-1][0] if close_gaps else 0:.2f} ps")
+    say()
+
     # 2 parts of the hold need
     derated = parse_paths(work / "paths_derated.rpt")
     plain = parse_paths(work / "paths_plain.rpt")
@@ -608,6 +622,8 @@ def report(args):
         "hold_buffers": {"total": len(rows), "by_class": dict(by_class),
                          "by_type": dict(cell_types), "by_class_type": {k: dict(v) for k, v in by_type.items()},
                          "several": dict(several)},
+        "session_gap": gaps[-1][0],
+        "session_gap_near": close_gaps[-1][0] if close_gaps else None,
         "needs": needs,
         "compare": summary,
         "eco_loss": loss,

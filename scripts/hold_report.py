@@ -639,22 +639,32 @@ def report(args):
 
 
 def margins(args):
+    """Margin by class: the worst flow minus sign-off difference near the margin over both revisions,
+    and for the payload inputs the base's difference plus the worst bit's loss in the framer-growth revision."""
     base = json.load(open(readable(args.base)))
-    eco = json.load(open(readable(args.eco))) if args.eco else None
+    eco = json.load(open(readable(args.eco)))
+    if not eco.get("eco_loss"):
+        fail(f"{args.eco} holds no loss against its base")
     lines = []
     for name in CLASSES:
-        row = base["compare"].get(name)
-        if row is None or row["difference_worst"] is None:
-            lines.append(f"{name} n/a no endpoint within {base['near']:g} ps of the margin in {base['name']}")
-            continue
+        rows = [(summary["name"], summary["compare"].get(name)) for summary in (base, eco)]
+        rows = [(revision, row) for revision, row in rows if row and row["difference_worst"] is not None]
+        if not rows:
+            fail(f"no {name} endpoint within {base['near']:g} ps of the margin")
+        revision, row = max(rows, key=lambda item: item[1]["difference_worst"])
         difference = row["difference_worst"]
-        value = max(0, math.ceil(difference - 1e-9))
         reason = (f"flow minus sign-off up to {difference:+.1f} ps over {row['near_count']} endpoints "
-                  f"near the margin ({base['name']})")
-        if name == "payload" and eco and eco.get("eco_loss"):
-            loss = eco["eco_loss"]["worst"]
-            value = max(0, math.ceil(difference + loss - 1e-9))
-            reason += f" plus {loss:.1f} ps that the framer-growth revision takes ({eco['eco_loss']['worst_bit']})"
+                  f"within {base['near']:g} ps of the {base['margin']:g} ps margin ({revision})")
+        if name == "payload":
+            loss = eco["eco_loss"]
+            base_difference = base["compare"][name]["difference_worst"]
+            if base_difference + loss["worst"] > difference:
+                difference = base_difference + loss["worst"]
+                reason = (f"flow minus sign-off up to {base_difference:+.1f} ps over "
+                          f"{base['compare'][name]['near_count']} endpoints near the margin ({base['name']}) plus "
+                          f"{loss['worst']:.1f} ps that the framer-growth revision takes from {loss['worst_bit']} "
+                          f"(median bit {loss['median']:.1f} ps)")
+        value = max(0, math.ceil(difference - 1e-9))
         lines.append(f"{name} {value} {reason}")
     text = "\n".join(lines) + "\n"
     if args.out:
@@ -680,7 +690,7 @@ def main():
     full.add_argument("--pattern", default=r"(^|_)hold[0-9]+$")
     derived = commands.add_parser("margins")
     derived.add_argument("--base", required=True)
-    derived.add_argument("--eco")
+    derived.add_argument("--eco", required=True)
     derived.add_argument("--out")
     args = parser.parse_args()
     {"select": select, "report": report, "margins": margins}[args.command](args)

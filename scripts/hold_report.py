@@ -231,8 +231,21 @@ def hold_buffers(args, work):
         else:
             data_class = "flop"
         served = Counter(data_class if kind == "data" else kind for kind, _ in ends)
-        rows.append((name, master, served, origin))
-    return rows
+        rows.append((name, master, served, origin, chain_port(cells, drivers, inputs[0])))
+    payload_inputs = [port for port, direction in ports.items() if direction == "INPUT" and port.startswith("pl_")]
+    return rows, len(payload_inputs)
+
+
+def chain_port(cells, drivers, net):
+    """The input port at the head of a chain of one-input cells, if there is one."""
+    while True:
+        driver = drivers.get(net)
+        if driver is None or driver[0] == "port":
+            return driver[1] if driver else None
+        inputs = [n for pin, direction, n in cells[driver[1]][2] if direction != "OUTPUT"]
+        if cell_kind(cells, driver[1]) != "comb" or len(inputs) != 1:
+            return None
+        net = inputs[0]
 
 
 def buffer_class(served):
@@ -445,18 +458,20 @@ def report(args):
     say()
 
     # 1 hold buffers
-    rows = hold_buffers(args, work)
+    rows, payload_inputs = hold_buffers(args, work)
     by_class = Counter()
     by_type = defaultdict(Counter)
     several = Counter()
-    for name, master, served, origin in rows:
+    for name, master, served, origin, port in rows:
         chosen = buffer_class(served)
         by_class[chosen] += 1
         by_type[chosen][master] += 1
         kinds = [kind for kind in CLASSES + ["output", "clock"] if served.get(kind)]
         if len(kinds) > 1:
             several["+".join(kinds)] += 1
-    cell_types = Counter(master for _, master, _, _ in rows)
+    cell_types = Counter(master for _, master, _, _, _ in rows)
+    per_bit = Counter(port for *_, port in rows if port and port.startswith("pl_"))
+    bits = Counter(per_bit.values())
     say(f"hold buffers: {len(rows)}")
     say(f"{'class':20} {'buffers':>8}  cell types")
     for name in CLASSES + ["output", "clock", "none"]:
@@ -464,6 +479,9 @@ def report(args):
             types = ", ".join(f"{master} {count}" for master, count in sorted(by_type[name].items()))
             say(f"{CLASS_NAMES.get(name, name):20} {by_class[name]:8}  {types}")
     say("by cell type: " + ", ".join(f"{master} {count}" for master, count in sorted(cell_types.items())))
+    say(f"payload inputs by hold buffers in series from the port: " +
+        ", ".join(f"{count} with {buffers}" for buffers, count in sorted(bits.items())) +
+        f", {payload_inputs - len(per_bit)} with none")
     if several:
         say("serving several classes (counted in the first): " +
             ", ".join(f"{kinds} {count}" for kinds, count in sorted(several.items())))
@@ -621,7 +639,7 @@ def report(args):
         "near": args.near,
         "hold_buffers": {"total": len(rows), "by_class": dict(by_class),
                          "by_type": dict(cell_types), "by_class_type": {k: dict(v) for k, v in by_type.items()},
-                         "several": dict(several)},
+                         "several": dict(several), "per_payload_input": dict(bits)},
         "session_gap": gaps[-1][0],
         "session_gap_near": close_gaps[-1][0] if close_gaps else None,
         "needs": needs,

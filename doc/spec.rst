@@ -1077,6 +1077,68 @@ at synthesis. Placed timing with scan flops, clock gates, OCV and uncertainty mu
 of the period before routing starts. ``rst_n`` is bounded by a 1.0 ns maximum delay to the
 first synchronizer stage. SLVT cells are limited to 32% of all cells.
 
+Hold margins
+------------
+
+The flow repairs hold at the fast corner after the clock tree and after global route, to a
+margin above the 8 ps uncertainty. Releases 1.0 and 1.1 use 10 ps for every endpoint. The margin
+must cover what the flow's estimate misses against sign-off, which times the routed layout with
+extracted parasitics, 5% derates and port budgets counted from the mean clock arrival. From
+release 1.2 on, it is set for each class of endpoint from the largest difference between the
+flow's hold slack after repair and sign-off's on the same endpoints, among the endpoints that the
+flow left within 20 ps of its margin. The framer-growth ECO reroutes the payload nets and moves
+their pin registers' clock leaves, so the payload inputs' margin also covers the largest loss of
+hold slack that the ECO causes on a payload bit.
+
+An endpoint takes the class of its worst hold path. A path from ``pl_data`` or ``pl_valid`` ends
+at a payload input, and a path from an AHB-Lite input at an AHB-Lite input. A scan input pin, or
+a path from ``scan_in`` or ``scan_en``, is a scan input. A register file pin is a class of its
+own, and every other flop or clock gate input is flop to flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 22 18 16
+
+   * - Class
+     - Endpoints
+     - Flow less sign-off, worst (ps)
+     - ECO loss, worst bit (ps)
+     - Margin (ps)
+   * - payload input
+     - 733
+     - +3.7
+     - 15.9
+     - 20
+   * - scan input
+     - 6,239
+     - +11.5
+     -
+     - 12
+   * - flop to flop
+     - 5,487
+     - +11.3
+     -
+     - 12
+   * - register file pin
+     - 1,196
+     - +5.7
+     -
+     - 6
+   * - AHB-Lite input
+     - 42
+     - +3.3
+     -
+     - 4
+
+The figures come from run M1 on the release 1.1 layouts of run V2. The flow's slack is that of
+the global route stage, and sign-off's is the worse of the func and shift modes at FF. Each
+difference is the worse of the base and the framer-growth revision, and each margin is rounded up
+to a whole picosecond. The payload inputs' margin adds the base's difference to the loss of
+``pl_data[306]`` between the two revisions at sign-off. The median bit loses 4.4 ps and
+``pl_data[370]`` 8.7 ps. Scan and flop-to-flop endpoints need more than the 10 ps used so far,
+because sign-off finds up to 11.5 ps less slack than the flow on some of them, and payload inputs
+need less on the base and more after the ECO.
+
 Reference model
 ===============
 

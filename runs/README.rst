@@ -282,3 +282,13 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,649 (1.0), 4,652 (1.1)
      - release_1_1.rst
+   * - M1 hold buffers, hold need, flow against sign-off hold and power of the four V2 layouts
+     - 92f67e4
+     - measurement of the V2 build, nothing built
+     - n/a
+     - n/a
+     - +8.4 at sign-off, +10.6 in the flow after repair
+     - n/a
+     - n/a
+     - n/a
+     - hold_power_1_1.rst

@@ -137,7 +137,10 @@ ends with a count of passed and failed steps. `make place` builds the placed des
 `make picture` draws it. `make handshake-bench`, `make handshake-sweep-10` and
 `make handshake-mutants` run the release 1.1 testbench runs, the sweeps on the 1.0 RTL and the
 mutants of the new logic, and `make new-logic-paths` reports the worst paths through the
-handshake change's cells.
+handshake change's cells. `make hold-report HOLD_REVISION=handshake` measures one revision's hold
+buffers by endpoint class, its hold need, the flow's hold slack against sign-off's, the payload
+registers' clock arrivals and its power by group (`runs/hold_power_1_1.rst`), and
+`HOLD_BUILD` points it at another build folder.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the
 framer-growth ECO on that base, the patched RTL's synthesis and the handshake ECO on both 1.0

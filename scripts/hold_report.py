@@ -351,7 +351,21 @@ def read_flow(path):
     return flow
 
 
-def compare(flow, func, shift, macro_pins, margin, near):
+def read_margins(path, margin):
+    """The flow's margin of each class: one line 'class margin_ps reason' a class, or one margin for all."""
+    margins = dict.fromkeys(CLASSES, margin)
+    if path:
+        for number, line in enumerate(open(readable(path)), 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] not in CLASSES or len(fields) < 2:
+                fail(f"{path}:{number}: want a class and a margin")
+            margins[fields[0]] = float(fields[1])
+    return margins
+
+
+def compare(flow, func, shift, macro_pins, margins, near):
     rows = defaultdict(list)
     missing = 0
     for endpoint, (slack, start, output) in func.items():
@@ -370,10 +384,11 @@ def compare(flow, func, shift, macro_pins, margin, near):
         entries = rows.get(name, [])
         if not entries:
             continue
-        close = [entry for entry in entries if entry[2] <= margin + near]
+        close = [entry for entry in entries if entry[2] <= margins[name] + near]
         differences = sorted(((entry[2] - entry[3]), entry[0]) for entry in close)
         summary[name] = {
             "count": len(entries),
+            "margin": margins[name],
             "flow_worst": min(entry[2] for entry in entries),
             "flow_median": median([entry[2] for entry in entries]),
             "signoff_worst": min(entry[3] for entry in entries),
@@ -553,9 +568,11 @@ def report(args):
 
     # 3 flow against sign-off
     flow = read_flow(work / "flow_slack.tsv")
-    summary, compared, missing = compare(flow, func_ff, shift_ff, macro_pins, args.margin, args.near)
+    class_margins = read_margins(args.class_margins, args.margin)
+    summary, compared, missing = compare(flow, func_ff, shift_ff, macro_pins, class_margins, args.near)
     say(f"hold slack at FF, flow after repair against sign-off (worse of func and shift), ps; "
-        f"difference over endpoints with flow slack up to {args.margin + args.near:g} ps")
+        f"difference over endpoints with flow slack up to {args.near:g} ps above the margin of their class, "
+        + ", ".join(f"{name} {class_margins[name]:g}" for name in CLASSES))
     say(f"{'class':20} {'count':>6} {'flow worst':>10} {'median':>7} {'sign-off worst':>14} {'median':>7}"
         f" {'near':>5} {'diff worst':>10} {'median':>7}")
     for name in CLASSES:
@@ -672,7 +689,7 @@ def margins(args):
         revision, row = max(rows, key=lambda item: item[1]["difference_worst"])
         difference = row["difference_worst"]
         reason = (f"flow minus sign-off up to {difference:+.1f} ps over {row['near_count']} endpoints "
-                  f"within {base['near']:g} ps of the {base['margin']:g} ps margin ({revision})")
+                  f"within {base['near']:g} ps of the {row['margin']:g} ps margin ({revision})")
         if name == "payload":
             loss = eco["eco_loss"]
             base_difference = base["compare"][name]["difference_worst"]
@@ -705,6 +722,7 @@ def main():
     full.add_argument("--grt", default="")
     full.add_argument("--margin", type=float, default=10.0)
     full.add_argument("--near", type=float, default=20.0)
+    full.add_argument("--class-margins")
     full.add_argument("--pattern", default=r"(^|_)hold[0-9]+$")
     derived = commands.add_parser("margins")
     derived.add_argument("--base", required=True)

@@ -5,6 +5,8 @@ HOLD_BUILD ?= build
 HOLD_OUT ?= build/measure/$(HOLD_REVISION)
 HOLD_MARGIN ?= 10
 HOLD_NEAR ?= 20
+# a file of 'class margin_ps' lines when the flow repairs each class to its own margin
+HOLD_CLASS_MARGINS ?=
 HOLD_THREADS ?= 4
 HOLD_BUFFER_PATTERN ?= (^|_)hold[0-9]+$$
 HOLD_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -56,6 +58,7 @@ hold-report:
 	$(PYTHON) scripts/hold_report.py report --name $(HOLD_REVISION) --work $(HOLD_OUT)/work \
 		--signoff $(HOLD_SIGNOFF) $(if $(HOLD_BASE_SIGNOFF),--base-signoff $(HOLD_BASE_SIGNOFF)) \
 		--layout $(HOLD_LAYOUT) --grt $(HOLD_GRT).odb --margin $(HOLD_MARGIN) --near $(HOLD_NEAR) \
+		$(if $(HOLD_CLASS_MARGINS),--class-margins $(HOLD_CLASS_MARGINS)) \
 		--pattern '$(HOLD_BUFFER_PATTERN)'
 
 # the four revisions of release 1.1 and the margins derived from both handshake revisions

@@ -49,8 +49,8 @@ that its record does not state.
 Hold need at FF
 ---------------
 
-For the worst and the median endpoint of each class, the path was reported with and without the
-derates in the same session. OCV is the slack that the 5% derates take, after the clock
+For the worst and the median endpoint of each class at sign-off (func, FF), the path was reported
+with and without the derates in the same session. OCV is the slack that the 5% derates take, after the clock
 reconvergence credit. The clock offsets are the arrivals before derate, late for the capture and
 early for the launch, against the sign-off's mean arrival of the capturing clock's flops
 (176.5 ps on ``clk``, 70.2 ps on ``hclk``). A payload path is launched at its reference

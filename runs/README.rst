@@ -283,7 +283,7 @@ Area is standard-cell area without macros, taps or fill.
      - 4,649 (1.0), 4,652 (1.1)
      - release_1_1.rst
    * - M1 hold buffers, hold need, flow against sign-off hold and power of the four V2 layouts
-     - 92f67e4
+     - 76e2884
      - measurement of the V2 build, nothing built
      - n/a
      - n/a

@@ -24,7 +24,7 @@ set spef [readable $::env(HOLD_SPEF)]
 read_spef $spef
 
 # functional constraints with the built tree
-# The layout flow leaves scan_en free through this variable; sign-off holds it at 0 in func.
+# The layout flow leaves scan_en free through this variable, and sign-off holds it at 0 in func.
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
 read_sdc [readable $::env(HOLD_SDC)]

@@ -7,6 +7,7 @@ include tools/verif.mk
 include tools/eco.mk
 include tools/handshake.mk
 include tools/measure.mk
+include tools/restitch.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/cibch_tx.toml
@@ -43,6 +44,14 @@ check-floorplan: place
 
 equivalence-place: place
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/synth/equivalence_place
+
+# floorplan and scan shift checks of a restitch trial's layout, netlist and chains
+.PHONY: restitch-check
+restitch-check:
+	python3 scripts/check_floorplan.py --def $(RESTITCH_DIR)/cibch_tx_restitched.def \
+		--chains $(RESTITCH_DIR)/scan_chains.tsv
+	$(MAKE) verif-scan SCAN_NETLIST=$(RESTITCH_DIR)/cibch_tx_restitched.v SCAN_CHAINS=$(RESTITCH_DIR)/scan_chains.tsv \
+		VERIF_DIR=$(RESTITCH_DIR)/verif
 
 # layout picture of the placed design
 picture: place

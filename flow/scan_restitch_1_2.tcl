@@ -213,7 +213,7 @@ foreach row $rows {
 }
 set chain_members($core_chains) [lmap leaf $clock_leaves(hclk) {set leaf_flops($leaf)}]
 
-# cost of an order of groups, the wire between their boxes and a span for each step into a later leaf
+# wire between the boxes of an order of groups, plus the span of each group later than the one before
 proc order_cost {order} {
   global group_box group_span group_arrival group_can_end start_box end_box later
   set first [lindex $order 0]
@@ -235,7 +235,7 @@ proc order_cost {order} {
 }
 
 # flops of a group from first to last by location, nearest first and then untangled
-proc group_path {names first last} {
+proc flop_path {names first last} {
   global flop_position
   set path [list $first]
   set rest [lmap name $names {expr {$name eq $first || $name eq $last ? [continue] : $name}}]
@@ -393,7 +393,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set first_gap $gap
       }
     }
-    set path [group_path $names $first $last]
+    set path [flop_path $names $first $last]
     lappend chain_order($chain) {*}$path
     set point $flop_position([lindex $path end])
   }

@@ -109,6 +109,11 @@ views-handshake: handshake-eco-base
 views-eco-handshake: handshake-eco-eco
 	$(call write_views,eco_handshake,$(HANDSHAKE_ECO_LAYOUT).odb,$(HANDSHAKE_ECO_LAYOUT).gds,$(HANDSHAKE_ECO_LAYOUT).def)
 
+# release 1.2, a new implementation of the release 1.1 function, and its framer growth
+FLOW_1_2_RESULTS ?= build/flow_1_2/results/asap7/cibch_tx/base
+FLOW_1_2_REPORTS ?= build/flow_1_2/reports/asap7/cibch_tx/base
+ECO_1_2_DIR ?= build/eco_1_2
+
 # close view of the handshake change on the base, its added cells from the change list
 .PHONY: picture-handshake
 HANDSHAKE_PICTURE ?= $(HANDSHAKE_DIR)/base/eco_cells.png
@@ -162,6 +167,22 @@ new-logic-paths-revision:
 	done
 	cat $(addprefix $(new_logic_work)/,func_SS_setup.rpt shift_SS_setup.rpt func_FF_hold.rpt) > $(new_logic_dir)/new_logic_paths.rpt
 	$(PYTHON) scripts/new_logic_excerpt.py $(new_logic_dir)/new_logic_paths.rpt
+
+# region densities of a routed layout without its fill, as the global route stage reports them,
+# and the west arm held to the block's density
+.PHONY: layout-regions
+REGION_LAYOUT ?= $(ECO_1_2_DIR)/cibch_tx_eco.odb
+REGION_DIR ?= build/regions/eco_1_2
+
+layout-regions:
+	rm -rf $(REGION_DIR)
+	mkdir -p $(REGION_DIR)
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath flow) REGION_LAYOUT=$(abspath $(REGION_LAYOUT)) \
+		REGION_REPORT=$(abspath $(REGION_DIR))/regions.rpt \
+		$(OPENROAD_EXE) -threads 4 -exit scripts/layout_regions.tcl > $(REGION_DIR)/regions.log 2>&1 \
+		|| { tail -5 $(REGION_DIR)/regions.log; exit 1; }
+	cat $(REGION_DIR)/regions.rpt
+	$(PYTHON) scripts/west_arm_density.py $(REGION_DIR)/regions.rpt
 
 # the routed block, its views, the whole sign-off and the project's own checks
 .PHONY: final signoff

@@ -168,6 +168,27 @@ new-logic-paths-revision:
 	cat $(addprefix $(new_logic_work)/,func_SS_setup.rpt shift_SS_setup.rpt func_FF_hold.rpt) > $(new_logic_dir)/new_logic_paths.rpt
 	$(PYTHON) scripts/new_logic_excerpt.py $(new_logic_dir)/new_logic_paths.rpt
 
+# setup paths from pl_valid at SS in func mode on a routed layout with the sign-off run's parasitics,
+# the cells of the worst path to each endpoint, and the hold buffers in pl_valid's fanout, of which
+# none may reach an endpoint that matches PL_VALID_ENDPOINTS
+.PHONY: pl-valid-paths
+PL_VALID_LAYOUT ?= $(FLOW_1_2_RESULTS)/6_final.odb
+PL_VALID_NAME ?= cibch_tx_1_2
+PL_VALID_SIGNOFF ?= build/signoff
+PL_VALID_DIR ?= build/paths/$(PL_VALID_NAME)
+PL_VALID_ENDPOINTS ?= *
+
+pl-valid-paths:
+	rm -rf $(PL_VALID_DIR)
+	mkdir -p $(PL_VALID_DIR)
+	PATHS_LIBS="$(call view_libs,SS)" PATHS_LAYOUT=$(PL_VALID_LAYOUT) \
+		PATHS_SPEF=$(PL_VALID_SIGNOFF)/$(PL_VALID_NAME)/parasitics/SS.spef PATHS_SDC=constraints/cibch_tx_func.sdc \
+		PATHS_REPORT=$(PL_VALID_DIR)/pl_valid_paths.rpt \
+		$(OPENROAD_EXE) -threads 4 -exit scripts/pl_valid_paths.tcl > $(PL_VALID_DIR)/pl_valid_paths.log 2>&1 \
+		|| { tail -5 $(PL_VALID_DIR)/pl_valid_paths.log; exit 1; }
+	$(PYTHON) scripts/pl_valid_excerpt.py $(PL_VALID_DIR)/pl_valid_paths.rpt --endpoints '$(PL_VALID_ENDPOINTS)' \
+		> $(PL_VALID_DIR)/pl_valid_excerpt.txt; status=$$?; cat $(PL_VALID_DIR)/pl_valid_excerpt.txt; exit $$status
+
 # region densities of a routed layout without its fill, as the global route stage reports them,
 # and the west arm held to the block's density
 .PHONY: layout-regions

@@ -8,6 +8,7 @@ include tools/eco.mk
 include tools/handshake.mk
 include tools/measure.mk
 include tools/restitch.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/cibch_tx.toml

@@ -89,9 +89,10 @@ define write_views
 		--slow-libs "$(call view_libs,SS)"
 endef
 
-.PHONY: views views-base views-eco views-handshake views-eco-handshake
-views: views-base views-eco views-handshake views-eco-handshake
-	ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco $(VIEW_DIR)/handshake $(VIEW_DIR)/eco_handshake
+.PHONY: views views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2
+views: views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2
+	ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco $(VIEW_DIR)/handshake $(VIEW_DIR)/eco_handshake \
+		$(VIEW_DIR)/base_1_2 $(VIEW_DIR)/eco_1_2
 
 views-base: final
 	$(call write_views,base,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.gds,$(FLOW_RESULTS)/6_final.def)
@@ -114,6 +115,12 @@ views-eco-handshake: handshake-eco-eco
 FLOW_1_2_RESULTS ?= build/flow_1_2/results/asap7/cibch_tx/base
 FLOW_1_2_REPORTS ?= build/flow_1_2/reports/asap7/cibch_tx/base
 ECO_1_2_DIR ?= build/eco_1_2
+
+views-base-1-2: r12-final
+	$(call write_views,base_1_2,$(FLOW_1_2_RESULTS)/6_final.odb,$(FLOW_1_2_RESULTS)/6_final.gds,$(FLOW_1_2_RESULTS)/6_final.def)
+
+views-eco-1-2: r12-eco
+	$(call write_views,eco_1_2,$(ECO_1_2_DIR)/cibch_tx_eco.odb,$(ECO_1_2_DIR)/cibch_tx_eco.gds,$(ECO_1_2_DIR)/cibch_tx_eco.def)
 
 # close view of the handshake change on the base, its added cells from the change list
 .PHONY: picture-handshake

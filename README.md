@@ -101,7 +101,7 @@ Known weaknesses:
 - The release 1.1 sign-off bench holds ten of the twelve release 1.0 runs and the two sweeps,
   because the command allows twelve runs. The other two (`test=fabric_reset_sweep` at 1.5 ns
   and `test=core_access_reset` with seed 12) pass on the patched RTL in `make handshake-bench`,
-  which the release run does not include.
+  which run V2 did not include. `make signoff` now runs them as an own check.
 - The plan estimated about fifteen flops and thirty gates for the handshake change; it adds 8
   flops and 41 gates and removes 3 flops.
 - The handshake ECO judges hold on the new nets before routing, on the worse of two corners,
@@ -141,13 +141,23 @@ handshake change's cells. `make hold-report HOLD_REVISION=handshake` measures on
 buffers by endpoint class, its hold need, the flow's hold slack against sign-off's, the payload
 registers' clock arrivals and its power by group (`runs/hold_power_1_1.rst`), and
 `HOLD_BUILD` points it at another build folder.
+`make handshake-bench-remaining` runs the two runs of `tb/runs.txt`
+that the release 1.1 sign-off bench leaves out. `make pl-valid-paths` reports the setup paths
+from `pl_valid` of a routed layout with the cells of each, and fails if a hold buffer lies on
+any of them. `make layout-regions` measures the region densities of a routed layout and fails
+if the west arm is denser than the block.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the
 framer-growth ECO on that base, the patched RTL's synthesis and the handshake ECO on both 1.0
-layouts, the hand-off views of all four revisions, the four sign-off configurations, three of
-them side by side, and every own check of every revision. It took 79 minutes in run V2.
-`make signoff RELEASE=1` applies the release bars, and `SIGNOFF_ARGS=--record` writes
-`runs/signoff.csv`.
+layouts, the release 1.2 base and its framer growth, and the hand-off views of all six
+revisions. It then runs the sign-off configurations of releases 1.1 and 1.2, at most three side
+by side, and the own checks of those four revisions. For release 1.2 these also count the hold
+buffers of each final netlist (at most 1,866), compare the west arm's density with the block's
+(after global route on the base, on the final layout of the framer growth) and look for hold
+buffers on the paths from `pl_valid`. The release 1.0 configurations and own checks, which
+release 1.1 supersedes, run only with `SIGNOFF_1_0=1`. Run V2, with the four configurations of
+releases 1.0 and 1.1, took 79 minutes. `make signoff RELEASE=1` applies the release bars, and
+`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`.
 
 Results go to `build/`, which may be a link to a cache folder.
 

@@ -10,7 +10,7 @@ foreach name {PATHS_LIBS PATHS_LAYOUT PATHS_SPEF PATHS_SDC PATHS_REPORT} {
     error "$name is not set"
   }
 }
-set port [expr {[info exists ::env(PATHS_PORT)] ? $::env(PATHS_PORT) : "pl_valid"}]
+set port pl_valid
 set hold_names {^(hold[0-9]+|hold_.*|eco_hs_hold[0-9]+)$}
 
 # slow corner, routed layout, its parasitics and the func constraints

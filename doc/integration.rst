@@ -76,10 +76,11 @@ integrator this changes the following.
 Views
 =====
 
-``make views`` builds the hand-off views of all four revisions from their routed databases:
+``make views`` builds the hand-off views of all six revisions from their routed databases:
 release 1.0's base into ``build/views/base`` and its framer-growth revision into
-``build/views/eco``, and release 1.1's into ``build/views/handshake`` and
-``build/views/eco_handshake``. The four folders hold the same file names, and the cell is
+``build/views/eco``, release 1.1's into ``build/views/handshake`` and
+``build/views/eco_handshake``, and release 1.2's into ``build/views/base_1_2`` and
+``build/views/eco_1_2``. The six folders hold the same file names, and the cell is
 ``cibch_tx`` in each, so the chip takes one of them.
 
 .. list-table::

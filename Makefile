@@ -111,11 +111,35 @@ views-handshake: handshake-eco-base
 views-eco-handshake: handshake-eco-eco
 	$(call write_views,eco_handshake,$(HANDSHAKE_ECO_LAYOUT).odb,$(HANDSHAKE_ECO_LAYOUT).gds,$(HANDSHAKE_ECO_LAYOUT).def)
 
-# release 1.2, a new implementation of the release 1.1 function, and its framer growth
-FLOW_1_2_RESULTS ?= build/flow_1_2/results/asap7/cibch_tx/base
-FLOW_1_2_REPORTS ?= build/flow_1_2/reports/asap7/cibch_tx/base
+# release 1.2: a new implementation of the release 1.1 function with its own flow settings,
+# and its framer growth
+FLOW_1_2_WORK ?= build/flow_1_2
+FLOW_1_2_CONFIG = flow/config_1_2.mk
+FLOW_1_2_RESULTS = $(FLOW_1_2_WORK)/results/asap7/cibch_tx/base
+FLOW_1_2_REPORTS = $(FLOW_1_2_WORK)/reports/asap7/cibch_tx/base
 ECO_1_2_DIR ?= build/eco_1_2
+flow_1_2 = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_1_2_WORK) FLOW_CONFIG=$(FLOW_1_2_CONFIG) \
+	FLOW_NETLIST=$(HANDSHAKE_SYNTH)
 
+.PHONY: r12-place r12-cts r12-grt r12-final
+r12-place: handshake-synth
+	$(flow_1_2) flow-place
+
+r12-cts: handshake-synth
+	$(flow_1_2) flow-cts
+
+r12-grt: handshake-synth
+	$(flow_1_2) flow-grt
+
+r12-final: handshake-synth
+	$(flow_1_2) flow-final
+
+# the framer-growth ECO on the release 1.2 base, with the release 1.0 script
+.PHONY: r12-eco
+r12-eco: handshake-synth
+	$(flow_1_2) ECO_DIR=$(ECO_1_2_DIR) eco
+
+# views of release 1.2
 views-base-1-2: r12-final
 	$(call write_views,base_1_2,$(FLOW_1_2_RESULTS)/6_final.odb,$(FLOW_1_2_RESULTS)/6_final.gds,$(FLOW_1_2_RESULTS)/6_final.def)
 
@@ -179,12 +203,14 @@ new-logic-paths-revision:
 # setup paths from pl_valid at SS in func mode on a routed layout with the sign-off run's parasitics,
 # the cells of the worst path to each endpoint, and the hold buffers in pl_valid's fanout, of which
 # none may reach an endpoint that matches PL_VALID_ENDPOINTS
+# Release 1.2 puts the hold delay from pl_valid on the branches to the row counter and the valid
+# chain, so by default only the paths into the sequencer must carry none.
 .PHONY: pl-valid-paths
 PL_VALID_LAYOUT ?= $(FLOW_1_2_RESULTS)/6_final.odb
 PL_VALID_NAME ?= cibch_tx_1_2
 PL_VALID_SIGNOFF ?= build/signoff
 PL_VALID_DIR ?= build/paths/$(PL_VALID_NAME)
-PL_VALID_ENDPOINTS ?= *
+PL_VALID_ENDPOINTS ?= u_sequencer.*
 
 pl-valid-paths:
 	rm -rf $(PL_VALID_DIR)
@@ -219,30 +245,3 @@ final: flow-final
 
 signoff: views
 	scripts/signoff.sh
-
-# release 1.2: a new implementation of the release 1.1 function with its own flow settings
-FLOW_1_2_WORK ?= build/flow_1_2
-FLOW_1_2_CONFIG = flow/config_1_2.mk
-FLOW_1_2_RESULTS = $(FLOW_1_2_WORK)/results/asap7/cibch_tx/base
-flow_1_2 = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_1_2_WORK) FLOW_CONFIG=$(FLOW_1_2_CONFIG) \
-	FLOW_NETLIST=$(HANDSHAKE_SYNTH)
-
-.PHONY: r12-place r12-cts r12-grt r12-final
-r12-place: handshake-synth
-	$(flow_1_2) flow-place
-
-r12-cts: handshake-synth
-	$(flow_1_2) flow-cts
-
-r12-grt: handshake-synth
-	$(flow_1_2) flow-grt
-
-r12-final: handshake-synth
-	$(flow_1_2) flow-final
-
-# the framer-growth ECO on the release 1.2 base, with the release 1.0 script
-ECO_1_2_DIR ?= build/eco_1_2
-
-.PHONY: r12-eco
-r12-eco: handshake-synth
-	$(flow_1_2) ECO_DIR=$(ECO_1_2_DIR) eco

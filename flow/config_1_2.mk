@@ -8,14 +8,17 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post_1_2.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # hold margins by endpoint class, in ps, on top of the 8 ps uncertainty
-export HOLD_MARGIN_FLOP = 4
-export HOLD_MARGIN_SCAN = 4
-export HOLD_MARGIN_REGFILE = 4
-export HOLD_MARGIN_PAYLOAD = 14
+# Each covers the largest gap between the flow's hold slack after repair and sign-off's near the
+# margin, and the payload inputs' also what the framer-growth ECO takes from them.
+export HOLD_MARGIN_FLOP = 12
+export HOLD_MARGIN_SCAN = 12
+export HOLD_MARGIN_REGFILE = 6
+export HOLD_MARGIN_PAYLOAD = 20
+export HOLD_MARGIN_AHB = 4
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post_1_2.tcl
 
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_post_1_2.tcl $(FLOW_DIR)/hold_1_2.tcl $(FLOW_DIR)/pin_branch_1_2.tcl \
-	$(wildcard $(FLOW_DIR)/scan_restitch_1_2.tcl)
+	$(FLOW_DIR)/scan_restitch_1_2.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt_post_1_2.tcl $(FLOW_DIR)/hold_1_2.tcl

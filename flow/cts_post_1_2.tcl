@@ -152,9 +152,8 @@ estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_pre_hold.odb
 
 # chains again, by clock leaf
-if {[file exists $::env(FLOW_DIR)/scan_restitch_1_2.tcl]} {
-  source $::env(FLOW_DIR)/scan_restitch_1_2.tcl
-}
+# The hook runs inside a procedure, and the restitch keeps its tables at the global level.
+uplevel #0 [list source $::env(FLOW_DIR)/scan_restitch_1_2.tcl]
 
 # setup, then hold
 repair_design_helper

@@ -56,35 +56,33 @@ proc repair_valid_hold {margin} {
 
 proc repair_hold_1_2 {} {
   set base [expr {max([hold_margin flop], [hold_margin scan])}]
-  utl::report [format "Hold margins: flops and scan %.1f, register files %.1f, payload inputs %.1f ps" \
-    $base [hold_margin regfile] [hold_margin payload]]
+  utl::report [format "Hold margins: flops and scan %.1f, register files %.1f, payload inputs %.1f, AHB-Lite inputs %.1f ps" \
+    $base [hold_margin regfile] [hold_margin payload] [hold_margin ahb]]
 
   # valid branches first, then kept out of the general repair
-  repair_valid_hold $base
+  repair_valid_hold [hold_margin payload]
   set kept [valid_nets]
   set_dont_touch [get_nets $kept]
 
-  # payload inputs carry their extra margin as an earlier minimum input delay
+  # Input classes take their own margin as a shifted minimum input delay, and the register files'
+  # pins as their own hold uncertainty, for this call only.
   set core [at_mean_arrival clk]
-  set payload_extra [expr {[hold_margin payload] - $base}]
-  set_input_delay {*}$core -min [expr {-$payload_extra}] [get_ports {pl_data[*]}]
-
-  # register file pins carry theirs as a larger hold uncertainty on the macros' clock pins
-  set regfile_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *] -filter "direction == input && name =~ *clk"]
-  set regfile_extra [expr {[hold_margin regfile] - $base}]
-  if {$regfile_extra > 0 && [llength $regfile_pins]} {
-    set_clock_uncertainty -hold [expr {8.0 + $regfile_extra}] $regfile_pins
-  }
+  set fabric [at_mean_arrival hclk]
+  set payload_ports [get_ports {pl_data[*]}]
+  set ahb_ports [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+  set_input_delay {*}$core -min [expr {$base - [hold_margin payload]}] $payload_ports
+  set_input_delay {*}$fabric -min [expr {$base - [hold_margin ahb]}] $ahb_ports
+  set regfile_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile_*" *] -filter "name =~ *clk"]
+  set_clock_uncertainty -hold [expr {max(0.0, 8.0 + [hold_margin regfile] - $base)}] $regfile_pins
 
   unset_dont_use $::hold_delay_cells
   repair_timing -hold -hold_margin $base -hold_missed_only -verbose
   set_dont_use $::hold_delay_cells
 
   # constraints back as written
-  set_input_delay {*}$core -min 0 [get_ports {pl_data[*]}]
-  if {$regfile_extra > 0 && [llength $regfile_pins]} {
-    unset_clock_uncertainty -hold $regfile_pins
-  }
+  set_input_delay {*}$core -min 0 $payload_ports
+  set_input_delay {*}$fabric -min 0 $ahb_ports
+  unset_clock_uncertainty -hold $regfile_pins
   unset_dont_touch [get_nets $kept]
 }
 

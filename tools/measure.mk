@@ -73,3 +73,19 @@ HOLD_MARGIN_ECO ?= build/measure/eco_handshake/summary.json
 hold-margins:
 	$(PYTHON) scripts/hold_report.py margins --base $(HOLD_MARGIN_BASE) --eco $(HOLD_MARGIN_ECO) \
 		--out $(dir $(HOLD_MARGIN_BASE))margins.txt
+
+# hold cells by endpoint class on one stage database, traced in the netlist alone
+HOLD_STAGE_ODB ?=
+HOLD_CLASSES_OUT ?= build/measure/classes/$(basename $(notdir $(HOLD_STAGE_ODB)))
+HOLD_CELL_PATTERN ?= ^(hold[0-9]+|hold_.*|eco_hs_hold[0-9]+)$$
+
+.PHONY: hold-classes
+hold-classes:
+	@test -n "$(HOLD_STAGE_ODB)" || { echo "HOLD_STAGE_ODB is not set"; exit 1; }
+	@test -f $(HOLD_STAGE_ODB) || { echo "missing $(HOLD_STAGE_ODB)"; exit 1; }
+	rm -rf $(HOLD_CLASSES_OUT) && mkdir -p $(HOLD_CLASSES_OUT)
+	HOLD_STAGE_ODB=$(HOLD_STAGE_ODB) HOLD_NETLIST=$(HOLD_CLASSES_OUT)/netlist.tsv \
+		$(OPENROAD_EXE) -threads $(HOLD_THREADS) -exit scripts/hold_classes_netlist.tcl \
+		> $(HOLD_CLASSES_OUT)/netlist.log 2>&1 || { tail -5 $(HOLD_CLASSES_OUT)/netlist.log; exit 1; }
+	$(PYTHON) scripts/hold_classes.py --work $(HOLD_CLASSES_OUT) --layout $(HOLD_STAGE_ODB) \
+		--pattern '$(HOLD_CELL_PATTERN)' --out $(HOLD_CLASSES_OUT)

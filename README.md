@@ -140,7 +140,10 @@ mutants of the new logic, and `make new-logic-paths` reports the worst paths thr
 handshake change's cells. `make hold-report HOLD_REVISION=handshake` measures one revision's hold
 buffers by endpoint class, its hold need, the flow's hold slack against sign-off's, the payload
 registers' clock arrivals and its power by group (`runs/hold_power_1_1.rst`), and
-`HOLD_BUILD` points it at another build folder.
+`HOLD_BUILD` points it at another build folder. `make hold-classes HOLD_STAGE_ODB=<database>`
+counts the hold cells of any stage database (after the tree, after global route, final) by
+endpoint class and cell type with the same class rules, from the netlist alone, and writes a
+table, a JSON summary and a TSV of the cells into `HOLD_CLASSES_OUT`.
 `make handshake-bench-remaining` runs the two runs of `tb/runs.txt`
 that the release 1.1 sign-off bench leaves out. `make pl-valid-paths` reports the setup paths
 from `pl_valid` of a routed layout with the cells of each, and fails if a hold buffer lies on

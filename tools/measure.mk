@@ -89,3 +89,15 @@ hold-classes:
 		> $(HOLD_CLASSES_OUT)/netlist.log 2>&1 || { tail -5 $(HOLD_CLASSES_OUT)/netlist.log; exit 1; }
 	$(PYTHON) scripts/hold_classes.py --work $(HOLD_CLASSES_OUT) --layout $(HOLD_STAGE_ODB) \
 		--pattern '$(HOLD_CELL_PATTERN)' --out $(HOLD_CLASSES_OUT)
+
+# both revisions of release 1.2, each class against the margin that the release 1.2 flow repairs it to
+HOLD_MARGINS_1_2 ?= build/measure/margins_1_2.txt
+
+.PHONY: hold-report-1-2
+hold-report-1-2:
+	mkdir -p $(dir $(HOLD_MARGINS_1_2))
+	sed -n 's/^export HOLD_MARGIN_\([A-Z]*\) = \([0-9.]*\)$$/\1 \2/p' flow/config_1_2.mk | tr A-Z a-z > $(HOLD_MARGINS_1_2)
+	test $$(wc -l < $(HOLD_MARGINS_1_2)) -eq 5 || { echo "want five class margins in flow/config_1_2.mk"; exit 1; }
+	for revision in base_1_2 eco_1_2; do \
+		$(MAKE) --no-print-directory hold-report HOLD_REVISION=$$revision HOLD_CLASS_MARGINS=$(HOLD_MARGINS_1_2) || exit 1; \
+	done

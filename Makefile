@@ -139,6 +139,18 @@ r12-final: handshake-synth
 r12-eco: handshake-synth
 	$(flow_1_2) ECO_DIR=$(ECO_1_2_DIR) eco
 
+# landing checks of the release 1.2 placement: constraints and taps, the floorplan, and its
+# netlist proved equal to the release 1.1 RTL
+.PHONY: signoff-early-1-2 check-floorplan-1-2 equivalence-place-1-2
+signoff-early-1-2: r12-place
+	$(SIGNOFF) run signoff/cibch_tx_1_2.toml --early $(FLOW_1_2_RESULTS)/3_place.def --out build/signoff/early_1_2
+
+check-floorplan-1-2: r12-place
+	python3 scripts/check_floorplan.py --def $(FLOW_1_2_RESULTS)/3_place.def --chains $(FLOW_1_2_RESULTS)/scan_chains.tsv
+
+equivalence-place-1-2: r12-place
+	$(MAKE) handshake-equivalence EQ_NETLIST=$(FLOW_1_2_RESULTS)/3_place.v EQ_DIR=$(HANDSHAKE_DIR)/synth/equivalence_place_1_2
+
 # views of release 1.2
 views-base-1-2: r12-final
 	$(call write_views,base_1_2,$(FLOW_1_2_RESULTS)/6_final.odb,$(FLOW_1_2_RESULTS)/6_final.gds,$(FLOW_1_2_RESULTS)/6_final.def)

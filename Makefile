@@ -171,6 +171,39 @@ picture-handshake: handshake-eco-base
 		|| { tail -20 $(HANDSHAKE_PICTURE:.png=.log); exit 1; }
 	grep '^picture:' $(HANDSHAKE_PICTURE:.png=.log)
 
+# whole routed layout of release 1.2, and a close view of the payload pin band of any routed layout
+# with its hold cells in cyan and the pin registers in magenta
+.PHONY: picture-1-2 picture-pin-band
+PICTURE_DIR ?= build/pictures
+PICTURE_1_2_DEF ?= $(FLOW_1_2_RESULTS)/6_final.def
+PICTURE_1_2_PNG ?= $(PICTURE_DIR)/layout_1_2.png
+PICTURE_1_2_RESOLUTION ?= 0.15
+PIN_BAND_DEF ?= $(FLOW_1_2_RESULTS)/6_final.def
+PIN_BAND_PNG ?= $(PICTURE_DIR)/pin_band.png
+PIN_BAND_RESOLUTION ?= 0.04
+# The pin registers fill the notch corner as well as the band, so the window covers both regions.
+PIN_BAND_REGIONS ?= pin_band notch_corner
+PIN_BAND_MARGIN ?= 15
+picture_log = $(PICTURE_DIR)/$(basename $(notdir $(1))).log
+picture_view = FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -gui -exit flow/picture_view.tcl > $(call picture_log,$(2)) 2>&1 \
+	|| { tail -20 $(call picture_log,$(2)); exit 1; }
+
+picture-1-2:
+	mkdir -p $(PICTURE_DIR) $(dir $(PICTURE_1_2_PNG))
+	rm -f $(PICTURE_1_2_PNG)
+	PICTURE_RESOLUTION=$(PICTURE_1_2_RESOLUTION) $(call picture_view,$(PICTURE_1_2_DEF),$(PICTURE_1_2_PNG))
+	grep '^picture:' $(call picture_log,$(PICTURE_1_2_PNG))
+
+picture-pin-band:
+	mkdir -p $(PICTURE_DIR) $(dir $(PIN_BAND_PNG))
+	rm -f $(PIN_BAND_PNG)
+	FLOW_HOME=$(FLOW_HOME) python3 flow/floorplan.py --tcl $(PICTURE_DIR)/floorplan.tcl
+	PICTURE_RESOLUTION=$(PIN_BAND_RESOLUTION) PICTURE_FLOORPLAN=$(abspath $(PICTURE_DIR))/floorplan.tcl \
+		PICTURE_REGIONS="$(PIN_BAND_REGIONS)" PICTURE_MARGIN=$(PIN_BAND_MARGIN) PICTURE_MARK=1 \
+		$(call picture_view,$(PIN_BAND_DEF),$(PIN_BAND_PNG))
+	grep '^picture:' $(call picture_log,$(PIN_BAND_PNG))
+
 # worst paths through the handshake change's added cells of each revision, setup at SS in both modes
 # and hold at FF, on the routed layout with the sign-off run's parasitics
 .PHONY: new-logic-paths new-logic-paths-revision

@@ -37,7 +37,11 @@ proc valid_nets {} {
 # none of it.
 proc repair_valid_hold {margin} {
   set added 0
-  foreach pin [valid_ends] {
+  set ends [valid_ends]
+  set worst [tcl::mathfunc::min {*}[lmap pin $ends { hold_slack $pin }]]
+  utl::report [format "pl_valid reaches %d ends, worst hold slack %.1f ps against a margin of %.1f ps" \
+    [llength $ends] $worst $margin]
+  foreach pin $ends {
     set name [get_full_name $pin]
     for {set round 0} {$round < 4} {incr round} {
       set need [expr {$margin - [hold_slack $pin]}]

@@ -19,6 +19,26 @@ cibch_tx,setup_slack_ns,0.093435
 cibch_tx,synth_cells,20919
 cibch_tx,timed_endpoints,29074
 cibch_tx,wire_length_um,320979
+cibch_tx_1_2,bench_cycles,2314
+cibch_tx_1_2,bench_parity_loop_rows,4
+cibch_tx_1_2,bench_parity_loop_rows_checked,2192
+cibch_tx_1_2,bench_payload_bits_per_cycle,706
+cibch_tx_1_2,bench_payload_to_row_cycles,4
+cibch_tx_1_2,bench_workload_end_ns,2177
+cibch_tx_1_2,bench_workload_start_ns,176
+cibch_tx_1_2,cell_area_um2,4402.9
+cibch_tx_1_2,core_area_um2,22480.1
+cibch_tx_1_2,die_area_um2,22480.1
+cibch_tx_1_2,excepted_endpoints,216
+cibch_tx_1_2,exceptions,14
+cibch_tx_1_2,hold_slack_ns,0.002451
+cibch_tx_1_2,max_delays_ns,1
+cibch_tx_1_2,period_ns,1
+cibch_tx_1_2,power_mw,160.058
+cibch_tx_1_2,setup_slack_ns,0.069756
+cibch_tx_1_2,synth_cells,20889
+cibch_tx_1_2,timed_endpoints,29094
+cibch_tx_1_2,wire_length_um,311438
 cibch_tx_eco,bench_cycles,2300
 cibch_tx_eco,bench_parity_loop_rows,4
 cibch_tx_eco,bench_parity_loop_rows_checked,2192
@@ -40,6 +60,27 @@ cibch_tx_eco,setup_slack_ns,0.100039
 cibch_tx_eco,synth_cells,20919
 cibch_tx_eco,timed_endpoints,29074
 cibch_tx_eco,wire_length_um,311740
+cibch_tx_eco_1_2,bench_cycles,2314
+cibch_tx_eco_1_2,bench_parity_loop_rows,4
+cibch_tx_eco_1_2,bench_parity_loop_rows_checked,2192
+cibch_tx_eco_1_2,bench_payload_bits_per_cycle,706
+cibch_tx_eco_1_2,bench_payload_to_row_cycles,4
+cibch_tx_eco_1_2,bench_workload_end_ns,2177
+cibch_tx_eco_1_2,bench_workload_start_ns,176
+cibch_tx_eco_1_2,cell_area_um2,4402.9
+cibch_tx_eco_1_2,core_area_um2,22480.1
+cibch_tx_eco_1_2,die_area_um2,22480.1
+cibch_tx_eco_1_2,eco_cells_changed_pct,0
+cibch_tx_eco_1_2,excepted_endpoints,216
+cibch_tx_eco_1_2,exceptions,14
+cibch_tx_eco_1_2,hold_slack_ns,0.002731
+cibch_tx_eco_1_2,max_delays_ns,1
+cibch_tx_eco_1_2,period_ns,1
+cibch_tx_eco_1_2,power_mw,160.063
+cibch_tx_eco_1_2,setup_slack_ns,0.055474
+cibch_tx_eco_1_2,synth_cells,20889
+cibch_tx_eco_1_2,timed_endpoints,29094
+cibch_tx_eco_1_2,wire_length_um,302143
 cibch_tx_eco_handshake,bench_cycles,2314
 cibch_tx_eco_handshake,bench_parity_loop_rows,4
 cibch_tx_eco_handshake,bench_parity_loop_rows_checked,2192

@@ -1,0 +1,156 @@
+===============================================
+Release 1.2 flow: hold repair apart (K1 to K3)
+===============================================
+
+Release 1.2 implements the release 1.1 function again on the frozen base outline, with the
+floorplan, register file placement, pins, blockages, grid, placement settings and synthesis of
+release 1.0. Only the steps after the clock tree changed (``flow/config_1_2.mk``): setup and hold
+are repaired in separate calls in the project's own hooks after the tree and after global route,
+the delay cells ``HB3xp67`` and ``HB4xp67`` in RVT and LVT are freed for the hold call alone, the
+payload pin registers' branch is checked against the mean arrival, the chains are stitched again
+by clock leaf, and the hold delay from ``pl_valid`` goes on the branches after its fanout splits.
+Three runs decided the settings. Each ran the stages from the clock tree on, with four threads
+and eight for the detailed route. Counts by class come from ``make hold-classes`` on the stage
+databases of K3. K1 and K2 were overwritten by the next run, and their counts come from the
+stage logs.
+
+K1: the split calls with the stock padding
+------------------------------------------
+
+K1 ran the first version of the hooks with provisional margins of 4 ps on flops, scan and
+register file pins and 14 ps on the payload inputs, and the chains of the placement stitch. It
+was the short trial that the plan asks for before the flow counts on the delay cells. After the
+tree the hold call met 868 endpoints below the margin, the worst ``u_input.pin_data[696]/D`` at
+-44.9 ps, and picked the delay cells for most of the long repairs::
+
+    Before hold repair:    78 hold cells
+    [INFO RSZ-0046] Found 868 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1504 hold buffers.
+    After hold repair:     7 BUFx4_ASAP7_75t_R
+    After hold repair:   842 BUFx2_ASAP7_75t_R
+    After hold repair:   462 HB3xp67_ASAP7_75t_R
+    After hold repair:   271 HB4xp67_ASAP7_75t_R
+
+The 78 cells before the hold call came from the setup call, which in this router also mends hold
+misses below zero that it finds, with the cells that the setup step may use (77 ``BUFx2`` and one
+``BUFx4``, no delay cell). After global route the hold call found 60 endpoints at worst -3.3 ps
+and still inserted 674 cells, almost all ``BUFx2`` and ``BUFx4``. Its table shows why: the
+worst slack rose from +4.5 to +8.3 ps above the margin, because the router's hold repair also pads
+ends that meet the margin narrowly. K1 stopped at global route with 2,256 hold cells.
+
+K2: no padding beyond the margin
+--------------------------------
+
+K2 added ``-hold_missed_only`` to the hold call, so that it repairs only the ends below the margin.
+After the tree it inserted 884 cells on the same 868 endpoints (962 with the setup call's), and
+after global route 97 more, 1,059 in all: 358 ``BUFx2``, 6 ``BUFx4``, 394 ``HB3xp67`` and 301
+``HB4xp67``. At global route setup was +55.6 ps and hold +4.3 ps, and the west arm was at 34.3%
+against the block's 34.8%. K2 was routed, and a partial sign-off (placement, electrical,
+parasitics and slack) passed every slack item even at the provisional margins.
+
+K3: the derived margins and chains by clock leaf
+------------------------------------------------
+
+K3 (commit 5b09fff) took the margins that run M1 derived by class: 12 ps on flops and scan
+inputs, 6 ps on register file pins, 20 ps on payload inputs and 4 ps on AHB-Lite inputs. The
+hold call repairs to the flop and scan margin, and the other classes get theirs for that call
+alone, the input classes as a shifted minimum input delay and the register file pins as their
+own hold uncertainty. The chains were stitched again after the tree, before any repair::
+
+    Scan chains: wire 14179 um (was 16294 um), 97 links into a later clock (was 880), 11 repeaters removed
+
+Chains 0 to 10 hold 561 or 562 flops on 15 to 27 clock leaves each and chain 11 the 69 ``hclk``
+flops. Scan inputs below 10 ps of hold slack fell from 674 to 31 in the restitch's own trial on the
+same database. The pin branch check found the pin registers already at the mean arrival, so the
+gate stayed on its leaf::
+
+    Pin branch before: pin registers at 146.5 to 152.6 ps against a mean of 151.9 ps (fast, early), hold need 21061.5 ps
+    Pin branch: the gate's own net is nearest the mean, nothing moved
+
+The 21 ns of need is the sum over the 706 input paths and the 706 pin-to-payload paths before any
+repair, mostly the payload inputs at their 20 ps margin. ``pl_valid`` reaches 93 ends, and none
+was below its 20 ps margin at either repair, so no ``hold_valid`` cell was inserted, and the
+general hold call was kept off the nets of that fanout::
+
+    pl_valid reaches 93 ends, worst hold slack 20.3 ps against a margin of 20.0 ps
+    pl_valid reaches 93 ends, worst hold slack 23.8 ps against a margin of 20.0 ps
+
+The lines are from a repeat of K3 with this report added (commit 3c56a21), which
+gave the same final DEF, byte for byte.
+
+.. list-table:: Hold cells by class (``make hold-classes``)
+   :header-rows: 1
+
+   * - Database
+     - Total
+     - Payload
+     - Scan
+     - Flop to flop
+     - Register file
+     - AHB-Lite
+     - Cell types
+   * - release 1.0 flow after the tree (V2)
+     - 2,808
+     - 1,600
+     - 1,078
+     - 70
+     - 60
+     - 0
+     - 2,043 ``BUFx2``, 765 ``BUFx4``
+   * - release 1.0 flow after global route (V2)
+     - 3,730
+     - 1,966
+     - 1,498
+     - 206
+     - 60
+     - 0
+     - 2,486 ``BUFx2``, 1,244 ``BUFx4``
+   * - K3 after the tree
+     - 868
+     - 803
+     - 42
+     - 3
+     - 20
+     - 0
+     - 147 ``BUFx2``, 25 ``BUFx4``, 376 ``HB3xp67``, 320 ``HB4xp67``
+   * - K3 after global route and final
+     - 924
+     - 808
+     - 56
+     - 35
+     - 23
+     - 2
+     - 198 ``BUFx2``, 29 ``BUFx4``, 377 ``HB3xp67``, 320 ``HB4xp67``
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Figure
+     - K1
+     - K2
+     - K3
+   * - Hold cells after the tree
+     - 1,582
+     - 962
+     - 868
+   * - Hold cells after global route
+     - 2,256
+     - 1,059
+     - 924
+   * - Setup / hold at global route (ps)
+     - not read
+     - +55.6 / +4.3
+     - +21.1 / +6.2
+   * - West arm / block density at global route
+     - not read
+     - 34.3% / 34.8%
+     - 34.1% / 34.6%
+   * - Setup at the flow's final report (ps)
+     - not routed
+     - +82.0
+     - +56.2
+
+Every delay cell is RVT. The setup calls added 77 and 6 cells in K3, all ``BUFx2`` or
+``BUFx4``, and no delay cell appears in their logs. The remaining hold cells sit one to a payload
+bit in the pin band and the notch corner (``runs/pin_band_1_2.png``). The sign-off of K3's two
+revisions is run H2 in the run table and ``runs/release_1_2.rst``.

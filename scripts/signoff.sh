@@ -217,6 +217,10 @@ step eco_r12_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_e
 step r12_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1_2/6_final.odb" PL_VALID_NAME=cibch_tx_1_2
 step eco_r12_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1_2/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1_2
 
+# hold buffers by class, flow against sign-off hold slack, clock arrivals and power of both release 1.2
+# revisions, for the release record
+step hold_report_1_2    make hold-report-1-2
+
 if ((failed)); then
     echo "failed: ${failures[*]}"
 fi

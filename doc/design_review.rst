@@ -19,6 +19,13 @@ R1.1-4 came from that reading. R1.1-5 was found when ``test=handshake_sweep`` wi
 release 1.1 RTL. The sweeps run with the testbench's late synchronizer model, which adds one
 cycle at random to each change that a synchronizer passes.
 
+Release 1.2, a new implementation of the release 1.1 function with hold repaired apart, was
+reviewed by reading the flow's settings and stage scripts, the constraints, the run records, the
+sign-off rules for port budgets and port skew, and the cell libraries. R1.2-1 to R1.2-4 came from
+that reading. The review also corrected the plan's counts, which now name their runs, and its
+goals of 1,865 hold buffers and 27,000 placed cells, which did not fit together (28,941 less
+1,865 is 27,076), to 1,866 and 27,100.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 27 18 10
@@ -255,6 +262,67 @@ cycle at random to each change that a synchronizer passes.
        takes a write, passes (run H1). The same sweep on the release 1.0 RTL fails with "ended
        with ERROR and was carried out" at 1 ns against 2.5 ns
      - release 1.0 (both revisions): open. Release 1.1: fixed in the design
+   * - R1.2-1
+     - The flow's hold margin is derived from the base alone, about 2 ps (flow +10 ps against
+       sign-off +8.4 ps in run V2). The framer-growth ECO adds, moves and resizes nothing, yet
+       it costs the payload inputs hold: 9.0 ps on ``pl_data[370]`` in run F4 and up to 15.9 ps on
+       ``pl_data[306]`` in run V2, from a shorter port net, a rerouted clock leaf and the hold
+       buffer's load. A bit left within that of zero on the base fails hold at FF in the
+       framer-growth revision, and the ECO has no step that repairs it.
+     - serious
+     - The payload inputs' margin is the base's largest difference between the flow's and
+       sign-off's hold slack plus the largest loss that the ECO causes on a payload bit, 20 ps
+       (run M1). The ECO may repair hold on the payload nets that it reroutes, within its 15%
+       limit. It needed none in release 1.2.
+     - payload inputs at +14.0 ps worst on the 1.2 base and +10.8 ps on its framer growth at
+       sign-off, where the ECO took up to 9.7 ps (``pl_data[330]``); both revisions signed off
+       (run H2)
+     - fixed in the flow
+   * - R1.2-2
+     - The stock stages repair setup and hold in one call after the tree and after global route,
+       and the clock tree hook made the same call, so one don't-use list serves placement repair,
+       setup repair and hold repair. Freeing ``HB*xp67`` would let setup repair and design repair
+       use them, and barring them leaves hold to ``BUFx2`` and ``BUFx4``. ``HB1xp67`` is no
+       delay cell (17.9 ps at FF against 14.4 ps for ``BUFx2``).
+     - serious
+     - The release 1.2 hooks repair setup and hold in separate calls, with the stock combined
+       repair skipped, and free ``HB3xp67`` and ``HB4xp67`` in RVT and LVT for the hold call
+       alone. The router's setup call also mends hold misses below zero that it meets, with the
+       cells that setup may use.
+     - run K1, the short trial on the placed design: the hold call picked 462 ``HB3xp67`` and 271
+       ``HB4xp67``. The 1.2 base carries 377 and 320 of 924 hold cells, and the setup calls' 83
+       are ``BUFx2`` and ``BUFx4`` (run K3)
+     - fixed in the flow
+   * - R1.2-3
+     - A new implementation is a new placement. The layouts of this outline signed off at
+       +95.6, +44.6, +72.0, +58.6 and +93.4 ps, and in two of them the worst path runs from
+       ``u_sequencer.read_row`` into the parity lanes' partial registers, which carry no hold
+       buffer and which release 1.2 does not touch. A goal of +93.5 ps would fail on the
+       placement draw with nothing wrong in the change.
+     - serious
+     - Setup slack is held to the specification's target and reported beside release 1.1's with
+       its worst path. The goal is on the paths from ``pl_valid``, which must carry no hold
+       delay into the sequencer.
+     - 1.2 base +69.8 ps (``u_input.payload[242]`` into ``g_lane[0].u_parity.payload_partial[5]``),
+       framer growth +55.5 ps, against +93.5 and +100.0 ps in release 1.1; no hold cell on a
+       path from ``pl_valid`` into the sequencer, worst +93.1 ps there (run H2)
+     - fixed in the plan
+   * - R1.2-4
+     - The plan put the payload pin registers 13 to 34 ps after the mean arrival of the ``clk``
+       flops at FF, and held that moving their gated branch up the tree only moves the hold need
+       one stage inward. ``pl_data[370]`` needs 8.3 ps of delay without its hold buffer, and the
+       payload registers it feeds are clocked earlier than it, with 41 to 46 ps of clock to
+       output against at most 17 ps of derate, 8 ps of uncertainty and 7 ps of hold time.
+     - serious
+     - After the tree the flow compares the pin registers' clock arrival at FF with the flops'
+       mean, moves their clock gate to the net up its branch nearest the mean, and keeps the
+       move only if the input paths and the pin-to-payload paths need less hold delay together.
+       The sign-off data of run V2 put the pin registers at -0.8 to +3.8 ps from the mean (run
+       M1), and the flow found them at the mean after the tree, so the gate stayed on its leaf.
+     - pin registers at -4.1 to +1.6 ps from the mean at FF on the 1.2 base, payload inputs at
+       +14.0 ps and pin-to-payload paths at +13.2 ps worst (+12.1 ps in release 1.1), port skew
+       10.5 ps (runs K3 and H2)
+     - fixed in the flow, no move needed
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737
 information bits), line depths against delays with no read and write collision, the 256-row

@@ -625,6 +625,17 @@ chains stay within 1% of each other. No chain ends on a synchronizer's first
 stage, because the route to ``scan_out`` would load the node that must resolve metastability.
 The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0.
 
+Release 1.2 stitches the chains again after the clock tree, before any timing repair. A
+neighbour on a chain stitched by location can sit on a leaf whose clock arrives up to about
+11 ps later, and the shift path into it then needs hold delay. The flops are grouped by their
+leaf clock net, and the leaves fill the eleven ``clk`` chains band by band from the south, as the
+placement stitch does, so that the chains end near their scan pins. A leaf on the edge of a band
+is split by height. Within a chain a leaf's flops follow each other by location, and the chain
+passes from a leaf with a later arrival at FF to one with an earlier arrival wherever that costs
+no more than the leaf's own span of wire, since a shift path into an earlier clock gains hold
+slack. Chain 11 keeps the ``hclk`` flops, the core chains hold 561 or 562 flops each, and no
+chain ends on a synchronizer's first stage.
+
 Reset and handshake cases
 =========================
 
@@ -1138,6 +1149,34 @@ to a whole picosecond. The payload inputs' margin adds the base's difference to 
 ``pl_data[370]`` 8.7 ps. Scan and flop-to-flop endpoints need more than the 10 ps used so far,
 because sign-off finds up to 11.5 ps less slack than the flow on some of them, and payload inputs
 need less on the base and more after the ECO.
+
+Hold repair
+-----------
+
+Releases 1.0 and 1.1 repair setup and hold together, in the stock call after the clock tree and
+after global route, with ``BUFx2`` and ``BUFx4`` alone, because the platform's pattern for ``xp``
+cells also bars the delay cells. Release 1.2 repairs them apart in its own stage scripts, in the
+same places:
+
+#. The register files' clock branches are placed ahead of the flops as in release 1.0.
+#. The payload pin registers' clock gate is compared with the mean clock arrival of the ``clk``
+   flops at FF. It is moved to the net up its branch nearest the mean only if the input paths
+   and the pin-to-payload paths then need less hold delay together. In release 1.2 the pin
+   registers already sit at the mean, and the gate stays on its leaf.
+#. The scan chains are stitched again (see Modes and scan).
+#. Setup is repaired with the delay cells barred.
+#. The ends that ``pl_valid`` reaches get their hold delay in front of their own pins, after the
+   fanout splits, and the nets of that fanout are then kept from the general hold repair. The
+   path through the row counter's increment into the sequencer's decode therefore carries no
+   hold delay.
+#. Hold is repaired to the flop and scan margin with ``HB3xp67`` and ``HB4xp67`` in RVT and LVT
+   freed for that call alone, never in SLVT. The payload and AHB-Lite inputs take their own margin
+   as a minimum input delay shifted by the difference, and the register file pins as a hold
+   uncertainty of 8 ps plus the difference, for that call only. Ends that already meet their
+   margin get no padding.
+
+The router's setup repair also mends the hold misses below zero that it meets, with the cells
+that setup may use. On the release 1.2 base it added 83 such cells, all ``BUFx2`` and ``BUFx4``.
 
 Reference model
 ===============

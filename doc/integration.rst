@@ -73,6 +73,64 @@ integrator this changes the following.
 * Ports, pin shapes, outline, abstract, supply straps and macro places are those of the 1.0
   layout that each 1.1 revision starts from. The register map is unchanged.
 
+Release 1.2
+===========
+
+Release 1.2 implements the release 1.1 function again on the same floorplan, with hold repaired
+apart from setup and with delay cells, and runs the framer-growth ECO on the new base. The RTL,
+the register map, the ports, pin shapes, outline, abstract, supply straps and macro places are
+those of release 1.1, and so is every rule of the interface. The placement, the clock trees and
+the routing are new, so the timing models and the power differ.
+
+.. list-table:: Timing model figures, base revision, worst table entry (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.1 at SS
+     - 1.2 at SS
+     - 1.1 at FF
+     - 1.2 at FF
+   * - ``pl_data`` setup before ``clk``
+     - -3.3
+     - +32.1
+     - -7.8
+     - +24.7
+   * - ``pl_data`` hold after ``clk``
+     - 336.4
+     - 290.2
+     - 179.1
+     - 149.9
+   * - ``pl_valid`` setup before ``clk``
+     - 246.0
+     - 239.2
+     - 143.1
+     - 152.1
+   * - ``pl_ready`` clock to output
+     - 979.7
+     - 890.4
+     - 463.0
+     - 416.3
+   * - ``row_data`` clock to output
+     - 879.9
+     - 818.6
+     - 416.8
+     - 391.1
+   * - ``hrdata`` clock to output
+     - 772.8
+     - 800.5
+     - 385.2
+     - 423.8
+
+Each figure is the largest entry of the pin group's tables over input slew and output load, so
+it bounds the arc at every operating point of the tables. The payload inputs now need up to 35 ps
+more setup at the block's clock port and hold for 46 ps less, because the block holds about one
+delay cell per payload bit where release 1.1 held one to four buffers, and its mean clock
+arrival is 20 ps earlier at FF (156.7 ps against 176.5 ps at sign-off). The payload budget of
+350 ps outside the block is met in both releases. The base's power at TT on the workload is
+160.1 mW (161.5 mW in release 1.1), of which the register files take 133.3 mW in both. The
+framer-growth revision of release 1.2 has the same cells and power as its base.
+
 Views
 =====
 

@@ -283,7 +283,7 @@ Area is standard-cell area without macros, taps or fill.
      - 4,649 (1.0), 4,652 (1.1)
      - release_1_1.rst
    * - M1 hold buffers, hold need, flow against sign-off hold and power of the four V2 layouts
-     - 76e2884
+     - b430524
      - measurement of the V2 build, nothing built
      - n/a
      - n/a
@@ -292,3 +292,43 @@ Area is standard-cell area without macros, taps or fill.
      - n/a
      - n/a
      - hold_power_1_1.rst
+   * - K1 release 1.2 flow, setup and hold repaired apart, provisional margins, stock padding
+     - 60a2c8e without -hold_missed_only
+     - global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not read
+     - flow_1_2.rst
+   * - K2 K1 with no padding beyond the margin
+     - 60a2c8e
+     - GDS, partial sign-off (slack passed)
+     - +55.6 at global route, +82.0 in the flow's final report
+     - 0
+     - +4.3 at global route
+     - 8 gcell edges at global route
+     - 0
+     - not read
+     - flow_1_2.rst
+   * - K3 derived margins by class, chains stitched again by clock leaf
+     - 5b09fff
+     - GDS
+     - +21.1 at global route, +56.2 in the flow's final report
+     - 0
+     - +6.2 at global route
+     - 9 gcell edges at global route
+     - 0
+     - 4,403 (sign-off of H2)
+     - flow_1_2.rst
+   * - H2 sign-off of both release 1.2 revisions with --record, on the build of K3
+     - 5b09fff
+     - SIGNOFF PASS, both
+     - +69.8 (base), +55.5 (framer growth)
+     - 0
+     - +2.5 (base), +2.7 (framer growth)
+     - 0 router violations
+     - 0
+     - 4,403
+     - release_1_2.rst

@@ -4,7 +4,7 @@ Hold and power of release 1.1 (M1)
 
 Run M1 measured the hold buffers, the hold need and the power of the four layouts of run V2, the
 clean-clone build of commit 6a0c71c that signed off release 1.1. It read that build and wrote
-nothing into it. ``make hold-report-1-1 HOLD_BUILD=<V2 build>`` at commit 76e2884 ran
+nothing into it. ``make hold-report-1-1 HOLD_BUILD=<V2 build>`` at commit b430524 ran
 ``make hold-report`` for each revision and then ``make hold-margins``, in 41 s. For each
 revision the router's timer ran two sessions of four threads. The first read the final layout
 with the sign-off's FF parasitics and the func constraints, with the clock tree taken as built.

@@ -8,6 +8,7 @@ include tools/eco.mk
 include tools/handshake.mk
 include tools/measure.mk
 include tools/restitch.mk
+include tools/flow_step_trial.mk
 include tools/checks.mk
 
 SIGNOFF ?= signoff

@@ -148,7 +148,10 @@ table, a JSON summary and a TSV of the cells into `HOLD_CLASSES_OUT`.
 that the release 1.1 sign-off bench leaves out. `make pl-valid-paths` reports the setup paths
 from `pl_valid` of a routed layout with the cells of each, and fails if a hold buffer lies on
 any of them. `make layout-regions` measures the region densities of a routed layout and fails
-if the west arm is denser than the block.
+if the west arm is denser than the block. `make flow-step-trial TRIAL_ODB=<database>` makes the
+payload pin registers late and the `pl_valid` ends short on a database saved after the tree,
+runs the release 1.2 pin branch move and hold repair of those ends on it, and fails where a step
+does not do what the flow counts on (run K4).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the
 framer-growth ECO on that base, the patched RTL's synthesis and the handshake ECO on both 1.0

@@ -332,3 +332,15 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,403
      - release_1_2.rst
+   * - K4 trial of the pin branch move and the ``pl_valid`` hold repair on K3's database after
+       the tree
+     - 8caa0be
+     - trial on the saved database, failed where the pin branch stops one buffer short of the
+       mean
+     - +81.5 from ``pl_valid`` into the sequencer, before and after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - flow_1_2.rst

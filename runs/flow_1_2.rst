@@ -154,3 +154,127 @@ Every delay cell is RVT. The setup calls added 77 and 6 cells in K3, all ``BUFx2
 ``BUFx4``, and no delay cell appears in their logs. The remaining hold cells sit one to a payload
 bit in the pin band and the notch corner (``runs/pin_band_1_2.png``). The sign-off of K3's two
 revisions is run H2 in the run table and ``runs/release_1_2.rst``.
+
+K4: trial of the steps that found nothing to do
+-----------------------------------------------
+
+Two steps never changed K3's layout: the pin branch check found the pin registers at the mean,
+and no end that ``pl_valid`` reaches fell below its margin. ``make flow-step-trial`` (commit
+8caa0be) runs both, unchanged, on K3's database saved after the tree and before the restitch and
+hold repair (``4_1_cts_pre_hold.odb``, read only), with both corners, the func constraints and
+the margins of ``flow/config_1_2.mk``. Each case loads the database afresh, sources the step from
+``flow/`` as the hook does and checks the result with the timer, with placement parasitics.
+
+For the pin branch, trial buffers in front of the gate's clock pin make the 706 pin registers late
+against the mean early arrival of the 6,178 flops of ``clk`` at the fast corner. The trial then
+puts the gate on each net up its branch in turn. With two ``BUFx2`` the registers sit 17.4 to
+23.5 ps after the mean::
+
+    Gate on trial_late_net4559:  ... pin registers at 172.1 to 178.2 ps (+20.6 ps on average), hold need 65064.9 ps
+    Gate on trial_late_net4558:  ... pin registers at 162.3 to 168.5 ps (+12.0 ps on average), hold need 49692.3 ps
+    Gate on clknet_leaf_0_clk:   ... pin registers at 146.8 to 152.9 ps (-2.0 ps on average), hold need 23652.1 ps
+    Gate on clknet_1_0__f_clk:   ... pin registers at 123.5 to 129.6 ps (-23.9 ps on average), hold need 16584.5 ps
+    Pin branch: gate moved from trial_late_net4559 to trial_late_net4558, hold need 65064.9 -> 49692.3 ps
+    Pin branch: removed trial_late4559, left without loads
+    Trial check FAILED: the step tried trial_late_net4558 (+12.0 ps), and the registers land nearest the mean on clknet_leaf_0_clk (-2.0 ps)
+
+The step kept a move that lowered the need, and removed the buffer whose net it emptied, but it
+stopped one buffer short of the net nearest the mean. It aims at the gate's arrival less the
+registers' offset and compares that with the arrival at each net's existing load. The registers
+are 11.4% of the flops that make up the mean, and the gate's own delay changes with the net it
+joins, so one buffer up moved them by only 68 to 88% of the arrival difference. On this branch
+the step picked 89.1 ps against the leaf's 73.2 ps for a target of 81.2 ps. Other trial buffers
+give:
+
+.. list-table:: Pin branch move on K3's database after the tree (fast corner, early)
+   :header-rows: 1
+
+   * - Trial buffers
+     - Registers after the mean (ps)
+     - Net taken by the step
+     - Registers after the step (ps)
+     - Hold need before / after (ps)
+     - Nearest the mean
+   * - one ``BUFx4``
+     - 11.5 to 17.6
+     - tree leaf
+     - -2.2
+     - 52,004.5 / 23,306.5
+     - taken
+   * - two ``BUFx2``
+     - 17.4 to 23.5
+     - first trial buffer
+     - +11.1
+     - 65,064.9 / 47,678.0
+     - missed (leaf, -2.0)
+   * - two ``BUFx4``
+     - 25.2 to 31.3
+     - tree leaf
+     - -2.0
+     - 75,528.7 / 23,660.7
+     - taken
+   * - three ``BUFx2``
+     - 26.9 to 33.0
+     - first trial buffer
+     - +12.0
+     - 82,264.3 / 49,692.3
+     - missed (leaf, -2.0)
+
+Where the gate went up two buffers, the lower trial buffer stayed behind without loads, because
+the step removes only the buffer that fed the gate. On the flow's tree the gate shares its leaf
+with seven other loads, so there it removes nothing. The least need lies one net above the leaf,
+24 ps before the mean. The step aims at the mean instead, as the plan asks.
+
+To see a revert, a minimum input delay of 140 ps on ``pl_data`` takes the input paths out of the
+count and a margin of 40 ps makes the pin-to-payload paths bind. With the same two ``BUFx2`` the
+need is 0.0 ps. The step tried the first trial buffer's net, found 1,560.0 ps and put the gate
+back on its own net, with both trial buffers in place and the need unchanged. The leaf would
+have needed 12,054.7 ps, so the revert is right for every net nearer the mean. This case fails
+the nearest-net check for the same reason as the first.
+
+For ``pl_valid`` the trial calls ``repair_valid_hold`` at 45 ps, where 4 of the 93 ends fall
+short. The worst of the 83 ends in ``u_sequencer`` is at 49.8 ps and the pin gate's enable at
+122.6 ps, so neither needs delay. Each new cell lies in the fanout of ``pl_valid``, drives only
+its own end and lies outside the fanin of every sequencer end:
+
+.. list-table:: ``repair_valid_hold`` at 45 ps (fast corner)
+   :header-rows: 1
+
+   * - Cell
+     - Type
+     - End
+     - Hold slack before / after (ps)
+   * - ``hold_valid4558``
+     - ``HB3xp67``
+     - ``u_input.row_counter[0]``
+     - 35.3 / 62.2
+   * - ``hold_valid4559``
+     - ``HB3xp67``
+     - ``u_input.row_counter[1]``
+     - 28.9 / 59.0
+   * - ``hold_valid4560``
+     - ``HB3xp67``
+     - ``u_input.row_counter[3]``
+     - 44.1 / 75.4
+   * - ``hold_valid4561``
+     - ``HB4xp67``
+     - ``u_input.stage_valid[0]``
+     - 18.3 / 62.8
+
+The worst setup slack at SS from ``pl_valid`` into the sequencer is +81.5 ps before and after
+(a change of 0.00 ps), and +234.5 ps into the other ends. Note that the smallest delay cell
+gives about 31 ps, so an end 0.9 ps short gets that much.
+
+The check was seen to fail at a margin of 55 ps. The step then put ``HB3xp67`` cells in front
+of three sequencer ends (``g_line[8].line_read_address[4]`` at 49.8 ps,
+``g_line[7].line_read_address[5]`` at 53.8 ps and ``g_line[6].line_read_address[4]`` at
+54.4 ps), and the trial failed on each. The step takes every end's hold slack over all its paths
+and does not leave out the sequencer, so it keeps those paths free only while the margin stays
+below the sequencer ends' own slack. At the flow's 20 ps that leaves 29.8 ps on this database.
+
+``make flow-step-trial`` therefore exits 2 as it stands, on the two pin branch cases, until the
+step's target is corrected. The trial ran on the database after the tree with placement
+parasitics alone. Nothing was routed or signed off, and no layout of the flow changed. This
+session reads a hold need of 23,306.5 ps on the saved database where K3's log gave 21,061.5 ps at
+the same arrivals. The difference lies in the input paths and was not traced, and every
+comparison above is made within one session.

@@ -43,6 +43,11 @@ proc repair_valid_hold {margin} {
     [llength $ends] $worst $margin]
   foreach pin $ends {
     set name [get_full_name $pin]
+    # delay in front of a sequencer end would sit on the path into its decode
+    if {[string match u_sequencer.* $name] && [hold_slack $pin] < $margin} {
+      error [format "%s is %.1f ps short of its hold margin, and only delay on the path from pl_valid could mend it" \
+        $name [expr {$margin - [hold_slack $pin]}]]
+    }
     for {set round 0} {$round < 4} {incr round} {
       set need [expr {$margin - [hold_slack $pin]}]
       if {$need <= 0} {

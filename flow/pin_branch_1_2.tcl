@@ -53,7 +53,7 @@ proc pin_branch_report {label} {
 
 lassign [pin_branch_report "Pin branch before"] offset need_before
 
-# candidate nets up the gate's branch, with the early arrival at each buffer's input
+# candidate nets up the gate's branch, through buffers only
 set clock_input [$gate findITerm CLK]
 set old_net [$clock_input getNet]
 set candidates {}
@@ -64,23 +64,36 @@ while {[set driver [driver_of $net]] ne ""} {
     break
   }
   set net [[$buffer findITerm A] getNet]
-  lappend candidates [list $net [early_arrival "[$buffer getName]/A"]]
-}
-set gate_arrival [early_arrival "[$gate getName]/CLK"]
-set target [expr {$gate_arrival - $offset}]
-set best ""
-foreach candidate [concat [list [list $old_net $gate_arrival]] $candidates] {
-  if {$best eq "" || abs([lindex $candidate 1] - $target) < abs([lindex $best 1] - $target)} {
-    set best $candidate
-  }
+  lappend candidates $net
 }
 
-if {[lindex $best 0] eq $old_net} {
-  utl::report "Pin branch: the gate's own net is nearest the mean, nothing moved"
-} else {
+# The gate is tried on each net in turn, because its own delay changes with the net it joins
+# and the pin registers are part of the mean, so an arrival difference up the branch does not
+# move them by as much. Registers within 5 ps of the mean, about the spread of one leaf, are
+# taken as at the mean.
+set best [list $old_net $offset]
+if {abs($offset) <= 5.0} {
+  set candidates {}
+}
+foreach net $candidates {
+  $clock_input disconnect
+  $clock_input connect $net
+  estimate_parasitics -placement
+  set tried [expr {[mean_early_arrival $pin_clocks] - [mean_early_arrival $flop_clocks]}]
+  utl::report [format "Pin branch: on %s the pin registers sit %+.1f ps from the mean" [$net getName] $tried]
+  if {abs($tried) < abs([lindex $best 1])} {
+    set best [list $net $tried]
+  }
+}
+if {[$clock_input getNet] ne [lindex $best 0]} {
   $clock_input disconnect
   $clock_input connect [lindex $best 0]
   estimate_parasitics -placement
+}
+
+if {[lindex $best 0] eq $old_net} {
+  utl::report [format "Pin branch: the registers sit %+.1f ps from the mean on the gate's own net, nothing moved" $offset]
+} else {
   lassign [pin_branch_report "Pin branch after"] offset_after need_after
   if {$need_after < $need_before} {
     utl::report [format "Pin branch: gate moved from %s to %s, hold need %.1f -> %.1f ps" \
@@ -94,10 +107,17 @@ if {[lindex $best 0] eq $old_net} {
   }
 }
 
-# a leaf buffer left without loads is removed
-if {[$clock_input getNet] ne $old_net && [llength [$old_net getITerms]] == 1} {
-  set leaf_buffer [[driver_of $old_net] getInst]
-  utl::report "Pin branch: removed [$leaf_buffer getName], left without loads"
-  odb::dbInst_destroy $leaf_buffer
-  odb::dbNet_destroy $old_net
+# buffers left without loads up the branch are removed
+set net $old_net
+while {[$clock_input getNet] ne $net && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    break
+  }
+  set buffer [$driver getInst]
+  set next [[$buffer findITerm A] getNet]
+  utl::report "Pin branch: removed [$buffer getName], left without loads"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  set net $next
 }

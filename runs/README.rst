@@ -334,9 +334,9 @@ Area is standard-cell area without macros, taps or fill.
      - release_1_2.rst
    * - K4 trial of the pin branch move and the ``pl_valid`` hold repair on K3's database after
        the tree
-     - 8caa0be
-     - trial on the saved database, failed where the pin branch stops one buffer short of the
-       mean
+     - 59e718e
+     - trial on the saved database, failed where the pin branch stopped one buffer short of the
+       mean; every case passes with the fix of commit 43c748a
      - +81.5 from ``pl_valid`` into the sequencer, before and after
      - n/a
      - n/a

@@ -160,7 +160,7 @@ K4: trial of the steps that found nothing to do
 
 Two steps never changed K3's layout: the pin branch check found the pin registers at the mean,
 and no end that ``pl_valid`` reaches fell below its margin. ``make flow-step-trial`` (commit
-8caa0be) runs both, unchanged, on K3's database saved after the tree and before the restitch and
+59e718e) runs both, unchanged, on K3's database saved after the tree and before the restitch and
 hold repair (``4_1_cts_pre_hold.odb``, read only), with both corners, the func constraints and
 the margins of ``flow/config_1_2.mk``. Each case loads the database afresh, sources the step from
 ``flow/`` as the hook does and checks the result with the timer, with placement parasitics.
@@ -272,9 +272,35 @@ of three sequencer ends (``g_line[8].line_read_address[4]`` at 49.8 ps,
 and does not leave out the sequencer, so it keeps those paths free only while the margin stays
 below the sequencer ends' own slack. At the flow's 20 ps that leaves 29.8 ps on this database.
 
-``make flow-step-trial`` therefore exits 2 as it stands, on the two pin branch cases, until the
-step's target is corrected. The trial ran on the database after the tree with placement
-parasitics alone. Nothing was routed or signed off, and no layout of the flow changed. This
-session reads a hold need of 23,306.5 ps on the saved database where K3's log gave 21,061.5 ps at
-the same arrivals. The difference lies in the input paths and was not traced, and every
-comparison above is made within one session.
+The trial ran on the database after the tree with placement parasitics alone, and nothing was
+routed or signed off. This session reads a hold need of 23,306.5 ps on the saved database where
+K3's log gave 21,061.5 ps at the same arrivals. The difference lies in the input paths and was
+not traced, and every comparison above is made within one session.
+
+Fix and second trial
+~~~~~~~~~~~~~~~~~~~~
+
+The pin branch step now puts the gate on each net up its branch in turn, measures where the
+registers land, and takes the net nearest the mean, before it compares the hold need. Registers
+within 5 ps of the mean, about the spread of one leaf, count as at the mean, and the step then
+tries nothing. It removes every buffer up the branch that the move leaves without loads, not
+only the first. The ``pl_valid`` step now stops the flow with an error when an end in the
+sequencer falls short of the margin, because delay in front of it would sit on the path into the
+decode, instead of inserting it. ``make flow-step-trial`` then passes every case::
+
+    Pin branch: gate moved from trial_late_net4559 to clknet_leaf_0_clk, hold need 65064.9 -> 23652.1 ps
+    Pin branch: removed trial_late4559, left without loads
+    Pin branch: removed trial_late4558, left without loads
+    Step's pick: clknet_leaf_0_clk, -2.0 ps from the mean, of 5 nets up the branch
+    flow-step-trial: every case passed
+
+In the revert case the step tries the leaf, finds 12,054.7 ps against 0.0 ps and puts the gate
+back with both trial buffers in place. At a margin of 55 ps the ``pl_valid`` case now fails on
+the step's own error::
+
+    u_sequencer.g_line[6].line_read_address[4]$_SDFF_PP1_/D is 0.6 ps short of its hold margin, and only delay on the path from pl_valid could mend it
+
+On K3's own database the registers sit 2.2 ps before the mean, so the corrected step tries
+nothing, and the release 1.2 flow rebuilt with it gives the same final DEF as K3, byte for byte.
+A first version of the fix, which tried every net even there, gave the same netlist and timing
+but listed the gate's pin in another place of its clock net in the DEF.

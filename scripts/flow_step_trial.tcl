@@ -188,11 +188,9 @@ if {[string match pin_branch_* $case]} {
   # the step, unchanged
   source $::env(FLOW_DIR)/pin_branch_1_2.tcl
 
-  # the step leaves its candidates and its pick at the global level
-  utl::report [format "Step's pick: gate at %.1f ps, target %.1f ps, candidates %s" $gate_arrival $target \
-    [join [concat [list "$name_before [format %.1f $gate_arrival]"] [lmap candidate $candidates {
-      format "%s %.1f" [[lindex $candidate 0] getName] [lindex $candidate 1]
-    }]] ", "]]
+  # nets that the step emptied and removed are gone, so only its pick is named
+  utl::report [format "Step's pick: %s, %+.1f ps from the mean, of %d nets up the branch" \
+    [[lindex $best 0] getName] [lindex $best 1] [llength $candidates]]
   set after [branch_state]
   report_state "After the step:" $after
   set net_after [gate_net]

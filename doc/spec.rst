@@ -1160,15 +1160,18 @@ same places:
 
 #. The register files' clock branches are placed ahead of the flops as in release 1.0.
 #. The payload pin registers' clock gate is compared with the mean clock arrival of the ``clk``
-   flops at FF. It is moved to the net up its branch nearest the mean only if the input paths
-   and the pin-to-payload paths then need less hold delay together. In release 1.2 the pin
-   registers already sit at the mean, and the gate stays on its leaf.
+   flops at FF. Registers within 5 ps of the mean, about the spread of one leaf, are taken as at
+   the mean. Otherwise the gate is tried on each net up its branch, and moved to the one at which
+   the registers land nearest the mean, but only if the input paths and the pin-to-payload paths
+   then need less hold delay together. In release 1.2 the pin registers sit 2.2 ps before the
+   mean after the tree, and the gate stays on its leaf.
 #. The scan chains are stitched again (see Modes and scan).
 #. Setup is repaired with the delay cells barred.
 #. The ends that ``pl_valid`` reaches get their hold delay in front of their own pins, after the
    fanout splits, and the nets of that fanout are then kept from the general hold repair. The
    path through the row counter's increment into the sequencer's decode therefore carries no
-   hold delay.
+   hold delay. A sequencer end short of the margin stops the flow, because no delay can mend it
+   off that path.
 #. Hold is repaired to the flop and scan margin with ``HB3xp67`` and ``HB4xp67`` in RVT and LVT
    freed for that call alone, never in SLVT. The payload and AHB-Lite inputs take their own margin
    as a minimum input delay shifted by the difference, and the register file pins as a hold

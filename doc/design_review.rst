@@ -318,10 +318,13 @@ goals of 1,865 hold buffers and 27,000 placed cells, which did not fit together 
        mean, moves their clock gate to the net up its branch nearest the mean, and keeps the
        move only if the input paths and the pin-to-payload paths need less hold delay together.
        The sign-off data of run V2 put the pin registers at -0.8 to +3.8 ps from the mean (run
-       M1), and the flow found them at the mean after the tree, so the gate stayed on its leaf.
+       M1), and the flow found them 2.2 ps before it after the tree, so the gate stayed on its
+       leaf.
      - pin registers at -4.1 to +1.6 ps from the mean at FF on the 1.2 base, payload inputs at
        +14.0 ps and pin-to-payload paths at +13.2 ps worst (+12.1 ps in release 1.1), port skew
-       10.5 ps (runs K3 and H2)
+       10.5 ps (runs K3 and H2). With the registers made 17 to 24 ps late on a saved database
+       the step moves the gate back to the net nearest the mean, and reverts a move that raises
+       the need (run K4)
      - fixed in the flow, no move needed
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737

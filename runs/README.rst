@@ -344,3 +344,14 @@ Area is standard-cell area without macros, taps or fill.
      - n/a
      - n/a
      - flow_1_2.rst
+   * - V3 release 1.2, make signoff RELEASE=1 on a clean clone, releases 1.1 and 1.2
+     - 7d82c6b
+     - SIGNOFF PASS with the release bars, all four; 41 of 41 steps
+     - +93.5 (1.1 base), +100.0 (1.1 framer growth), +69.8 (1.2 base), +55.5 (1.2 framer
+       growth)
+     - 0
+     - +8.4 (1.1), +2.5 (1.2 base), +2.7 (1.2 framer growth)
+     - 169 nets rerouted (1.1 handshake ECO), 729 (1.2 framer growth)
+     - 0
+     - 4,652 (1.1), 4,403 (1.2)
+     - release_1_2.rst

@@ -8,47 +8,53 @@ earlier rows held in ten delay lines on fifteen 1R1W register files and in two f
 every bit lies in two codewords. Control and status are on a 32-bit AHB-Lite port on its own
 clock. The block is L-shaped, with the framer in a south-west notch.
 
-![routed base layout, register files in green, the framer's notch at the lower left](runs/layout_small.png)
+![routed release 1.2 base, register files in green, the framer's notch at the lower left](runs/layout_1_2.png)
 
-**Release 1.1.** All four revisions are signed off: the base and the framer-growth layout of
-release 1.0, and each of them with the handshake change of release 1.1, a functional ECO on its
-routed database that makes the core-bound register handshake correct for `clk` from 1 to 10 ns
-against `hclk` from 2.5 to 10 ns, either one the faster. `make signoff RELEASE=1` on a clean
-clone of commit `6a0c71c` (run V2 in `runs/`) gave SIGNOFF PASS with the release bars for all
-four sign-off configurations, with nothing open, and every own check of every revision passed
-(`runs/release_1_1.rst`). The commits after it add the report of paths through the new logic, a
-CI step's target name and documents, and change no input of `make signoff`. The figures below
-come from that run, and equal those that runs F4 (release 1.0) and H1 (release 1.1) recorded in
-`runs/signoff.csv`. The release record also gives the handshake ECO's figures and the worst paths
-through its new logic, and `runs/handshake_eco_cells.png` shows its added cells beside the
-AHB-Lite slave and the core control.
+**Release 1.2.** The revisions of releases 1.1 and 1.2 are signed off. Release 1.2 is a new
+implementation of the release 1.1 function (the RTL with the handshake patch, unchanged) on the
+frozen base outline, with setup and hold repaired apart, delay cells freed for hold alone, hold
+margins derived by endpoint class and the scan chains stitched again by clock leaf, and the
+framer-growth ECO run again on the new base. It carries 924 hold buffers where release 1.1
+carries 3,733, and less cell area and power. `make signoff RELEASE=1` on a clean clone of commit
+`7d82c6b` (run V3 in `runs/`) gave SIGNOFF PASS with the release bars for the four sign-off
+configurations of releases 1.1 and 1.2, with nothing open, and every own check of those four
+revisions passed (`runs/release_1_2.rst`). The two release 1.0 configurations, which release 1.1
+supersedes, were left out of that run. Their layouts are still built as the start of the
+handshake ECO, and `make signoff SIGNOFF_1_0=1` runs them too. The commits after `7d82c6b`
+change only documents and run records. The figures below come from run V3, and release 1.1's
+equal those of run V2.
 
-| Target | Specification | 1.0 base | 1.0 framer growth | 1.1 base | 1.1 framer growth |
+| Target | Specification | 1.1 base | 1.1 framer growth | 1.2 base | 1.2 framer growth |
 |---|---|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +93.4 ps (func, SS, extracted, 5% OCV) | +100.0 ps | +93.5 ps | +100.0 ps |
-| Fabric clock | 400 MHz, asynchronous | +754.9 ps on `hclk` paths, +747.4 ps in the 1 ns bound between the clocks | same | +745.2 ps on `hclk` paths, +725.8 ps in the bound between the clocks | same as 1.1 base |
-| Register handshake | correct for any clock ratio | `clk` up to 1.5 ns against `hclk` 2.5 ns; R1.1-2 and R1.1-5 at the specified clocks | same | `clk` 1 to 10 ns against `hclk` 2.5 to 10 ns, swept at eight pairs with late synchronizers | same |
-| Scan shift | 100 MHz, 12 chains | setup slack +747.4 ps; 12 chains (68 fabric flops, 561 or 562 core flops each) shifted through the final netlist | same | +725.8 ps; 69 fabric flops, core chains of 561 to 566 | same |
-| Hold | 8 ps uncertainty | +8.4 ps worst, both modes, FF | +8.4 ps | +8.4 ps | +8.4 ps |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +93.5 ps (func, SS, extracted, 5% OCV) | +100.0 ps | +69.8 ps | +55.5 ps |
+| Fabric clock | 400 MHz, asynchronous | +745.2 ps on `hclk` paths, +725.8 ps in the bound between the clocks | same | +707.5 ps on `hclk` paths, +708.8 ps in the bound between the clocks | same |
+| Register handshake | correct for any clock ratio | `clk` 1 to 10 ns against `hclk` 2.5 to 10 ns, swept at eight pairs with late synchronizers | same | same RTL and testbench | same |
+| Scan shift | 100 MHz, 12 chains | +725.8 ps; 69 fabric flops, core chains of 561 to 566, shifted through the final netlist | same | +708.8 ps; 69 fabric flops, core chains of 561 or 562 | same |
+| Hold | 8 ps uncertainty | +8.4 ps worst, both modes, FF | +8.4 ps | +2.5 ps | +2.7 ps |
 | Throughput | 706 payload bits per cycle | 706 (workload run) | 706 | 706 | 706 |
 | Payload to row | at most 7 cycles | 4 cycles | 4 | 4 | 4 |
-| SLVT share | at most 32% of cells | 1.76% of the final netlist | 1.76% | 1.76% | 1.76% |
-| Size | about 48,000 cells; planned size 21,000 in the specification | 20,919 at synthesis, 28,922 placed without taps and fill | same cells | 20,889 at synthesis, 28,941 placed | same cells |
-| Outline | L, 1.3:1, notch 40% W x 35% H; box at most 22,481 um2 | 170.964 x 131.490 um, notch 68.364 x 45.900 um, box 22,480 um2 | notch 68.364 x 59.130 um, same box | as 1.0 base | as 1.0 framer growth |
-| Utilization | 44% at RTL freeze; about 47% after the ECO | 43.3% of the L | 47.6% of the new L (48.2% with taps) | as 1.0 base | as 1.0 framer growth |
-| Framer ECO | at most 15% of cells moved or resized, macros unmoved | | 0 cells added, moved or resized; 783 nets rerouted | | |
-| Handshake ECO | at most 2% of the 1.0 placed cells added, moved or resized; no macro moved | | | 52 added, 0 moved or resized (0.18%), 33 removed, 169 nets rerouted, no macro moved | same |
-| Static IR drop | 3% per rail | 2.13% VDD, 1.92% VSS | same | 2.13% worst rail | same |
+| SLVT share | at most 32% of cells | 1.76% of the final netlist | 1.76% | 0.77% | 0.77% |
+| Size | about 48,000 cells; planned size 21,000 in the specification | 20,889 at synthesis, 28,941 placed without taps and fill | same cells | 20,889 at synthesis, 25,851 placed (goal at most 27,100) | same cells |
+| Hold buffers | at most 1,866 in release 1.2 | 3,733 | 3,733 | 924 (697 of them delay cells) | 924 |
+| Cell area | below 4,651.8 um2 in release 1.2 | 4,651.8 um2 | same | 4,402.9 um2 | same |
+| Outline | L, 1.3:1, notch 40% W x 35% H; box at most 22,481 um2 | 170.964 x 131.490 um, notch 68.364 x 45.900 um, box 22,480 um2 | notch 68.364 x 59.130 um, same box | as 1.1 base | as 1.1 framer growth |
+| Utilization | 44% at RTL freeze; about 47% after the ECO | as 1.0 base, 43.3% of the L | 47.6% of the new L (48.2% with taps) | 5.4% less cell area than 1.1 | 46.8% of the new L with taps |
+| West arm | no denser than the block after global route | 37.4% against 36.5% (release 1.0 flow) | same | 34.1% against 34.6% | same cells |
+| `pl_valid` paths | no hold delay into the sequencer in release 1.2 | 2 hold buffers (58 to 71 ps), worst +93.5 ps | +100.0 ps | none, worst +93.1 ps | none |
+| Framer ECO | at most 15% of cells moved or resized, macros unmoved | | 0 cells added, moved or resized; 783 nets rerouted | | 0 cells added, moved or resized; 729 nets rerouted |
+| Handshake ECO | at most 2% of the 1.0 placed cells added, moved or resized; no macro moved | 52 added, 0 moved or resized (0.18%), 33 removed, 169 nets rerouted, no macro moved | same | new implementation | |
+| Static IR drop | 3% per rail | 2.13% worst rail | same | 2.21% | 2.21% |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS clean | same | same | same |
-| Power | | 161.8 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 161.8 mW | 161.5 mW | 161.5 mW |
+| Power | below 161.5 mW in release 1.2 | 161.5 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 161.5 mW | 160.1 mW, 0.21 mW of it in hold buffers (1.31 in 1.1) | 160.1 mW |
 
 ## Status
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes for all four revisions
+  (`doc/design_review.rst`) and integration notes for all six revisions
   (`doc/integration.rst`), with release 1.1's handshake, access lengths for `clk` from 1 to
-  10 ns against `hclk` from 2.5 to 10 ns, and the power-up reset.
+  10 ns against `hclk` from 2.5 to 10 ns, the power-up reset, and release 1.2's hold margins
+  by endpoint class and hold repair.
 - Reference model (`model/`) with its own test.
 - Full-size RTL (`rtl/`) at three parity stages, frozen as of commit `3d0b9d1`.
 - Self-checking testbench (`tb/`): twelve runs, among them a sweep of fabric resets across the
@@ -76,6 +82,19 @@ Closed:
   `make handshake-eco`) with its own sign-off configurations, goals and frozen tables
   (`signoff/cibch_tx_handshake.toml`, `signoff/cibch_tx_eco_handshake.toml`); views of both new
   revisions; the four-state check at the shortest power-up reset at eight clock pairs.
+- Release 1.2, hold and power recovery (review rows R1.2-1 to R1.2-4): run M1 measured release
+  1.1's hold buffers by endpoint class, their hold need, the flow's hold slack against sign-off's
+  and the power by group (`runs/hold_power_1_1.rst`), and the specification derives the flow's
+  hold margin by class from it (20 ps on payload inputs, 12 on scan and flop to flop, 6 on register
+  file pins, 4 on AHB-Lite inputs). The release 1.2 flow (`flow/config_1_2.mk`, `make r12-final`)
+  repairs setup and hold in separate calls with `HB3xp67` and `HB4xp67` freed for hold alone,
+  checks the payload pin registers' clock against the mean arrival, stitches the chains again by
+  clock leaf after the tree, and keeps hold delay off the paths from `pl_valid` into the
+  sequencer (`runs/flow_1_2.rst`, runs K1 to K3). The framer-growth ECO runs on its base
+  (`make r12-eco`). Both revisions have their own sign-off configurations with the release 1.2
+  goals (`signoff/cibch_tx_1_2.toml`, `signoff/cibch_tx_eco_1_2.toml`), every own check of
+  release 1.1's revisions, a count of hold buffers and the west arm's density, views, and the
+  release record with the pin band before and after (`runs/release_1_2.rst`).
 
 Open: nothing stands in `signoff/pending`.
 
@@ -109,13 +128,36 @@ Known weaknesses:
   no skew violation. It moves fillers in a window round the edit and restores them.
 - The register files have typical-only timing and power views, so their paths, their power,
   the drop's currents and the timing models' arcs through them are estimates.
-- The final database holds 3,730 hold buffers, most on the payload and scan inputs. Two of them
-  (58 to 71 ps) sit on the worst setup path from `pl_valid`.
-- The density fix holds at placement. After the clock tree and the hold repair the west arm is
-  again 0.9 points above the block (37.4% against 36.5% at global route, run F4), because hold
-  and clock buffers refill the pin band. The fix also moved global-route overflow from 2 gcells
-  in the pin band to 32 at the arm's east end and the notch corner, which the detailed route
-  clears.
+- Releases 1.0 and 1.1 hold 3,730 and 3,733 hold buffers, most on the payload and scan inputs.
+  Two of them (58 to 71 ps) sit on the worst setup path from `pl_valid`. Release 1.2 holds 924.
+- In releases 1.0 and 1.1 the density fix holds at placement, but after the clock tree and the
+  hold repair the west arm is again 0.9 points above the block (37.4% against 36.5% at global
+  route, run F4), because hold and clock buffers refill the pin band. Release 1.2 keeps the arm
+  0.5 points below the block.
+- Release 1.2 signs off with less hold slack than release 1.1: +2.5 ps at a register file pin
+  (`ren_in` of a line 4 file, from the sequencer) against +8.4 ps. On the 1.2 base the flow's
+  estimate missed sign-off's hold slack by up to 9.0 ps on register file pins, against the
+  5.7 ps of run M1 from which their 6 ps margin was derived, and by up to 11.0 ps on scan
+  inputs against a 12 ps margin. The margins rest on one pair of layouts of each release.
+- Release 1.2's setup slack (+69.8 ps on the base, +55.5 ps after the framer-growth ECO) is
+  lower than release 1.1's (+93.5 and +100.0 ps). It follows the new placement and is no goal
+  (review row R1.2-3). The worst path runs from a payload register into a parity lane's partial
+  register, and the framer-growth ECO took 14.3 ps from it.
+- The plan put the payload pin registers 13 to 34 ps after the flops' mean clock arrival, but
+  run M1 found them within 4 ps of it in release 1.1 and the release 1.2 flow found them at the
+  mean after the tree. The flow's step that would move their clock gate, and its step that puts
+  hold delay on the branches after `pl_valid`'s fanout splits, found nothing to do in the
+  release 1.2 layouts. They were exercised only on a saved database with made-up late registers
+  and short ends (run K4), which found a fault in the first version of the pin branch step, since
+  corrected.
+- The router's setup repair also mends hold misses below zero that it meets. In release 1.2 it
+  added 83 of the 924 hold buffers, as `BUFx2` and `BUFx4`, outside the hold call and its
+  margins.
+- The hold report's own timing session, which gives the hold need's parts, agrees with sign-off
+  within 0.5 ps near the margin on release 1.1 but differs by up to 13 ps on 517 endpoints with
+  more than 18 ps of slack, and on the 1.2 base by more than 0.5 ps on 1,252 endpoints from
+  9.4 ps of slack up, for a reason not found. The flow-against-sign-off figures use sign-off's
+  own slack and are not affected.
 - The block's drop leaves 6.1 mV of VDD's and 7.6 mV of VSS's 21 mV to the level above.
 - The ECO's router rerouted 783 nets, clock leaf nets among them, which moved one pin
   register's clock 3.3 ps later. In the ECO some payload nets reach their pins from below, so
@@ -132,8 +174,9 @@ The test command is `make ci`. It runs the model test, the function checks of th
 command (lock, design, bench, coverage, mutants), synthesis, the layout flow through placement,
 the scan shift, four-state and latency checks, the equivalence proof of the placed netlist, the
 early sign-off on the placed design, the floorplan check, the synthesis and equivalence proof
-of the patched RTL of release 1.1 and the function checks of its sign-off configuration, and
-ends with a count of passed and failed steps. `make place` builds the placed design alone, and
+of the patched RTL of release 1.1 and the function checks of its sign-off configuration, the
+release 1.2 flow through placement with its early sign-off, floorplan check and equivalence
+proof, and ends with a count of passed and failed steps. `make place` builds the placed design alone, and
 `make picture` draws it. `make handshake-bench`, `make handshake-sweep-10` and
 `make handshake-mutants` run the release 1.1 testbench runs, the sweeps on the 1.0 RTL and the
 mutants of the new logic, and `make new-logic-paths` reports the worst paths through the
@@ -147,11 +190,12 @@ table, a JSON summary and a TSV of the cells into `HOLD_CLASSES_OUT`.
 `make handshake-bench-remaining` runs the two runs of `tb/runs.txt`
 that the release 1.1 sign-off bench leaves out. `make pl-valid-paths` reports the setup paths
 from `pl_valid` of a routed layout with the cells of each, and fails if a hold buffer lies on
-any of them. `make layout-regions` measures the region densities of a routed layout and fails
-if the west arm is denser than the block. `make flow-step-trial TRIAL_ODB=<database>` makes the
-payload pin registers late and the `pl_valid` ends short on a database saved after the tree,
-runs the release 1.2 pin branch move and hold repair of those ends on it, and fails where a step
-does not do what the flow counts on (run K4).
+any of them into the sequencer (`PL_VALID_ENDPOINTS`, by default `u_sequencer.*`).
+`make layout-regions` measures the region densities of a routed layout and fails if the west
+arm is denser than the block. `make flow-step-trial TRIAL_ODB=<database>` makes the payload pin
+registers late and the `pl_valid` ends short on a database saved after the tree, runs the
+release 1.2 pin branch move and hold repair of those ends on it, and fails where a step does not
+do what the flow counts on (run K4).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the
 framer-growth ECO on that base, the patched RTL's synthesis and the handshake ECO on both 1.0
@@ -161,8 +205,7 @@ by side, and the own checks of those four revisions. For release 1.2 these also 
 buffers of each final netlist (at most 1,866), compare the west arm's density with the block's
 (after global route on the base, on the final layout of the framer growth) and look for hold
 buffers on the paths from `pl_valid`. The release 1.0 configurations and own checks, which
-release 1.1 supersedes, run only with `SIGNOFF_1_0=1`. Run V2, with the four configurations of
-releases 1.0 and 1.1, took 79 minutes. `make signoff RELEASE=1` applies the release bars, and
+release 1.1 supersedes, run only with `SIGNOFF_1_0=1`. Run V3 took 90 minutes. `make signoff RELEASE=1` applies the release bars, and
 `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`.
 
 Results go to `build/`, which may be a link to a cache folder.

@@ -123,7 +123,8 @@ the routing are new, so the timing models and the power differ.
      - 423.8
 
 Each figure is the largest entry of the pin group's tables over input slew and output load, so
-it bounds the arc at every operating point of the tables. The payload inputs now need up to 35 ps
+it bounds the arc at every operating point of the tables. The models are those that run V3
+built, and release 1.1's equal those of run V2. The payload inputs now need up to 35 ps
 more setup at the block's clock port and hold for 46 ps less, because the block holds about one
 delay cell per payload bit where release 1.1 held one to four buffers, and its mean clock
 arrival is 20 ps earlier at FF (156.7 ps against 176.5 ps at sign-off). The payload budget of

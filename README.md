@@ -21,8 +21,8 @@ configurations of releases 1.1 and 1.2, with nothing open, and every own check o
 revisions passed (`runs/release_1_2.rst`). The two release 1.0 configurations, which release 1.1
 supersedes, were left out of that run. Their layouts are still built as the start of the
 handshake ECO, and `make signoff SIGNOFF_1_0=1` runs them too. The commits after `7d82c6b`
-change only documents and run records. The figures below come from run V3, and release 1.1's
-equal those of run V2.
+change only documents, run records and the CI script, none of them an input of `make signoff`.
+The figures below come from run V3, and release 1.1's equal those of run V2.
 
 | Target | Specification | 1.1 base | 1.1 framer growth | 1.2 base | 1.2 framer growth |
 |---|---|---|---|---|---|

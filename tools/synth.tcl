@@ -1,7 +1,10 @@
-# usage: gatesyn tools/synth.tcl NETLIST STAGES_DIR PARITY_STAGES [FILE_LIST]
-lassign $argv netlist stages_dir parity_stages file_list
+# usage: gatesyn tools/synth.tcl NETLIST STAGES_DIR PARITY_STAGES [FILE_LIST [SDC]]
+lassign $argv netlist stages_dir parity_stages file_list sdc
 if {$file_list eq ""} {
     set file_list rtl/files.f
+}
+if {$sdc eq ""} {
+    set sdc constraints/cibch_tx_func.sdc
 }
 set report_dir [file dirname $netlist]
 file mkdir $report_dir
@@ -51,7 +54,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/cibch_tx_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 # a late derate 5% above the sign-off one leaves room for placement and wires
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay

@@ -17,7 +17,8 @@ RTL_LIST ?= $(RTL_DIR)/files.f
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
-SYNTH_INPUTS := tools/synth.tcl constraints/cibch_tx_func.sdc $(RTL_LIST) \
+SYNTH_SDC ?= constraints/cibch_tx_func.sdc
+SYNTH_INPUTS := tools/synth.tcl $(SYNTH_SDC) $(RTL_LIST) \
 	$(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/*.svh)
 
 .PHONY: synth
@@ -35,7 +36,7 @@ $(SYNTH_STAMP): synth-stamp
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(@D)
-	$(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl $@ $(SYNTH_STAGES) $(PARITY_STAGES) $(RTL_LIST) \
+	$(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl $@ $(SYNTH_STAGES) $(PARITY_STAGES) $(RTL_LIST) $(SYNTH_SDC) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 	$(PYTHON) scripts/vt_share.py $@

@@ -159,6 +159,59 @@ views-base-1-2: r12-final
 views-eco-1-2: r12-eco
 	$(call write_views,eco_1_2,$(ECO_1_2_DIR)/cibch_tx_eco.odb,$(ECO_1_2_DIR)/cibch_tx_eco.gds,$(ECO_1_2_DIR)/cibch_tx_eco.def)
 
+# release 1.3: the 1.2 GHz speed grade of the release 1.1 function, synthesized and laid out at
+# 833 ps with its own constraints and flow settings, and its framer growth
+GRADE_SDC = constraints/cibch_tx_1200_func.sdc
+GRADE_SYNTH_DIR ?= build/synth_1200
+GRADE_SYNTH = $(GRADE_SYNTH_DIR)/cibch_tx.v
+grade_synth_vars = RTL_DIR=$(HANDSHAKE_SRC)/rtl SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC)
+FLOW_1200_WORK ?= build/flow_1200
+FLOW_1200_CONFIG = flow/config_1200.mk
+FLOW_1200_RESULTS = $(FLOW_1200_WORK)/results/asap7/cibch_tx/base
+FLOW_1200_REPORTS = $(FLOW_1200_WORK)/reports/asap7/cibch_tx/base
+ECO_1200_DIR ?= build/eco_1200
+flow_1200 = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_1200_WORK) FLOW_CONFIG=$(FLOW_1200_CONFIG) \
+	FLOW_NETLIST=$(GRADE_SYNTH) FLOW_SDC=$(GRADE_SDC)
+
+.PHONY: grade-synth r13-place r13-cts r13-grt r13-final r13-eco
+grade-synth: handshake-src
+	$(MAKE) synth $(grade_synth_vars)
+
+r13-place: grade-synth
+	$(flow_1200) flow-place
+
+r13-cts: grade-synth
+	$(flow_1200) flow-cts
+
+r13-grt: grade-synth
+	$(flow_1200) flow-grt
+
+r13-final: grade-synth
+	$(flow_1200) flow-final
+
+r13-eco: grade-synth
+	$(flow_1200) ECO_DIR=$(ECO_1200_DIR) eco
+
+# landing checks of the grade's placement: constraints and taps, the floorplan, and its netlist
+# proved equal to the release 1.1 RTL
+.PHONY: signoff-early-1200 check-floorplan-1200 equivalence-place-1200
+signoff-early-1200: r13-place
+	$(SIGNOFF) run signoff/cibch_tx_1200.toml --early $(FLOW_1200_RESULTS)/3_place.def --out build/signoff/early_1200
+
+check-floorplan-1200: r13-place
+	python3 scripts/check_floorplan.py --def $(FLOW_1200_RESULTS)/3_place.def --chains $(FLOW_1200_RESULTS)/scan_chains.tsv
+
+equivalence-place-1200: r13-place
+	$(MAKE) eqcheck $(grade_synth_vars) EQ_NETLIST=$(FLOW_1200_RESULTS)/3_place.v EQ_DIR=$(GRADE_SYNTH_DIR)/equivalence_place
+
+# views of the grade
+.PHONY: views-base-1200 views-eco-1200
+views-base-1200: r13-final
+	$(call write_views,base_1200,$(FLOW_1200_RESULTS)/6_final.odb,$(FLOW_1200_RESULTS)/6_final.gds,$(FLOW_1200_RESULTS)/6_final.def)
+
+views-eco-1200: r13-eco
+	$(call write_views,eco_1200,$(ECO_1200_DIR)/cibch_tx_eco.odb,$(ECO_1200_DIR)/cibch_tx_eco.gds,$(ECO_1200_DIR)/cibch_tx_eco.def)
+
 # close view of the handshake change on the base, its added cells from the change list
 .PHONY: picture-handshake
 HANDSHAKE_PICTURE ?= $(HANDSHAKE_DIR)/base/eco_cells.png
@@ -291,3 +344,26 @@ final: flow-final
 
 signoff: views
 	scripts/signoff.sh
+
+# failing setup endpoints by path class at the slow corner, with the worst path of each class split
+# into cell and wire delay, on a database of any stage: CLASS_PARASITICS is placement, global_routing
+# (from the stage's guides, else a new global route) or spef (CLASS_SPEF)
+.PHONY: path-classes
+CLASS_LAYOUT ?=
+CLASS_SDC ?= constraints/cibch_tx_1200_func.sdc
+CLASS_PARASITICS ?= placement
+CLASS_CLOCK_TREE ?= 0
+CLASS_SPEF ?=
+CLASS_GUIDES ?=
+CLASS_REPORT ?= $(basename $(CLASS_LAYOUT))_classes.rpt
+CLASS_THREADS ?= 4
+
+path-classes:
+	$(if $(CLASS_LAYOUT),,$(error CLASS_LAYOUT names no database))
+	CLASS_LIBS="$(call view_libs,SS)" CLASS_LAYOUT=$(CLASS_LAYOUT) CLASS_LEFS="$(NEW_LOGIC_LEFS)" \
+		CLASS_SDC=$(CLASS_SDC) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_CLOCK_TREE=$(CLASS_CLOCK_TREE) \
+		CLASS_SPEF=$(CLASS_SPEF) CLASS_GUIDES=$(CLASS_GUIDES) CLASS_REPORT=$(CLASS_REPORT) \
+		CLASS_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+		$(OPENROAD_EXE) -threads $(CLASS_THREADS) -exit scripts/path_classes.tcl > $(CLASS_REPORT:.rpt=.log) 2>&1 \
+		|| { tail -5 $(CLASS_REPORT:.rpt=.log); exit 1; }
+	cat $(CLASS_REPORT)

@@ -10,8 +10,10 @@ HOLD_CLASS_MARGINS ?=
 HOLD_THREADS ?= 4
 HOLD_BUFFER_PATTERN ?= (^|_)hold[0-9]+$$
 HOLD_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+HOLD_SDC_FILE ?= constraints/cibch_tx_func.sdc
 HOLD_FLOW_10 = $(HOLD_BUILD)/flow/results/asap7/cibch_tx/base
 HOLD_FLOW_12 = $(HOLD_BUILD)/flow_1_2/results/asap7/cibch_tx/base
+HOLD_FLOW_1200 = $(HOLD_BUILD)/flow_1200/results/asap7/cibch_tx/base
 
 # final layout, flow stage after global route, sign-off folder and the base's sign-off of each revision
 hold_layout_base = $(HOLD_FLOW_10)/6_final.odb
@@ -20,17 +22,24 @@ hold_layout_handshake = $(HOLD_BUILD)/handshake/base/cibch_tx_handshake.odb
 hold_layout_eco_handshake = $(HOLD_BUILD)/handshake/eco/cibch_tx_eco_handshake.odb
 hold_layout_base_1_2 = $(HOLD_FLOW_12)/6_final.odb
 hold_layout_eco_1_2 = $(wildcard $(HOLD_BUILD)/eco_1_2/*.odb)
+hold_layout_base_1200 = $(HOLD_FLOW_1200)/6_final.odb
+hold_layout_eco_1200 = $(wildcard $(HOLD_BUILD)/eco_1200/*.odb)
 hold_grt_base_1_2 = $(HOLD_FLOW_12)/5_1_grt
 hold_grt_eco_1_2 = $(HOLD_FLOW_12)/5_1_grt
+hold_grt_base_1200 = $(HOLD_FLOW_1200)/5_1_grt
+hold_grt_eco_1200 = $(HOLD_FLOW_1200)/5_1_grt
 hold_signoff_base = cibch_tx
 hold_signoff_eco = cibch_tx_eco
 hold_signoff_handshake = cibch_tx_handshake
 hold_signoff_eco_handshake = cibch_tx_eco_handshake
 hold_signoff_base_1_2 = cibch_tx_1_2
 hold_signoff_eco_1_2 = cibch_tx_eco_1_2
+hold_signoff_base_1200 = cibch_tx_1200
+hold_signoff_eco_1200 = cibch_tx_eco_1200
 hold_base_eco = cibch_tx
 hold_base_eco_handshake = cibch_tx_handshake
 hold_base_eco_1_2 = cibch_tx_1_2
+hold_base_eco_1200 = cibch_tx_1200
 
 HOLD_LAYOUT ?= $(hold_layout_$(HOLD_REVISION))
 HOLD_GRT ?= $(or $(hold_grt_$(HOLD_REVISION)),$(HOLD_FLOW_10)/5_1_grt)
@@ -48,7 +57,7 @@ hold-report:
 	rm -rf $(HOLD_OUT) && mkdir -p $(HOLD_OUT)/work
 	$(PYTHON) scripts/hold_report.py select --signoff $(HOLD_SIGNOFF) --out $(HOLD_OUT)/work/endpoints.txt
 	HOLD_LIBS="$(call view_libs,FF)" HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics/FF.spef \
-		HOLD_SDC=constraints/cibch_tx_func.sdc HOLD_ENDPOINTS=$(HOLD_OUT)/work/endpoints.txt HOLD_WORK=$(HOLD_OUT)/work \
+		HOLD_SDC=$(HOLD_SDC_FILE) HOLD_ENDPOINTS=$(HOLD_OUT)/work/endpoints.txt HOLD_WORK=$(HOLD_OUT)/work \
 		$(OPENROAD_EXE) -threads $(HOLD_THREADS) -exit scripts/hold_signoff_timing.tcl \
 		> $(HOLD_OUT)/signoff_timing.log 2>&1 || { tail -5 $(HOLD_OUT)/signoff_timing.log; exit 1; }
 	HOLD_SLOW_LIBS="$(call view_libs,SS)" HOLD_FAST_LIBS="$(call view_libs,FF)" HOLD_GRT_ODB=$(HOLD_GRT).odb \
@@ -100,4 +109,26 @@ hold-report-1-2:
 	test $$(wc -l < $(HOLD_MARGINS_1_2)) -eq 5 || { echo "want five class margins in flow/config_1_2.mk"; exit 1; }
 	for revision in base_1_2 eco_1_2; do \
 		$(MAKE) --no-print-directory hold-report HOLD_REVISION=$$revision HOLD_CLASS_MARGINS=$(HOLD_MARGINS_1_2) || exit 1; \
+	done
+
+# both revisions of the grade, timed with the grade's constraints, each class against the margin
+# that the grade's flow repairs it to
+# The grade's settings include release 1.2's, so the margins are read from every file in the order
+# in which make reads them, and a class set again in a later file takes that file's margin.
+HOLD_MARGINS_1200 ?= build/measure/margins_1200.txt
+HOLD_SDC_1200 ?= constraints/cibch_tx_1200_func.sdc
+HOLD_CONFIG_1200 ?= flow/config_1200.mk
+flow_settings_files = $(foreach included,$(shell sed -n 's/^include .*[^a-z0-9_.]\([a-z0-9_.]*\.mk\)$$/\1/p' $(1)),\
+	$(call flow_settings_files,$(dir $(1))$(included))) $(1)
+
+.PHONY: hold-report-1200
+hold-report-1200:
+	mkdir -p $(dir $(HOLD_MARGINS_1200))
+	sed -n 's/^export HOLD_MARGIN_\([A-Z]*\) = \([0-9.]*\)$$/\1 \2/p' $(strip $(call flow_settings_files,$(HOLD_CONFIG_1200))) \
+		| tr A-Z a-z | awk '{margin[$$1] = $$2} END {for (class in margin) print class, margin[class]}' | sort \
+		> $(HOLD_MARGINS_1200)
+	test $$(wc -l < $(HOLD_MARGINS_1200)) -eq 5 || { echo "want five class margins in $(HOLD_CONFIG_1200)"; exit 1; }
+	for revision in base_1200 eco_1200; do \
+		$(MAKE) --no-print-directory hold-report HOLD_REVISION=$$revision HOLD_CLASS_MARGINS=$(HOLD_MARGINS_1200) \
+			HOLD_SDC_FILE=$(HOLD_SDC_1200) || exit 1; \
 	done

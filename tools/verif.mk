@@ -22,6 +22,7 @@ verif-four-state:
 # the workload run of the testbench, which prints the latency figures
 VERIF_BENCH_FILES = $(VERIF_DIR)/latency/bench_files.f
 VERIF_TB_DIR ?= tb
+VERIF_PERIOD_NS ?= 1
 
 verif-latency:
 	mkdir -p $(VERIF_DIR)/latency
@@ -30,7 +31,7 @@ verif-latency:
 	  echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_tb_pkg.sv; echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_tx_tb.sv; } > $(VERIF_BENCH_FILES)
 	python3 scripts/latency_check.py --stages $(PARITY_STAGES) \
 		--run '$(SIM) sim --threads $(VERIF_THREADS) --seed 1 -f $(VERIF_BENCH_FILES) --top cibch_tx_tb \
-		+test=workload +seed=1 +period_ns=1'
+		+test=workload +seed=1 +period_ns=$(VERIF_PERIOD_NS)'
 
 # scan shift through the stitched chains of the placed netlist, or of SCAN_NETLIST
 SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v

@@ -310,12 +310,13 @@ PL_VALID_NAME ?= cibch_tx_1_2
 PL_VALID_SIGNOFF ?= build/signoff
 PL_VALID_DIR ?= build/paths/$(PL_VALID_NAME)
 PL_VALID_ENDPOINTS ?= u_sequencer.*
+PL_VALID_SDC ?= constraints/cibch_tx_func.sdc
 
 pl-valid-paths:
 	rm -rf $(PL_VALID_DIR)
 	mkdir -p $(PL_VALID_DIR)
 	PATHS_LIBS="$(call view_libs,SS)" PATHS_LAYOUT=$(PL_VALID_LAYOUT) \
-		PATHS_SPEF=$(PL_VALID_SIGNOFF)/$(PL_VALID_NAME)/parasitics/SS.spef PATHS_SDC=constraints/cibch_tx_func.sdc \
+		PATHS_SPEF=$(PL_VALID_SIGNOFF)/$(PL_VALID_NAME)/parasitics/SS.spef PATHS_SDC=$(PL_VALID_SDC) \
 		PATHS_REPORT=$(PL_VALID_DIR)/pl_valid_paths.rpt \
 		$(OPENROAD_EXE) -threads 4 -exit scripts/pl_valid_paths.tcl > $(PL_VALID_DIR)/pl_valid_paths.log 2>&1 \
 		|| { tail -5 $(PL_VALID_DIR)/pl_valid_paths.log; exit 1; }
@@ -342,7 +343,7 @@ layout-regions:
 .PHONY: final signoff
 final: flow-final
 
-signoff: views
+signoff:
 	scripts/signoff.sh
 
 # failing setup endpoints by path class at the slow corner, with the worst path of each class split
@@ -356,13 +357,14 @@ CLASS_CLOCK_TREE ?= 0
 CLASS_SPEF ?=
 CLASS_GUIDES ?=
 CLASS_REPORT ?= $(basename $(CLASS_LAYOUT))_classes.rpt
+CLASS_SLACK_MAX ?= 0
 CLASS_THREADS ?= 4
 
 path-classes:
 	$(if $(CLASS_LAYOUT),,$(error CLASS_LAYOUT names no database))
 	CLASS_LIBS="$(call view_libs,SS)" CLASS_LAYOUT=$(CLASS_LAYOUT) CLASS_LEFS="$(NEW_LOGIC_LEFS)" \
 		CLASS_SDC=$(CLASS_SDC) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_CLOCK_TREE=$(CLASS_CLOCK_TREE) \
-		CLASS_SPEF=$(CLASS_SPEF) CLASS_GUIDES=$(CLASS_GUIDES) CLASS_REPORT=$(CLASS_REPORT) \
+		CLASS_SPEF=$(CLASS_SPEF) CLASS_GUIDES=$(CLASS_GUIDES) CLASS_REPORT=$(CLASS_REPORT) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
 		CLASS_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
 		$(OPENROAD_EXE) -threads $(CLASS_THREADS) -exit scripts/path_classes.tcl > $(CLASS_REPORT:.rpt=.log) 2>&1 \
 		|| { tail -5 $(CLASS_REPORT:.rpt=.log); exit 1; }

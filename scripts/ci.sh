@@ -38,6 +38,10 @@ step place_1_2     make r12-place
 step early_1_2     make signoff-early-1-2
 step floorplan_1_2 make check-floorplan-1-2
 step equivalence_1_2 make equivalence-place-1-2
+step place_1200       make r13-place
+step early_1200       make signoff-early-1200
+step floorplan_1200   make check-floorplan-1200
+step equivalence_1200 make equivalence-place-1200
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the whole sign-off of releases 1.1 and 1.2, each revision with the project's own checks; every step runs
+# the whole sign-off of releases 1.2 and 1.3, each revision with the project's own checks; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,7 +9,11 @@ handshake=${HANDSHAKE_DIR:-build/handshake}
 results_1_2=${FLOW_1_2_RESULTS:-build/flow_1_2/results/asap7/cibch_tx/base}
 reports_1_2=${FLOW_1_2_REPORTS:-build/flow_1_2/reports/asap7/cibch_tx/base}
 eco_1_2=${ECO_1_2_DIR:-build/eco_1_2}
+results_1200=${FLOW_1200_RESULTS:-build/flow_1200/results/asap7/cibch_tx/base}
+reports_1200=${FLOW_1200_REPORTS:-build/flow_1200/reports/asap7/cibch_tx/base}
+eco_1200=${ECO_1200_DIR:-build/eco_1200}
 release_1_0=${SIGNOFF_1_0:-0}
+release_1_1=${SIGNOFF_1_1:-0}
 hold_buffers_max=1866
 signoff_args=(${SIGNOFF_ARGS:-})
 if [[ ${RELEASE:-0} == 1 ]]; then
@@ -96,16 +100,45 @@ drain() {
 }
 
 # The layouts are built first, because each run reads its layout from the start. The release 1.0
-# layouts are built in any case, as the start of the handshake ECO.
+# layouts are built in any case, since the floorplan checks compare the later layouts with them.
 rm -f "$log_dir"/*.exit
-step handshake_build make handshake-eco
-step build_1_2       make r12-eco
+step sources make handshake-src
+
+# Each layout build keeps to its own folders, but the release 1.2 and grade builds share the patched
+# sources, so both are told to leave them as made above (-o), to avoid two calls rewriting their
+# stamp at once.
+start build_1_0  make final eco
+start build_1_2  make -o handshake-src r12-eco
+start build_1200 make -o handshake-src r13-eco
+wait "${jobs[build_1_0]}" "${jobs[build_1_2]}" "${jobs[build_1200]}"
+finish build_1_0
+finish build_1_2
+finish build_1200
+if [[ $release_1_1 == 1 ]]; then
+    step handshake_build make handshake-eco
+fi
+
+# hand-off views of every revision signed off
+views=(views-base-1-2 views-eco-1-2 views-base-1200 views-eco-1200)
+if [[ $release_1_0 == 1 ]]; then
+    views+=(views-base views-eco)
+fi
+if [[ $release_1_1 == 1 ]]; then
+    views+=(views-handshake views-eco-handshake)
+fi
+step views make "${views[@]}"
 
 # the framer-growth runs are the longest, so they go first
-run signoff_eco_handshake signoff/cibch_tx_eco_handshake.toml 4
-run signoff_eco_1_2       signoff/cibch_tx_eco_1_2.toml 4
-run signoff_handshake     signoff/cibch_tx_handshake.toml 5
-run signoff_1_2           signoff/cibch_tx_1_2.toml 5
+run signoff_eco_1200 signoff/cibch_tx_eco_1200.toml 4
+run signoff_eco_1_2  signoff/cibch_tx_eco_1_2.toml 4
+if [[ $release_1_1 == 1 ]]; then
+    run signoff_eco_handshake signoff/cibch_tx_eco_handshake.toml 4
+fi
+run signoff_1200     signoff/cibch_tx_1200.toml 5
+run signoff_1_2      signoff/cibch_tx_1_2.toml 5
+if [[ $release_1_1 == 1 ]]; then
+    run signoff_handshake signoff/cibch_tx_handshake.toml 5
+fi
 if [[ $release_1_0 == 1 ]]; then
     run signoff_eco signoff/cibch_tx_eco.toml 4
     run signoff     signoff/cibch_tx.toml 5
@@ -132,7 +165,8 @@ if [[ $release_1_0 == 1 ]]; then
     fill
 fi
 
-# the handshake change's own checks on the patched RTL, which release 1.2 implements unchanged
+# the checks of the patched RTL, which releases 1.2 and 1.3 implement unchanged, and the latency at
+# the grade's clock
 # The four-state runs hold both resets for the shortest power-up reset that the specification gives,
 # at each clock pair of the handshake sweeps, and read ROWCOUNT first after the resets.
 xcheck=(FOUR_STATE_BENCH=tests/cibch_xcheck_handshake_tb.sv FOUR_STATE_CLOCKS=tests/cases/clock_pairs.txt)
@@ -141,30 +175,33 @@ step hs_four_state_rtl  make verif-four-state RTL_LIST="$handshake_rtl" "${xchec
 step hs_latency         make verif-latency RTL_LIST="$handshake_rtl" VERIF_TB_DIR="$handshake/src/tb" \
     VERIF_DIR=build/verif/handshake_rtl
 step hs_bench_remaining make handshake-bench-remaining
+step r13_latency        make verif-latency RTL_LIST="$handshake_rtl" VERIF_TB_DIR="$handshake/src/tb" \
+    VERIF_DIR=build/verif/grade_rtl VERIF_PERIOD_NS=0.833
 
-# on the base with the handshake change
-base_hs=$handshake/base
-step hs_scan_shift      make verif-scan SCAN_NETLIST="$base_hs/cibch_tx_handshake.v" SCAN_CHAINS="$base_hs/scan_chains.tsv" \
-    VERIF_DIR=build/verif/handshake
-step hs_four_state      make verif-four-state FOUR_STATE_NETLIST="$base_hs/cibch_tx_handshake.v" "${xcheck[@]}" \
-    VERIF_DIR=build/verif/handshake
-step hs_slvt_share      python3 scripts/vt_share.py "$base_hs/cibch_tx_handshake.v"
-step hs_floorplan       python3 scripts/check_floorplan.py --def "$base_hs/cibch_tx_handshake.def" \
-    --chains "$base_hs/scan_chains.tsv" --start "$results/6_final.def"
-step hs_strip           python3 scripts/strip_nets.py --def "$base_hs/cibch_tx_handshake.def"
-fill
+# release 1.1, the handshake ECO on both release 1.0 layouts, superseded by release 1.2
+if [[ $release_1_1 == 1 ]]; then
+    base_hs=$handshake/base
+    step hs_scan_shift     make verif-scan SCAN_NETLIST="$base_hs/cibch_tx_handshake.v" SCAN_CHAINS="$base_hs/scan_chains.tsv" \
+        VERIF_DIR=build/verif/handshake
+    step hs_four_state     make verif-four-state FOUR_STATE_NETLIST="$base_hs/cibch_tx_handshake.v" "${xcheck[@]}" \
+        VERIF_DIR=build/verif/handshake
+    step hs_slvt_share     python3 scripts/vt_share.py "$base_hs/cibch_tx_handshake.v"
+    step hs_floorplan      python3 scripts/check_floorplan.py --def "$base_hs/cibch_tx_handshake.def" \
+        --chains "$base_hs/scan_chains.tsv" --start "$results/6_final.def"
+    step hs_strip          python3 scripts/strip_nets.py --def "$base_hs/cibch_tx_handshake.def"
+    fill
 
-# on the framer growth with the handshake change
-eco_hs=$handshake/eco
-step eco_hs_scan_shift  make verif-scan SCAN_NETLIST="$eco_hs/cibch_tx_eco_handshake.v" SCAN_CHAINS="$eco_hs/scan_chains.tsv" \
-    VERIF_DIR=build/verif/eco_handshake
-step eco_hs_four_state  make verif-four-state FOUR_STATE_NETLIST="$eco_hs/cibch_tx_eco_handshake.v" "${xcheck[@]}" \
-    VERIF_DIR=build/verif/eco_handshake
-step eco_hs_slvt_share  python3 scripts/vt_share.py "$eco_hs/cibch_tx_eco_handshake.v"
-step eco_hs_floorplan   python3 scripts/check_floorplan.py --eco --def "$eco_hs/cibch_tx_eco_handshake.def" \
-    --base "$results/6_final.def" --chains "$eco_hs/scan_chains.tsv" --start "$eco/cibch_tx_eco.def"
-step eco_hs_strip       python3 scripts/strip_nets.py --eco --def "$eco_hs/cibch_tx_eco_handshake.def"
-fill
+    eco_hs=$handshake/eco
+    step eco_hs_scan_shift make verif-scan SCAN_NETLIST="$eco_hs/cibch_tx_eco_handshake.v" \
+        SCAN_CHAINS="$eco_hs/scan_chains.tsv" VERIF_DIR=build/verif/eco_handshake
+    step eco_hs_four_state make verif-four-state FOUR_STATE_NETLIST="$eco_hs/cibch_tx_eco_handshake.v" "${xcheck[@]}" \
+        VERIF_DIR=build/verif/eco_handshake
+    step eco_hs_slvt_share python3 scripts/vt_share.py "$eco_hs/cibch_tx_eco_handshake.v"
+    step eco_hs_floorplan  python3 scripts/check_floorplan.py --eco --def "$eco_hs/cibch_tx_eco_handshake.def" \
+        --base "$results/6_final.def" --chains "$eco_hs/scan_chains.tsv" --start "$eco/cibch_tx_eco.def"
+    step eco_hs_strip      python3 scripts/strip_nets.py --eco --def "$eco_hs/cibch_tx_eco_handshake.def"
+    fill
+fi
 
 # release 1.2 base, a new placement held to the floorplan's targets and to the release 1.0 layout's
 # register files, pins and blockages
@@ -194,32 +231,73 @@ step eco_r12_floorplan  python3 scripts/check_floorplan.py --eco --def "$eco_1_2
 step eco_r12_strip      python3 scripts/strip_nets.py --eco --def "$eco_1_2/cibch_tx_eco.def"
 step eco_r12_hold_buffers python3 scripts/hold_buffers.py "$eco_1_2/cibch_tx_eco.v" --max "$hold_buffers_max"
 step eco_r12_west_arm   make layout-regions REGION_LAYOUT="$eco_1_2/cibch_tx_eco.odb" REGION_DIR=build/regions/eco_1_2
+fill
+
+# the grade's base, with the checks and bars of the release 1.2 base
+step r13_scan_shift     make verif-scan SCAN_NETLIST="$results_1200/6_final.v" SCAN_CHAINS="$results_1200/scan_chains.tsv" \
+    VERIF_DIR=build/verif/base_1200
+step r13_four_state     make verif-four-state FOUR_STATE_NETLIST="$results_1200/6_final.v" "${xcheck[@]}" \
+    VERIF_DIR=build/verif/base_1200
+step r13_slvt_share     python3 scripts/vt_share.py "$results_1200/6_final.v"
+step r13_floorplan      python3 scripts/check_floorplan.py --def "$results_1200/3_place.def" \
+    --chains "$results_1200/scan_chains.tsv"
+step r13_floorplan_1_0  python3 scripts/check_floorplan.py --def "$results_1200/6_final.def" \
+    --chains "$results_1200/scan_chains.tsv" --start "$results/6_final.def"
+step r13_strip          python3 scripts/strip_nets.py --def "$results_1200/6_final.def"
+step r13_hold_buffers   python3 scripts/hold_buffers.py "$results_1200/6_final.v" --max "$hold_buffers_max"
+step r13_west_arm       python3 scripts/west_arm_density.py "$reports_1200/5_global_route_regions.rpt"
+fill
+
+# the grade's framer growth
+step eco_r13_scan_shift make verif-scan SCAN_NETLIST="$eco_1200/cibch_tx_eco.v" SCAN_CHAINS="$results_1200/scan_chains.tsv" \
+    VERIF_DIR=build/verif/eco_1200
+step eco_r13_four_state make verif-four-state FOUR_STATE_NETLIST="$eco_1200/cibch_tx_eco.v" "${xcheck[@]}" \
+    VERIF_DIR=build/verif/eco_1200
+step eco_r13_slvt_share python3 scripts/vt_share.py "$eco_1200/cibch_tx_eco.v"
+step eco_r13_floorplan  python3 scripts/check_floorplan.py --eco --def "$eco_1200/cibch_tx_eco.def" \
+    --base "$results_1200/6_final.def" --chains "$results_1200/scan_chains.tsv" --start "$eco/cibch_tx_eco.def"
+step eco_r13_strip      python3 scripts/strip_nets.py --eco --def "$eco_1200/cibch_tx_eco.def"
+step eco_r13_hold_buffers python3 scripts/hold_buffers.py "$eco_1200/cibch_tx_eco.v" --max "$hold_buffers_max"
+step eco_r13_west_arm   make layout-regions REGION_LAYOUT="$eco_1200/cibch_tx_eco.odb" REGION_DIR=build/regions/eco_1200
 
 drain
 if [[ $release_1_0 == 1 ]]; then
     finish signoff
     finish signoff_eco
 fi
-finish signoff_handshake
-finish signoff_eco_handshake
+if [[ $release_1_1 == 1 ]]; then
+    finish signoff_handshake
+    finish signoff_eco_handshake
+fi
 finish signoff_1_2
 finish signoff_eco_1_2
+finish signoff_1200
+finish signoff_eco_1200
 
-# the worst paths of each mode for the run records, and the paths from pl_valid of release 1.2
+# the worst paths of each mode for the run records, and the paths from pl_valid of releases 1.2 and 1.3
 if [[ $release_1_0 == 1 ]]; then
     step paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx/timing
     step eco_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco/timing
 fi
-step hs_paths           python3 scripts/path_excerpt.py build/signoff/cibch_tx_handshake/timing
-step eco_hs_paths       python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_handshake/timing
+if [[ $release_1_1 == 1 ]]; then
+    step hs_paths       python3 scripts/path_excerpt.py build/signoff/cibch_tx_handshake/timing
+    step eco_hs_paths   python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_handshake/timing
+fi
 step r12_paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx_1_2/timing
 step eco_r12_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_1_2/timing
+step r13_paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx_1200/timing
+step eco_r13_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_1200/timing
 step r12_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1_2/6_final.odb" PL_VALID_NAME=cibch_tx_1_2
 step eco_r12_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1_2/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1_2
+step r13_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1200/6_final.odb" PL_VALID_NAME=cibch_tx_1200 \
+    PL_VALID_SDC=constraints/cibch_tx_1200_func.sdc
+step eco_r13_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1200/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1200 \
+    PL_VALID_SDC=constraints/cibch_tx_1200_func.sdc
 
-# hold buffers by class, flow against sign-off hold slack, clock arrivals and power of both release 1.2
-# revisions, for the release record
+# hold buffers by class, flow against sign-off hold slack, clock arrivals and power of both revisions
+# of each release, for the release records
 step hold_report_1_2    make hold-report-1-2
+step hold_report_1200   make hold-report-1200
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

@@ -120,8 +120,13 @@ proc path_parts {path_end} {
   list $cells $cell_delay $wire_delay $flavours
 }
 
+# endpoints below CLASS_SLACK_MAX (ps, default 0) count, so that a layout that passes still shows its near ends
+set slack_max 0.0
+if {[info exists ::env(CLASS_SLACK_MAX)] && $::env(CLASS_SLACK_MAX) ne ""} {
+  set slack_max $::env(CLASS_SLACK_MAX)
+}
 set groups [dict create]
-set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
 foreach path_end $ends {
   set start [plain [get_full_name [get_property $path_end startpoint]]]
   set end [plain [get_full_name [get_property $path_end endpoint]]]
@@ -143,7 +148,7 @@ foreach path_end $ends {
 set report [open $::env(CLASS_REPORT) w]
 puts $report "setup at the slow corner, func constraints [file tail $::env(CLASS_SDC)], parasitics $parasitics"
 puts $report "layout $layout"
-puts $report [format "failing endpoints %d, worst %.1f ps, total %.1f ps" [llength $ends] \
+puts $report [format "endpoints below %.1f ps %d, worst %.1f ps, total %.1f ps" $slack_max [llength $ends] \
   [expr {[llength $ends] ? [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]] : 0.0}] \
   [tcl::mathop::+ 0.0 {*}[lmap end $ends {get_property $end slack}]]]
 puts $report ""
@@ -163,4 +168,4 @@ foreach class $order {
   puts $report [format "  %d cells, cell delay %.1f ps, wire delay %.1f ps, flavours %s" $cells $cell_delay $wire_delay $mix]
 }
 close $report
-puts "path classes: [llength $ends] failing endpoints in [dict size $groups] classes"
+puts "path classes: [llength $ends] endpoints below $slack_max ps in [dict size $groups] classes"

@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 ns.
+     - Core clock, 1.0 ns, or 0.833 ns in release 1.3.
    * - ``rst_n``
      - in
      - 1
@@ -393,9 +393,16 @@ second with ``hreadyout`` 1 and ``hresp`` 1.
 The cycles of a core-bound access are counted from the address phase to the edge that ends the
 data phase. They include two synchronizers in each direction, so the count depends on the phase
 of the two clocks, and a testbench must accept any count within the range. The bounds hold for
-``clk`` from 1.0 to 10 ns against ``hclk`` from 2.5 to 10 ns, either one the faster, and with
-any synchronizer resolving a change a cycle late. The specification gives each bound with its
-derivation and the counts at other clock pairs (section Core-bound handshake).
+``clk`` from 0.833 to 10 ns against ``hclk`` from 2.5 to 10 ns, either one the faster, and with
+any synchronizer resolving a change a cycle late. The lower bound on ``clk`` is 1.0 ns in
+releases 1.1 and 1.2. The specification gives each bound with its derivation and the counts at
+other clock pairs (section Core-bound handshake).
+
+The counts above are for ``clk`` at 1.0 ns against ``hclk`` at 2.5 ns. At the clocks of
+release 1.3, ``clk`` at 0.833 ns against ``hclk`` at 2.5 ns, the same bounds give 5 to 7
+cycles without an earlier handshake, 10 cycles right after another access and 16 right after a
+fabric reset. Every other bound and wait of this document is given in cycles of the two clocks
+and holds at those clocks as well.
 
 Core-bound accesses
 -------------------
@@ -422,8 +429,8 @@ core-bound access after it ends with OKAY until the core is reset again.
 If the core enters reset while a core-bound access waits, the access ends with OKAY if the core
 took the request before the reset, and with ERROR otherwise. Either way it ends within 10
 ``hclk`` cycles plus 3 ``clk`` cycles after the first ``clk`` edge at which the core is in reset
-(12 ``hclk`` cycles at the specified clocks). An access that ends with ERROR has no effect in
-the core. The reset drops what
+(12 ``hclk`` cycles at 1.0 ns against 2.5 ns, and 11 at release 1.3's clocks). An access that
+ends with ERROR has no effect in the core. The reset drops what
 the request set, so a pending insertion is lost. A ROWCOUNT read that ends with OKAY returns the
 snapshot taken before the reset.
 

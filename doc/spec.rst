@@ -7,7 +7,8 @@ every 1 GHz ``clk`` cycle and sends one 768-bit row for every accepted word, whi
 payload. A row holds the new halves of two codewords, one per lane. The other half of each
 codeword is six 64-bit groups taken from earlier rows at staggered delays, so every bit is
 protected by two codewords. The block is built flat, as one level, in ASAP7. Its ports and
-registers are specified in the interface specification.
+registers are specified in the interface specification. Release 1.3 is a speed grade of the same
+function with ``clk`` at 1.2 GHz (section Speed grade at 1.2 GHz).
 
 Code
 ====
@@ -267,6 +268,9 @@ The clocks are asynchronous to each other. The ``clk`` tree is built with a skew
 brings the macros' clock pins about 60 ps before the flops' clock pins, which covers the
 macros' 50 ps hold time and costs the write and address paths the same 60 ps.
 
+In release 1.3 ``clk`` is 0.833 ns in ``func``. Its uncertainty and every other entry of the
+table stay as they are (section Speed grade at 1.2 GHz).
+
 Resets
 ======
 
@@ -477,11 +481,12 @@ the reset cuts the bus transfer short.
 Access lengths and reset waits
 ------------------------------
 
-Tclk and Thclk are the ``clk`` and ``hclk`` periods. The handshake holds for ``clk`` from 1.0 to
+Tclk and Thclk are the ``clk`` and ``hclk`` periods. The handshake holds for ``clk`` from 0.833 to
 10 ns against ``hclk`` from 2.5 to 10 ns, with either one the faster, and the bounds below hold
-over that range. An access is counted from its address phase A to the ``hclk`` edge that ends
-its data phase, in ``hclk`` cycles. The bounds are times, and the cycle count is the whole
-number of ``hclk`` cycles within them.
+over that range. The lower bound on ``clk`` is 1.0 ns in releases 1.1 and 1.2, whose layouts are
+timed at 1.0 ns, and 0.833 ns in release 1.3. An access is counted from its address phase A to the
+``hclk`` edge that ends its data phase, in ``hclk`` cycles. The bounds are times, and the cycle
+count is the whole number of ``hclk`` cycles within them.
 
 A request raised at an edge R is seen by the core within 4 Tclk. The acknowledge that the core
 raises there is seen by the fabric within 4 Thclk, and the OKAY cycle follows, so the access
@@ -579,6 +584,13 @@ At power-up both resets must be low together, with both clocks running, for at l
 each flag and its return are then defined within 3 more cycles of each clock.
 A shorter ``hresetn`` leaves the fabric flag undefined in four-state simulation, and the first
 core-bound access then drives ``hreadyout`` undefined.
+
+Every bound and wait in this section is given in ``clk`` and ``hclk`` periods and derived for any
+ratio of the two, so each holds at release 1.3's clocks, ``clk`` at 0.833 ns against ``hclk`` at
+2.5 ns, the shortest power-up reset included. The bounds on length grow with Tclk, so the counts of
+the table's first row (1.0 ns against 2.5 ns) are still upper bounds at 0.833 ns. At that pair the
+bounds give 5 to 7 cycles without a wait, 10 cycles right after another access and 16 after a
+fabric reset.
 
 Release 1.0
 -----------
@@ -1021,7 +1033,8 @@ It was made for a 10.8 um pitch, and the 8.24 um pitch only shortens the spans.
      - 18.9 mV
 
 The macro figures rest on a typical-only macro model and are estimates. After the ECO the straps
-over the strip end at its top edge.
+over the strip end at its top edge. Release 1.3 keeps this grid and takes higher register file
+currents (section Speed grade at 1.2 GHz).
 
 Timing budget
 -------------
@@ -1086,7 +1099,8 @@ E2-to-E3 path carries both the combine and the row. The longest input path runs 
 ``pl_valid`` through the row counter to the sequencer's read-address registers, 14 logic levels
 at synthesis. Placed timing with scan flops, clock gates, OCV and uncertainty must be within 5%
 of the period before routing starts. ``rst_n`` is bounded by a 1.0 ns maximum delay to the
-first synchronizer stage. SLVT cells are limited to 32% of all cells.
+first synchronizer stage. SLVT cells are limited to 32% of all cells. Release 1.3 has a budget of
+its own at 833 ps (section Speed grade at 1.2 GHz).
 
 Hold margins
 ------------
@@ -1150,6 +1164,14 @@ to a whole picosecond. The payload inputs' margin adds the base's difference to 
 because sign-off finds up to 11.5 ps less slack than the flow on some of them, and payload inputs
 need less on the base and more after the ECO.
 
+Release 1.3 derives its margins again by the same rule, from the two release 1.2 layouts, the
+base and its framer-growth revision. The flow's slack is that of the release 1.2 flow's global
+route stage, and sign-off's is the worse of the func and shift modes at FF. Only endpoints that
+the flow left within 20 ps of their class's release 1.2 margin count. Each difference is the worse
+of the two revisions, and the payload inputs' margin adds the largest loss of hold slack on a
+payload bit between the two revisions at sign-off. Each margin is rounded up to a whole
+picosecond. The hold checks and their 8 ps uncertainty do not change with the ``clk`` period.
+
 Hold repair
 -----------
 
@@ -1180,6 +1202,220 @@ same places:
 
 The router's setup repair also mends the hold misses below zero that it meets, with the cells
 that setup may use. On the release 1.2 base it added 83 such cells, all ``BUFx2`` and ``BUFx4``.
+
+Speed grade at 1.2 GHz
+======================
+
+Release 1.3 is a faster speed grade of the release 1.1 function, the RTL with the handshake
+patch, unchanged. ``clk`` runs at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, and every other target
+of the specification stays as it is. The grade has two revisions. ``cibch_tx_1200`` is a new
+implementation on the frozen base outline, and ``cibch_tx_eco_1200`` is the framer-growth ECO
+on its routed database. Releases 1.1 and 1.2 stay at 1.0 GHz as the sections above give them.
+
+The testbench is that of release 1.1 and holds payload to row at exactly 4 cycles. Its sign-off
+runs take ``clk`` at 0.833 ns, and the two handshake sweeps step through their own clock pairs
+as in release 1.1. ``clk`` at 0.833 ns against ``hclk`` at 2.5 ns is a ratio of 3.0, inside the
+ratios that release 1.1 covers, so only the handshake's lower bound on ``clk`` moves, to
+0.833 ns (section Access lengths and reset waits).
+
+Clocks and ports
+----------------
+
+The grade's constraints differ from those of releases 1.0 to 1.2 only in the functional ``clk``
+period and the bounds tied to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Constraint
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - ``clk`` period, func
+     - 1.0 ns
+     - 0.833 ns
+   * - ``clk`` uncertainty
+     - 30 ps setup, 8 ps hold
+     - 30 ps setup, 8 ps hold
+   * - ``hclk`` period, func
+     - 2.5 ns
+     - 2.5 ns
+   * - both clocks, shift
+     - 10 ns
+     - 10 ns
+   * - crossings between ``clk`` and ``hclk``, both modes
+     - 1.0 ns maximum delay
+     - 833 ps maximum delay
+   * - ``rst_n`` to the first synchronizer stage
+     - 1.0 ns maximum delay
+     - 833 ps maximum delay
+   * - payload ports, outside
+     - 350 ps in and out
+     - 350 ps in and out
+   * - row ports, outside
+     - 500 ps, 10 fF
+     - 500 ps, 10 fF
+   * - AHB-Lite ports, outside
+     - 1.1 ns each way
+     - 1.1 ns each way
+   * - scan ports, outside
+     - 40% of their clock's period
+     - 40% of their clock's period
+   * - block's share of a payload input, before uncertainty
+     - 650 ps
+     - 483 ps
+   * - block's share of a row output, before uncertainty
+     - 500 ps
+     - 333 ps
+   * - registers on port paths, from the mean clock arrival
+     - 50 ps
+     - 41.7 ps
+
+The uncertainty stays because jitter and the skew allowance do not shrink with the period. The
+port budgets are absolute, because the framer's output path and the wire to the mapper do not
+shrink with the block's clock, so the block's share of a payload or row path loses the whole
+167 ps. The crossings and ``rst_n`` stay bounded to one ``clk`` period.
+
+The sign-off holds every register on a port path within the larger of 5% of the period and
+30 ps of the mean clock arrival from which the port budgets count, which is 41.7 ps at 833 ps.
+The payload pin registers, the row registers and ``pl_ready``'s register are checked against that
+bar after the clock tree, at SS and at FF.
+
+Timing budget at 833 ps
+-----------------------
+
+The budget is derived as for 1.0 GHz (section Timing budget). At SS a ``clk`` stage has 833 ps
+less 30 ps of uncertainty, with 5% derates on cells and nets and 10% on the register files,
+which have only a typical Liberty view. The register file read is 218 ps typical and 240 ps
+derated, and figures that involve a register file are estimates. The planned figures are those
+of the 1.0 GHz budget, except that the wire to each lane's payload reduction moves from the
+E1-to-E2 stage into the stage before it (see Implementation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Path
+     - Content
+     - Planned (ps)
+     - Budget (ps)
+   * - E0 to E1, read
+     - macro read 240, wire 20, setup 30, less the 60 ps early macro clock
+     - about 230
+     - 803
+   * - E0 to E1, payload
+     - clock to output 70, 150 um of wire 70, setup 30
+     - about 170
+     - 803
+   * - E1 to E2, old group
+     - clock to output 70, six XOR levels 270, 60 um of wire 30, zero gate 30, setup 30
+     - about 430
+     - 803
+   * - E1 to E2, payload
+     - clock to output 70, nine XOR levels 405, setup 30
+     - about 505
+     - 803
+   * - E2 to E3, combine
+     - clock to output 70, 150 um of wire 70, three XOR levels 135, setup 30
+     - about 305
+     - 803
+   * - E3 to E4, row
+     - clock to output 70, 240 um of wire 110 (M4 and M6), error insertion 45, fanout 40,
+       setup 30
+     - about 295
+     - 803
+   * - E4 to E5, write
+     - clock to output 70, 150 um of wire 70, macro setup 55, plus the 60 ps early macro clock
+     - about 255
+     - 803
+   * - ``pl_data``, ``pl_valid`` in
+     - input buffer, wire to the pin register or the first clock gate
+     - about 200
+     - 453 (350 outside)
+   * - ``pl_ready``, ``row_*`` out
+     - clock to output 70, port buffer and wire (10 fF on rows)
+     - about 130
+     - 453 / 303 (350 / 500 outside)
+   * - AHB in and out
+     - one register stage each way in the north-east corner
+     - about 200
+     - 1,325 (1,100 outside)
+   * - scan ports (shift)
+     - 40% of 10 ns outside
+     - small
+     - about 5,900
+
+The planned figures include the 5% derate and are estimates until routing. In the routed
+release 1.2 layouts the E1-to-E2 payload stage, with its wire, took well over its planned figure
+and held the worst path. The register file read, write and address paths keep over 500 ps to spare.
+The longest input path, from ``pl_valid`` through the row counter's increment to the sequencer's
+read-address and read-enable registers, has 453 ps. Placed timing with scan flops, clock gates,
+OCV and uncertainty must be within 5% of the period (41.7 ps) before routing starts.
+
+Implementation
+--------------
+
+The grade is built with the release 1.2 flow, with synthesis, placement and repair aimed at
+833 ps. The floorplan, register file placement, pins, blockages, power grid and scan chains are
+those of release 1.2. The placement adds three rules for the path classes that are short of
+time at 833 ps:
+
+* Each lane's E1 payload registers are placed at the input end of that lane's payload
+  reduction, lane 1's in the east arm, so that the pin-to-E1 stage carries the wire and the
+  E1-to-E2 stage carries the reduction (review finding R1.3-1). The move is placement only. It
+  lengthens the short pin-to-E1 paths, which need hold delay, and it is timed at placement before
+  any cell is swapped to a faster threshold.
+* The row counter is placed beside the payload pin band, and the fanout of the sequencer's
+  decode to the fifteen register files is buffered by bank.
+* The long east-west legs from beside each lane's combiner into the row register at the east
+  edge run on M4 and M6, repeaters included, because M5 and M7 are vertical in ASAP7. The M6
+  tracks left at the cut into the east arm, after the grid's via stacks, are counted against the
+  nets that cross it (review finding R1.3-5).
+
+Setup is repaired with LVT and SLVT cells, and SLVT stays at or below 32% of cells. Hold is
+repaired as in release 1.2 (section Hold repair), with margins derived again from the release 1.2
+layouts (section Hold margins).
+
+The framer-growth ECO runs on the grade's base with the targets of the framer-growth revision at
+833 ps. It keeps the logic equivalent to the frozen RTL and the macros outside the strip in
+place, moves or resizes at most 15% of standard cells, repairs the clock tree without rebuilding
+it and meets every target at about 47% utilization. As in release 1.2 it may repair hold on the
+payload nets that it reroutes, within those 15%. The ECO moves no logic cell, but its rerouted
+nets and clock leaves took setup slack from the worst path in release 1.2, and sizing inside the
+ECO cannot win that back across a reduction tree whose launch clock moved. A grade base is
+therefore accepted only when the ECO, run on it as a trial, meets 833 ps (review finding
+R1.3-2). The base needs at least the setup slack that the ECO took in release 1.2, plus a margin,
+on the paths launched or captured on the leaves and nets that the ECO reroutes.
+
+Power
+-----
+
+The register files draw power in proportion to their clock, so the grade's static drop takes
+4.2 mW per 128x64 file and 3.0 mW per 64x64, 60.6 mW in all. The limit stays 3% on each rail.
+With every current of the planning table in section Power grid scaled by 1.2, a 128x64 file's
+planning figure is about 6 mV and the logic's about 2.4 mV, against 18.9 mV. The grid therefore
+stays as it is unless the grade's drop exceeds the limit.
+
+Power at TT on the workload at 1.2 GHz is reported by group, as in release 1.2, and has no
+limit.
+
+RTL changes
+-----------
+
+The grade is closed in the implementation with the existing stages. Payload to row stays at exactly
+4 cycles, as the testbench holds it, and a further parity stage would take the one cycle that the
+flop lines' loop has to spare (section Parity loop). The RTL is changed only for a path class that
+a path report of the placed design shows cannot close by cell choice, sizing and placement, and
+that report is the change's reason (review finding R1.3-4). The placement of the E1 payload
+registers is tried first. Such a change moves or restructures logic within the existing stages,
+keeps every port and the read and write cycle of every line, and is a patch applied to a copy as in
+release 1.1. The change held in reserve for the ``pl_valid`` class computes the decode for both
+values of ``pl_valid`` and selects on it last, and keeps its registers.
+
+A patched copy becomes the reference RTL of both grade revisions and of the ECO's frozen logic.
+The patch is proven against the release 1.1 RTL by register correspondence where the registers
+correspond and by a sequential method where they do not. A part that no method proves stays open
+in the sign-off's pending list with its reason, and the testbench covers its function.
 
 Reference model
 ===============

@@ -192,6 +192,14 @@ r13-final: grade-synth
 r13-eco: grade-synth
 	$(flow_1200) ECO_DIR=$(ECO_1200_DIR) eco
 
+# trial of the grade with each lane's E1 payload registers placed at the input end of its payload
+# reduction (runs B1 and B2), in a folder of its own
+FLOW_1200_E1_WORK ?= build/flow_1200_e1
+
+.PHONY: r13-trial-e1
+r13-trial-e1: grade-synth
+	$(flow_1200) FLOW_WORK=$(FLOW_1200_E1_WORK) FLOW_CONFIG=flow/config_1200_e1.mk flow-final
+
 # landing checks of the grade's placement: constraints and taps, the floorplan, and its netlist
 # proved equal to the release 1.1 RTL
 .PHONY: signoff-early-1200 check-floorplan-1200 equivalence-place-1200

@@ -15,6 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
     # functional mode: scan flops take their data input and clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # No mode times scan_en's setup against the 833 ps clock, because it is 0 in func and shift runs
+    # at 10 ns, so the layout flow leaves its setup paths to the shift mode. At 833 ps its paths to the
+    # far corner miss by about 100 ps, and repairing them would cost cells on paths that do not exist.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # environment

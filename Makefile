@@ -377,3 +377,15 @@ path-classes:
 		$(OPENROAD_EXE) -threads $(CLASS_THREADS) -exit scripts/path_classes.tcl > $(CLASS_REPORT:.rpt=.log) 2>&1 \
 		|| { tail -5 $(CLASS_REPORT:.rpt=.log); exit 1; }
 	cat $(CLASS_REPORT)
+
+# tracks, grid blockage and routed use at a vertical cut of a routed DEF (default: the notch's east edge)
+EAST_CUT_DEF ?=
+EAST_CUT_X ?=
+EAST_CUT_OUT ?= build/east_cut/$(subst /,_,$(patsubst build/%,%,$(basename $(EAST_CUT_DEF))))_east_cut.txt
+
+.PHONY: east-cut
+east-cut:
+	$(if $(EAST_CUT_DEF),,$(error give the routed DEF with EAST_CUT_DEF=<file>))
+	mkdir -p $(dir $(EAST_CUT_OUT))
+	$(PYTHON) scripts/east_cut.py $(EAST_CUT_DEF) $(if $(EAST_CUT_X),--x $(EAST_CUT_X)) > $(EAST_CUT_OUT); \
+		status=$$?; cat $(EAST_CUT_OUT); exit $$status

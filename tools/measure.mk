@@ -11,6 +11,10 @@ HOLD_THREADS ?= 4
 HOLD_BUFFER_PATTERN ?= (^|_)hold[0-9]+$$
 HOLD_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 HOLD_SDC_FILE ?= constraints/cibch_tx_func.sdc
+# laypnr times the inputs of a gate that carry one signal as switching together, and sign-off's
+# timer takes them one by one. Left on, it gave up to 13 ps less hold slack than sign-off on 508
+# flop-to-flop endpoints of the release 1.2 base, so the session that stands for sign-off turns it off.
+HOLD_TIMER_SETTINGS ?= set_joint_inputs 0
 HOLD_FLOW_10 = $(HOLD_BUILD)/flow/results/asap7/cibch_tx/base
 HOLD_FLOW_12 = $(HOLD_BUILD)/flow_1_2/results/asap7/cibch_tx/base
 HOLD_FLOW_1200 = $(HOLD_BUILD)/flow_1200/results/asap7/cibch_tx/base
@@ -58,6 +62,7 @@ hold-report:
 	$(PYTHON) scripts/hold_report.py select --signoff $(HOLD_SIGNOFF) --out $(HOLD_OUT)/work/endpoints.txt
 	HOLD_LIBS="$(call view_libs,FF)" HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics/FF.spef \
 		HOLD_SDC=$(HOLD_SDC_FILE) HOLD_ENDPOINTS=$(HOLD_OUT)/work/endpoints.txt HOLD_WORK=$(HOLD_OUT)/work \
+		HOLD_TIMER_SETTINGS="$(HOLD_TIMER_SETTINGS)" \
 		$(OPENROAD_EXE) -threads $(HOLD_THREADS) -exit scripts/hold_signoff_timing.tcl \
 		> $(HOLD_OUT)/signoff_timing.log 2>&1 || { tail -5 $(HOLD_OUT)/signoff_timing.log; exit 1; }
 	HOLD_SLOW_LIBS="$(call view_libs,SS)" HOLD_FAST_LIBS="$(call view_libs,FF)" HOLD_GRT_ODB=$(HOLD_GRT).odb \

@@ -31,6 +31,11 @@ read_sdc [readable $::env(HOLD_SDC)]
 # The SDC times the tree before it sets the port loads, which count only once the SPEF is read again.
 read_spef $spef
 
+# timer settings as in sign-off
+if {[info exists ::env(HOLD_TIMER_SETTINGS)] && [string trim $::env(HOLD_TIMER_SETTINGS)] ne ""} {
+  eval $::env(HOLD_TIMER_SETTINGS)
+}
+
 # netlist for the hold buffer trace
 set block [ord::get_db_block]
 set out [open $work/netlist.tsv w]

@@ -63,6 +63,7 @@ proc path_class {start end} {
     {pl_valid *} {pl_valid}
     {* u_output.row_data*} {row register, E3 to E4}
     {* g_lane*.u_parity.g_three.parity*} {combiner, E2 to E3}
+    {u_sequencer.read_row* g_lane*.u_parity.old_partial*} {flop line read select to E2}
     {* g_lane*.u_parity.old_partial*} {old group reduction, read to E2}
     {*fakeregfile* *} {register file read}
     {* *fakeregfile*} {register file write and address}

@@ -48,7 +48,16 @@ switch $parasitics {
   }
   spef {
     read_spef [readable $::env(CLASS_SPEF)]
+    # The SDC times the tree before it sets the port loads, which count only once the SPEF is read
+    # again, as sign-off reads it.
+    read_sdc [readable $::env(CLASS_SDC)]
+    read_spef [readable $::env(CLASS_SPEF)]
   }
+}
+
+# timer settings as in sign-off, which the make include gives
+if {[info exists ::env(CLASS_TIMER_SETTINGS)] && [string trim $::env(CLASS_TIMER_SETTINGS)] ne ""} {
+  eval $::env(CLASS_TIMER_SETTINGS)
 }
 
 # names as the timer prints them
@@ -99,6 +108,19 @@ proc path_parts {path_end} {
   set flavours [dict create]
   set cells 0
   set previous ""
+
+  # the launch register's clock to output counts as cell delay
+  set first [get_property [lindex [get_property $path_end points] 0] pin]
+  if {![get_property $first is_port]} {
+    set launch [get_cells -of_objects $first]
+    set clock_pins [get_pins -of_objects $launch -filter "is_clock == 1"]
+    if {[llength $clock_pins] == 1} {
+      set cell_delay [expr {[get_property [lindex [get_property $path_end points] 0] arrival]
+        - [get_property $clock_pins arrival_max_rise]}]
+      dict incr flavours [vt_of [get_property $launch ref_name]]
+      incr cells
+    }
+  }
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]

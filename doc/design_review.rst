@@ -26,6 +26,12 @@ that reading. The review also corrected the plan's counts, which now name their 
 goals of 1,865 hold buffers and 27,000 placed cells, which did not fit together (28,941 less
 1,865 is 27,076), to 1,866 and 27,100.
 
+Release 1.3, the 1.2 GHz speed grade of the release 1.1 function, was reviewed by working the
+plan's path classes, port shares, port-skew bar and drop through at 833 ps, with a few facts from
+the run records and the register file Liberty. R1.3-1 to R1.3-5 came from that reading. The
+plan's count of M6 tracks at the cut into the east arm (some 2,400) was corrected by measurement
+to 1,338 over the arm's height (run E).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 27 18 10
@@ -326,6 +332,63 @@ goals of 1,865 hold buffers and 27,000 placed cells, which did not fit together 
        the step moves the gate back to the net nearest the mean, and reverts a move that raises
        the need (run K4)
      - fixed in the flow, no move needed
+   * - R1.3-1
+     - Release 1.2's worst path, payload register to a lane's payload partial, had +69.8 ps at
+       1.0 GHz and -97.2 ps at 833 ps (-111.5 ps after the framer growth, run G1). The plan put the
+       E1 payload registers beside the pin registers, so E1 to E2 carries about eight XOR levels
+       and the wire to the lane's reduction, while pin register to E1 has most of its period
+       unused.
+     - serious
+     - Each lane's E1 payload registers are placed at the input end of its payload reduction,
+       timed before any cell is swapped to a faster threshold. Tried as a placement step (runs B1
+       and B2): in the grade's netlist, synthesized at 833 ps, the E1-to-E2 paths carry 4 to 9 ps
+       of wire delay, and the move cost the payload class 61.6 ps at placement and 11.8 ps at the
+       end. The grade's flow leaves it out, and the class closes by synthesis and repair at 833 ps.
+     - payload class of the grade's base +41.6 ps at sign-off, worst path 12 cells with 701.8 ps of
+       cell and 4.4 ps of wire delay (runs E and H3); the move stays as ``make r13-trial-e1``
+     - fixed in the flow, move rejected by trial
+   * - R1.3-2
+     - The framer-growth ECO took 14.3 ps from the worst setup path in release 1.2 through
+       rerouted nets and clock leaves, with no cell moved. A grade base that closes at 0 ps
+       yields a grown revision at about -14 ps, and sizing inside the ECO cannot win that back
+       across a reduction tree.
+     - serious
+     - A grade base is accepted only when the ECO, run on it as a trial, meets 833 ps.
+     - ECO trial on run C: +53.0 ps; on run E: +39.1 ps, the base's own worst path (the count of
+       rows sent, untouched by the ECO), the payload class 41.6 to 40.5 ps, no cell moved or
+       resized (runs C and E)
+     - fixed in the flow
+   * - R1.3-3
+     - The bar for registers on port paths is the larger of 5% of the period and 30 ps, 41.7 ps
+       at 833 ps. A register 42 to 50 ps from the mean passed at 1.0 GHz and fails at the grade.
+     - moderate
+     - The plan states the 41.7 ps bar, and the pin registers, row registers and ``pl_ready``'s
+       register are checked against it by the sign-off's clocks check at every corner.
+     - run A failed it at 47.1 ps (15 of 1,582 port registers, the sequencer's read addresses,
+       late behind a repair that spent its rounds on the flow's ``scan_en`` paths); after those paths
+       left the flow the ECO trial on C gave 30.5 ps and run E 29.9 ps (runs A, C, E and H3)
+     - fixed in the flow
+   * - R1.3-4
+     - Cutting a payload partial after five XOR levels turns 31 stage registers per lane into
+       about 186, and an equivalence check that pairs registers, and the ECO's logic equivalence
+       to the frozen RTL, then fail.
+     - moderate
+     - The placement and implementation fixes come first, and an RTL change needs a path report
+       as its reason, as a patch on a copy that is then the reference RTL of both grade
+       revisions.
+     - no class needed an RTL change, so the grade implements the release 1.1 RTL unchanged and
+       its final netlists are proven against it (equivalence check of runs H3)
+     - no change needed
+   * - R1.3-5
+     - The plan put the repeaters of the E3-to-E4 run on M5 and M7, which are vertical in ASAP7,
+       while the long legs run east to west on M4 and M6, whose tracks the grid's stacks thin.
+     - moderate
+     - East-west legs on M4 and M6, and the M6 tracks left at the cut into the east arm, after
+       the grid's stacks, counted against the nets that cross it.
+     - at the notch's east edge the worst strap column leaves 1,235 of 1,338 M6 tracks against
+       837 eastward nets, 490 M6 segments cross it (37%), and the row register's class keeps
+       +174.9 ps (run E, ``make east-cut``)
+     - fixed in the plan, no layer rule needed
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737
 information bits), line depths against delays with no read and write collision, the 256-row

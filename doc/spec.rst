@@ -1172,6 +1172,45 @@ of the two revisions, and the payload inputs' margin adds the largest loss of ho
 payload bit between the two revisions at sign-off. Each margin is rounded up to a whole
 picosecond. The hold checks and their 8 ps uncertainty do not change with the ``clk`` period.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 22 18 16
+
+   * - Class, release 1.3
+     - Endpoints
+     - Flow less sign-off, worst (ps)
+     - ECO loss, worst bit (ps)
+     - Margin (ps)
+   * - payload input
+     - 732
+     - +7.8 base, +11.7 framer growth
+     - 9.7
+     - 18
+   * - scan input
+     - 6,247
+     - +11.0
+     -
+     - 12
+   * - flop to flop
+     - 5,484
+     - +10.3
+     -
+     - 11
+   * - register file pin
+     - 1,196
+     - +9.0
+     -
+     - 9
+   * - AHB-Lite input
+     - 52
+     - +3.0
+     -
+     - 3
+
+The figures come from run G1 on the release 1.2 layouts of run V3's scripts. The payload inputs'
+margin adds the base's difference to the loss of ``pl_data[330]``. Register file pins need 3 ps
+more than in release 1.2 and AHB-Lite inputs 1 ps less.
+
 Hold repair
 -----------
 
@@ -1288,8 +1327,7 @@ The budget is derived as for 1.0 GHz (section Timing budget). At SS a ``clk`` st
 less 30 ps of uncertainty, with 5% derates on cells and nets and 10% on the register files,
 which have only a typical Liberty view. The register file read is 218 ps typical and 240 ps
 derated, and figures that involve a register file are estimates. The planned figures are those
-of the 1.0 GHz budget, except that the wire to each lane's payload reduction moves from the
-E1-to-E2 stage into the stage before it (see Implementation).
+of the 1.0 GHz budget.
 
 .. list-table::
    :header-rows: 1
@@ -1303,17 +1341,13 @@ E1-to-E2 stage into the stage before it (see Implementation).
      - macro read 240, wire 20, setup 30, less the 60 ps early macro clock
      - about 230
      - 803
-   * - E0 to E1, payload
-     - clock to output 70, 150 um of wire 70, setup 30
-     - about 170
-     - 803
    * - E1 to E2, old group
      - clock to output 70, six XOR levels 270, 60 um of wire 30, zero gate 30, setup 30
      - about 430
      - 803
    * - E1 to E2, payload
-     - clock to output 70, nine XOR levels 405, setup 30
-     - about 505
+     - clock to output 70, 150 um of wire 70, nine XOR levels 405, setup 30
+     - about 575
      - 803
    * - E2 to E3, combine
      - clock to output 70, 150 um of wire 70, three XOR levels 135, setup 30
@@ -1346,8 +1380,9 @@ E1-to-E2 stage into the stage before it (see Implementation).
      - about 5,900
 
 The planned figures include the 5% derate and are estimates until routing. In the routed
-release 1.2 layouts the E1-to-E2 payload stage, with its wire, took well over its planned figure
-and held the worst path. The register file read, write and address paths keep over 500 ps to spare.
+release 1.2 layouts the E1-to-E2 payload stage took 846 ps of data delay, 9 ps of it in wire delay,
+and held the worst path (run G1). Synthesized and laid out at 833 ps its worst path takes 706 ps,
+4.4 ps of it in wire delay (run E). The register file read, write and address paths keep over 500 ps to spare.
 The longest input path, from ``pl_valid`` through the row counter's increment to the sequencer's
 read-address and read-enable registers, has 453 ps. Placed timing with scan flops, clock gates,
 OCV and uncertainty must be within 5% of the period (41.7 ps) before routing starts.
@@ -1357,24 +1392,33 @@ Implementation
 
 The grade is built with the release 1.2 flow, with synthesis, placement and repair aimed at
 833 ps. The floorplan, register file placement, pins, blockages, power grid and scan chains are
-those of release 1.2. The placement adds three rules for the path classes that are short of
-time at 833 ps:
+those of release 1.2. Synthesis takes the grade's constraints, and the flow differs from release
+1.2's in three settings:
 
-* Each lane's E1 payload registers are placed at the input end of that lane's payload
-  reduction, lane 1's in the east arm, so that the pin-to-E1 stage carries the wire and the
-  E1-to-E2 stage carries the reduction (review finding R1.3-1). The move is placement only. It
-  lengthens the short pin-to-E1 paths, which need hold delay, and it is timed at placement before
-  any cell is swapped to a faster threshold.
-* The row counter is placed beside the payload pin band, and the fanout of the sequencer's
-  decode to the fifteen register files is buffered by bank.
-* The long east-west legs from beside each lane's combiner into the row register at the east
-  edge run on M4 and M6, repeaters included, because M5 and M7 are vertical in ASAP7. The M6
-  tracks left at the cut into the east arm, after the grid's via stacks, are counted against the
-  nets that cross it (review finding R1.3-5).
+* The flow leaves ``scan_en`` free so that it repairs the shift paths' hold. At 833 ps the
+  setup paths from ``scan_en``, which carry 40% of the period as input delay, would miss by up
+  to 128 ps in the ``hclk`` corner, on paths that no sign-off mode times at the functional
+  clock. The grade's SDC leaves them out of the flow in the branch that only the flow reaches.
+* The hold margins are those of section Hold margins for release 1.3.
+* After the repairs of the tree, an input port whose net feeds anything but one buffer or hold
+  delay cell gets a buffer in front of its loads, which later repairs keep.
+
+The plan's three placement rules for the path classes short of time at 833 ps were each judged
+at placement and after global route by the failing endpoints of each class:
+
+* Each lane's E1 payload registers at the input end of its payload reduction (review finding
+  R1.3-1) was tried as a placement step and left out. In the grade's netlist the E1-to-E2 paths
+  carry under 10 ps of wire delay, and the move lengthened the pin-to-E1 wire fourfold and cost
+  the payload class slack at placement and at the end.
+* The row counter beside the pin band and the decode's fanout buffered by bank were not needed,
+  because the ``pl_valid`` class closes with over 40 ps. No path report gives a reason for the
+  restructured decode.
+* The east-west legs into the row register need no layer rule. The M6 tracks left at the cut
+  into the east arm, after the grid's stacks, are counted against the nets that cross it (review
+  finding R1.3-5) on each grade layout, and the row register's class keeps over 150 ps.
 
 Setup is repaired with LVT and SLVT cells, and SLVT stays at or below 32% of cells. Hold is
-repaired as in release 1.2 (section Hold repair), with margins derived again from the release 1.2
-layouts (section Hold margins).
+repaired as in release 1.2 (section Hold repair).
 
 The framer-growth ECO runs on the grade's base with the targets of the framer-growth revision at
 833 ps. It keeps the logic equivalent to the frozen RTL and the macros outside the strip in

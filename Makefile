@@ -68,9 +68,10 @@ view_libs = $(foreach vt,$(VIEW_VTS),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
 	$(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
-VIEW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath flow) VIEW_SDC_DIR=$(abspath constraints)
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath flow) VIEW_SDC_DIR=$(abspath constraints) \
+	VIEW_SDC_NAME=$(or $(5),cibch_tx)
 
-# one revision: its folder, routed database, GDS and DEF
+# one revision: its folder, routed database, GDS, DEF and, for a speed grade, the name of its constraints
 define write_views
 	rm -rf $(VIEW_DIR)/$(1) && mkdir -p $(VIEW_DIR)/$(1)/logs
 	$(VIEW_ENV) VIEW_ODB=$(abspath $(2)) VIEW_DIR=$(abspath $(VIEW_DIR)/$(1)) \
@@ -87,7 +88,7 @@ define write_views
 	done
 	cp $(3) $(VIEW_DIR)/$(1)/cibch_tx.gds
 	@FLOW_HOME=$(FLOW_HOME) python3 scripts/check_views.py --views $(VIEW_DIR)/$(1) --def $(4) \
-		--slow-libs "$(call view_libs,SS)"
+		--sdc-name $(or $(5),cibch_tx) --slow-libs "$(call view_libs,SS)"
 endef
 
 .PHONY: views views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2
@@ -215,10 +216,10 @@ equivalence-place-1200: r13-place
 # views of the grade
 .PHONY: views-base-1200 views-eco-1200
 views-base-1200: r13-final
-	$(call write_views,base_1200,$(FLOW_1200_RESULTS)/6_final.odb,$(FLOW_1200_RESULTS)/6_final.gds,$(FLOW_1200_RESULTS)/6_final.def)
+	$(call write_views,base_1200,$(FLOW_1200_RESULTS)/6_final.odb,$(FLOW_1200_RESULTS)/6_final.gds,$(FLOW_1200_RESULTS)/6_final.def,cibch_tx_1200)
 
 views-eco-1200: r13-eco
-	$(call write_views,eco_1200,$(ECO_1200_DIR)/cibch_tx_eco.odb,$(ECO_1200_DIR)/cibch_tx_eco.gds,$(ECO_1200_DIR)/cibch_tx_eco.def)
+	$(call write_views,eco_1200,$(ECO_1200_DIR)/cibch_tx_eco.odb,$(ECO_1200_DIR)/cibch_tx_eco.gds,$(ECO_1200_DIR)/cibch_tx_eco.def,cibch_tx_1200)
 
 # close view of the handshake change on the base, its added cells from the change list
 .PHONY: picture-handshake

@@ -13,7 +13,7 @@ read_spef $::env(VIEW_DIR)/cibch_tx.spef
 # constraints without the driving cell, which would be counted into every arc of the view
 set ::env(VIEW_NO_DRIVER) 1
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC_DIR)/cibch_tx_func.sdc
+read_sdc $::env(VIEW_SDC_DIR)/$::env(VIEW_SDC_NAME)_func.sdc
 
 # The SPEF is read again because loads set after it are timed wrongly until it is.
 read_spef $::env(VIEW_DIR)/cibch_tx.spef

@@ -21,6 +21,7 @@ parser.add_argument("--views", required=True, type=Path)
 parser.add_argument("--def", dest="def_file", required=True, type=Path)
 parser.add_argument("--abstract", type=Path, help="abstract to check in place of the one in --views")
 parser.add_argument("--constraints", default=Path("constraints"), type=Path)
+parser.add_argument("--sdc-name", default="cibch_tx", help="name of the source constraints, before _MODE.sdc")
 parser.add_argument("--slow-libs", required=True)
 parser.add_argument("--openroad", default="openroad")
 args = parser.parse_args()
@@ -279,7 +280,7 @@ for mode in MODES:
     if not rows:
         continue
     clocks = {row[1]: float(row[2]) for row in rows if row[0] == "clock"}
-    source = (args.constraints / f"cibch_tx_{mode}.sdc").read_text()
+    source = (args.constraints / f"{args.sdc_name}_{mode}.sdc").read_text()
     expected = {name: float(period) for period, name in
                 re.findall(r"create_clock -name \S+ -period (\S+) \[get_ports (\w+)\]", source)}
     note(f"{view.name}: read on the netlist, clocks " + ", ".join(f"{name} {period:g} ps" for name, period in clocks.items()))

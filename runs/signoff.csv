@@ -19,6 +19,26 @@ cibch_tx,setup_slack_ns,0.093435
 cibch_tx,synth_cells,20919
 cibch_tx,timed_endpoints,29074
 cibch_tx,wire_length_um,320979
+cibch_tx_1200,bench_cycles,2320
+cibch_tx_1200,bench_parity_loop_rows,4
+cibch_tx_1200,bench_parity_loop_rows_checked,2192
+cibch_tx_1200,bench_payload_bits_per_cycle,706
+cibch_tx_1200,bench_payload_to_row_cycles,4
+cibch_tx_1200,bench_workload_end_ns,1819
+cibch_tx_1200,bench_workload_start_ns,150
+cibch_tx_1200,cell_area_um2,4506.97
+cibch_tx_1200,core_area_um2,22480.1
+cibch_tx_1200,die_area_um2,22480.1
+cibch_tx_1200,excepted_endpoints,216
+cibch_tx_1200,exceptions,14
+cibch_tx_1200,hold_slack_ns,0.002391
+cibch_tx_1200,max_delays_ns,0.833
+cibch_tx_1200,period_ns,0.833
+cibch_tx_1200,power_mw,192.49
+cibch_tx_1200,setup_slack_ns,0.039091
+cibch_tx_1200,synth_cells,21357
+cibch_tx_1200,timed_endpoints,29094
+cibch_tx_1200,wire_length_um,324739
 cibch_tx_1_2,bench_cycles,2314
 cibch_tx_1_2,bench_parity_loop_rows,4
 cibch_tx_1_2,bench_parity_loop_rows_checked,2192
@@ -60,6 +80,27 @@ cibch_tx_eco,setup_slack_ns,0.100039
 cibch_tx_eco,synth_cells,20919
 cibch_tx_eco,timed_endpoints,29074
 cibch_tx_eco,wire_length_um,311740
+cibch_tx_eco_1200,bench_cycles,2320
+cibch_tx_eco_1200,bench_parity_loop_rows,4
+cibch_tx_eco_1200,bench_parity_loop_rows_checked,2192
+cibch_tx_eco_1200,bench_payload_bits_per_cycle,706
+cibch_tx_eco_1200,bench_payload_to_row_cycles,4
+cibch_tx_eco_1200,bench_workload_end_ns,1819
+cibch_tx_eco_1200,bench_workload_start_ns,150
+cibch_tx_eco_1200,cell_area_um2,4506.97
+cibch_tx_eco_1200,core_area_um2,22480.1
+cibch_tx_eco_1200,die_area_um2,22480.1
+cibch_tx_eco_1200,eco_cells_changed_pct,0
+cibch_tx_eco_1200,excepted_endpoints,216
+cibch_tx_eco_1200,exceptions,14
+cibch_tx_eco_1200,hold_slack_ns,0.002391
+cibch_tx_eco_1200,max_delays_ns,0.833
+cibch_tx_eco_1200,period_ns,0.833
+cibch_tx_eco_1200,power_mw,192.499
+cibch_tx_eco_1200,setup_slack_ns,0.039091
+cibch_tx_eco_1200,synth_cells,21357
+cibch_tx_eco_1200,timed_endpoints,29094
+cibch_tx_eco_1200,wire_length_um,315516
 cibch_tx_eco_1_2,bench_cycles,2314
 cibch_tx_eco_1_2,bench_parity_loop_rows,4
 cibch_tx_eco_1_2,bench_parity_loop_rows_checked,2192

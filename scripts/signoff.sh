@@ -260,6 +260,10 @@ step eco_r13_strip      python3 scripts/strip_nets.py --eco --def "$eco_1200/cib
 step eco_r13_hold_buffers python3 scripts/hold_buffers.py "$eco_1200/cibch_tx_eco.v" --max "$hold_buffers_max"
 step eco_r13_west_arm   make layout-regions REGION_LAYOUT="$eco_1200/cibch_tx_eco.odb" REGION_DIR=build/regions/eco_1200
 
+# The grade's sign-off bench runs at 0.833 ns, where the locked testbench's own clock runs at
+# 0.834 ns (signoff/pending); its twelve runs at 0.834 ns stand beside it.
+step r13_bench_0834     make grade-bench
+
 drain
 if [[ $release_1_0 == 1 ]]; then
     finish signoff
@@ -293,6 +297,26 @@ step r13_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1200/6_fin
     PL_VALID_SDC=constraints/cibch_tx_1200_func.sdc
 step eco_r13_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1200/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1200 \
     PL_VALID_SDC=constraints/cibch_tx_1200_func.sdc
+
+# setup by path class on sign-off's parasitics, the east cut and the timing models' figures of both
+# releases' bases, for the release record
+step r12_classes        make path-classes CLASS_LAYOUT="$results_1_2/6_final.odb" CLASS_PARASITICS=spef \
+    CLASS_SPEF=build/signoff/cibch_tx_1_2/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
+    CLASS_SDC=constraints/cibch_tx_func.sdc CLASS_REPORT=build/paths/classes_1_2.rpt
+step r13_classes        make path-classes CLASS_LAYOUT="$results_1200/6_final.odb" CLASS_PARASITICS=spef \
+    CLASS_SPEF=build/signoff/cibch_tx_1200/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
+    CLASS_REPORT=build/paths/classes_1200.rpt
+step eco_r13_classes    make path-classes CLASS_LAYOUT="$eco_1200/cibch_tx_eco.odb" CLASS_PARASITICS=spef \
+    CLASS_SPEF=build/signoff/cibch_tx_eco_1200/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
+    CLASS_REPORT=build/paths/classes_eco_1200.rpt
+step r12_east_cut       make east-cut EAST_CUT_DEF="$results_1_2/6_final.def"
+step r13_east_cut       make east-cut EAST_CUT_DEF="$results_1200/6_final.def"
+for corner in ss ff; do
+    for view in base_1_2 base_1200; do
+        step "models_${view}_$corner" python3 scripts/model_figures.py "build/views/$view/cibch_tx_$corner.lib" \
+            --ports pl_data pl_valid pl_ready row_data hrdata
+    done
+done
 
 # hold buffers by class, flow against sign-off hold slack, clock arrivals and power of both revisions
 # of each release, for the release records

@@ -91,10 +91,12 @@ define write_views
 		--sdc-name $(or $(5),cibch_tx) --slow-libs "$(call view_libs,SS)"
 endef
 
-.PHONY: views views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2
-views: views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2
+.PHONY: views views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2 \
+	views-base-1200 views-eco-1200
+views: views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2 \
+	views-base-1200 views-eco-1200
 	ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco $(VIEW_DIR)/handshake $(VIEW_DIR)/eco_handshake \
-		$(VIEW_DIR)/base_1_2 $(VIEW_DIR)/eco_1_2
+		$(VIEW_DIR)/base_1_2 $(VIEW_DIR)/eco_1_2 $(VIEW_DIR)/base_1200 $(VIEW_DIR)/eco_1200
 
 views-base: final
 	$(call write_views,base,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.gds,$(FLOW_RESULTS)/6_final.def)

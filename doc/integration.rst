@@ -9,8 +9,8 @@ The block is flat and has no partitions of its own.
 Revisions
 =========
 
-Two layouts of the block ship, each in release 1.0 and release 1.1, and the chip takes one of the
-four. The base and the framer-growth layout share the netlist, the placement, the clock trees and
+Two layouts of the block ship in each release, and the chip takes one of them. Releases 1.0 to
+1.2 run ``clk`` at 1.0 GHz, and release 1.3 is a speed grade at 1.2 GHz (section Release 1.3). The base and the framer-growth layout share the netlist, the placement, the clock trees and
 every pin but the payload pins. The framer-growth layout is an ECO on the routed base that hands
 the strip above the notch to the framer. Release 1.1 is a functional ECO on the routed database
 of each 1.0 layout that changes the core-bound register handshake (section Release 1.1) and
@@ -44,7 +44,7 @@ keeps the outline, the pins and the macros of its 1.0 layout.
 
 Every pin on the north, east and outer west edges, and every macro, is at the same place in
 both. The payload pins keep their order and x positions and move up by 13.230 um. The table
-holds for release 1.1 unchanged.
+holds for releases 1.1, 1.2 and 1.3 unchanged.
 
 Release 1.1
 ===========
@@ -132,15 +132,90 @@ arrival is 20 ps earlier at FF (156.7 ps against 176.5 ps at sign-off). The payl
 160.1 mW (161.5 mW in release 1.1), of which the register files take 133.3 mW in both. The
 framer-growth revision of release 1.2 has the same cells and power as its base.
 
+Release 1.3
+===========
+
+Release 1.3 is a speed grade of the release 1.2 block. It implements the release 1.1 function
+again at ``clk`` 833 ps (1.2 GHz) on the same floorplan, with the framer-growth ECO on its base.
+The RTL, the register map, the ports, pin shapes, outline, abstract, supply straps and macro
+places are those of release 1.2, and so is every rule of the interface. ``hclk`` stays at 2.5 ns
+and shift at 10 ns.
+
+* The port budgets outside the block are the same absolute figures as at 1.0 GHz (350 ps on the
+  payload ports, 500 ps on the rows, 1.1 ns on AHB-Lite), so the framer and the mapper see the
+  same budget, and the block's share of a payload input falls to 483 ps and of a row output to
+  333 ps. The crossings and ``rst_n`` are bounded to 833 ps.
+* The handshake holds for ``clk`` from 0.833 to 10 ns against ``hclk`` from 2.5 to 10 ns. At
+  0.833 ns against 2.5 ns a core-bound access takes 5 to 7 ``hclk`` cycles, at most 10 right
+  after another one and 16 right after a fabric reset, and an access that waits when the core
+  enters reset ends within 11 ``hclk`` cycles of it.
+* The mean clock arrival of ``clk`` at the port registers is 303.8 ps after the ``clk`` port at
+  SS and 167.6 ps at FF (run H3), and every port register is within 29.9 ps of it.
+
+.. list-table:: Timing model figures, base revision, worst table entry (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.2 at SS
+     - 1.3 at SS
+     - 1.2 at FF
+     - 1.3 at FF
+   * - ``pl_data`` setup before ``clk``
+     - +32.1
+     - +15.1
+     - +24.7
+     - +14.9
+   * - ``pl_data`` hold after ``clk``
+     - 290.2
+     - 320.0
+     - 149.8
+     - 169.7
+   * - ``pl_valid`` setup before ``clk``
+     - 239.2
+     - 102.7
+     - 152.1
+     - 73.2
+   * - ``pl_ready`` clock to output
+     - 890.4
+     - 901.7
+     - 416.3
+     - 429.4
+   * - ``row_data`` clock to output
+     - 818.6
+     - 822.6
+     - 391.1
+     - 396.6
+   * - ``hrdata`` clock to output
+     - 690.3
+     - 736.7
+     - 326.1
+     - 345.6
+
+The figures are the largest entries of each pin group's tables, read by ``scripts/model_figures.py``
+from the views of release 1.2 and of the grade built on the same day. The ``hrdata`` figures of
+release 1.2 given in section Release 1.2 (800.5 and 423.8 ps) could not be found again in these
+views, which give 690.3 and 326.1 ps. ``pl_valid`` needs 137 ps less setup at SS than in release
+1.2, because its path into the sequencer was repaired to 833 ps.
+
+The grade's power at TT on the workload at 1.2 GHz is 192.5 mW (run H3), against 160.1 mW for
+release 1.2 at 1.0 GHz. Of it the register files take 159.5 mW (98.9 mW from their Liberty views
+and 60.6 mW that the limits add at 4.2 and 3.0 mW per file), the clock network 5.0 mW, the
+registers 14.9 mW, the other logic 12.9 mW and the hold buffers 0.3 mW. The framer-growth
+revision has the same cells and power. The drop takes the grade's register file power and
+leaves less to the level above (section Power).
+
 Views
 =====
 
 ``make views`` builds the hand-off views of all six revisions from their routed databases:
 release 1.0's base into ``build/views/base`` and its framer-growth revision into
 ``build/views/eco``, release 1.1's into ``build/views/handshake`` and
-``build/views/eco_handshake``, and release 1.2's into ``build/views/base_1_2`` and
-``build/views/eco_1_2``. The six folders hold the same file names, and the cell is
-``cibch_tx`` in each, so the chip takes one of them.
+``build/views/eco_handshake``, release 1.2's into ``build/views/base_1_2`` and
+``build/views/eco_1_2``, and release 1.3's into ``build/views/base_1200`` and
+``build/views/eco_1200``. The eight folders hold the same file names, and the cell is
+``cibch_tx`` in each, so the chip takes one of them. The constraints and timing models of release
+1.3 are written from its own constraints, with ``clk`` at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +363,30 @@ that of the level above. The rest of the limit is left for the level above. Run 
 The framer-growth revision has the same drop, because it moves no cell and keeps every strap
 east of the notch corner. Its straps west of the corner end at the new notch edge.
 
+Release 1.3 draws more current, with the register files at 4.2 and 3.0 mW and the logic at
+1.2 GHz, on the same grid. Run H3 measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Rail, release 1.3
+     - Block's drop
+     - Limit
+     - Left for the level above
+   * - VDD
+     - 2.90% (20.3 mV)
+     - 3% (21 mV)
+     - 0.10% (0.7 mV)
+   * - VSS
+     - 2.10% (14.7 mV)
+     - 3% (21 mV)
+     - 0.90% (6.3 mV)
+
+The worst VDD point is the root buffer of the ``clk`` tree under the north edge. A chip that takes
+release 1.3 must feed the block's VDD straps with almost no drop of its own, or share the limit
+out again.
+
 Restrictions
 ============
 
@@ -295,8 +394,8 @@ Restrictions
   register handshake holds only while the ``clk`` period stays below three quarters of the
   ``hclk`` period (1.875 ns at 400 MHz). A slower ``clk`` can let an acknowledge left over from a
   fabric reset end the first register access after it. The specification gives the limit in
-  section Core-bound handshake. Release 1.1 holds for ``clk`` from 1.0 to 10 ns against
-  ``hclk`` from 2.5 to 10 ns.
+  section Core-bound handshake. Releases 1.1 and 1.2 hold for ``clk`` from 1.0 to 10 ns against
+  ``hclk`` from 2.5 to 10 ns, and release 1.3 from 0.833 ns.
 * In release 1.1 both resets must be low together at power-up, with both clocks running, for at
   least 7 ``clk`` cycles plus 3 ``hclk`` cycles. A shorter fabric reset can leave the fabric
   reset flag undefined.
@@ -312,6 +411,6 @@ Restrictions
   payload pins only through the open M5 columns under them, and places and routes nothing else
   above y = 45.900 um. In the framer-growth revision the same holds from y = 59.130 um.
 * The chip's static drop limit is shared between the levels. The level above may add at most
-  the share in the table above.
+  the share in the tables above, 0.7 mV on VDD with release 1.3.
 * Each of the two instances needs its own clock trees from the chip, balanced to the block's
   clock latency in the timing models of the corner being timed.

@@ -355,3 +355,84 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,652 (1.1), 4,403 (1.2)
      - release_1_2.rst
+   * - G1 the release 1.2 layouts at 833 ps, and the grade's hold margins
+     - 3fad17c
+     - partial sign-off of both 1.2 revisions against the grade's limits (slack, clocks,
+       electrical, ir)
+     - -97.2 (base), -111.5 (framer growth)
+     - -5,626, -5,713
+     - +2.5, +2.7
+     - n/a
+     - n/a
+     - 4,403
+     - measure_1_2_at_1200.rst
+   * - A grade, release 1.2 flow at 833 ps
+     - f9c4602
+     - GDS, whole sign-off (port skew 47.1 ps and pl_valid's port buffer failed)
+     - +45.7
+     - 0
+     - +5.9
+     - not read
+     - 0
+     - 4,543
+     - flow_1200.rst
+   * - B1 grade, E1 payload registers at the reduction, placed again without timing
+     - not committed
+     - placement
+     - -101.3 at placement
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - flow_1200.rst
+   * - B2 grade, E1 payload registers at the reduction, placed again with timing
+     - e37a5a8
+     - GDS
+     - -10.2 at placement, +25.3 at global route, +36.1 on the flow's final parasitics
+     - 0 at the end
+     - not signed off
+     - 11 gcell edges at global route
+     - not read
+     - not read
+     - flow_1200.rst
+   * - C grade, ``scan_en``'s setup paths left out of the flow
+     - 8a5a703
+     - GDS, and the framer-growth ECO on it as a trial (partial sign-off of the trial)
+     - +16.1 at placement, +37.8 at global route; +53.0 at sign-off of the trial
+     - 0
+     - +1.1 (trial)
+     - 20 gcell edges at global route
+     - not read
+     - not read
+     - flow_1200.rst
+   * - D grade, derived margins and the first port buffer step
+     - not committed
+     - clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - flow_1200.rst
+   * - E grade, the grade's flow
+     - 4908209
+     - GDS, and the framer-growth ECO on it as a trial; partial sign-off of both
+     - +16.1 at placement, +13.6 at global route, +39.1 at sign-off (base and trial)
+     - 0
+     - +2.4
+     - 15 gcell edges at global route
+     - 0
+     - 4,507 (H3)
+     - flow_1200.rst
+   * - H3 sign-off of both grade revisions with --record, on the build of E
+     - 6ebecbc
+     - SIGNOFF OPEN, both (open: bench, coverage, mutants, gatesim)
+     - +39.1 (base), +39.1 (framer growth)
+     - 0
+     - +2.4, +2.4
+     - 0 router violations, 770 nets rerouted (framer growth)
+     - 0
+     - 4,507
+     - flow_1200.rst

@@ -436,3 +436,14 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,507
      - flow_1200.rst
+   * - V4 release 1.3, make signoff RELEASE=1 on a clean clone, releases 1.2 and 1.3
+     - 08e998b
+     - SIGNOFF PASS with the release bars for both 1.2 revisions; the grade's two fail on the
+       function checks in ``signoff/pending``; 61 of 63 steps
+     - +69.8 (1.2 base), +55.5 (1.2 framer growth), +39.1 (1.3 base and framer growth)
+     - 0
+     - +2.5, +2.7 (1.2), +2.4 (1.3)
+     - 729 nets rerouted (1.2 framer growth), 770 (1.3)
+     - 0
+     - 4,403 (1.2), 4,507 (1.3)
+     - release_1_3.rst

@@ -1,60 +1,60 @@
 # cibch_tx
 
 `cibch_tx` is the transmit encoder of one 600G carrier: a continuously interleaved BCH encoder
-in ASAP7 at 1.0 GHz. Each cycle it takes a 706-bit payload word from the framer and sends a
-768-bit row to the symbol mapper. A row carries the new halves of two codewords of a shortened,
-extended triple-error-correcting BCH code over GF(2^10). The old halves are 64-bit groups of
-earlier rows held in ten delay lines on fifteen 1R1W register files and in two flop lines, so
-every bit lies in two codewords. Control and status are on a 32-bit AHB-Lite port on its own
-clock. The block is L-shaped, with the framer in a south-west notch.
+in ASAP7 at 1.0 GHz, with a speed grade at 1.2 GHz. Each cycle it takes a 706-bit payload word
+from the framer and sends a 768-bit row to the symbol mapper. A row carries the new halves of two
+codewords of a shortened, extended triple-error-correcting BCH code over GF(2^10). The old halves
+are 64-bit groups of earlier rows held in ten delay lines on fifteen 1R1W register files and in
+two flop lines, so every bit lies in two codewords. Control and status are on a 32-bit AHB-Lite
+port on its own clock. The block is L-shaped, with the framer in a south-west notch.
 
-![routed release 1.2 base, register files in green, the framer's notch at the lower left](runs/layout_1_2.png)
+![routed release 1.3 base at 1.2 GHz, register files in green, the framer's notch at the lower left](runs/layout_1200.png)
 
-**Release 1.2.** The revisions of releases 1.1 and 1.2 are signed off. Release 1.2 is a new
-implementation of the release 1.1 function (the RTL with the handshake patch, unchanged) on the
-frozen base outline, with setup and hold repaired apart, delay cells freed for hold alone, hold
-margins derived by endpoint class and the scan chains stitched again by clock leaf, and the
-framer-growth ECO run again on the new base. It carries 924 hold buffers where release 1.1
-carries 3,733, and less cell area and power. `make signoff RELEASE=1` on a clean clone of commit
-`7d82c6b` (run V3 in `runs/`) gave SIGNOFF PASS with the release bars for the four sign-off
-configurations of releases 1.1 and 1.2, with nothing open, and every own check of those four
-revisions passed (`runs/release_1_2.rst`). The two release 1.0 configurations, which release 1.1
-supersedes, were left out of that run. Their layouts are still built as the start of the
-handshake ECO, and `make signoff SIGNOFF_1_0=1` runs them too. The commits after `7d82c6b`
-change only documents, run records and the CI script, none of them an input of `make signoff`.
-The figures below come from run V3, and release 1.1's equal those of run V2.
+**Release 1.3.** Release 1.3 adds a speed grade of the release 1.1 function with `clk` at 833 ps
+(1.2 GHz) on the frozen base outline, and the framer-growth ECO on its routed base. The grade is
+synthesized and laid out at 833 ps with the release 1.2 flow, its hold margins derived again
+from both release 1.2 layouts, `scan_en`'s setup paths left out of the flow and a buffer kept at
+every input port. `make signoff RELEASE=1` on a clean clone of commit `08e998b` (run V4 in
+`runs/`) gave SIGNOFF PASS with the release bars for both release 1.2 configurations, and every
+own check of the four revisions of releases 1.2 and 1.3 passed (`runs/release_1_3.rst`). The two
+grade configurations are **not signed off**. They pass every sign-off check at 833 ps but the
+function checks at the grade's clock: the locked testbench counts `clk` edges at 0.833 ns while
+its own clock runs at 0.834 ns, so three of its twelve runs fail, and gate-level simulation,
+coverage and mutants cannot run (`signoff/pending`). The twelve runs pass at 0.834 ns (`make
+grade-bench`). Release 1.1's configurations, superseded by release 1.2, left the release run and
+run with `SIGNOFF_1_1=1`. The figures below come from run V4.
 
-| Target | Specification | 1.1 base | 1.1 framer growth | 1.2 base | 1.2 framer growth |
+| Target | Specification | 1.2 base | 1.2 framer growth | 1.3 base | 1.3 framer growth |
 |---|---|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +93.5 ps (func, SS, extracted, 5% OCV) | +100.0 ps | +69.8 ps | +55.5 ps |
-| Fabric clock | 400 MHz, asynchronous | +745.2 ps on `hclk` paths, +725.8 ps in the bound between the clocks | same | +707.5 ps on `hclk` paths, +708.8 ps in the bound between the clocks | same |
-| Register handshake | correct for any clock ratio | `clk` 1 to 10 ns against `hclk` 2.5 to 10 ns, swept at eight pairs with late synchronizers | same | same RTL and testbench | same |
-| Scan shift | 100 MHz, 12 chains | +725.8 ps; 69 fabric flops, core chains of 561 to 566, shifted through the final netlist | same | +708.8 ps; 69 fabric flops, core chains of 561 or 562 | same |
-| Hold | 8 ps uncertainty | +8.4 ps worst, both modes, FF | +8.4 ps | +2.5 ps | +2.7 ps |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C; the grade 1.2 GHz | setup slack +69.8 ps (func, SS, extracted, 5% OCV) | +55.5 ps | +39.1 ps at 833 ps | +39.1 ps |
+| Fabric clock | 400 MHz, asynchronous | +707.5 ps on `hclk` paths, +708.8 ps in the bound between the clocks | same | +738.5 ps on `hclk` paths, +529.6 ps in the bound between the clocks (833 ps) | same |
+| Register handshake | correct for any clock ratio | `clk` 1 to 10 ns against `hclk` 2.5 to 10 ns, swept at eight pairs with late synchronizers | same | range down to 0.833 ns; sign-off bench at 0.833 ns: 9 of 12 runs pass, 12 of 12 at 0.834 ns | same |
+| Scan shift | 100 MHz, 12 chains | +708.8 ps; 69 fabric flops, core chains of 561 or 562 | same | +529.6 ps; 69 fabric flops, core chains of 561 or 562 | same |
+| Hold | 8 ps uncertainty | +2.5 ps worst, both modes, FF | +2.7 ps | +2.4 ps | +2.4 ps |
 | Throughput | 706 payload bits per cycle | 706 (workload run) | 706 | 706 | 706 |
 | Payload to row | at most 7 cycles | 4 cycles | 4 | 4 | 4 |
-| SLVT share | at most 32% of cells | 1.76% of the final netlist | 1.76% | 0.77% | 0.77% |
-| Size | about 48,000 cells; planned size 21,000 in the specification | 20,889 at synthesis, 28,941 placed without taps and fill | same cells | 20,889 at synthesis, 25,851 placed (goal at most 27,100) | same cells |
-| Hold buffers | at most 1,866 in release 1.2 | 3,733 | 3,733 | 924 (697 of them delay cells) | 924 |
-| Cell area | below 4,651.8 um2 in release 1.2 | 4,651.8 um2 | same | 4,402.9 um2 | same |
-| Outline | L, 1.3:1, notch 40% W x 35% H; box at most 22,481 um2 | 170.964 x 131.490 um, notch 68.364 x 45.900 um, box 22,480 um2 | notch 68.364 x 59.130 um, same box | as 1.1 base | as 1.1 framer growth |
-| Utilization | 44% at RTL freeze; about 47% after the ECO | as 1.0 base, 43.3% of the L | 47.6% of the new L (48.2% with taps) | 5.4% less cell area than 1.1 | 46.8% of the new L with taps |
-| West arm | no denser than the block after global route | 37.4% against 36.5% (release 1.0 flow) | same | 34.1% against 34.6% | same cells |
-| `pl_valid` paths | no hold delay into the sequencer in release 1.2 | 2 hold buffers (58 to 71 ps), worst +93.5 ps | +100.0 ps | none, worst +93.1 ps | none |
-| Framer ECO | at most 15% of cells moved or resized, macros unmoved | | 0 cells added, moved or resized; 783 nets rerouted | | 0 cells added, moved or resized; 729 nets rerouted |
-| Handshake ECO | at most 2% of the 1.0 placed cells added, moved or resized; no macro moved | 52 added, 0 moved or resized (0.18%), 33 removed, 169 nets rerouted, no macro moved | same | new implementation | |
-| Static IR drop | 3% per rail | 2.13% worst rail | same | 2.21% | 2.21% |
+| SLVT share | at most 32% of cells | 0.77% of the final netlist | 0.77% | 3.92% | 3.92% |
+| Size | about 48,000 cells; planned size 21,000 in the specification | 20,889 at synthesis, 25,851 placed (goal at most 27,100) | same cells | 21,357 at synthesis, 27,026 placed | same cells |
+| Hold buffers | at most 1,866 | 924 (697 of them delay cells) | 924 | 963 (615 delay cells) | 963 |
+| Cell area | below 4,651.8 um2 in release 1.2 | 4,402.9 um2 | same | 4,507.0 um2 | same |
+| Outline | L, 1.3:1, notch 40% W x 35% H; box at most 22,481 um2 | 170.964 x 131.490 um, notch 68.364 x 45.900 um, box 22,480 um2 | notch 68.364 x 59.130 um, same box | as 1.2 base | as 1.2 framer growth |
+| West arm | no denser than the block after global route | 34.1% against 34.6% | same cells | 35.0% against 35.4% | same cells |
+| Port registers | within the larger of 5% of the period and 30 ps of the mean | 10.5 ps (bar 50) | 10.3 ps | 29.9 ps (bar 41.7) | 29.9 ps |
+| `pl_valid` paths | no hold delay into the sequencer | none, worst +93.1 ps | none, +90.1 ps | none into the sequencer (one delay cell on the valid chain's branch), worst +46.3 ps | none, +51.1 ps |
+| Framer ECO | at most 15% of cells moved or resized, macros unmoved | | 0 cells added, moved or resized; 729 nets rerouted | | 0 cells added, moved or resized; 770 nets rerouted |
+| Static IR drop | 3% per rail | 2.21% | 2.21% | 2.90% (VDD), with the grade's register file power | 2.90% |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS clean | same | same | same |
-| Power | below 161.5 mW in release 1.2 | 161.5 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 161.5 mW | 160.1 mW, 0.21 mW of it in hold buffers (1.31 in 1.1) | 160.1 mW |
+| Power | below 161.5 mW in release 1.2; reported at 1.2 GHz | 160.1 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 160.1 mW | 192.5 mW at 1.2 GHz, 159.5 mW of it in the register files (estimate) | 192.5 mW |
 
 ## Status
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes for all six revisions
+  (`doc/design_review.rst`) and integration notes for all eight revisions
   (`doc/integration.rst`), with release 1.1's handshake, access lengths for `clk` from 1 to
-  10 ns against `hclk` from 2.5 to 10 ns, the power-up reset, and release 1.2's hold margins
-  by endpoint class and hold repair.
+  10 ns (0.833 ns in release 1.3) against `hclk` from 2.5 to 10 ns, the power-up reset, release
+  1.2's hold margins by endpoint class and hold repair, and release 1.3's clocking, budget at
+  833 ps and flow.
 - Reference model (`model/`) with its own test.
 - Full-size RTL (`rtl/`) at three parity stages, frozen as of commit `3d0b9d1`.
 - Self-checking testbench (`tb/`): twelve runs, among them a sweep of fabric resets across the
@@ -95,10 +95,59 @@ Closed:
   goals (`signoff/cibch_tx_1_2.toml`, `signoff/cibch_tx_eco_1_2.toml`), every own check of
   release 1.1's revisions, a count of hold buffers and the west arm's density, views, and the
   release record with the pin band before and after (`runs/release_1_2.rst`).
+- Release 1.3, the 1.2 GHz speed grade (review rows R1.3-1 to R1.3-5): the locked limits of the
+  grade (`signoff/cibch_tx_1200.limits.toml`), its constraints by mode
+  (`constraints/cibch_tx_1200_func.sdc`, `constraints/cibch_tx_1200_shift.sdc`), design
+  description with the sign-off bench at 0.833 ns (`design_1200.json`) and sign-off
+  configurations (`signoff/cibch_tx_1200.toml`, `signoff/cibch_tx_eco_1200.toml`). Run G1
+  timed the release 1.2 layouts at 833 ps (146 failing endpoints in four path classes, worst
+  -97.2 ps) and derived the grade's hold margins from them (`runs/measure_1_2_at_1200.rst`), and
+  found why the hold report's own timing session differed from sign-off's (the router's joint
+  input timing, now off there). The grade's flow (`flow/config_1200.mk`, `make r13-final`,
+  `make r13-eco`) synthesizes at 833 ps and closes setup at +39.1 ps on both revisions, and the
+  framer-growth ECO, run on the base as a trial, met 833 ps before the base was taken (runs A
+  to E, `runs/flow_1200.rst`). Every own check of the release 1.2 revisions passes on both grade
+  revisions, and their views are built and compared. `make path-classes` counts failing
+  endpoints by path class on any stage's database, and `make east-cut` counts the M4 and M6
+  tracks at the cut into the east arm against the nets that cross it.
 
-Open: nothing stands in `signoff/pending`.
+Open, in `signoff/pending`, for both grade configurations (`cibch_tx_1200`, `cibch_tx_eco_1200`):
+- bench: `test=fabric_reset` seed 5, `test=first_access` seed 6 and `test=ahb` seed 7 fail at
+  0.833 ns with "pl_ready 0, expected 1 (hold 0)". The locked testbench builds each `clk` half
+  period to its 1 ps time step, so its clock runs at 0.834 ns while it counts edges at 0.833 ns,
+  and after about 400 ns it expects the old `pl_ready` one edge too long. The RTL changes
+  `pl_ready` at the third edge after a HOLD change, as specified. All twelve runs pass at
+  0.834 ns (`make grade-bench`, run V4) and at 1.0 ns.
+- gatesim: the same three runs on both netlists, for the same cause.
+- coverage and mutants: cannot run while those runs fail. The same RTL and testbench reach
+  them at 1.0 ns in `cibch_tx_1_2`, which is signed off.
+
+The grade is therefore not signed off. A fix needs the locked testbench to count edges from the
+clock it generates, or a finer time step.
 
 Known weaknesses:
+- The grade's VDD drop is 2.90% (20.3 mV at the `clk` tree's root buffer under the north edge),
+  which leaves 0.7 mV of the 21 mV to the level above. The grid was kept, since the drop meets
+  the limit.
+- The grade's hold slack is +2.4 ps on an AHB-Lite input (`hwdata[8]`), whose margin of 3 ps
+  rests on a gap of 3.0 ps between the flow and sign-off in run G1 (2.9 ps on the grade's own
+  layouts). The grade's setup call adds 76 hold cells outside the hold call, for which the
+  router has no option that leaves them out.
+- The plan's fix for review row R1.3-1, the E1 payload registers at the input end of their
+  payload reduction, was tried (runs B1 and B2) and left out: in the grade's netlist the
+  E1-to-E2 paths carry under 10 ps of wire delay, and the move cost 11.8 ps at the end. The
+  row counter's placement and the decode's buffering by bank were not needed, and no RTL change
+  was made.
+- The grade's worst setup path runs through the 32-bit count of rows sent in the core control
+  (+39.1 ps), a class that the plan does not name.
+- The grade's sign-off bench holds the two handshake sweeps at their own clock pairs (1.0 to
+  10 ns), so the handshake at 0.833 ns against 2.5 ns is checked only by the other runs at the
+  grade's clock and by the specification's bounds.
+- The specification's parity loop section gives the three-stage flop-line loop one cycle to
+  spare, counted from the entry's write to its read, while the plan and the latency check's
+  margin (loop rows less payload-to-row cycles) give none. No stage is added either way.
+- The `hrdata` figures of release 1.2's timing models in the integration notes (800.5 and
+  423.8 ps) could not be found again in the rebuilt views, which give 690.3 and 326.1 ps.
 - Release 1.0 (both revisions) carries review finding R1.1-2 at the specified clocks: a one-edge
   core reset just after the address phase of an ERRINJ write, with the core's return
   synchronizer resolving a cycle before its request synchronizer, lets the core carry out the
@@ -153,11 +202,11 @@ Known weaknesses:
 - The router's setup repair also mends hold misses below zero that it meets. In release 1.2 it
   added 83 of the 924 hold buffers, as `BUFx2` and `BUFx4`, outside the hold call and its
   margins.
-- The hold report's own timing session, which gives the hold need's parts, agrees with sign-off
-  within 0.5 ps near the margin on release 1.1 but differs by up to 13 ps on 517 endpoints with
-  more than 18 ps of slack, and on the 1.2 base by more than 0.5 ps on 1,252 endpoints from
-  9.4 ps of slack up, for a reason not found. The flow-against-sign-off figures use sign-off's
-  own slack and are not affected.
+- The hold report's own timing session differed from sign-off by up to 13 ps on 1,252 endpoints
+  of the 1.2 base. Run G1 found the cause, the router's timing of a gate's inputs that carry one
+  signal as switching together, and the session now turns it off. 741 endpoints of the 1.2 base
+  still differ by 0.5 to 0.7 ps on input paths, where the constraints' helper picks another
+  reference register, and output ports by up to 19.7 ps; the report leaves output ports out.
 - The block's drop leaves 6.1 mV of VDD's and 7.6 mV of VSS's 21 mV to the level above.
 - The ECO's router rerouted 783 nets, clock leaf nets among them, which moved one pin
   register's clock 3.3 ps later. In the ECO some payload nets reach their pins from below, so
@@ -176,7 +225,7 @@ the scan shift, four-state and latency checks, the equivalence proof of the plac
 early sign-off on the placed design, the floorplan check, the synthesis and equivalence proof
 of the patched RTL of release 1.1 and the function checks of its sign-off configuration, the
 release 1.2 flow through placement with its early sign-off, floorplan check and equivalence
-proof, and ends with a count of passed and failed steps. `make place` builds the placed design alone, and
+proof, the same for the 1.2 GHz grade, and ends with a count of passed and failed steps. `make place` builds the placed design alone, and
 `make picture` draws it. `make handshake-bench`, `make handshake-sweep-10` and
 `make handshake-mutants` run the release 1.1 testbench runs, the sweeps on the 1.0 RTL and the
 mutants of the new logic, and `make new-logic-paths` reports the worst paths through the
@@ -197,16 +246,30 @@ registers late and the `pl_valid` ends short on a database saved after the tree,
 release 1.2 pin branch move and hold repair of those ends on it, and fails where a step does not
 do what the flow counts on (run K4).
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the base to GDS, the
-framer-growth ECO on that base, the patched RTL's synthesis and the handshake ECO on both 1.0
-layouts, the release 1.2 base and its framer growth, and the hand-off views of all six
-revisions. It then runs the sign-off configurations of releases 1.1 and 1.2, at most three side
-by side, and the own checks of those four revisions. For release 1.2 these also count the hold
-buffers of each final netlist (at most 1,866), compare the west arm's density with the block's
-(after global route on the base, on the final layout of the framer growth) and look for hold
-buffers on the paths from `pl_valid`. The release 1.0 configurations and own checks, which
-release 1.1 supersedes, run only with `SIGNOFF_1_0=1`. Run V3 took 90 minutes. `make signoff RELEASE=1` applies the release bars, and
-`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`.
+`make grade-synth` synthesizes the release 1.1 RTL at 833 ps, and `make r13-place` to
+`make r13-final` and `make r13-eco` build the grade's base and its framer growth
+(`flow/config_1200.mk`). `make r13-trial-e1` builds the grade with the E1 payload registers moved
+to their reductions (runs B1 and B2). `make path-classes CLASS_LAYOUT=<database>` counts the
+setup endpoints below `CLASS_SLACK_MAX` by path class at SS, on placement estimates, global
+routes or a SPEF, with the worst path of each split into cell and wire delay. `make east-cut
+EAST_CUT_DEF=<def>` counts the M4 and M6 tracks at a vertical cut of a routed layout, those
+that the grid and the macros take, the nets that cross it and the routed segments. `make
+grade-bench` runs the grade's twelve sign-off bench runs at 0.834 ns, and `make hold-report-1200`
+measures both grade revisions as `hold-report-1-2` does the release 1.2 ones.
+
+`make signoff` rebuilds everything from a clean checkout: synthesis, the release 1.0 base to GDS
+and its framer growth (the floorplan checks compare with them), the patched RTL's synthesis, the
+release 1.2 base and its framer growth, the grade's synthesis, base and framer growth, and the
+hand-off views of the revisions that it signs off. It then runs the sign-off configurations of
+releases 1.2 and 1.3, at most three side by side, and every own check of those four revisions:
+scan shift, four-state start-up at the shortest power-up reset, SLVT share, floorplan against
+its targets and the release 1.0 layout, strip and notch wiring, at most 1,866 hold buffers, the
+west arm's density and the paths from `pl_valid`, with the latency at 1.0 and 0.833 ns and the
+grade's bench runs at 0.834 ns. It ends with the path classes, east cut, timing model figures
+and hold reports of the release record. Release 1.1's configurations, handshake ECO and own
+checks run only with `SIGNOFF_1_1=1`, and release 1.0's with `SIGNOFF_1_0=1`. Run V4 took
+45 minutes. `make signoff RELEASE=1` applies the release bars, and `SIGNOFF_ARGS=--record`
+writes `runs/signoff.csv`.
 
 Results go to `build/`, which may be a link to a cache folder.
 

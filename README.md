@@ -22,7 +22,9 @@ function checks at the grade's clock: the locked testbench counts `clk` edges at
 its own clock runs at 0.834 ns, so three of its twelve runs fail, and gate-level simulation,
 coverage and mutants cannot run (`signoff/pending`). The twelve runs pass at 0.834 ns (`make
 grade-bench`). Release 1.1's configurations, superseded by release 1.2, left the release run and
-run with `SIGNOFF_1_1=1`. The figures below come from run V4.
+run with `SIGNOFF_1_1=1`. The commits after `08e998b` change documents, run records, the tools
+list and the `views` target, which `make signoff` does not call. The figures below come from
+run V4, and release 1.2's equal those of run V3.
 
 | Target | Specification | 1.2 base | 1.2 framer growth | 1.3 base | 1.3 framer growth |
 |---|---|---|---|---|---|

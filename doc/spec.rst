@@ -1415,7 +1415,7 @@ at placement and after global route by the failing endpoints of each class:
   restructured decode.
 * The east-west legs into the row register need no layer rule. The M6 tracks left at the cut
   into the east arm, after the grid's stacks, are counted against the nets that cross it (review
-  finding R1.3-5) on each grade layout, and the row register's class keeps over 150 ps.
+  finding R1.3-5) on the grade's base, and the row register's class keeps over 150 ps.
 
 Setup is repaired with LVT and SLVT cells, and SLVT stays at or below 32% of cells. Hold is
 repaired as in release 1.2 (section Hold repair).

@@ -401,7 +401,7 @@ The changes made while the RTL and the first layout were built were reviewed in 
 and found sound:
 
 * three parity stages, with payload to row in 4 cycles and one cycle to spare in the flop-line
-  loop,
+  loop, counted as in section Parity loop of the specification and by the latency check,
 * flop lines written straight from the combined row, without a write register,
 * zeroing applied to each old group's 31-bit partial instead of its 64-bit read data,
 * the saturating count kept as a reduction-stage row number and a first-period flag,

@@ -226,10 +226,13 @@ with three stages and 3 with two, against the specification's limit of 7.
 Parity loop
 -----------
 
-The flop lines close the shortest loop. Row r + 4 uses the entry of row r in its E1-to-E2 cycle,
-which starts no earlier than E5 of row r. The entry is written at E4 with three stages, which
-leaves one cycle to spare, and at E3 with two, which leaves two. The macro lines have at least
-28 rows of slack.
+The flop lines close the shortest loop. Edges are counted from the edge that accepts the word
+of row r (E0). The entry of row r is written at the same edge as its row register, so at E4 with
+three stages (payload to row in 4 cycles) and at E3 with two. Row r + 4 is accepted no earlier
+than E4 and reads the entry between its own E1 and E2, so the latest edge that can write the
+entry is E5 of row r. The loop margin is therefore the loop's rows plus one, less the payload to
+row latency: one cycle with three stages and two with two. The latency check computes it so from
+the workload's figures. The macro lines have at least 28 rows of slack.
 
 Flow control
 ------------

@@ -61,13 +61,15 @@ def main():
     latency = figures["payload_to_row_cycles"]
     loop_rows = figures["parity_loop_rows"]
     checked = figures["parity_loop_rows_checked"]
-    # The shortest line's entry is written one edge after the row register and is read in the
-    # E1-to-E2 cycle of the row that reuses it, so at one row per cycle the loop has this many
-    # cycles to spare. It is derived from the pipeline, not seen at the ports.
-    margin = loop_rows - latency
+    # The shortest line's entry is written at the row register's edge, the latency after the word's
+    # accept edge, and is read between E1 and E2 of the row that reuses it, so the last edge that can
+    # write it is the loop's rows plus one after the accept edge. This follows from the pipeline and
+    # is not seen at the ports.
+    margin = loop_rows + 1 - latency
+    unit = "cycle" if margin == 1 else "cycles"
     print(f"payload to row {latency} cycles (limit {LATENCY_LIMIT}, {STAGE_LATENCY[args.stages]} expected "
           f"at {args.stages} stages)")
-    print(f"group 0 reused after {loop_rows} rows over {checked} gapless rows, loop margin {margin} cycles")
+    print(f"group 0 reused after {loop_rows} rows over {checked} gapless rows, loop margin {margin} {unit}")
 
     faults = []
     if latency > LATENCY_LIMIT:
@@ -82,7 +84,7 @@ def main():
         faults.append(f"loop margin {margin} cycles")
     if faults:
         fail("; ".join(faults))
-    print(f"PASS latency: {latency} cycles payload to row, four-row loop closed with {margin} cycles to spare")
+    print(f"PASS latency: {latency} cycles payload to row, four-row loop closed with {margin} {unit} to spare")
 
 
 if __name__ == "__main__":

@@ -16,7 +16,8 @@ CONFIG := signoff/cibch_tx.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
-.PHONY: all ci model-test place picture signoff-function signoff-function-handshake signoff-early check-floorplan \
+.PHONY: all ci model-test place picture signoff-function signoff-function-handshake signoff-function-1200 \
+	signoff-early check-floorplan \
 	equivalence-place
 
 all: place
@@ -29,13 +30,17 @@ model-test:
 
 place: flow-place
 
-# function checks that need only the sources, of release 1.0 and of the handshake change
+# function checks that need only the sources, of release 1.0, of the handshake change and of the grade
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-function-handshake: handshake-src
 	$(SIGNOFF) run signoff/cibch_tx_handshake.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/function_handshake
+
+signoff-function-1200: handshake-src
+	$(SIGNOFF) run signoff/cibch_tx_1200.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/function_1200
 
 # constraints and taps on the placed design
 signoff-early: place
@@ -394,19 +399,33 @@ east-cut:
 	$(PYTHON) scripts/east_cut.py $(EAST_CUT_DEF) $(if $(EAST_CUT_X),--x $(EAST_CUT_X)) > $(EAST_CUT_OUT); \
 		status=$$?; cat $(EAST_CUT_OUT); exit $$status
 
-# The locked testbench counts clk edges at the period it is given, but builds each half period to
-# its 1 ps time step, so at 0.833 ns its clock runs at 0.834 ns and three runs fail on the drift
-# (see signoff/pending). This runs the grade's twelve sign-off runs at 0.834 ns, where the
-# generated clock equals the counted one, by the runner and simulator settings of handshake-bench.
-GRADE_BENCH_DIR ?= build/handshake/bench/grade_0834
-GRADE_BENCH_PERIOD_NS ?= 0.834
+# sixteen seeds of the fabric reset run at the grade's clk and at a period off the 2 ps grid
+GRADE_SEEDS_DIR ?= build/handshake/bench/grade_seeds
+GRADE_SEEDS_PERIODS ?= 0.833 1.001
 
-.PHONY: grade-bench
-grade-bench: handshake-src
-	mkdir -p $(GRADE_BENCH_DIR)
-	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-		design_1200.json > $(GRADE_BENCH_DIR)/runs.txt
+.PHONY: grade-seeds
+grade-seeds: handshake-src
+	mkdir -p $(GRADE_SEEDS_DIR)
+	for seed in $$(seq 1 16); do echo "+test=fabric_reset +seed=$$seed"; done > $(GRADE_SEEDS_DIR)/runs.txt
+	status=0; for period in $(GRADE_SEEDS_PERIODS); do \
+		$(PYTHON) scripts/handshake_bench.py --rtl-list $(HANDSHAKE_SRC)/rtl/files.f \
+			--bench $(addprefix $(HANDSHAKE_SRC)/,$(HANDSHAKE_BENCH_FILES)) \
+			--runs $(GRADE_SEEDS_DIR)/runs.txt --work $(GRADE_SEEDS_DIR)/$$period $(HANDSHAKE_BENCH_ARGS) \
+			--period-ns $$period || status=1; \
+	done; exit $$status
+
+# The testbench's clock generator of release 1.3, restored on a copy by a patch, must fail the
+# check that every clk edge lies where the edge count puts it.
+CLOCK_PROBE_DIR ?= build/handshake/bench/old_clock
+CLOCK_PROBE_TEXT ?= after its counted time
+
+.PHONY: bench-clock-probe
+bench-clock-probe: handshake-src
+	rm -rf $(CLOCK_PROBE_DIR)
+	mkdir -p $(CLOCK_PROBE_DIR)
+	cp -r $(HANDSHAKE_SRC)/tb $(CLOCK_PROBE_DIR)/tb
+	patch -d $(CLOCK_PROBE_DIR) -p1 --no-backup-if-mismatch --forward --fuzz=0 -i $(abspath tests/old_clock_generator.patch)
 	$(PYTHON) scripts/handshake_bench.py --rtl-list $(HANDSHAKE_SRC)/rtl/files.f \
-		--bench $(addprefix $(HANDSHAKE_SRC)/,$(HANDSHAKE_BENCH_FILES)) \
-		--runs $(GRADE_BENCH_DIR)/runs.txt --work $(GRADE_BENCH_DIR) $(HANDSHAKE_BENCH_ARGS) \
-		--period-ns $(GRADE_BENCH_PERIOD_NS)
+		--bench $(addprefix $(CLOCK_PROBE_DIR)/,$(HANDSHAKE_BENCH_FILES)) --run '+test=fabric_reset +seed=5' \
+		--work $(CLOCK_PROBE_DIR)/runs $(HANDSHAKE_BENCH_ARGS) --period-ns 0.833 \
+		--expect-fail --expect-text '$(CLOCK_PROBE_TEXT)'

@@ -34,6 +34,8 @@ step early      make signoff-early
 step floorplan  make check-floorplan
 step handshake  make handshake-equivalence
 step handshake_function make signoff-function-handshake
+step grade_function make signoff-function-1200
+step clock_probe make bench-clock-probe
 step place_1_2     make r12-place
 step early_1_2     make signoff-early-1-2
 step floorplan_1_2 make check-floorplan-1-2

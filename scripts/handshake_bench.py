@@ -23,6 +23,7 @@ def parse_args():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--expect-fail", action="store_true", help="every run must fail")
+    parser.add_argument("--expect-text", help="with --expect-fail, the text that each run's first failure must hold")
     return parser.parse_args()
 
 
@@ -114,7 +115,7 @@ def main():
         if first:
             print(f"             first failure: {first}")
         expected = "fail" if args.expect_fail else "pass"
-        if state != expected:
+        if state != expected or (args.expect_fail and args.expect_text and args.expect_text not in first):
             wrong += 1
             print(f"             {log_path}")
     total = sum(result[3] for result in results)

@@ -260,9 +260,9 @@ step eco_r13_strip      python3 scripts/strip_nets.py --eco --def "$eco_1200/cib
 step eco_r13_hold_buffers python3 scripts/hold_buffers.py "$eco_1200/cibch_tx_eco.v" --max "$hold_buffers_max"
 step eco_r13_west_arm   make layout-regions REGION_LAYOUT="$eco_1200/cibch_tx_eco.odb" REGION_DIR=build/regions/eco_1200
 
-# The grade's sign-off bench runs at 0.833 ns, where the locked testbench's own clock runs at
-# 0.834 ns (signoff/pending); its twelve runs at 0.834 ns stand beside it.
-step r13_bench_0834     make grade-bench
+# the testbench's clock at periods off the 2 ps grid, and its old generator, which must fail
+step r13_fabric_seeds   make grade-seeds
+step bench_clock_probe  make bench-clock-probe
 
 drain
 if [[ $release_1_0 == 1 ]]; then

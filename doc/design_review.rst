@@ -30,7 +30,8 @@ Release 1.3, the 1.2 GHz speed grade of the release 1.1 function, was reviewed b
 plan's path classes, port shares, port-skew bar and drop through at 833 ps, with a few facts from
 the run records and the register file Liberty. R1.3-1 to R1.3-5 came from that reading. The
 plan's count of M6 tracks at the cut into the east arm (some 2,400) was corrected by measurement
-to 1,338 over the arm's height (run E).
+to 1,338 over the arm's height (run E). R1.3.1-1 was found when the grade's sign-off bench
+failed three runs at 0.833 ns in run V4, and the testbench's own clock was traced.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +390,22 @@ to 1,338 over the arm's height (run E).
        837 eastward nets, 490 M6 segments cross it (37%), and the row register's class keeps
        +174.9 ps (run E, ``make east-cut``)
      - fixed in the plan, no layer rule needed
+   * - R1.3.1-1
+     - ``test=fabric_reset`` with seed 5 at ``+period_ns=0.833`` ends with "BENCH FAIL at
+       412.831 ns: pl_ready 0, expected 1 (hold 0)". The testbench builds each ``clk`` half
+       period from delays rounded to 1 ps, so its clock runs at 0.834 ns while its edge count
+       assumes 0.833 ns, and after about 400 ns a HOLD change just before an edge is counted
+       after it. ``test=first_access`` seed 6 and ``test=ahb`` seed 7 fail the same way, and
+       gate-level simulation, coverage and mutants fail with them.
+     - serious (testbench; the grade cannot be signed off)
+     - Every ``clk`` edge is placed from the clock's origin and rounded once to the nearest
+       1 ps step, the edge count takes half a step, and a check ends a run with BENCH FAIL when
+       an edge lies more than 0.5 ps from the time the edge count gives it.
+     - the twelve runs, gate-level simulation, coverage and mutants pass at 0.833 ns, sixteen
+       seeds of ``test=fabric_reset`` pass at 0.833 and 1.001 ns, every result at 1.0 ns and
+       the locked pairs is unchanged, and ``make bench-clock-probe`` fails the old generator
+       (run T1)
+     - fixed in the testbench
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737
 information bits), line depths against delays with no read and write collision, the 256-row

@@ -447,3 +447,15 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,403 (1.2), 4,507 (1.3)
      - release_1_3.rst
+   * - T1 testbench clock, the function checks on the old and the new bench
+     - 5d06f5d, f0ae978
+     - bench, coverage, mutants and gate-level simulation of ``cibch_tx_1_2`` and
+       ``cibch_tx_1200``; the three grade runs that failed pass at 0.833 ns, nothing changes
+       at 1.0 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - testbench_clock.rst

@@ -1255,10 +1255,17 @@ implementation on the frozen base outline, and ``cibch_tx_eco_1200`` is the fram
 on its routed database. Releases 1.1 and 1.2 stay at 1.0 GHz as the sections above give them.
 
 The testbench is that of release 1.1 and holds payload to row at exactly 4 cycles. Its sign-off
-runs take ``clk`` at 0.833 ns, and the two handshake sweeps step through their own clock pairs
-as in release 1.1. ``clk`` at 0.833 ns against ``hclk`` at 2.5 ns is a ratio of 3.0, inside the
-ratios that release 1.1 covers, so only the handshake's lower bound on ``clk`` moves, to
-0.833 ns (section Access lengths and reset waits).
+runs take ``clk`` at 0.833 ns, and the two handshake sweeps step through every clock pair of
+release 1.1 and then ``clk`` at 0.833 ns against ``hclk`` at 2.5 and 10 ns
+(``tests/cases/clock_pairs_1200.txt``). ``clk`` at 0.833 ns against ``hclk`` at 2.5 ns is a
+ratio of 3.0, inside the ratios that release 1.1 covers, so only the handshake's lower bound on
+``clk`` moves, to 0.833 ns (section Access lengths and reset waits).
+
+Since release 1.3.1 the testbench places every ``clk`` edge at its origin plus a whole number
+of half periods, rounded once to its 1 ps time step, so that no period drifts off the edge
+count, and a run fails when an edge lies more than 0.5 ps from its counted time. The earlier
+testbench rounded each half period on its own, and its clock ran at 0.834 ns when given
+0.833 ns (review finding R1.3.1-1).
 
 Clocks and ports
 ----------------

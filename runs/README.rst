@@ -459,3 +459,14 @@ Area is standard-cell area without macros, taps or fill.
      - n/a
      - n/a
      - testbench_clock.rst
+   * - H4 sign-off of both grade revisions with --record, on the new testbench clock
+     - 9152026
+     - SIGNOFF PASS for ``cibch_tx_1200`` (28 passed) and ``cibch_tx_eco_1200`` (29 passed),
+       with ``signoff/pending`` empty
+     - +39.1 (both)
+     - 0
+     - +2.4 (both)
+     - 770 nets rerouted (framer growth)
+     - 0
+     - 4,507
+     - testbench_clock.rst

@@ -24,7 +24,7 @@ cibch_tx_1200,bench_parity_loop_rows,4
 cibch_tx_1200,bench_parity_loop_rows_checked,2192
 cibch_tx_1200,bench_payload_bits_per_cycle,706
 cibch_tx_1200,bench_payload_to_row_cycles,4
-cibch_tx_1200,bench_workload_end_ns,1819
+cibch_tx_1200,bench_workload_end_ns,1816
 cibch_tx_1200,bench_workload_start_ns,150
 cibch_tx_1200,cell_area_um2,4506.97
 cibch_tx_1200,core_area_um2,22480.1
@@ -34,7 +34,7 @@ cibch_tx_1200,exceptions,14
 cibch_tx_1200,hold_slack_ns,0.002391
 cibch_tx_1200,max_delays_ns,0.833
 cibch_tx_1200,period_ns,0.833
-cibch_tx_1200,power_mw,192.49
+cibch_tx_1200,power_mw,192.645
 cibch_tx_1200,setup_slack_ns,0.039091
 cibch_tx_1200,synth_cells,21357
 cibch_tx_1200,timed_endpoints,29094
@@ -85,7 +85,7 @@ cibch_tx_eco_1200,bench_parity_loop_rows,4
 cibch_tx_eco_1200,bench_parity_loop_rows_checked,2192
 cibch_tx_eco_1200,bench_payload_bits_per_cycle,706
 cibch_tx_eco_1200,bench_payload_to_row_cycles,4
-cibch_tx_eco_1200,bench_workload_end_ns,1819
+cibch_tx_eco_1200,bench_workload_end_ns,1816
 cibch_tx_eco_1200,bench_workload_start_ns,150
 cibch_tx_eco_1200,cell_area_um2,4506.97
 cibch_tx_eco_1200,core_area_um2,22480.1
@@ -96,7 +96,7 @@ cibch_tx_eco_1200,exceptions,14
 cibch_tx_eco_1200,hold_slack_ns,0.002391
 cibch_tx_eco_1200,max_delays_ns,0.833
 cibch_tx_eco_1200,period_ns,0.833
-cibch_tx_eco_1200,power_mw,192.499
+cibch_tx_eco_1200,power_mw,192.654
 cibch_tx_eco_1200,setup_slack_ns,0.039091
 cibch_tx_eco_1200,synth_cells,21357
 cibch_tx_eco_1200,timed_endpoints,29094

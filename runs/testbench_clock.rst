@@ -118,6 +118,20 @@ sign-off bench keeps the locked pairs. The new pairs report, in the sign-off bui
 The grade's twelve runs took 7.0 s of simulation in the sign-off build, against the 40 s that
 the design description allows.
 
+Sign-off of the grade (H4)
+--------------------------
+
+With the pending list empty, both grade configurations were signed off with ``--record`` on
+the grade's build of run E at commit 9152026::
+
+    SIGNOFF PASS cibch_tx_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cibch_tx_eco_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure of ``runs/signoff.csv`` equals run H3's but two. The workload now ends at 1,816 ns
+in place of 1,819 ns, because its clock runs at 0.833 ns and no longer at 0.834 ns, and the
+power estimated from its activity rises with the shorter run from 192.49 to 192.65 mW (base)
+and from 192.50 to 192.65 mW (framer growth).
+
 The check seen to fail
 ----------------------
 

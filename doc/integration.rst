@@ -100,7 +100,7 @@ the routing are new, so the timing models and the power differ.
      - 336.4
      - 290.2
      - 179.1
-     - 149.9
+     - 149.8
    * - ``pl_valid`` setup before ``clk``
      - 246.0
      - 239.2
@@ -118,19 +118,20 @@ the routing are new, so the timing models and the power differ.
      - 391.1
    * - ``hrdata`` clock to output
      - 772.8
-     - 800.5
+     - 690.3
      - 385.2
-     - 423.8
+     - 326.1
 
-Each figure is the largest entry of the pin group's tables over input slew and output load, so
-it bounds the arc at every operating point of the tables. The models are those that run V3
-built, and release 1.1's equal those of run V2. The payload inputs now need up to 35 ps
-more setup at the block's clock port and hold for 46 ps less, because the block holds about one
-delay cell per payload bit where release 1.1 held one to four buffers, and its mean clock
-arrival is 20 ps earlier at FF (156.7 ps against 176.5 ps at sign-off). The payload budget of
-350 ps outside the block is met in both releases. The base's power at TT on the workload is
-160.1 mW (161.5 mW in release 1.1), of which the register files take 133.3 mW in both. The
-framer-growth revision of release 1.2 has the same cells and power as its base.
+Each figure is the largest entry of the pin group's delay or constraint tables over input slew
+and output load, so it bounds the arc at every operating point of the tables. The models are
+those that run V3 built, and release 1.1's equal those of run V2. Release 1.1's figures were
+read before ``scripts/model_figures.py`` existed and were not read again. The payload inputs now
+need up to 35 ps more setup at the block's clock port and hold for 46 ps less, because the block
+holds about one delay cell per payload bit where release 1.1 held one to four buffers, and its
+mean clock arrival is 20 ps earlier at FF (156.7 ps against 176.5 ps at sign-off). The payload
+budget of 350 ps outside the block is met in both releases. The base's power at TT on the
+workload is 160.1 mW (161.5 mW in release 1.1), of which the register files take 133.3 mW in
+both. The framer-growth revision of release 1.2 has the same cells and power as its base.
 
 Release 1.3
 ===========
@@ -192,18 +193,24 @@ and shift at 10 ns.
      - 326.1
      - 345.6
 
-The figures are the largest entries of each pin group's tables, read by ``scripts/model_figures.py``
-from the views of release 1.2 and of the grade built on the same day. The ``hrdata`` figures of
-release 1.2 given in section Release 1.2 (800.5 and 423.8 ps) could not be found again in these
-views, which give 690.3 and 326.1 ps. ``pl_valid`` needs 137 ps less setup at SS than in release
-1.2, because its path into the sequencer was repaired to 833 ps.
+The figures are the largest entries of each pin group's delay and constraint tables, read by
+``scripts/model_figures.py`` from the views that run V5 builds. The ``hrdata`` figures first given
+for release 1.2 (800.5 and 423.8 ps) were read from views equal to these, since the view scripts
+of that time write them again byte for byte from the release 1.2 base. They are the largest
+entries of the output transition tables (``hrdata[9]`` rising at 92.16 fF), not of the delay
+tables. ``pl_valid`` needs 137 ps less setup at SS than in release 1.2, because its path into the
+sequencer was repaired to 833 ps.
 
-The grade's power at TT on the workload at 1.2 GHz is 192.5 mW (run H3), against 160.1 mW for
-release 1.2 at 1.0 GHz. Of it the register files take 159.5 mW (98.9 mW from their Liberty views
+The grade's power at TT on the workload at 1.2 GHz is 192.6 mW (run V5), against 160.1 mW for
+release 1.2 at 1.0 GHz. Of it the register files take 159.6 mW (99.0 mW from their Liberty views
 and 60.6 mW that the limits add at 4.2 and 3.0 mW per file), the clock network 5.0 mW, the
 registers 14.9 mW, the other logic 12.9 mW and the hold buffers 0.3 mW. The framer-growth
-revision has the same cells and power. The drop takes the grade's register file power and
+revision has the same cells and 192.7 mW. The drop takes the grade's register file power and
 leaves less to the level above (section Power).
+
+Release 1.3.1 changes the testbench alone. Its layouts, views and timing models equal those of
+release 1.3. The workload now runs at 0.833 ns, where the earlier testbench ran it at 0.834 ns,
+so the power estimated from its activity rose by 0.16 mW and the drop by 0.1 mV.
 
 Views
 =====
@@ -364,7 +371,7 @@ The framer-growth revision has the same drop, because it moves no cell and keeps
 east of the notch corner. Its straps west of the corner end at the new notch edge.
 
 Release 1.3 draws more current, with the register files at 4.2 and 3.0 mW and the logic at
-1.2 GHz, on the same grid. Run H3 measured:
+1.2 GHz, on the same grid. Run V5 measured:
 
 .. list-table::
    :header-rows: 1
@@ -375,13 +382,13 @@ Release 1.3 draws more current, with the register files at 4.2 and 3.0 mW and th
      - Limit
      - Left for the level above
    * - VDD
-     - 2.90% (20.3 mV)
+     - 2.91% (20.4 mV)
      - 3% (21 mV)
-     - 0.10% (0.7 mV)
+     - 0.09% (0.6 mV)
    * - VSS
-     - 2.10% (14.7 mV)
+     - 2.11% (14.7 mV)
      - 3% (21 mV)
-     - 0.90% (6.3 mV)
+     - 0.89% (6.3 mV)
 
 The worst VDD point is the root buffer of the ``clk`` tree under the north edge. A chip that takes
 release 1.3 must feed the block's VDD straps with almost no drop of its own, or share the limit
@@ -411,6 +418,6 @@ Restrictions
   payload pins only through the open M5 columns under them, and places and routes nothing else
   above y = 45.900 um. In the framer-growth revision the same holds from y = 59.130 um.
 * The chip's static drop limit is shared between the levels. The level above may add at most
-  the share in the tables above, 0.7 mV on VDD with release 1.3.
+  the share in the tables above, 0.6 mV on VDD with release 1.3.
 * Each of the two instances needs its own clock trees from the chip, balanced to the block's
   clock latency in the timing models of the corner being timed.

@@ -470,3 +470,13 @@ Area is standard-cell area without macros, taps or fill.
      - 0
      - 4,507
      - testbench_clock.rst
+   * - V5 release 1.3.1, make signoff RELEASE=1 on a clean clone, releases 1.2 and 1.3
+     - 9c56d52
+     - SIGNOFF PASS with the release bars for both 1.2 and both 1.3 revisions; 64 of 64 steps
+     - +69.8 (1.2 base), +55.5 (1.2 framer growth), +39.1 (1.3 base and framer growth)
+     - 0
+     - +2.5, +2.7 (1.2), +2.4 (1.3)
+     - 729 and 770 nets rerouted by the framer growths, as in V4 (equal layouts)
+     - 0
+     - 4,403 (1.2), 4,507 (1.3)
+     - release_1_3_1.rst

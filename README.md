@@ -10,27 +10,25 @@ port on its own clock. The block is L-shaped, with the framer in a south-west no
 
 ![routed release 1.3 base at 1.2 GHz, register files in green, the framer's notch at the lower left](runs/layout_1200.png)
 
-**Release 1.3.** Release 1.3 adds a speed grade of the release 1.1 function with `clk` at 833 ps
-(1.2 GHz) on the frozen base outline, and the framer-growth ECO on its routed base. The grade is
-synthesized and laid out at 833 ps with the release 1.2 flow, its hold margins derived again
-from both release 1.2 layouts, `scan_en`'s setup paths left out of the flow and a buffer kept at
-every input port. `make signoff RELEASE=1` on a clean clone of commit `08e998b` (run V4 in
-`runs/`) gave SIGNOFF PASS with the release bars for both release 1.2 configurations, and every
-own check of the four revisions of releases 1.2 and 1.3 passed (`runs/release_1_3.rst`). The two
-grade configurations are **not signed off**. They pass every sign-off check at 833 ps but the
-function checks at the grade's clock: the locked testbench counts `clk` edges at 0.833 ns while
-its own clock runs at 0.834 ns, so three of its twelve runs fail, and gate-level simulation,
-coverage and mutants cannot run (`signoff/pending`). The twelve runs pass at 0.834 ns (`make
-grade-bench`). Release 1.1's configurations, superseded by release 1.2, left the release run and
-run with `SIGNOFF_1_1=1`. The commits after `08e998b` change documents, run records, the tools
-list and the `views` target, which `make signoff` does not call. The figures below come from
-run V4, and release 1.2's equal those of run V3.
+**Release 1.3.1.** Release 1.3 added a speed grade of the release 1.1 function with `clk` at
+833 ps (1.2 GHz) on the frozen base outline, and the framer-growth ECO on its routed base.
+Release 1.3.1 corrects the testbench's clock, which ran at 0.834 ns when given 0.833 ns: every
+`clk` edge is now placed from the clock's origin, and a run fails when an edge lies more than
+0.5 ps from where the edge count puts it (review row R1.3.1-1, run T1 in
+`runs/testbench_clock.rst`). The grade's sweeps also run `clk` at 0.833 ns against `hclk` at 2.5
+and 10 ns. `make signoff RELEASE=1` on a clean clone of commit `9c56d52` (run V5 in `runs/`,
+`runs/release_1_3_1.rst`) gave SIGNOFF PASS with the release bars for `cibch_tx_1_2`,
+`cibch_tx_eco_1_2`, `cibch_tx_1200` and `cibch_tx_eco_1200`, and every own check of the four
+revisions passed, so **the 1.2 GHz grade is signed off**. The RTL, the grade's flow, its
+constraints and its layouts are those of release 1.3. Release 1.1's configurations, superseded by
+release 1.2, left the release run and run with `SIGNOFF_1_1=1`. The commits after `9c56d52`
+change documents and run records only. The figures below come from run V5.
 
 | Target | Specification | 1.2 base | 1.2 framer growth | 1.3 base | 1.3 framer growth |
 |---|---|---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C; the grade 1.2 GHz | setup slack +69.8 ps (func, SS, extracted, 5% OCV) | +55.5 ps | +39.1 ps at 833 ps | +39.1 ps |
 | Fabric clock | 400 MHz, asynchronous | +707.5 ps on `hclk` paths, +708.8 ps in the bound between the clocks | same | +738.5 ps on `hclk` paths, +529.6 ps in the bound between the clocks (833 ps) | same |
-| Register handshake | correct for any clock ratio | `clk` 1 to 10 ns against `hclk` 2.5 to 10 ns, swept at eight pairs with late synchronizers | same | range down to 0.833 ns; sign-off bench at 0.833 ns: 9 of 12 runs pass, 12 of 12 at 0.834 ns | same |
+| Register handshake | correct for any clock ratio | `clk` 1 to 10 ns against `hclk` 2.5 to 10 ns, swept at eight pairs with late synchronizers | same | range down to 0.833 ns; sign-off bench at 0.833 ns, sweeps at the eight pairs and `clk` 0.833 ns against `hclk` 2.5 and 10 ns | same |
 | Scan shift | 100 MHz, 12 chains | +708.8 ps; 69 fabric flops, core chains of 561 or 562 | same | +529.6 ps; 69 fabric flops, core chains of 561 or 562 | same |
 | Hold | 8 ps uncertainty | +2.5 ps worst, both modes, FF | +2.7 ps | +2.4 ps | +2.4 ps |
 | Throughput | 706 payload bits per cycle | 706 (workload run) | 706 | 706 | 706 |
@@ -44,9 +42,9 @@ run V4, and release 1.2's equal those of run V3.
 | Port registers | within the larger of 5% of the period and 30 ps of the mean | 10.5 ps (bar 50) | 10.3 ps | 29.9 ps (bar 41.7) | 29.9 ps |
 | `pl_valid` paths | no hold delay into the sequencer | none, worst +93.1 ps | none, +90.1 ps | none into the sequencer (one delay cell on the valid chain's branch), worst +46.3 ps | none, +51.1 ps |
 | Framer ECO | at most 15% of cells moved or resized, macros unmoved | | 0 cells added, moved or resized; 729 nets rerouted | | 0 cells added, moved or resized; 770 nets rerouted |
-| Static IR drop | 3% per rail | 2.21% | 2.21% | 2.90% (VDD), with the grade's register file power | 2.90% |
+| Static IR drop | 3% per rail | 2.21% | 2.21% | 2.91% (VDD), with the grade's register file power | 2.91% |
 | DRC, LVS, routing | clean | 0 router and DRC violations, LVS clean | same | same | same |
-| Power | below 161.5 mW in release 1.2; reported at 1.2 GHz | 160.1 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 160.1 mW | 192.5 mW at 1.2 GHz, 159.5 mW of it in the register files (estimate) | 192.5 mW |
+| Power | below 161.5 mW in release 1.2; reported at 1.2 GHz | 160.1 mW at TT on the workload, 133.3 mW of it in the register files (estimate) | 160.1 mW | 192.6 mW at 1.2 GHz, 159.6 mW of it in the register files (estimate) | 192.7 mW |
 
 ## Status
 
@@ -113,23 +111,27 @@ Closed:
   endpoints by path class on any stage's database, and `make east-cut` counts the M4 and M6
   tracks at the cut into the east arm against the nets that cross it.
 
-Open, in `signoff/pending`, for both grade configurations (`cibch_tx_1200`, `cibch_tx_eco_1200`):
-- bench: `test=fabric_reset` seed 5, `test=first_access` seed 6 and `test=ahb` seed 7 fail at
-  0.833 ns with "pl_ready 0, expected 1 (hold 0)". The locked testbench builds each `clk` half
-  period to its 1 ps time step, so its clock runs at 0.834 ns while it counts edges at 0.833 ns,
-  and after about 400 ns it expects the old `pl_ready` one edge too long. The RTL changes
-  `pl_ready` at the third edge after a HOLD change, as specified. All twelve runs pass at
-  0.834 ns (`make grade-bench`, run V4) and at 1.0 ns.
-- gatesim: the same three runs on both netlists, for the same cause.
-- coverage and mutants: cannot run while those runs fail. The same RTL and testbench reach
-  them at 1.0 ns in `cibch_tx_1_2`, which is signed off.
+- Release 1.3.1, the testbench's clock at any period (review row R1.3.1-1): the release 1.1
+  testbench (`eco/handshake/bench.patch`) places every `clk` edge from the clock's origin and
+  fails a run whose edge lies more than 0.5 ps from its counted time; the old generator,
+  restored on a copy by `tests/old_clock_generator.patch`, fails that check (`make
+  bench-clock-probe`). Every result at 1.0 ns and at the locked clock pairs is unchanged (the
+  twelve runs, the sweeps, 29 of 30 and 19 of 20 mutants, 28 of 34 of the handshake logic, and
+  the sweeps failing on the release 1.0 RTL), and at 0.833 ns the grade's twelve runs,
+  gate-level simulation, coverage (100% of lines and branches) and mutants (29 of 30, 19 of
+  20) pass, and sixteen seeds of `test=fabric_reset` pass at 0.833 and 1.001 ns (`make
+  grade-seeds`, run T1). The grade's sweeps read `tests/cases/clock_pairs_1200.txt`, every
+  locked pair and `clk` 0.833 ns against `hclk` 2.5 and 10 ns. The loop margin of the flop
+  lines is stated once, counted from the accept and row edges that the latency check reads (one
+  cycle at three stages), and the integration notes give release 1.2's `hrdata` clock to output
+  from the delay tables (690.3 and 326.1 ps), where the first figures had been read from its
+  output transition tables.
 
-The grade is therefore not signed off. A fix needs the locked testbench to count edges from the
-clock it generates, or a finer time step.
+Open: nothing. `signoff/pending` is empty.
 
 Known weaknesses:
-- The grade's VDD drop is 2.90% (20.3 mV at the `clk` tree's root buffer under the north edge),
-  which leaves 0.7 mV of the 21 mV to the level above. The grid was kept, since the drop meets
+- The grade's VDD drop is 2.91% (20.4 mV at the `clk` tree's root buffer under the north edge),
+  which leaves 0.6 mV of the 21 mV to the level above. The grid was kept, since the drop meets
   the limit.
 - The grade's hold slack is +2.4 ps on an AHB-Lite input (`hwdata[8]`), whose margin of 3 ps
   rests on a gap of 3.0 ps between the flow and sign-off in run G1 (2.9 ps on the grade's own
@@ -142,14 +144,15 @@ Known weaknesses:
   was made.
 - The grade's worst setup path runs through the 32-bit count of rows sent in the core control
   (+39.1 ps), a class that the plan does not name.
-- The grade's sign-off bench holds the two handshake sweeps at their own clock pairs (1.0 to
-  10 ns), so the handshake at 0.833 ns against 2.5 ns is checked only by the other runs at the
-  grade's clock and by the specification's bounds.
-- The specification's parity loop section gives the three-stage flop-line loop one cycle to
-  spare, counted from the entry's write to its read, while the plan and the latency check's
-  margin (loop rows less payload-to-row cycles) give none. No stage is added either way.
-- The `hrdata` figures of release 1.2's timing models in the integration notes (800.5 and
-  423.8 ps) could not be found again in the rebuilt views, which give 690.3 and 326.1 ps.
+- The testbench's clock check bounds `clk` alone. The `hclk` generator still rounds each half
+  period on its own, which is exact at every `hclk` period that the runs use (2.5 and 10 ns).
+  The port trace comparison of the old and new clock (run T1) was made in one simulator only.
+- The plan counted the flop-line loop with no cycle to spare at three stages, and the latency
+  check printed a margin of 0 until release 1.3.1, because it took the entry's write one edge
+  after the row register. The RTL writes both at the same edge, so the margin is one cycle.
+- Release 1.1's `hrdata` figures in the integration notes (772.8 and 385.2 ps) were read before
+  the script that now reads the models, like release 1.2's first figures, and were not read
+  again, so they may come from the output transition tables too.
 - Release 1.0 (both revisions) carries review finding R1.1-2 at the specified clocks: a one-edge
   core reset just after the address phase of an ERRINJ write, with the core's return
   synchronizer resolving a cycle before its request synchronizer, lets the core carry out the
@@ -163,8 +166,8 @@ Known weaknesses:
   a reason given in `scripts/handshake_mutants.py` (for example the request term of the core
   flag return, which the fabric's own drop of the request makes redundant). That rests on
   reasoning, not on a proof.
-- The sweeps check the specified bounds at eight clock pairs, each with one seed of the late
-  synchronizer model, and several pairs reach their bound exactly (least margin 0 cycles). In
+- The sweeps check the specified bounds at eight clock pairs (ten in the grade), each with one
+  seed of the late synchronizer model, and several pairs reach their bound exactly (least margin 0 cycles). In
   the case of a core reset that finds the acknowledge high the testbench cannot see the
   acknowledge, so it applies the longer bound whenever the last OKAY access's acknowledge may
   still be high.
@@ -226,8 +229,9 @@ command (lock, design, bench, coverage, mutants), synthesis, the layout flow thr
 the scan shift, four-state and latency checks, the equivalence proof of the placed netlist, the
 early sign-off on the placed design, the floorplan check, the synthesis and equivalence proof
 of the patched RTL of release 1.1 and the function checks of its sign-off configuration, the
-release 1.2 flow through placement with its early sign-off, floorplan check and equivalence
-proof, the same for the 1.2 GHz grade, and ends with a count of passed and failed steps. `make place` builds the placed design alone, and
+function checks of the grade's sign-off configuration at 0.833 ns, the testbench's clock
+probe, the release 1.2 flow through placement with its early sign-off, floorplan check and
+equivalence proof, the same for the 1.2 GHz grade, and ends with a count of passed and failed steps. `make place` builds the placed design alone, and
 `make picture` draws it. `make handshake-bench`, `make handshake-sweep-10` and
 `make handshake-mutants` run the release 1.1 testbench runs, the sweeps on the 1.0 RTL and the
 mutants of the new logic, and `make new-logic-paths` reports the worst paths through the
@@ -256,8 +260,10 @@ setup endpoints below `CLASS_SLACK_MAX` by path class at SS, on placement estima
 routes or a SPEF, with the worst path of each split into cell and wire delay. `make east-cut
 EAST_CUT_DEF=<def>` counts the M4 and M6 tracks at a vertical cut of a routed layout, those
 that the grid and the macros take, the nets that cross it and the routed segments. `make
-grade-bench` runs the grade's twelve sign-off bench runs at 0.834 ns, and `make hold-report-1200`
-measures both grade revisions as `hold-report-1-2` does the release 1.2 ones.
+grade-seeds` runs sixteen seeds of `test=fabric_reset` at 0.833 and 1.001 ns, `make
+bench-clock-probe` restores the old clock generator on a copy of the testbench and must see it
+fail the clock edge check, and `make hold-report-1200` measures both grade revisions as
+`hold-report-1-2` does the release 1.2 ones.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the release 1.0 base to GDS
 and its framer growth (the floorplan checks compare with them), the patched RTL's synthesis, the
@@ -266,11 +272,11 @@ hand-off views of the revisions that it signs off. It then runs the sign-off con
 releases 1.2 and 1.3, at most three side by side, and every own check of those four revisions:
 scan shift, four-state start-up at the shortest power-up reset, SLVT share, floorplan against
 its targets and the release 1.0 layout, strip and notch wiring, at most 1,866 hold buffers, the
-west arm's density and the paths from `pl_valid`, with the latency at 1.0 and 0.833 ns and the
-grade's bench runs at 0.834 ns. It ends with the path classes, east cut, timing model figures
+west arm's density and the paths from `pl_valid`, with the latency at 1.0 and 0.833 ns, the sixteen seeds
+and the clock probe. It ends with the path classes, east cut, timing model figures
 and hold reports of the release record. Release 1.1's configurations, handshake ECO and own
-checks run only with `SIGNOFF_1_1=1`, and release 1.0's with `SIGNOFF_1_0=1`. Run V4 took
-45 minutes. `make signoff RELEASE=1` applies the release bars, and `SIGNOFF_ARGS=--record`
+checks run only with `SIGNOFF_1_1=1`, and release 1.0's with `SIGNOFF_1_0=1`. Run V5 took
+41 minutes. `make signoff RELEASE=1` applies the release bars, and `SIGNOFF_ARGS=--record`
 writes `runs/signoff.csv`.
 
 Results go to `build/`, which may be a link to a cache folder.

@@ -117,15 +117,17 @@ the routing are new, so the timing models and the power differ.
      - 416.8
      - 391.1
    * - ``hrdata`` clock to output
-     - 772.8
+     - 622.0
      - 690.3
-     - 385.2
+     - 285.6
      - 326.1
 
 Each figure is the largest entry of the pin group's delay or constraint tables over input slew
 and output load, so it bounds the arc at every operating point of the tables. The models are
-those that run V3 built, and release 1.1's equal those of run V2. Release 1.1's figures were
-read before ``scripts/model_figures.py`` existed and were not read again. The payload inputs now
+those that run V3 built, and release 1.1's equal those of run V2. Release 1.1's ``hrdata``
+figures were read again from its base views, built by ``make views-handshake`` on the clone of
+run V5 after that run, which give every other figure of the column unchanged. The first
+figures, 772.8 and 385.2 ps, were output transition entries as well. The payload inputs now
 need up to 35 ps more setup at the block's clock port and hold for 46 ps less, because the block
 holds about one delay cell per payload bit where release 1.1 held one to four buffers, and its
 mean clock arrival is 20 ps earlier at FF (156.7 ps against 176.5 ps at sign-off). The payload

@@ -181,9 +181,15 @@ of commit 7e15041, which added those figures, write the release 1.2 views again 
 so the views were the same and the figures were read from the wrong table. The integration
 notes now give 690.3 and 326.1 ps.
 
+Release 1.1's figures in the same table (772.8 and 385.2 ps) were checked after the run, with
+``make views-handshake`` on the run's clone, which built release 1.1's base from the run's
+release 1.0 base and wrote its views in 1 minute 51 s. Its models give ``hrdata`` 622.0 ps at
+SS and 285.6 ps at FF from the delay tables, and 772.8 and 385.2 ps as the largest
+``rise_transition`` entries, so those were misread the same way. Every other figure of the
+release 1.1 column is reproduced exactly, and the notes now give 622.0 and 285.6 ps.
+
 Not run or not covered
 ----------------------
 
 Release 1.1's and 1.0's configurations were not in the run (``SIGNOFF_1_1=1`` and
-``SIGNOFF_1_0=1`` add them), and release 1.1's ``hrdata`` figures in the integration notes were
-not read again. The grade's drop leaves 0.6 mV of the 21 mV to the level above.
+``SIGNOFF_1_0=1`` add them). The grade's drop leaves 0.6 mV of the 21 mV to the level above.

@@ -125,7 +125,8 @@ Closed:
   lines is stated once, counted from the accept and row edges that the latency check reads (one
   cycle at three stages), and the integration notes give release 1.2's `hrdata` clock to output
   from the delay tables (690.3 and 326.1 ps), where the first figures had been read from its
-  output transition tables.
+  output transition tables, and release 1.1's, read again from its rebuilt views, as 622.0 and
+  285.6 ps.
 
 Open: nothing. `signoff/pending` is empty.
 
@@ -150,9 +151,6 @@ Known weaknesses:
 - The plan counted the flop-line loop with no cycle to spare at three stages, and the latency
   check printed a margin of 0 until release 1.3.1, because it took the entry's write one edge
   after the row register. The RTL writes both at the same edge, so the margin is one cycle.
-- Release 1.1's `hrdata` figures in the integration notes (772.8 and 385.2 ps) were read before
-  the script that now reads the models, like release 1.2's first figures, and were not read
-  again, so they may come from the output transition tables too.
 - Release 1.0 (both revisions) carries review finding R1.1-2 at the specified clocks: a one-edge
   core reset just after the address phase of an ERRINJ write, with the core's return
   synchronizer resolving a cycle before its request synchronizer, lets the core carry out the

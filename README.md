@@ -110,7 +110,6 @@ Closed:
   revisions, and their views are built and compared. `make path-classes` counts failing
   endpoints by path class on any stage's database, and `make east-cut` counts the M4 and M6
   tracks at the cut into the east arm against the nets that cross it.
-
 - Release 1.3.1, the testbench's clock at any period (review row R1.3.1-1): the release 1.1
   testbench (`eco/handshake/bench.patch`) places every `clk` edge from the clock's origin and
   fails a run whose edge lies more than 0.5 ps from its counted time; the old generator,

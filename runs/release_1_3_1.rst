@@ -188,6 +188,10 @@ SS and 285.6 ps at FF from the delay tables, and 772.8 and 385.2 ps as the large
 ``rise_transition`` entries, so those were misread the same way. Every other figure of the
 release 1.1 column is reproduced exactly, and the notes now give 622.0 and 285.6 ps.
 
+The test command ran too, as ``.ci/run`` on a clean clone of commit a8d2278 with an empty
+``HOME``: 20 steps passed and none failed in 9 minutes 29 s, the grade's function checks at
+0.833 ns and the clock probe among them.
+
 Not run or not covered
 ----------------------
 

@@ -19,6 +19,8 @@ revisions of release 1.4, ``cibch_tx_1_4`` and ``cibch_tx_eco_1_4``. The metal-o
 waits for the next row that starts an interleaver period (section Error insertion in the
 metal-only revisions), and ``row_data`` is not loaded at the first edge of a core reset (section
 Row interface).
+The rectangular derivative ``cibch_tx_rect`` of release 1.5 behaves as the metal-only revisions,
+and what this document says of them holds for it (section Rectangular derivative).
 
 Ports
 =====
@@ -576,3 +578,60 @@ function. In scan shift ``scan_en`` is 1, both clocks run at 10 ns, and every fl
 0 to 10 hold 561 or 562 ``clk`` flops each. In release 1.1 chain 11 holds 69 and chain 10 holds
 566. The chains exist only after stitching, so the RTL
 ties ``scan_out`` to 0.
+
+Rectangular derivative
+======================
+
+``cibch_tx_rect`` is release 1.5, built for a chip in which the framer abuts the block's west edge
+and the symbol mapper lies across the die to the east. It behaves as ``cibch_tx_1_4_metal`` and
+``cibch_tx_eco_1_4_metal``, with the same ports, modes, clocks, port budgets, registers and
+function. Its outline and the places of its pins differ, and so can the length of its scan chains,
+which hold its own spare flops.
+
+The outline is a rectangle of 139.158 x 126.360 um, and the coordinates below are from its
+south-west corner. There is no framer-growth revision of it, so the outline and the pins stay as
+given. Each pin group stands on one edge, and the span runs from the first pin's centre to the
+last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 14 34
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pitch (um)
+     - Span (um)
+   * - ``pl_data``, ``pl_valid``, ``pl_ready``
+     - west
+     - M4
+     - 0.096
+     - y = 29.244 to 97.116
+   * - ``row_data``, ``row_valid``, ``row_period_start``
+     - east
+     - M4
+     - 0.096
+     - y = 26.268 to 100.092
+   * - AHB-Lite ports, ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - north
+     - M5
+     - 0.096
+     - x = 1.020 to 11.868
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 0.384
+     - x = 1.020 to 12.540
+
+The north and south groups skip the places where the supply straps' via stacks reach the edge, so
+their spans are longer than their pin count times the pitch. The pins stand in this order:
+
+* west, from south to north: ``pl_data[705]`` down to ``pl_data[353]``, ``pl_valid``,
+  ``pl_ready``, then ``pl_data[352]`` down to ``pl_data[0]``,
+* east, from south to north: ``row_data[767]`` down to ``row_data[384]``, ``row_valid``,
+  ``row_period_start``, then ``row_data[383]`` down to ``row_data[0]``,
+* north, from west to east: ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``hsel``, ``htrans``,
+  ``hwrite``, ``hsize``, ``haddr``, ``hready``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``,
+  each bus from bit 0 up,
+* south, from west to east: ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i from 0 to
+  11.

@@ -9,7 +9,9 @@ codeword is six 64-bit groups taken from earlier rows at staggered delays, so ev
 protected by two codewords. The block is built flat, as one level, in ASAP7. Its ports and
 registers are specified in the interface specification. Release 1.3 is a speed grade of the same
 function with ``clk`` at 1.2 GHz (section Speed grade at 1.2 GHz). Release 1.4 adds spare cells
-and changes two behaviours by metal alone (section Spare cells and metal-only ECO).
+and changes two behaviours by metal alone (section Spare cells and metal-only ECO). Release 1.5 is a
+rectangular derivative of the release 1.4 function for a second chip (section Rectangular
+derivative).
 
 Code
 ====
@@ -339,8 +341,8 @@ Three gates, whose flops have no reset, leave the reset out on purpose:
 * the ROWCOUNT snapshot, so that a core reset never overwrites a snapshot that the fabric is
   about to read.
 
-In the metal-only revisions of release 1.4 the row register's gate is closed while the core is in
-reset, so that ``row_data`` changes only with a row that is sent.
+In the metal-only revisions of release 1.4 and in release 1.5 the row register's gate is closed
+while the core is in reset, so that ``row_data`` changes only with a row that is sent.
 
 Crossings
 =========
@@ -628,8 +630,8 @@ codeword at the receiving end.
 A request that the core takes just before a fabric reset is carried out, although the reset
 cuts the bus transfer short and the read-back returns to 0.
 
-In the metal-only revisions of release 1.4 the insertion waits for the next row that starts an
-interleaver period (section Spare cells and metal-only ECO).
+In the metal-only revisions of release 1.4 and in release 1.5 the insertion waits for the next row
+that starts an interleaver period (section Spare cells and metal-only ECO).
 
 Modes and scan
 ==============
@@ -1717,6 +1719,344 @@ the outline and the layers M1, V5, M6, V6, M7, V7, M8, V8 and M9 of its base rev
 the rerouted nets to the nets that the change connects, and the cells added, removed, moved and
 resized to 0. Logic is checked against the patched RTL, and every target of the specification is
 met at 1.0 GHz with the hold and setup analysis of the base.
+
+Rectangular derivative
+======================
+
+A second chip places the block with the framer against its west edge and the symbol mapper across
+the die to the east. Its floor plan has no room for a notch and is short of area. Release 1.5 is a
+derivative for that chip, ``cibch_tx_rect``, which carries the function of the metal-only revisions
+of release 1.4 on a rectangle at 1.0 GHz. It is a new implementation, not an ECO. The L revisions of
+every earlier release stay as they are and still build, and the derivative has no framer-growth
+revision, because it has no notch.
+
+The function is release 1.1's handshake with the two changes of release 1.4, an error insertion that
+waits for the next period-start row and no row load at the first edge of a core reset (section Late
+changes). The RTL is a copy of the frozen RTL with the release 1.1 and release 1.4 patches applied.
+The derivative is laid out from that copy's own synthesis, the netlist that is also the reference of
+the metal-only revisions' equivalence check, and it is checked with the release 1.4 testbench,
+unchanged. Modes, clocks, port names and port budgets are those of release 1.1.
+
+The flow is release 1.2's: synthesis, the hold margins by endpoint class of section Hold margins,
+setup and hold repaired in separate calls, and no hold delay on the paths from ``pl_valid`` into the
+sequencer (section Hold repair). The payload inputs' hold margin is 8 ps, because without a
+framer-growth ECO it covers only the flow's difference from sign-off, at most 7.8 ps on a base
+(section Hold margins). Release 1.4's spare-cell stage follows global placement. What changes is
+the floorplan below, which a script derives by the rules of this section. The derivation first ran
+from the routed cell area of the release 1.4 spare-cell base (run V7). The outline was then fixed
+from the cells of the derivative's own routed trial (run P9).
+
+Outline by region density
+-------------------------
+
+The die is sized by the density of its regions, not by an average utilization. An average over the
+whole die counts the macro channels, whose open floor holds only the read registers, so the logic
+outside them would stand denser than the average shows. The
+floor outside the channels is therefore budgeted at 41.6% placed, the density at which the release
+1.0 payload pin band still routed. That band held 8.6 signal pins/um2 placed and reached 51.8% and
+10.8 pins/um2 after the global route's repairs, with two gcells still overflowing (run W0). The die
+area is (A_c - A_ch) / 0.416 + A_open + A_macro, the cells outside the channels at that density plus
+the channels' open floor and the register files with their halos. W/H is 1.1. It gives the band
+between the banks the most floor at which both banks still fit between the west column and the row
+band. H is snapped to the row grid and W to the site grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Figure
+     - Value
+   * - cells A_c, spares and taps included, fill left out (routed trial, run P9)
+     - 4,736.3 um2
+   * - cells in the channels A_ch (same layout)
+     - 458.0 um2
+   * - channels' open floor A_open
+     - 1,983 um2
+   * - register files with their halos A_macro
+     - 5,318 um2
+   * - die, W x H
+     - 139.158 x 126.360 um (W/H 1.101)
+   * - die area
+     - 17,584 um2
+   * - limit on the die area
+     - 17,800 um2
+   * - utilization, with 4,119.8 um2 of macros
+     - 50.4%
+
+The limit is the specification's only change for the derivative. The first derivation, from the
+release 1.4 base's 4,565.1 um2 and 297 um2 estimated for the channels, gave 138.942 x 126.360 um. A
+cell area above the budget is cut by repair rather than met with a larger die, and utilization is
+reported on the routed layout.
+
+Banks and the band between them
+-------------------------------
+
+Payload enters from the west, both parity lanes sit in a band between the two banks, and rows leave
+east. Data crosses the block in a straight line, and the parity's fan-back to each line crosses only
+that band. Lane 0's eight register files form the north bank along the north edge and lane 1's seven
+the south bank along the south edge. Each bank keeps the L's order, mirrored pairs, slot rule,
+channel widths and 1.5 um halos (section Banks and channels). Both banks stand between a west column
+15 um wide and the row band, so that no register file reaches the west or east edge and both edges
+are free for pins over their whole height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - Bank
+     - Channels, west to east
+     - Along x (um)
+     - Along y (um)
+   * - north, lane 0
+     - L0.1 + L0.2 15 um, L0.3 9 um, L0.4 9 um, L0.5 9 um
+     - 16.500 to 125.552
+     - 92.736 to 126.352
+   * - south, lane 1
+     - L1.2 + L1.3 15 um, L1.4 9 um, L1.5 9 um, L1.1 8.816 um
+     - 16.500 to 116.960
+     - 0 to 33.600
+
+The channel of L1.1 has one pin edge and starts at 8 um. The derivation widens it by 0.816 um (17 M5
+pitches), the least widening at which the 64x64 file beside it lies under a strap phase that leaves
+room for its two added straps (section Straps over the band).
+
+The row register and its port buffers keep a band of their own along the east edge, found from the
+row ports back through their drivers as in the L. The band runs over the die's full height, because
+both banks end west of it. Its width is the 335.0 um2 that its region held in the first routed
+trials (runs P3 and P4) at the block's planned density (A_c over the die less A_macro, 38.6%),
+rounded up to the site grid, which gives 6.912 um from x = 132.246 um.
+
+The band between the banks is 117.2 x 56.1 um, from the west column to the row band and between the
+banks' halos. It holds each lane's payload reduction and combiner, the old-group reductions and
+write registers, the flop lines L0.0 and L1.0, and the partial registers. The placer may spread that
+logic into the west column and the open floor at the east ends of the banks. The longest one-cycle
+wire, from the west end of the band through a combiner to the row register, is about 130 um,
+against about 240 um in the L.
+
+Pin edges
+---------
+
+Each interface has one edge. The interface specification, section Rectangular derivative, gives the
+span of each group and the order of its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 22 8 12 24
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Pitch (um)
+     - Length used
+   * - payload
+     - 708
+     - west, centred on the band
+     - M4
+     - 0.096
+     - 708 x 2 x 0.048 = 68.0 um
+   * - rows
+     - 770
+     - east, centred on the band
+     - M4
+     - 0.096
+     - 770 x 2 x 0.048 = 73.9 um
+   * - AHB-Lite, clocks, resets
+     - 90
+     - north, west of the north bank
+     - M5
+     - 0.096
+     - 90 x 2 x 0.048 = 8.6 um, and the places that the straps take
+   * - scan
+     - 25
+     - south, west of the south bank
+     - M5
+     - 0.384
+     - 25 x 8 x 0.048 = 9.6 um, and the places that the straps take
+
+The payload and row pins keep two M4 tracks each, as the L's row pins do. On the west edge lane 1's
+payload bits stand below ``pl_valid`` and ``pl_ready`` and lane 0's above them, and on the east edge
+lane 1's row bits stand below ``row_valid`` and ``row_period_start`` and lane 0's above, so that
+each lane's bits face its own bank. The north and south pins skip every place within 0.4 um of a
+strap's centre, where the rails' via stacks under the M9 straps reach the edge.
+
+The AHB-Lite, clock and reset pins stand west of the north bank, above the west column. East of the
+bank the row band leaves about 5 um of edge, which the 90 pins do not fit once they pass by the
+strap stacks, while the west end offers 12.5 um. The scan pins stand west of the south bank, at the
+west ends of the chains and as near the slave's flops as that edge allows. ``scan_en`` reaches
+every flop within 40% of the period counted from the mean clock arrival, and the slave's flops on
+the short ``hclk`` tree take it earliest. With the scan pins east of the south bank that path
+had 2.9 ps of slack at global route (run P2). The AHB-Lite slave, its synchronizers and the core
+control have no region, so the west column's density counts whatever part of them the placer puts
+beside these pins.
+
+West column, channels and regions
+---------------------------------
+
+The 706 payload pin registers and 706 E1 payload registers (514.7 um2), with the 706 inverters
+between them, form a placement region over the whole west column, 15 um wide and the die's height,
+found from the payload ports by query. They take 27.2% of its 1,895 um2 before their hold buffers,
+where the L's pin band was placed at 41.6% and reached 51.8% after repair (run W0). The column keeps
+the payload's port buffers out while it stands, so they stand beside it. The partial blockage of the
+L's pin band (section Pins and regions) is left out, because the column ends under the block.
+
+Each channel is a placement region of the read registers that the read data of the files facing it
+reach, with the selects between a pair's two files (128 registers in a two-line channel, 64 and 64
+selects in a paired line's channel, 64 in a single file's), so that the rest of each line's logic,
+its write register and its 64-to-31 reduction, stands at the bank's mouth. The regions of the column
+and the channels keep every other cell out, so they serve the global placement alone and are
+removed after it, and the tree and the hold cells may then stand there. The row register keeps its
+region to the end. Global placement holds each bin to the floor's budget of 41.6%
+(``PLACE_DENSITY``), and a partial blockage holds the band to the block's planned density of 38.6%.
+
+The flow reports the cell density and pin density of each region after placement and after the
+global route, with the global route's overflow. The west column, the band, the row band and each
+channel are held to the block's density after the global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 20 34
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Holds
+   * - ``west_column``
+     - 0 to 15.00
+     - 0 to 126.36
+     - payload pin and E1 registers
+   * - ``band``
+     - 15.00 to 132.25
+     - 35.10 to 91.24
+     - the lanes' logic
+   * - ``row_band``
+     - 132.25 to 139.16
+     - 0 to 126.36
+     - row register and port buffers
+   * - ``north_end``
+     - 127.05 to 132.25
+     - 91.24 to 126.36
+     - open floor east of the north bank
+   * - ``south_end``
+     - 118.46 to 132.25
+     - 0 to 35.10
+     - open floor east of the south bank
+   * - ``channel_north_01_02``
+     - 26.36 to 38.36
+     - 92.74 to 126.35
+     - read registers
+   * - ``channel_north_03``
+     - 58.14 to 64.14
+     - 92.74 to 126.35
+     - read registers and selects
+   * - ``channel_north_04``
+     - 83.92 to 89.92
+     - 92.74 to 126.35
+     - read registers and selects
+   * - ``channel_north_05``
+     - 109.69 to 115.69
+     - 92.74 to 126.35
+     - read registers and selects
+   * - ``channel_south_12_13``
+     - 26.36 to 38.36
+     - 0 to 33.60
+     - read registers
+   * - ``channel_south_14``
+     - 58.14 to 64.14
+     - 0 to 33.60
+     - read registers and selects
+   * - ``channel_south_15``
+     - 83.92 to 89.92
+     - 0 to 33.60
+     - read registers and selects
+   * - ``channel_south_11``
+     - 101.28 to 107.10
+     - 0 to 33.60
+     - read registers
+
+A channel's region is its open floor between the halos. The channels' open floor holds a sixth of
+the rows and only their read registers, so the floor outside them stands near its budget and above
+the block's average, which counts the channels. The band holds most of that floor, and the ends of
+the banks, which the placer fills to about 50%, are too small to take its excess.
+
+Straps over the band
+--------------------
+
+The grid is the L's (section Power grid). Vertical M9 straps of each net, 1.6 um wide, join the
+rails by via stacks at every crossing, each register file lies under at least one strap of each net
+whose M4-to-M9 stack joins its M4 stripes, no strap overhangs a register file's edge, and each 64x64
+file gets one more 0.48 um strap of each net. An added strap keeps 1.1 um from its neighbours,
+because the grid generator dropped one that stood 1.012 um away (run P7). No strap may stand over the
+pins of the west or east edge. The register files draw 3.5 mW (128x64) and 2.5 mW (64x64), and the
+limit is 3% static drop on each rail, as in the L.
+
+Only the pitch is derived again. The L's drop was read at the average density of its logic, and the
+band places denser. The drop is taken to scale with the current density under the straps and with
+the square of the strap pitch. The band's estimate is the L's drop, read with the L's pitch of
+8.72 um, scaled by the ratio of the densities. The strap search starts from the pitch at which that
+estimate comes to 2.6%, which keeps 0.4 points of the limit for an estimate that scales by cell area
+rather than current, rounded down to the search's 0.16 um step. It then steps down until every
+register file lies under a strap of each net and both 64x64 files have room for their added straps,
+widening the channel of L1.1 where that finds a fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - L's static drop (release 1.4 spare-cell base, run V7), at 8.72 um
+     - 2.21%
+   * - band's density (2,844.5 um2 in run P9) against the L's logic
+     - 43.2% against 38.3%
+   * - band's drop estimate at 8.72 um
+     - 2.49%
+   * - start of the search
+     - 8.80 um
+   * - M9 pitch of each net
+     - 8.64 um, first strap at x = 2.036 um
+   * - added 0.48 um straps over L0.1
+     - VSS at x = 17.156 um, VDD at x = 21.476 um
+   * - added 0.48 um straps over L1.1
+     - VDD at x = 112.196 um, VSS at x = 116.508 um
+
+The L's logic density is 4,268.1 um2 (its 4,565.1 um2 less 297 um2 of channel cells) over the
+11,136 um2 of the L outside its register files, halos, channels and strip. The estimate rests on
+typical-only register file models, and the derivative's sign-off measures the drop.
+
+Clock tree and spares
+---------------------
+
+The ``clk`` tree keeps the L's skew bound, its non-default rule on the trunk (the upper half of the
+tree's levels) and the register files' clock pins about 60 ps ahead of the flops (section Clocks).
+The payload pin registers' branch is checked against the mean arrival and the chains are stitched
+again after the tree, as in release 1.2.
+
+Release 1.4's spare-cell stage runs after global placement, with the same clusters, ties, spare
+flops on the core chains and checks (section Spare cells and metal-only ECO), and three changes for
+the rectangle. The staggered 15 um grid keeps its rows centred on the band between the banks, so
+that the rows nearest the bank mouths stand just off the halos. The west column and the banks' ends
+run to the north and south edges, about 10.7 um beyond the outer rows, so each of those edges gets
+one more row halfway to it. Each channel takes its two clusters on its centre line a quarter of its
+depth from either end, one in each half. A 15 um channel is open 12 um wide and 33.6 um deep, and
+two points on its walls lie 36.6 um apart, more than twice the 15 um reach, so one cluster cannot
+serve it. Last, any row site left more than 14 um from every cluster, beside the 64x64 files that
+are shorter than their neighbours, gets a cluster at the nearest place where one fits. The spare
+check reports the count of clusters.
+
+Targets of the derivative
+-------------------------
+
+Every target of the specification holds at 1.0 GHz, at SS for setup and at FF for hold, in both
+modes, with the die area held to 17,800 um2 in place of the L's bound. Release 1.2's goals apply as
+in release 1.4: at most 27,100 placed cells and 1,866 hold buffers, both counted without the spares
+and their tie cells, at most 4,651.7 um2 of cells, and at most 161.49 mW at TT on the workload.
+Release 1.4's spare check applies as well.
+
+The project's scripts report the routed layout's utilization, each region's density and pin density,
+the port-register skew, the latency and the flop-line loop margin, the SLVT share, scan shift
+through the twelve chains and the four-state start-up. The floorplan check holds the placed design
+to the pin edges above. The hand-off views are the same set as for the L revisions.
 
 Reference model
 ===============

@@ -14,8 +14,8 @@ eco: flow-final
 
 $(ECO_STAMP): eco-stamp
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(ECO_INPUTS) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_DIR)/cibch_tx_eco.gds: $(ECO_STAMP)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_LOGS)
@@ -43,8 +43,8 @@ handshake-src: $(HANDSHAKE_SRC)/rtl/files.f
 
 $(HANDSHAKE_STAMP): handshake-src-stamp
 	@mkdir -p $(@D)
-	@sha256sum $(HANDSHAKE_COPIED) $(HANDSHAKE_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(HANDSHAKE_COPIED) $(HANDSHAKE_PATCHES) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # a hunk that fails or needs fuzz stops the copy
 $(HANDSHAKE_SRC)/rtl/files.f: $(HANDSHAKE_STAMP)
@@ -105,8 +105,8 @@ endef
 # each revision is redone when the content of its inputs changes, not their dates
 define handshake_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(1) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: handshake-eco handshake-eco-base handshake-eco-eco handshake-stamps

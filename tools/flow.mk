@@ -53,9 +53,9 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/cibch_tx/base
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/cibch_tx/base
 
 .PHONY: flow-probe
-# the probe routes with the flow's layers, read from its settings
+# the probe routes with the flow's layers, read from its settings or the base settings they include
 PROBE_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
-	$(name)=$(shell sed -n 's/^export $(name) = //p' $(FLOW_CONFIG)))
+	$(name)=$(shell sed -n 's/^export $(name) = //p' $(FLOW_CONFIG) flow/config.mk | head -1))
 
 flow-probe: flow-place
 	FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) REPORTS_DIR=$(abspath $(FLOW_REPORTS)) \

@@ -12,8 +12,8 @@ metal-src: $(METAL_SRC)/rtl/files.f
 
 $(METAL_STAMP): metal-src-stamp
 	@mkdir -p $(@D)
-	@sha256sum $(HANDSHAKE_COPIED) $(METAL_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(HANDSHAKE_COPIED) $(METAL_PATCHES) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # a hunk that fails or needs fuzz stops the copy
 $(METAL_SRC)/rtl/files.f: $(METAL_STAMP)
@@ -84,8 +84,8 @@ endef
 # each revision is redone when the content of its inputs changes, not their dates
 define metal_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(1) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 METAL_1_4_DIR ?= build/metal_1_4

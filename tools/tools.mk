@@ -30,9 +30,8 @@ SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth-stamp
 $(SYNTH_STAMP): synth-stamp
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@echo PARITY_STAGES=$(PARITY_STAGES) >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(SYNTH_INPUTS) > $$new && echo PARITY_STAGES=$(PARITY_STAGES) >> $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(@D)

@@ -463,6 +463,10 @@ def report(fp):
 
 
 def main():
+    # the flow's hooks call this script; the rectangular derivative's configuration names its own outline
+    if os.environ.get("FLOORPLAN_OUTLINE", "l") == "rect":
+        import floorplan_rect
+        return floorplan_rect.main()
     parser = argparse.ArgumentParser(description="Outline, banks, pins and straps of cibch_tx")
     parser.add_argument("--cell-area", type=float, default=CELL_AREA, help="standard-cell area in um2")
     parser.add_argument("--tcl", help="write the figures for the flow's hooks to this file")

@@ -113,6 +113,7 @@ foreach regfile $regfiles {
 }
 set band [expr {$north_bottom - $south_top}]
 set first_row [expr {$south_top + ($band - floor($band / $pitch) * $pitch) / 2}]
+set rectangle [expr {[info exists floorplan(outline)] && $floorplan(outline) eq "rect"}]
 set first_column [expr {($floorplan(width) - floor($floorplan(width) / $pitch) * $pitch) / 2}]
 
 proc in_channel {x y} {
@@ -133,8 +134,23 @@ set points {}
 set grid_count 0
 set channel_count 0
 set far_count 0
+set rows_y {}
 for {set j [expr {-int(floor($first_row / $pitch))}]} {$first_row + $j * $pitch <= $floorplan(height)} {incr j} {
-  set y [expr {$first_row + $j * $pitch}]
+  lappend rows_y $j [expr {$first_row + $j * $pitch}]
+}
+# On the rectangle the west column and the ends of the banks run to the north and south edges, so
+# an edge left more than half a pitch beyond the last row gets a row of its own halfway to it.
+if {$rectangle} {
+  lassign [lrange $rows_y 0 1] j y
+  if {$y > $pitch / 2} {
+    set rows_y [concat [list [expr {$j - 1}] [expr {$y / 2}]] $rows_y]
+  }
+  lassign [lrange $rows_y end-1 end] j y
+  if {$floorplan(height) - $y > $pitch / 2} {
+    lappend rows_y [expr {$j + 1}] [expr {($y + $floorplan(height)) / 2}]
+  }
+}
+foreach {j y} $rows_y {
   set offset [expr {$j % 2 ? $pitch / 2 : 0.0}]
   for {set x [expr {$first_column + $offset}]} {$x <= $floorplan(width)} {set x [expr {$x + $pitch}]} {
     if {![in_channel $x $y] && [cluster_fits $x $y]} {
@@ -145,7 +161,7 @@ for {set j [expr {-int(floor($first_row / $pitch))}]} {$first_row + $j * $pitch 
   foreach channel $channels {
     lassign $channel x1 y1 x2 y2
     set x [expr {($x1 + $x2) / 2}]
-    if {$y1 < $y && $y < $y2 && [cluster_fits $x $y]} {
+    if {!$rectangle && $y1 < $y && $y < $y2 && [cluster_fits $x $y]} {
       lappend points [list $x $y]
       incr channel_count
       # the far half is the one toward the die edge that the bank stands on
@@ -154,6 +170,86 @@ for {set j [expr {-int(floor($first_row / $pitch))}]} {$first_row + $j * $pitch 
       }
     }
   }
+}
+# On the rectangle each channel takes its two clusters a quarter of its depth from either end, so
+# that both reach the walls of their half whatever the rows' phase.
+if {$rectangle} {
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    foreach y [list [expr {$y1 + ($y2 - $y1) / 4}] [expr {$y2 - ($y2 - $y1) / 4}]] {
+      if {![cluster_fits $x $y]} {
+        error "no spare cluster fits at ($x $y) in the channel from $x1 to $x2 um"
+      }
+      lappend points [list $x $y]
+      incr channel_count
+      if {($y1 + $y2 > $floorplan(height)) == ($y > ($y1 + $y2) / 2)} {
+        incr far_count
+      }
+    }
+  }
+}
+# On the rectangle the rows beside the 64x64 files, which are shorter than their neighbours, lie
+# beyond both the grid and the channels, so any row site left over 14 um from every cluster gets
+# one at the nearest place where a cluster fits.
+set reach_count 0
+if {$rectangle} {
+  proc in_rows {x y} {
+    global rows row_height keepouts
+    set base [row_at $y]
+    set x_dbu [ord::microns_to_dbu $x]
+    if {![dict exists $rows $base]} {
+      return 0
+    }
+    set covered 0
+    foreach span [dict get $rows $base] {
+      if {[lindex $span 0] <= $x_dbu && $x_dbu <= [lindex $span 1]} {
+        set covered 1
+      }
+    }
+    foreach keepout $keepouts {
+      lassign $keepout a1 b1 a2 b2
+      if {$a1 <= $x && $x <= $a2 && $b1 <= $y && $y <= $b2} {
+        return 0
+      }
+    }
+    return $covered
+  }
+  proc nearest {x y} {
+    set best 1e9
+    foreach point $::points {
+      set best [expr {min($best, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+    }
+    return $best
+  }
+  set offsets {}
+  for {set dx -6.0} {$dx <= 6.0} {set dx [expr {$dx + 0.5}]} {
+    for {set dy -6.0} {$dy <= 6.0} {set dy [expr {$dy + 0.5}]} {
+      lappend offsets [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+    }
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  for {set y 0.5} {$y < $floorplan(height)} {set y [expr {$y + 1.0}]} {
+    for {set x 0.5} {$x < $floorplan(width)} {set x [expr {$x + 1.0}]} {
+      if {![in_rows $x $y] || [nearest $x $y] <= 14.0} {
+        continue
+      }
+      set placed 0
+      foreach offset $offsets {
+        lassign $offset -> dx dy
+        if {[cluster_fits [expr {$x + $dx}] [expr {$y + $dy}]]} {
+          lappend points [list [expr {$x + $dx}] [expr {$y + $dy}]]
+          incr reach_count
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        error "no spare cluster fits within 6 um of the row site at ($x $y)"
+      }
+    }
+  }
+  utl::report "Spare clusters added for reach: $reach_count"
 }
 set points [lsort -real -index 0 $points]
 set points [lsort -real -index 1 $points]

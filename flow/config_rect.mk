@@ -1,0 +1,27 @@
+# release 1.5: the rectangular derivative, cibch_tx_rect, with release 1.2's flow and release 1.4's
+# spare-cell stage on an outline of its own
+export FLOORPLAN_OUTLINE = rect
+include $(dir $(lastword $(MAKEFILE_LIST)))config_1_4.mk
+
+# the outline, banks, pins and straps come from the derivative's own derivation, which the hooks
+# read through floorplan.py
+export DIE_AREA := $(shell FLOORPLAN_OUTLINE=rect python3 $(FLOW_DIR)/floorplan.py --die)
+export CORE_AREA := $(shell FLOORPLAN_OUTLINE=rect python3 $(FLOW_DIR)/floorplan.py --core)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_rect.tcl
+
+# placement
+# The bins are held to the placed density at which the release 1.0 payload pin band still routed,
+# the density that sizes the die.
+export PLACE_DENSITY = 0.416
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post_rect.tcl
+
+# clock tree
+# Without a framer-growth ECO the payload inputs' margin covers only the flow's difference from
+# sign-off, at most 7.8 ps on a base (run G1).
+export HOLD_MARGIN_PAYLOAD = 8
+
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan_rect.py $(FLOW_DIR)/floorplan_rect.tcl
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/floorplan_rect.py
+$(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/floorplan_rect.py
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/floorplan_rect.py
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/floorplan_rect.py $(FLOW_DIR)/place_post_rect.tcl

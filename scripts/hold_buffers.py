@@ -27,10 +27,46 @@ def instances(path):
     return found
 
 
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[\w\[\]]+)\s*\)")
+STATEMENT = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
+
+
+def spare_links(path, hold_names, spare_prefix):
+    """Hold buffers on a net of a spare cell, directly or through other hold buffers."""
+    with open(path) as netlist:
+        text = netlist.read()
+    nets_of = {}
+    cells_on = {}
+    for master, name, body in STATEMENT.findall(text):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        name = name.lstrip("\\")
+        nets = [net.lstrip("\\") for _, net in CONNECTION.findall(body)]
+        nets_of[name] = nets
+        for net in nets:
+            cells_on.setdefault(net, set()).add(name)
+    linked = set()
+    for start in hold_names:
+        seen = {start}
+        frontier = [start]
+        while frontier and start not in linked:
+            cell = frontier.pop()
+            for net in nets_of.get(cell, []):
+                for other in cells_on.get(net, ()):
+                    if other.startswith(spare_prefix):
+                        linked.add(start)
+                    elif other in hold_names and other not in seen:
+                        seen.add(other)
+                        frontier.append(other)
+    return linked
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the hold buffers of a final netlist by name and cell")
     parser.add_argument("netlist")
     parser.add_argument("--max", type=int, required=True, help="most hold buffers allowed")
+    parser.add_argument("--spares", metavar="PREFIX", help="also count the hold buffers on the nets of the spare "
+                        "cells whose names start with PREFIX (the spares' chain links)")
     args = parser.parse_args()
 
     try:
@@ -42,10 +78,12 @@ def main():
     by_kind = Counter()
     by_master = Counter()
     odd = []
+    hold_names = set()
     for master, name in cells:
         kind = next((label for label, pattern in KINDS if pattern.match(name)), None)
         if kind is None:
             continue
+        hold_names.add(name)
         by_kind[kind] += 1
         by_master[master] += 1
         if not DELAY_CELL.match(master):
@@ -58,6 +96,12 @@ def main():
     for master, count in sorted(by_master.items(), key=lambda item: (-item[1], item[0])):
         print(f"  cell {master:25s} {count:6d}")
 
+    if args.spares:
+        if not any(name.startswith(args.spares) for _, name in cells):
+            print(f"FAIL no cell of {args.netlist} starts with {args.spares}")
+            return 1
+        linked = spare_links(args.netlist, hold_names, args.spares)
+        print(f"  on the spares' chain links {len(linked):6d}, without them {total - len(linked)}")
     if odd:
         print(f"FAIL {len(odd)} cells named as hold buffers are neither buffers nor delay cells: {', '.join(odd[:10])}")
         return 1

@@ -53,10 +53,9 @@ ROW_REGISTER_AREA = 335.0
 # The global placement scales a bin's room by a partial blockage's density, so a region capped at
 # its target over PLACE_DENSITY places near its target. The band places at the block's planned
 # density, since it gains 0.5 to 0.9 points by global route against the block's 1.2 to 1.6 (runs P3
-# and P4). A cap on the channels moved nothing, so they hold only their read registers by regions
-# instead (floorplan_rect.tcl). The west column gains 4.5 points and stayed under the block uncapped,
-# and the ends of the banks stay uncapped to take what the others leave.
-PLACE_DENSITY = float(os.environ.get("PLACE_DENSITY", 0.416))
+# and P4). A cap on the channels moved nothing (run P5). The west column holds only the pin
+# registers and stays uncapped, and so do the ends of the banks, which take what the others leave.
+PLACE_DENSITY = float(os.environ.get("PLACE_DENSITY", 0.50))
 BAND_MARGIN = 0.0
 PARTIAL_BLOCKAGES = {}
 

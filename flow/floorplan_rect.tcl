@@ -85,7 +85,7 @@ proc output_net {inst} {
   return NULL
 }
 
-# registers whose data input a net reaches through buffers and inverters, and the cells between
+# registers whose data input a net reaches through buffers and inverters
 proc registers_fed_by {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -101,127 +101,41 @@ proc registers_fed_by {net} {
         lappend found $inst
       }
     } elseif {[single_input $inst] && [set next [output_net $inst]] ne "NULL"} {
-      set reached [registers_fed_by $next]
-      if {[llength $reached]} {
-        lappend ::payload_path $inst
-      }
-      lappend found {*}$reached
+      lappend found {*}[registers_fed_by $next]
     }
   }
   return $found
 }
 
-# pin and E1 payload registers, found from the ports, with the inverters between them and those
-# that each E1 register drives
-set payload_path {}
+# payload pin registers, found from the ports
 set pin_registers {}
 foreach port [get_ports pl_data*] {
   lappend pin_registers {*}[registers_fed_by [[$block findBTerm [get_name $port]] getNet]]
 }
-set e1_registers {}
-foreach register $pin_registers {
-  lappend e1_registers {*}[registers_fed_by [output_net $register]]
-}
 set payload_count [llength [get_ports pl_data*]]
-if {[llength [lsort -unique $pin_registers]] != $payload_count || [llength [lsort -unique $e1_registers]] != $payload_count} {
-  error "found [llength $pin_registers] pin and [llength $e1_registers] E1 payload registers for $payload_count payload bits"
-}
-set e1_drivers {}
-foreach register $e1_registers {
-  foreach iterm [[output_net $register] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![is_register $inst] && ![[$inst getMaster] isBlock] && [single_input $inst]} {
-      lappend e1_drivers $inst
-    }
-  }
+if {[llength [lsort -unique $pin_registers]] != $payload_count} {
+  error "found [llength $pin_registers] pin registers for $payload_count payload bits"
 }
 
-# The column is the region of these cells over its whole height, so that the registers take under
-# a third of it. The region keeps every other cell out, so it serves the global placement alone,
-# and the stage after it removes the region before the port buffers and hold cells are placed.
+# The column is the pin registers' region over its whole height, so that they and their hold
+# buffers stand by the pins at a low density. The region keeps every other cell out, so it serves
+# the global placement alone, and the stage after it removes the region. The E1 payload registers
+# stay free and stand at their lanes' reductions, which keeps each payload bit's fanout short
+# (run P12).
 set column [odb::dbRegion_create $block west_column]
 $column setRegionType INCLUSIVE
 odb::dbBox_create $column {*}[to_dbu [dict get $floorplan(regions) west_column]]
-set members [lsort -unique [concat $pin_registers $e1_registers $payload_path $e1_drivers]]
-foreach inst $members {
-  $column addInst $inst
+foreach register [lsort -unique $pin_registers] {
+  $column addInst $register
 }
 set area 0.0
-foreach register [concat $pin_registers $e1_registers] {
+foreach register $pin_registers {
   set master [$register getMaster]
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 lassign [dict get $floorplan(regions) west_column] x1 y1 x2 y2
-utl::report [format "West column holds %d pin and %d E1 payload registers (%.1f um2, %.1f%% of its %.0f um2) and\
- %d inverters and buffers" [llength $pin_registers] [llength $e1_registers] $area \
-  [expr {100 * $area / (($x2 - $x1) * ($y2 - $y1))}] [expr {($x2 - $x1) * ($y2 - $y1)}] \
-  [expr {[llength $members] - 2 * $payload_count}]]
-
-# read registers in their channels
-# Each channel is the region of the registers that the read data of the files facing it reach, with
-# the selects between a pair's two files, so that the lines' other logic stands at the bank's mouth.
-# Like the column's, these regions serve the global placement alone.
-proc read_registers {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[is_register $inst]} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
-        lappend found $inst
-      }
-    } elseif {$depth > 0 && [set next [output_net $inst]] ne "NULL"} {
-      set reached [read_registers $next [expr {$depth - 1}]]
-      if {[llength $reached]} {
-        lappend found $inst
-      }
-      lappend found {*}$reached
-    }
-  }
-  return $found
-}
-
-set line_pattern {lane\W*(\d)\D*?line\W*(\d)}
-set channel_of {}
-foreach channel $floorplan(channels) {
-  lassign [split [lindex $channel 0] :] bank lines
-  foreach line [split $lines +] {
-    dict set channel_of $line "channel_${bank}_[string map {. {} + _} $lines]"
-  }
-}
-set channel_members {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {![regexp $line_pattern [$inst getName] -> lane line]} {
-    error "register file [$inst getName] names no lane and line"
-  }
-  set name [dict get $channel_of $lane.$line]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      dict lappend channel_members $name {*}[read_registers [$iterm getNet] 2]
-    }
-  }
-}
-dict for {name members} $channel_members {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[to_dbu [dict get $floorplan(regions) $name]]
-  set registers 0
-  foreach inst [lsort -unique $members] {
-    if {[$inst getRegion] eq "NULL"} {
-      $region addInst $inst
-      incr registers [is_register $inst]
-    }
-  }
-  utl::report "Channel $name holds $registers read registers and [expr {[llength [$region getRegionInsts]] - $registers}] selects"
-}
+utl::report [format "West column holds %d pin registers (%.1f um2, %.1f%% of its %.0f um2)" \
+  [llength $pin_registers] $area [expr {100 * $area / (($x2 - $x1) * ($y2 - $y1))}] [expr {($x2 - $x1) * ($y2 - $y1)}]]
 
 # row register along the east edge, found from the row ports back through their drivers
 set row_register [odb::dbRegion_create $block row_register]

@@ -358,6 +358,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # flops of each group, entered nearest the chain so far and left nearest the next group
+  # Where the configuration asks for it, no chain starts or ends on a spare flop: the spares are
+  # held where they stand before the tree, and a chain's ends are port registers, held to the
+  # mean clock arrival (run P10).
+  set skip_spare_ends [expr {[info exists ::env(SCAN_ENDS_SKIP_SPARES)] && $::env(SCAN_ENDS_SKIP_SPARES)}]
   set chain_order($chain) {}
   set point $scan_in_point($chain)
   for {set k 0} {$k < $count} {incr k} {
@@ -366,6 +370,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$k == $count - 1} {
       set target_box $end_box
       set candidates [lmap name $names {expr {[regexp $first_stage $name] ? [continue] : $name}}]
+      if {$skip_spare_ends} {
+        set others [lmap name $candidates {expr {[string match spare_* $name] ? [continue] : $name}}]
+        if {[llength $others]} {
+          set candidates $others
+        }
+      }
     } else {
       set target_box $group_box([lindex $order [expr {$k + 1}]])
       set candidates $names
@@ -385,6 +395,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first $last
     foreach name $names {
       if {$name eq $last && [llength $names] > 1} {
+        continue
+      }
+      if {$k == 0 && $skip_spare_ends && [string match spare_* $name] && [llength $names] > 2} {
         continue
       }
       set gap [distance $point $flop_position($name)]

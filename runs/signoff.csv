@@ -249,3 +249,24 @@ cibch_tx_handshake,setup_slack_ns,0.093526
 cibch_tx_handshake,synth_cells,20889
 cibch_tx_handshake,timed_endpoints,29094
 cibch_tx_handshake,wire_length_um,321232
+cibch_tx_rect,bench_cycles,2314
+cibch_tx_rect,bench_parity_loop_rows,4
+cibch_tx_rect,bench_parity_loop_rows_checked,2192
+cibch_tx_rect,bench_payload_bits_per_cycle,706
+cibch_tx_rect,bench_payload_to_row_cycles,4
+cibch_tx_rect,bench_workload_end_ns,2177
+cibch_tx_rect,bench_workload_start_ns,176
+cibch_tx_rect,cell_area_um2,4614.15
+cibch_tx_rect,core_area_um2,17584
+cibch_tx_rect,die_area_um2,17584
+cibch_tx_rect,excepted_endpoints,216
+cibch_tx_rect,exceptions,14
+cibch_tx_rect,hold_slack_ns,0.001565
+cibch_tx_rect,max_delays_ns,1
+cibch_tx_rect,period_ns,1
+cibch_tx_rect,placed_cells_without_spares,26695
+cibch_tx_rect,power_mw,161.309
+cibch_tx_rect,setup_slack_ns,0.066877
+cibch_tx_rect,synth_cells,20924
+cibch_tx_rect,timed_endpoints,29240
+cibch_tx_rect,wire_length_um,308759

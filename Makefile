@@ -105,10 +105,10 @@ endef
 .PHONY: views views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2 \
 	views-base-1200 views-eco-1200
 views: views-base views-eco views-handshake views-eco-handshake views-base-1-2 views-eco-1-2 \
-	views-base-1200 views-eco-1200 views-base-1-4 views-eco-1-4 views-metal-1-4 views-metal-eco-1-4
+	views-base-1200 views-eco-1200 views-base-1-4 views-eco-1-4 views-metal-1-4 views-metal-eco-1-4 views-rect
 	ls -l $(VIEW_DIR)/base $(VIEW_DIR)/eco $(VIEW_DIR)/handshake $(VIEW_DIR)/eco_handshake \
 		$(VIEW_DIR)/base_1_2 $(VIEW_DIR)/eco_1_2 $(VIEW_DIR)/base_1200 $(VIEW_DIR)/eco_1200 \
-		$(VIEW_DIR)/base_1_4 $(VIEW_DIR)/eco_1_4 $(VIEW_DIR)/metal_1_4 $(VIEW_DIR)/metal_eco_1_4
+		$(VIEW_DIR)/base_1_4 $(VIEW_DIR)/eco_1_4 $(VIEW_DIR)/metal_1_4 $(VIEW_DIR)/metal_eco_1_4 $(VIEW_DIR)/rect
 
 views-base: final
 	$(call write_views,base,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.gds,$(FLOW_RESULTS)/6_final.def)
@@ -260,6 +260,110 @@ check-floorplan-1-4: r14-place
 
 signoff-early-1-4: r14-place
 	$(SIGNOFF) run signoff/cibch_tx_1_4.toml --early $(FLOW_1_4_RESULTS)/3_place.def --out build/signoff/early_1_4
+
+# release 1.5: the rectangular derivative of the release 1.4 function, laid out from the patched
+# RTL's own synthesis with release 1.2's flow and release 1.4's spare cells on a rectangle
+FLOW_RECT_WORK ?= build/flow_rect
+FLOW_RECT_CONFIG = flow/config_rect.mk
+FLOW_RECT_RESULTS = $(FLOW_RECT_WORK)/results/asap7/cibch_tx/base
+FLOW_RECT_REPORTS = $(FLOW_RECT_WORK)/reports/asap7/cibch_tx/base
+flow_rect = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_RECT_WORK) FLOW_CONFIG=$(FLOW_RECT_CONFIG) \
+	FLOW_NETLIST=$(METAL_SYNTH)
+
+.PHONY: rect-place rect-cts rect-grt rect-final rect-probe rect-floorplan-report
+rect-place: metal-synth
+	$(flow_rect) flow-place
+
+rect-cts: metal-synth
+	$(flow_rect) flow-cts
+
+rect-grt: metal-synth
+	$(flow_rect) flow-grt
+
+rect-final: metal-synth
+	$(flow_rect) flow-final
+
+# region densities and a global route probe of the placement
+rect-probe: rect-place
+	FLOORPLAN_OUTLINE=rect $(flow_rect) flow-probe
+
+# landing checks of the derivative's placement: constraints and taps, the floorplan with its pin
+# sides, the spares and their probe, and its netlist proved equal to the patched RTL
+.PHONY: signoff-early-rect check-floorplan-rect check-spares-rect check-spares-rect-final spare-probe-rect \
+	equivalence-place-rect signoff-function-rect views-rect
+signoff-early-rect: rect-place
+	$(SIGNOFF) run signoff/cibch_tx_rect.toml --early $(FLOW_RECT_RESULTS)/3_place.def --out build/signoff/early_rect
+
+check-floorplan-rect: rect-place
+	python3 scripts/check_floorplan.py --rect --def $(FLOW_RECT_RESULTS)/3_place.def --chains $(FLOW_RECT_RESULTS)/scan_chains.tsv
+
+check-spares-rect: rect-place
+	python3 scripts/check_spares.py --def $(FLOW_RECT_RESULTS)/3_place.def --clusters $(RECT_CLUSTERS)
+
+check-spares-rect-final: rect-final
+	python3 scripts/check_spares.py --def $(FLOW_RECT_RESULTS)/6_final.def --clusters $(RECT_CLUSTERS)
+
+# the spare check must fail on the placed layout with a channel cluster taken out
+RECT_CLUSTERS = 73
+RECT_PROBE_CLUSTER = 3
+SPARE_PROBE_RECT_DIR ?= build/spare_check_probe_rect
+spare-probe-rect: check-spares-rect
+	mkdir -p $(SPARE_PROBE_RECT_DIR)
+	python3 scripts/check_spares.py --def $(FLOW_RECT_RESULTS)/3_place.def --clusters $(RECT_CLUSTERS) \
+		--drop-cluster $(RECT_PROBE_CLUSTER) --write $(SPARE_PROBE_RECT_DIR)/3_place_without_cluster.def \
+		> $(SPARE_PROBE_RECT_DIR)/check.txt; status=$$?; tail -4 $(SPARE_PROBE_RECT_DIR)/check.txt; test $$status -eq 1
+	grep -q 'lie more than 15 um from every cluster' $(SPARE_PROBE_RECT_DIR)/check.txt
+
+equivalence-place-rect: rect-place
+	$(MAKE) metal-equivalence EQ_NETLIST=$(FLOW_RECT_RESULTS)/3_place.v EQ_DIR=$(METAL_DIR)/synth/equivalence_place_rect
+
+signoff-function-rect: metal-src
+	$(SIGNOFF) run signoff/cibch_tx_rect.toml --only lock,design,bench --out build/signoff/function_rect
+
+# density and pin density of the derivative's regions after placement and after global route, the
+# west column, the band between the banks, the channels and the row band held to the block after
+# global route, and the utilization of the routed layout
+RECT_HELD_REGIONS = west_column band row_band $(foreach bank,north_01_02 north_03 north_04 north_05 \
+	south_12_13 south_14 south_15 south_11,channel_$(bank))
+
+.PHONY: rect-regions-place rect-regions rect-utilization rect-layout-regions
+rect-regions-place: rect-probe
+	python3 scripts/region_density.py $(FLOW_RECT_REPORTS)/3_place_regions.rpt --report-only
+
+rect-regions: rect-grt
+	python3 scripts/region_density.py $(FLOW_RECT_REPORTS)/5_global_route_regions.rpt \
+		$(addprefix --region ,$(RECT_HELD_REGIONS))
+
+rect-utilization: rect-final
+	python3 scripts/utilization.py $(FLOW_RECT_RESULTS)/6_final.def
+
+# regions of the routed layout without its fill, whose block and channel cells size the outline
+RECT_REGION_DIR ?= build/regions/rect
+rect-layout-regions: rect-final
+	rm -rf $(RECT_REGION_DIR)
+	mkdir -p $(RECT_REGION_DIR)
+	FLOORPLAN_OUTLINE=rect FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath flow) \
+		REGION_LAYOUT=$(abspath $(FLOW_RECT_RESULTS)/6_final.odb) REGION_REPORT=$(abspath $(RECT_REGION_DIR))/regions.rpt \
+		$(OPENROAD_EXE) -threads 4 -exit scripts/layout_regions.tcl > $(RECT_REGION_DIR)/regions.log 2>&1 \
+		|| { tail -5 $(RECT_REGION_DIR)/regions.log; exit 1; }
+	python3 scripts/region_density.py $(RECT_REGION_DIR)/regions.rpt --report-only
+
+# hand-off views of the derivative
+views-rect: rect-final
+	$(call write_views,rect,$(FLOW_RECT_RESULTS)/6_final.odb,$(FLOW_RECT_RESULTS)/6_final.gds,$(FLOW_RECT_RESULTS)/6_final.def)
+
+# whole routed layout of the derivative
+.PHONY: picture-rect
+PICTURE_RECT_PNG ?= $(PICTURE_DIR)/layout_rect.png
+picture-rect: rect-final
+	mkdir -p $(PICTURE_DIR) $(dir $(PICTURE_RECT_PNG))
+	rm -f $(PICTURE_RECT_PNG)
+	PICTURE_RESOLUTION=$(PICTURE_1_2_RESOLUTION) $(call picture_view,$(FLOW_RECT_RESULTS)/6_final.def,$(PICTURE_RECT_PNG))
+	grep '^picture:' $(call picture_log,$(PICTURE_RECT_PNG))
+
+# the derivation of the outline, banks, pins, regions and straps
+rect-floorplan-report:
+	FLOORPLAN_OUTLINE=rect FLOW_HOME=$(FLOW_HOME) python3 flow/floorplan.py
 
 # release 1.3: the 1.2 GHz speed grade of the release 1.1 function, synthesized and laid out at
 # 833 ps with its own constraints and flow settings, and its framer growth

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -77,6 +78,7 @@ def main():
     print(f"{'region':20s} {'cells_um2':>9s} {'rows_um2':>9s} {'density':>8s} {'pins_um2':>8s} {'peak_um2':>8s} "
           f"{'gcells':>6s}  against the {args.against}")
     failures = []
+    open_items = []
     for name in [args.against] + expected + extra:
         region = regions[name]
         difference = region["density"] - block
@@ -84,12 +86,13 @@ def main():
             verdict = ""
         elif name not in held:
             verdict = f"{difference:+.2f} points, not held"
-        elif difference > 0 and name in open_rows:
+        elif difference > 0 and any(fnmatch.fnmatchcase(name, row) for row in open_rows):
             verdict = f"{difference:+.2f} points, denser, open in {args.pending}"
+            open_items.append(name)
         elif difference > 0:
             verdict = f"{difference:+.2f} points, denser"
             failures.append(name)
-        elif name in open_rows:
+        elif any(fnmatch.fnmatchcase(name, row) for row in open_rows):
             verdict = f"{difference:+.2f} points, listed as open in {args.pending} but not denser"
             failures.append(name)
         else:
@@ -101,6 +104,10 @@ def main():
         return 1
     if not held:
         print(f"PASS {len(expected)} regions reported, none held")
+        return 0
+    if open_items:
+        print(f"OPEN {', '.join(open_items)} denser than the {args.against} ({block:.2f}%), listed in {args.pending}; "
+              f"the other {len(held) - len(open_items)} held regions are not")
         return 0
     print(f"PASS {len(held)} of {len(expected)} regions held, none denser than the {args.against} ({block:.2f}%)")
     return 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the whole sign-off of releases 1.2, 1.3 and 1.4, each revision with the project's own checks; every step runs
+# the whole sign-off of releases 1.2, 1.3, 1.4 and 1.5, each revision with the project's own checks; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,6 +18,8 @@ eco_1_4=${ECO_1_4_DIR:-build/eco_1_4}
 metal_1_4=${METAL_1_4_DIR:-build/metal_1_4}
 metal_eco_1_4=${METAL_ECO_1_4_DIR:-build/metal_eco_1_4}
 metal=${METAL_DIR:-build/metal}
+results_rect=${FLOW_RECT_RESULTS:-build/flow_rect/results/asap7/cibch_tx/base}
+reports_rect=${FLOW_RECT_REPORTS:-build/flow_rect/reports/asap7/cibch_tx/base}
 release_1_0=${SIGNOFF_1_0:-0}
 release_1_1=${SIGNOFF_1_1:-0}
 hold_buffers_max=1866
@@ -114,23 +116,27 @@ step sources make handshake-src metal-src
 # sources, so both are told to leave them as made above (-o), to avoid two calls rewriting their
 # stamp at once.
 # The release 1.2 and 1.4 builds share the patched RTL's synthesis too, which is made here first.
+# The release 1.4 fix and the derivative share the synthesis of the release 1.4 RTL too.
 step synth_1_1   make -o handshake-src handshake-synth
+step synth_1_4   make -o handshake-src -o metal-src metal-synth
 start build_1_0  make final eco
 start build_1_2  make -o handshake-src -o handshake-synth r12-eco
 start build_1200 make -o handshake-src r13-eco
-start build_1_4  make -o handshake-src -o handshake-synth -o metal-src r14-eco metal-synth metal-fix-base metal-fix-eco
-wait "${jobs[build_1_0]}" "${jobs[build_1_2]}" "${jobs[build_1200]}" "${jobs[build_1_4]}"
+start build_1_4  make -o handshake-src -o handshake-synth -o metal-src -o metal-synth r14-eco metal-fix-base metal-fix-eco
+start build_rect make -o handshake-src -o metal-src -o metal-synth rect-final
+wait "${jobs[build_1_0]}" "${jobs[build_1_2]}" "${jobs[build_1200]}" "${jobs[build_1_4]}" "${jobs[build_rect]}"
 finish build_1_0
 finish build_1_2
 finish build_1200
 finish build_1_4
+finish build_rect
 if [[ $release_1_1 == 1 ]]; then
     step handshake_build make handshake-eco
 fi
 
 # hand-off views of every revision signed off
 views=(views-base-1-2 views-eco-1-2 views-base-1200 views-eco-1200 views-base-1-4 views-eco-1-4 views-metal-1-4
-    views-metal-eco-1-4)
+    views-metal-eco-1-4 views-rect)
 if [[ $release_1_0 == 1 ]]; then
     views+=(views-base views-eco)
 fi
@@ -141,6 +147,7 @@ step views make "${views[@]}"
 
 # the framer-growth runs are the longest, so they go first
 run signoff_eco_1200 signoff/cibch_tx_eco_1200.toml 4
+run signoff_rect     signoff/cibch_tx_rect.toml 5
 run signoff_eco_1_2  signoff/cibch_tx_eco_1_2.toml 4
 run signoff_eco_1_4  signoff/cibch_tx_eco_1_4.toml 4
 run signoff_eco_1_4_metal signoff/cibch_tx_eco_1_4_metal.toml 4
@@ -344,6 +351,27 @@ for revision in 1_4 eco_1_4; do
     fill
 done
 
+# release 1.5, the rectangular derivative: its floorplan, pins, spares and regions, the checks of
+# the release 1.2 base on its netlist, and the utilization of its routed layout
+step rect_scan_shift    make verif-scan SCAN_NETLIST="$results_rect/6_final.v" SCAN_CHAINS="$results_rect/scan_chains.tsv" \
+    VERIF_DIR=build/verif/rect
+step rect_four_state    make verif-four-state FOUR_STATE_NETLIST="$results_rect/6_final.v" "${xcheck[@]}" \
+    VERIF_DIR=build/verif/rect
+step rect_slvt_share    python3 scripts/vt_share.py "$results_rect/6_final.v"
+step rect_floorplan     python3 scripts/check_floorplan.py --rect --def "$results_rect/3_place.def" \
+    --chains "$results_rect/scan_chains.tsv"
+step rect_floorplan_final python3 scripts/check_floorplan.py --rect --def "$results_rect/6_final.def" \
+    --chains "$results_rect/scan_chains.tsv"
+step rect_hold_buffers  python3 scripts/hold_buffers.py "$results_rect/6_final.v" --max "$hold_buffers_max" --spares spare_c
+step rect_regions_place make rect-regions-place
+step rect_regions       make rect-regions
+step rect_utilization   make rect-utilization
+step rect_spares_place  make check-spares-rect
+step rect_spares        make check-spares-rect-final
+step rect_spare_probe   make spare-probe-rect
+step rect_equivalence_place make -o metal-src -o metal-synth equivalence-place-rect
+fill
+
 # the testbench's clock at periods off the 2 ps grid, and its old generator, which must fail
 step r13_fabric_seeds   make grade-seeds
 step bench_clock_probe  make bench-clock-probe
@@ -365,6 +393,7 @@ finish signoff_1_4
 finish signoff_eco_1_4
 finish signoff_1_4_metal
 finish signoff_eco_1_4_metal
+finish signoff_rect
 
 # the worst paths of each mode for the run records, and the paths from pl_valid of releases 1.2 and 1.3
 if [[ $release_1_0 == 1 ]]; then
@@ -379,7 +408,7 @@ step r12_paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx_1
 step eco_r12_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_1_2/timing
 step r13_paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx_1200/timing
 step eco_r13_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_1200/timing
-for config in cibch_tx_1_4 cibch_tx_eco_1_4 cibch_tx_1_4_metal cibch_tx_eco_1_4_metal; do
+for config in cibch_tx_1_4 cibch_tx_eco_1_4 cibch_tx_1_4_metal cibch_tx_eco_1_4_metal cibch_tx_rect; do
     step "paths_$config" python3 scripts/path_excerpt.py "build/signoff/$config/timing"
 done
 step r12_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1_2/6_final.odb" PL_VALID_NAME=cibch_tx_1_2
@@ -394,6 +423,7 @@ step metal_1_4_pl_valid make pl-valid-paths PL_VALID_LAYOUT="$metal_1_4/cibch_tx
     PL_VALID_NAME=cibch_tx_1_4_metal
 step metal_eco_1_4_pl_valid make pl-valid-paths PL_VALID_LAYOUT="$metal_eco_1_4/cibch_tx_eco_1_4_metal.odb" \
     PL_VALID_NAME=cibch_tx_eco_1_4_metal
+step rect_pl_valid      make pl-valid-paths PL_VALID_LAYOUT="$results_rect/6_final.odb" PL_VALID_NAME=cibch_tx_rect
 
 # setup by path class on sign-off's parasitics, the east cut and the timing models' figures of both
 # releases' bases, for the release record
@@ -409,7 +439,7 @@ step eco_r13_classes    make path-classes CLASS_LAYOUT="$eco_1200/cibch_tx_eco.o
 step r12_east_cut       make east-cut EAST_CUT_DEF="$results_1_2/6_final.def"
 step r13_east_cut       make east-cut EAST_CUT_DEF="$results_1200/6_final.def"
 for corner in ss ff; do
-    for view in base_1_2 base_1200 base_1_4 metal_1_4; do
+    for view in base_1_2 base_1200 base_1_4 metal_1_4 rect; do
         step "models_${view}_$corner" python3 scripts/model_figures.py "build/views/$view/cibch_tx_$corner.lib" \
             --ports pl_data pl_valid pl_ready row_data hrdata
     done

@@ -40,6 +40,12 @@ against the flow's scripts and run records. R1.4-1 to R1.4-4 came from that read
 estimates of about 66 clusters and about three spares for the fix were corrected by measurement
 to 73 clusters (run N1) and 11 spares (run N2).
 
+Release 1.5, the rectangular derivative, was reviewed before its scripts were written, by reading
+the plan's section with the measured figures of the L implementation (macro outlines, channel
+widths, bank lengths, areas, densities, the pin band's overflow, routing pitches, pin counts and
+budgets), by arithmetic only. R1.5-1 to R1.5-4 came from that reading. The plan's 6.6 um row band
+and 5,440 um2 of register files with halos were corrected by derivation to 6.912 um and 5,318 um2.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 27 18 10
@@ -463,6 +469,56 @@ to 73 clusters (run N1) and 11 spares (run N2).
      - the ECO's log shows the refusal (ODB-0369) on each spare taken, then dont_touch lifted and
        set again on all 11 (run N2)
      - fixed in the ECO
+
+   * - R1.5-1
+     - At 17,370 um2 and W/H 1.2 the band between the banks would be about 49.8 x 122.4 um and hold
+       about 3,000 um2 of the lanes' logic, 49% placed and about 10 pins/um2 before repair,
+       against the 10.8 pins/um2 at which the L's pin band overflowed after repair. The 38%
+       average counted the channels' 1,980 um2, which hold only about 250 um2 of read registers.
+     - serious
+     - The die is sized by region density: the floor outside the channels is budgeted at 41.6%
+       placed, and W/H 1.1 gives the band 117.2 x 56.1 um. The outline was fixed from the cells of
+       the derivative's routed trial at 139.158 x 126.360 um (17,584 um2). Each region's density
+       and pin density are reported after placement and after the global route.
+     - the region reports of the trials (runs P1 to P13) and of the final layout (run R1): the
+       band 37.6% placed and 8.11 pins/um2 after the global route, with no gcell of the band over
+       its tracks at either stage; the final global route leaves 24 gcell edges over their
+       adjusted capacity, all within their tracks, and the detailed route 0 violations. The band
+       ends 0.5 points denser than the block (``signoff/pending``).
+     - fixed in the design; the band's density against the block is open
+   * - R1.5-2
+     - 515 um2 of pin and E1 payload registers in a band 68.7 x 15 um is 50% before any hold
+       buffer, where the L's band held them at 41.6% and reached 51.8% after repair with two
+       overflowing gcells.
+     - serious
+     - The pin registers stand in the whole west column, 15 um deep over the block's height, by a
+       placement region for the global placement. The E1 registers stand at their lanes'
+       reductions, which kept the workload's power under its goal (run P12). The partial blockage
+       is not needed.
+     - the west column's density after the global route, 20.86% against the block's 38.76%
+       (run R1); 37.94% against 38.87% with the E1 registers in the column too (run P10)
+     - fixed in the design
+   * - R1.5-3
+     - 50% of 17,400 um2 leaves 4,580 um2 for cells, 15 um2 above release 1.4's 4,565 um2, while
+       the cell-area goal allows 4,651.7 um2. The outline was to be sized from the first placed
+       area, before the tree, hold repair and setup repair add cells.
+     - moderate
+     - The die's bound is 17,800 um2, and the outline was sized from the routed trial's cells
+       with spares and taps (4,736.3 um2, run P9). Utilization is reported on the routed layout.
+     - the die area goal (17,584 um2 against 17,800) and the routed layout's utilization, 50.33%
+       of the die with 4,731.0 um2 of cells, spares and taps and 4,119.8 um2 of macros (run R1)
+     - fixed in the design
+   * - R1.5-4
+     - A 15 um channel is 12 um open and 33.6 um deep. A cluster at its mouth reaches the walls only
+       9 um deep, and the wall points (0, 9 um deep) and (12, 33.6 um deep) are 36.6 um apart,
+       more than twice 15 um.
+     - moderate
+     - Each channel holds two clusters on its centre line, a quarter of its depth from either end.
+       The rectangle also needs a row of clusters at its north and south edges and six clusters
+       for the rows beside the shorter 64x64 files, 73 in all.
+     - the spare check's largest distance, 13.61 um placed and 13.72 um routed, and 28.94 um with
+       the far cluster of the L1.2 and L1.3 channel taken out (run R1)
+     - fixed in the design
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737
 information bits), line depths against delays with no read and write collision, the 256-row

@@ -311,16 +311,112 @@ that ends at a port, and the metal-only base's models equal the spare-cell base'
 The figures are read by ``scripts/model_figures.py`` from the views that run V7 builds, as run V6
 had read them.
 
+Release 1.5
+===========
+
+Release 1.5 is ``cibch_tx_rect``, a new implementation of the release 1.4 function (that of the
+metal-only revisions) on a rectangle, for a chip that places the framer against the block's west
+edge and the symbol mapper across the die to the east. It has no framer-growth revision. Ports,
+modes, clocks, port budgets and registers are those of ``cibch_tx_1_4_metal``, and it behaves as
+that revision at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``cibch_tx_1_4_metal``
+     - ``cibch_tx_rect``
+   * - outline
+     - L, box 170.964 x 131.490 um, notch 68.364 x 45.900 um
+     - rectangle 139.158 x 126.360 um, 17,584 um2
+   * - payload pins
+     - notch top edge, M5
+     - west edge, M4, 0.096 um pitch, y = 29.244 to 97.116 um
+   * - row pins
+     - east edge, M4
+     - east edge, M4, 0.096 um pitch, y = 26.268 to 100.092 um
+   * - AHB-Lite, clocks, resets
+     - north edge east of the bank, M5
+     - north edge west of the bank, M5, 0.096 um pitch, x = 1.020 to 11.868 um
+   * - scan
+     - outer west edge above 0.45 H, M4
+     - south edge west of the bank, M5, 0.384 um pitch, x = 1.020 to 12.540 um
+   * - spares
+     - 73 clusters, 11 taken by the fix
+     - 73 clusters, none taken
+   * - scan chains
+     - 6,320 flops, core chains of 568 or 569
+     - 6,320 flops, core chains of 568 or 569, none starting or ending on a spare flop
+   * - power at TT on the workload
+     - 160.5 mW
+     - 161.3 mW
+   * - static drop, worst rail
+     - 2.21%
+     - 2.15% (15.0 mV)
+
+The abstract's ``SIZE`` is the rectangle, and every layer in use is obstructed over the whole of
+it, with the pins' shapes as the DEF has them (``build/views/rect/check.rpt``). The framer meets the
+payload pins on M4 along the west edge, and the symbol mapper the row pins on M4 along the east
+edge. The pin order on each edge is in the interface specification, section Rectangular
+derivative. The static drop leaves 6.0 mV of the 21 mV limit on the worst rail to the level above.
+
+.. list-table:: Timing model figures, worst table entry (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.4 at SS
+     - 1.5 at SS
+     - 1.4 at FF
+     - 1.5 at FF
+   * - ``pl_data`` setup before ``clk``
+     - +25.9
+     - +6.9
+     - +24.1
+     - +2.5
+   * - ``pl_data`` hold after ``clk``
+     - 286.9
+     - 271.7
+     - 154.2
+     - 158.9
+   * - ``pl_valid`` setup before ``clk``
+     - 234.7
+     - 246.3
+     - 133.4
+     - 139.8
+   * - ``pl_ready`` clock to output
+     - 912.2
+     - 969.7
+     - 432.8
+     - 457.8
+   * - ``row_data`` clock to output
+     - 836.1
+     - 825.1
+     - 395.6
+     - 395.7
+   * - ``hrdata`` clock to output
+     - 685.0
+     - 686.6
+     - 321.0
+     - 322.9
+
+The release 1.5 figures are read by ``scripts/model_figures.py`` from the views of run R1, and the
+release 1.4 figures are those of the spare-cell base given above. ``pl_ready`` leaves 57.5 ps
+later at SS than in the L, because its register stands 54 um into the band from its pin on the
+west edge.
+
 Views
 =====
 
-``make views`` builds the hand-off views of all twelve revisions from their routed databases:
+``make views`` builds the hand-off views of all thirteen revisions from their routed databases:
 release 1.0's base into ``build/views/base`` and its framer-growth revision into
 ``build/views/eco``, release 1.1's into ``build/views/handshake`` and
 ``build/views/eco_handshake``, release 1.2's into ``build/views/base_1_2`` and
 ``build/views/eco_1_2``, release 1.3's into ``build/views/base_1200`` and
 ``build/views/eco_1200``, and release 1.4's into ``build/views/base_1_4``, ``build/views/eco_1_4``,
-``build/views/metal_1_4`` and ``build/views/metal_eco_1_4``. The twelve folders hold the same file
+``build/views/metal_1_4`` and ``build/views/metal_eco_1_4``, and release 1.5's into
+``build/views/rect``. The thirteen folders hold the same file
 names, and the cell is ``cibch_tx`` in each, so the chip takes one of them. The constraints and timing models of release
 1.3 are written from its own constraints, with ``clk`` at 833 ps.
 

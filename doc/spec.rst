@@ -1783,7 +1783,9 @@ band. H is snapped to the row grid and W to the site grid.
    * - utilization, with 4,119.8 um2 of macros
      - 50.4%
 
-The limit is the specification's only change for the derivative. The first derivation, from the
+In run P9 the channels held only their read registers and selects, as placement regions. They
+no longer do (section West column, channels and regions), and the outline was kept as run P9 fixed
+it. The limit is the specification's only change for the derivative. The first derivation, from the
 release 1.4 base's 4,565.1 um2 and 297 um2 estimated for the channels, gave 138.942 x 126.360 um. A
 cell area above the budget is cut by repair rather than met with a larger die, and utilization is
 reported on the routed layout.
@@ -1827,8 +1829,9 @@ trials (runs P3 and P4) at the block's planned density (A_c over the die less A_
 rounded up to the site grid, which gives 6.912 um from x = 132.246 um.
 
 The band between the banks is 117.2 x 56.1 um, from the west column to the row band and between the
-banks' halos. It holds each lane's payload reduction and combiner, the old-group reductions and
-write registers, the flop lines L0.0 and L1.0, and the partial registers. The placer may spread that
+banks' halos. It holds each lane's E1 registers, payload reduction and combiner, the flop lines
+L0.0 and L1.0, the partial registers, and the part of the old-group reductions and write registers
+that the channels leave. The placer may spread that
 logic into the west column and the open floor at the east ends of the banks. The longest one-cycle
 wire, from the west end of the band through a combiner to the row register, is about 130 um,
 against about 240 um in the L.
@@ -1893,21 +1896,26 @@ beside these pins.
 West column, channels and regions
 ---------------------------------
 
-The 706 payload pin registers and 706 E1 payload registers (514.7 um2), with the 706 inverters
-between them, form a placement region over the whole west column, 15 um wide and the die's height,
-found from the payload ports by query. They take 27.2% of its 1,895 um2 before their hold buffers,
-where the L's pin band was placed at 41.6% and reached 51.8% after repair (run W0). The column keeps
-the payload's port buffers out while it stands, so they stand beside it. The partial blockage of the
-L's pin band (section Pins and regions) is left out, because the column ends under the block.
+The 706 payload pin registers (257.4 um2) form a placement region over the whole west column,
+15 um wide and the die's height, found from the payload ports by query. They take 13.6% of its
+1,895 um2 before their hold buffers, where the L's pin band was placed at 41.6% and reached 51.8%
+after repair (run W0). The region keeps every other cell out, so it serves the global placement
+alone and is removed after it, and the port buffers, the tree and the hold cells may then stand in
+the column. The partial blockage of the L's pin band (section Pins and regions) is left out,
+because the column ends well under the block.
 
-Each channel is a placement region of the read registers that the read data of the files facing it
-reach, with the selects between a pair's two files (128 registers in a two-line channel, 64 and 64
-selects in a paired line's channel, 64 in a single file's), so that the rest of each line's logic,
-its write register and its 64-to-31 reduction, stands at the bank's mouth. The regions of the column
-and the channels keep every other cell out, so they serve the global placement alone and are
-removed after it, and the tree and the hold cells may then stand there. The row register keeps its
-region to the end. Global placement holds each bin to the floor's budget of 41.6%
-(``PLACE_DENSITY``), and a partial blockage holds the band to the block's planned density of 38.6%.
+The E1 payload registers are not in the column. Spread over the column's height with the pin
+registers, each E1 register's output, which toggles with the payload and feeds its lane's
+reduction, climbed to the band and left the workload's power 0.9 mW over its goal (run P12). Free,
+they stand at their lanes' reductions, as the grade's placement trial had them (run B1), and each
+bit crosses to the band once, on the pin register's single load, in the pin-to-E1 stage, which has
+most of its period to spare.
+
+The channels are not regions either. Held to their read registers, the channels' read data fanned
+out to reductions at the bank mouths, which took 757 cells and 0.8 mW more than with the channels
+free (run P12). The channels then hold part of each line's reduction and write register, and they
+place denser than the block (``signoff/pending``). Global placement holds each bin to the stock
+density of 0.50, and a partial blockage holds the band to the block's planned density of 38.6%.
 
 The flow reports the cell density and pin density of each region after placement and after the
 global route, with the global route's overflow. The west column, the band, the row band and each
@@ -1924,7 +1932,7 @@ channel are held to the block's density after the global route.
    * - ``west_column``
      - 0 to 15.00
      - 0 to 126.36
-     - payload pin and E1 registers
+     - payload pin registers
    * - ``band``
      - 15.00 to 132.25
      - 35.10 to 91.24
@@ -1944,40 +1952,37 @@ channel are held to the block's density after the global route.
    * - ``channel_north_01_02``
      - 26.36 to 38.36
      - 92.74 to 126.35
-     - read registers
+     - read registers, part of the lines' logic
    * - ``channel_north_03``
      - 58.14 to 64.14
      - 92.74 to 126.35
-     - read registers and selects
+     - read registers, part of the lines' logic
    * - ``channel_north_04``
      - 83.92 to 89.92
      - 92.74 to 126.35
-     - read registers and selects
+     - read registers, part of the lines' logic
    * - ``channel_north_05``
      - 109.69 to 115.69
      - 92.74 to 126.35
-     - read registers and selects
+     - read registers, part of the lines' logic
    * - ``channel_south_12_13``
      - 26.36 to 38.36
      - 0 to 33.60
-     - read registers
+     - read registers, part of the lines' logic
    * - ``channel_south_14``
      - 58.14 to 64.14
      - 0 to 33.60
-     - read registers and selects
+     - read registers, part of the lines' logic
    * - ``channel_south_15``
      - 83.92 to 89.92
      - 0 to 33.60
-     - read registers and selects
+     - read registers, part of the lines' logic
    * - ``channel_south_11``
      - 101.28 to 107.10
      - 0 to 33.60
-     - read registers
+     - read registers, part of the lines' logic
 
-A channel's region is its open floor between the halos. The channels' open floor holds a sixth of
-the rows and only their read registers, so the floor outside them stands near its budget and above
-the block's average, which counts the channels. The band holds most of that floor, and the ends of
-the banks, which the placer fills to about 50%, are too small to take its excess.
+A channel's region is its open floor between the halos.
 
 Straps over the band
 --------------------

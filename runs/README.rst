@@ -551,3 +551,33 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - 0
      - 4,403 (1.2), 4,507 (1.3), 4,565 (1.4)
      - release_1_4.rst
+   * - P1 to P10 trials of the rectangular derivative: outline, regions, pins, straps and spares
+     - working tree on 7d46d17 (P10 as committed in 472e5b1)
+     - routed, P10 signed off
+     - +54.9 (P10)
+     - 0
+     - +3.4 (P10)
+     - 583 gcells at P1's probe, 0 to 36 after global route from P3 on
+     - 90 in P2, 0 from P3 on
+     - 4,628 (P10)
+     - layout_rect.rst
+   * - P11 to P13 trials of the derivative's placed cells and power
+     - working tree on 472e5b1 to 7d46d17
+     - routed, power read by sign-off
+     - +35.5 to +64.2 (flow's own)
+     - 0
+     - n/a
+     - 2 to 24 gcell edges after global route, within their tracks
+     - 0
+     - 4,603 to 4,628
+     - layout_rect.rst
+   * - R1 the derivative, final build and sign-off with --record
+     - b8b9e6d
+     - SIGNOFF PASS
+     - +66.9
+     - 0
+     - +1.6
+     - 24 gcell edges over their adjusted capacity after global route, within their tracks
+     - 0
+     - 4,614
+     - layout_rect.rst

@@ -12,6 +12,42 @@ alone.
 
 ![routed release 1.4 spare-cell base, register files in green, the framer's notch at the lower left](runs/layout_1_4.png)
 
+**Release 1.5.** `cibch_tx_rect` is a rectangular derivative of the release 1.4 function (that of
+the metal-only revisions) for a second chip, which places the framer against the block's west
+edge and has no room for a notch. It is a new implementation at 1.0 GHz on 139.158 x 126.360 um
+(17,584 um2 against the locked bound of 17,800 um2), laid out from the patched RTL's own synthesis
+with the release 1.2 flow and release 1.4's spare cells, and the outline was sized by region
+density from its own routed trial (`doc/spec.rst`, section Rectangular derivative; trials P1 to
+P13 in `runs/layout_rect.rst`). Run R1 on commit `b8b9e6d` gave SIGNOFF PASS for
+`cibch_tx_rect`. Two items of the project's region check stay open in `signoff/pending`: the band
+between the banks and the eight channels end denser than the block after global route. Every
+earlier revision is built as before: the changes to the shared scripts leave the release 1.4
+spare-cell base's placed and routed DEFs byte for byte as they were.
+
+![routed release 1.5 derivative, register files in green, the row band at the right](runs/layout_rect.png)
+
+| Target | Specification or goal | `cibch_tx_rect` (run R1) | 1.4 spare-cell base (run V7) |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS | setup slack +66.9 ps (func, SS, extracted, 5% OCV); worst path `u_sequencer.read_row[1]` to `g_lane[1].u_parity.old_partial[16]` | +55.2 ps |
+| Hold | 8 ps uncertainty, FF, both modes | +1.6 ps (a line's write enable into a register file) | +1.7 ps |
+| Die area | at most 17,800 um2 | 17,584 um2, 139.158 x 126.360 um | L, box 22,480 um2 |
+| Placed cells | at most 27,100 without the spares | 26,695 (27,790 with the 73 clusters) | 26,244 (27,339) |
+| Hold buffers | at most 1,866 | 851, 14 of them on the spares' chain links (837 without) | 1,166 (1,151) |
+| Cell area | at most 4,651.7 um2 | 4,614.1 um2 | 4,565.1 um2 |
+| Power | at most 161.49 mW at TT on the workload | 161.31 mW | 160.48 mW |
+| Port registers | within the larger of 5% of the period and 30 ps of the mean | 18.5 ps (bar 50) | 25.2 ps |
+| Static IR drop | 3% per rail | 2.15% | 2.21% |
+| DRC, LVS, routing | clean | 0 DRC and router violations, LVS clean | same |
+| Utilization | reported on the routed layout | 50.33% (4,731.0 um2 of cells, spares and taps, 4,119.8 um2 of macros) | 45.47% of the L |
+| Regions after global route | none denser than the block (38.76%) | west column 20.86%, row band 38.54%; band 39.27% and channels 52.0 to 61.6% open | west arm 35.4% against 35.8% |
+| Spares | every logic cell within 15 um of a cluster, ties, chains, count; fails with a channel cluster out | 73 clusters, 13.72 um; 28.94 um without cluster 3 | 73 clusters, 13.74 um |
+| Floorplan | the derivative's pin sides, keep-outs, macro orientation, chains, routing layers | passes on the placed and routed DEF | passes |
+| Scan shift, start-up | twelve chains; four-state | 6,320 flops in 12 chains; no unknown output | same |
+| Latency | payload to row at most 7 cycles | 4 cycles, loop margin 1 cycle (patched RTL) | 4 |
+| SLVT share | at most 32% | 4.10% | 0.27% |
+| `pl_valid` paths | no hold delay into the sequencer | none, worst +88.0 ps | none, +89.6 ps |
+| Function | release 1.4 testbench, gate-level simulation, coverage, mutants, equivalence | pass; equivalence of the placed netlist to the patched RTL | as 1.4 metal-only |
+
 **Release 1.4.** Release 1.4 adds four revisions at 1.0 GHz. `cibch_tx_1_4` is the release 1.1
 function with the release 1.2 flow and 73 clusters of spare cells placed after global placement,
 and `cibch_tx_eco_1_4` is the framer-growth ECO on it. `cibch_tx_1_4_metal` and
@@ -61,7 +97,7 @@ records only. The figures below come from run V7.
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes for all twelve revisions
+  (`doc/design_review.rst`) and integration notes for all thirteen revisions
   (`doc/integration.rst`), with release 1.1's handshake, access lengths for `clk` from 1 to
   10 ns (0.833 ns in release 1.3) against `hclk` from 2.5 to 10 ns, the power-up reset, release
   1.2's hold margins by endpoint class and hold repair, release 1.3's clocking, budget at
@@ -154,7 +190,24 @@ Closed:
   (`signoff/cibch_tx_1_4*.toml`, `signoff/cibch_tx_eco_1_4*.toml`); views of the four revisions;
   and the integration notes of each.
 
+- Release 1.5, the rectangular derivative `cibch_tx_rect` (review rows R1.5-1 to R1.5-4): its
+  specification and pin sides (`doc/spec.rst`, `doc/interface.rst`), the outline, banks, pins,
+  regions and straps derived from its routed trial (`flow/floorplan_rect.py`,
+  `flow/floorplan_rect.tcl`, `flow/config_rect.mk`, `make rect-final`), its sign-off configuration
+  on the locked rectangle limits (`signoff/cibch_tx_rect.toml`, SIGNOFF PASS in run R1), the
+  project's checks (floorplan with the derivative's pin sides, spares and their probe, regions at
+  placement, global route and on the routed layout, utilization, scan shift, four-state start-up,
+  `pl_valid` paths, hold buffers), hand-off views (`make views-rect`), integration notes, and
+  `make ci` with its placement, early sign-off, floorplan, spare and equivalence checks and
+  function checks, the releases' layout checks side by side.
+
 Open:
+- `cibch_tx_rect`, the project's region check after global route (`make rect-regions`, two rows
+  in `signoff/pending`): the band between the banks is 39.27% against the block's 38.76%, and the
+  eight channels 52.0 to 61.6%. Held to their read registers as placement regions the channels
+  stood at 18 to 31%, but the band then rose to 43.5% and the placed cells and power missed their
+  goals; partial blockages on the channels moved nothing, and the band met the block only in
+  layouts where the channels or the goals did not (runs P4 to P13, `runs/layout_rect.rst`).
 - `cibch_tx_1_4_metal` and `cibch_tx_eco_1_4_metal`, frozen check, item layer/M1 (in
   `signoff/pending`, a 'tool:' row): 24 nets whose vias from M1 to M2 moved or were added, 116
   vias in all, each counted as an M1 change by the check although its M1 enclosure lies inside
@@ -164,6 +217,26 @@ Open:
   release bars, and not signed off.
 
 Known weaknesses:
+- `cibch_tx_rect` passes its power goal by 0.18 mW (161.31 against 161.49 mW) and its cell
+  count by 405 cells, and its hold slack is +1.6 ps on a line's write enable into a register file
+  with the flow's 6 ps margin for register file pins. The L's layouts of the same function draw
+  160.5 mW.
+- The derivative departs from the plan in three places, each measured: the E1 payload registers
+  stand at their lanes rather than in the west column, the channels hold part of each line's
+  reduction and write register beside their read registers, and the AHB-Lite, clock and reset
+  pins stand on the north edge west of the north bank, since the row band leaves about 5 um east
+  of it. The outline was sized in run P9, when the channels held only their read registers, and
+  was kept.
+- The derivative's final global route leaves 24 gcell edges over their adjusted capacity, all
+  within their tracks, most on M6 at the north-west corner beside the AHB-Lite pins; the detailed
+  route ends clean.
+- The derivative's spare stage needs the rectangle's own rules (edge rows, two clusters a quarter
+  of each channel's depth from its ends, and six clusters for the rows beside the shorter 64x64
+  files), so its 73 clusters are not the L's grid; the counts match by chance. The spare probe's
+  cluster number (3) and the expected count are constants of this floorplan.
+- The plan's 6.6 um row band and 5,440 um2 of register files with halos were derived again as
+  6.912 um and 5,318 um2, and its 48.8% utilization came out 50.33% on the routed layout, since
+  the sizing counts taps and the routed trial's cells.
 - The spare-cell revisions sign off with +1.7 ps of hold on a line's write enable into a
   register file (release 1.2: +2.5 ps), and the flow's hold margin for register file pins is
   6 ps. The 73 spare flops on the root of `clk`'s tree took 74 more clock buffers, and hold repair

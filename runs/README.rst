@@ -581,3 +581,15 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - 0
      - 4,614
      - layout_rect.rst
+   * - V8 release 1.5, make signoff RELEASE=1 on a clean clone
+     - 80df145
+     - SIGNOFF PASS with the release bars for the derivative, both 1.2, both 1.3 and both
+       spare-cell revisions; SIGNOFF FAIL for both metal-only revisions on the pending frozen M1
+       item alone; 141 of 143 steps pass in 86 minutes
+     - +66.9 (1.5), +69.8, +55.5 (1.2), +39.1 (1.3), +55.2 (1.4 spare-cell), +55.1 (1.4 metal-only)
+     - 0
+     - +1.6 (1.5), +2.5, +2.7 (1.2), +2.4 (1.3), +1.7 (1.4)
+     - as V7, and R1's for the derivative
+     - 0
+     - 4,614 (1.5), 4,403 (1.2), 4,507 (1.3), 4,565 (1.4)
+     - release_1_5.rst

@@ -168,4 +168,6 @@ What was not checked
 --------------------
 
 The region figures of P1 to P13 are the flow's own reports. Only P10, P12, P13 and R1 had their
-power read by sign-off, and only P10 and R1 went through a whole sign-off run.
+power read by sign-off, and only P10 and R1 went through a whole sign-off run. The trials were
+read by the flow's worst paths at each stage, not by path class (``make path-classes`` was not
+run on them), and the pictures were looked at for P1, P2 and R1 only.

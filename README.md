@@ -18,15 +18,19 @@ edge and has no room for a notch. It is a new implementation at 1.0 GHz on 139.1
 (17,584 um2 against the locked bound of 17,800 um2), laid out from the patched RTL's own synthesis
 with the release 1.2 flow and release 1.4's spare cells, and the outline was sized by region
 density from its own routed trial (`doc/spec.rst`, section Rectangular derivative; trials P1 to
-P13 in `runs/layout_rect.rst`). Run R1 on commit `b8b9e6d` gave SIGNOFF PASS for
-`cibch_tx_rect`. Two items of the project's region check stay open in `signoff/pending`: the band
-between the banks and the eight channels end denser than the block after global route. Every
-earlier revision is built as before: the changes to the shared scripts leave the release 1.4
-spare-cell base's placed and routed DEFs byte for byte as they were.
+P13 in `runs/layout_rect.rst`). `make signoff RELEASE=1` on a clean clone of commit `80df145`
+(run V8, `runs/release_1_5.rst`) gave SIGNOFF PASS with the release bars for `cibch_tx_rect`, with
+every figure as its sign-off run R1 recorded, and rebuilt every earlier revision with the verdicts
+and recorded figures of run V7 (both metal-only revisions still SIGNOFF FAIL on the open frozen M1
+item below), 141 of 143 steps in 86 minutes. Two items of the project's region check stay open in
+`signoff/pending`: the band between the banks and the eight channels end denser than the block
+after global route. The commits after `80df145` change documents and run records only. The
+release 1.5 table's figures come from run V8 (the same as R1's), and the comparison column and
+the table further down from run V7, which V8 reproduced.
 
 ![routed release 1.5 derivative, register files in green, the row band at the right](runs/layout_rect.png)
 
-| Target | Specification or goal | `cibch_tx_rect` (run R1) | 1.4 spare-cell base (run V7) |
+| Target | Specification or goal | `cibch_tx_rect` (runs R1 and V8) | 1.4 spare-cell base (run V7) |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS | setup slack +66.9 ps (func, SS, extracted, 5% OCV); worst path `u_sequencer.read_row[1]` to `g_lane[1].u_parity.old_partial[16]` | +55.2 ps |
 | Hold | 8 ps uncertainty, FF, both modes | +1.6 ps (a line's write enable into a register file) | +1.7 ps |
@@ -67,8 +71,8 @@ is on M1, so no use of a spare's output can pass it. The project's M1 check (`ma
 metal-m1-check`) stands in and finds all 116 such vias inside the cells' M1, and every other
 check of both revisions passes. The sign-off command (signoff 1.6d) was run on them again in run V7 and
 still counts these vias. Run V6, on a commit of an earlier history that was not kept, gave the same
-verdicts. Releases 1.2 and 1.3 are unchanged. The commits after `d46afa1` change documents and run
-records only. The figures below come from run V7.
+verdicts. Releases 1.2 and 1.3 are unchanged. The figures below come from run V7, and run V8
+gave them again.
 
 | Target | Specification | 1.2 base | 1.2 framer growth | 1.3 base | 1.3 framer growth | 1.4 base | 1.4 framer growth | 1.4 metal-only | 1.4 metal-only framer growth |
 |---|---|---|---|---|---|---|---|---|---|

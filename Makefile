@@ -463,6 +463,18 @@ picture-1-2:
 	PICTURE_RESOLUTION=$(PICTURE_1_2_RESOLUTION) $(call picture_view,$(PICTURE_1_2_DEF),$(PICTURE_1_2_PNG))
 	grep '^picture:' $(call picture_log,$(PICTURE_1_2_PNG))
 
+# small picture of the release 1.4 spare-cell base for the README, in 32 colours to stay under 300 KB
+.PHONY: picture-readme
+PICTURE_README_DEF ?= $(FLOW_1_4_RESULTS)/6_final.def
+PICTURE_README_PNG ?= $(PICTURE_DIR)/layout_1_4_small.png
+picture-readme:
+	mkdir -p $(PICTURE_DIR) $(dir $(PICTURE_README_PNG))
+	rm -f $(PICTURE_README_PNG) $(PICTURE_DIR)/layout_1_4_full.png
+	PICTURE_RESOLUTION=$(PICTURE_1_2_RESOLUTION) \
+		$(call picture_view,$(PICTURE_README_DEF),$(PICTURE_DIR)/layout_1_4_full.png)
+	python3 scripts/png_palette.py $(PICTURE_DIR)/layout_1_4_full.png $(PICTURE_README_PNG) --colors 32
+	test $$(stat -c %s $(PICTURE_README_PNG)) -le 300000
+
 picture-pin-band:
 	mkdir -p $(PICTURE_DIR) $(dir $(PIN_BAND_PNG))
 	rm -f $(PIN_BAND_PNG)

@@ -118,11 +118,14 @@ def snap(value, step, mode=round):
     return round(mode(round(value / step, 6)) * step, 6)
 
 
-def channel_width(lines, pin_edges=2, macro_height=33.6):
+def channel_width(lines, pin_edges=2, macro_height=33.6, widening=0.0):
     tracks_per_um = sum(1 / pitch for pitch in VERTICAL_PITCHES)
     routing = lines * MOUTH_NETS / (TRACK_USE * tracks_per_um) + pin_edges * PIN_EDGE_STRIP
     cells = 2 * MACRO_HALO + lines * LINE_CELL_AREA / (CHANNEL_DENSITY * macro_height)
-    return float(math.ceil(max(routing, cells)))
+    width = float(math.ceil(max(routing, cells)))
+    if pin_edges == 1:
+        width += widening
+    return width
 
 
 def pin_side_x(x, width, orient):
@@ -170,19 +173,19 @@ def polygon_area(points):
     return abs(sum(xs[i] * ys[i - 1] - xs[i - 1] * ys[i] for i in range(len(xs)))) / 2
 
 
-def bank_slots(bank, groups, x_start, y_of):
+def bank_slots(bank, groups, x_start, y_of, widening=0.0):
     """Macro slots and channels west to east.
 
     Two macros face each other across their channel, the west one mirrored so that its pins are on
-    its east side. A line with one macro of its own has its channel on its west side. Neighbouring
-    pairs stand back to back, BACK_GAP or a little more apart, and every pin edge sits beside an M5
-    track.
+    its east side. A line with one macro of its own has its channel on its west side. A channel
+    with one pin edge (PIN_EDGES) is widened by widening um. Neighbouring pairs stand back to back,
+    BACK_GAP or a little more apart, and every pin edge sits beside an M5 track.
     """
     slots, channels = [], []
     x = x_start
     for group in groups:
         macros = [(line, index, LINES[line][0]) for line in group for index in range(LINES[line][1])]
-        channel = channel_width(len(group), PIN_EDGES[bank].get(group, 2))
+        channel = channel_width(len(group), PIN_EDGES[bank].get(group, 2), widening=widening)
         if len(macros) == 2:
             (line, index, master) = macros[0]
             width, height = macro_size(master)
@@ -255,7 +258,7 @@ def macro_straps(slot, offset, pitch):
     return True
 
 
-def extra_straps(slots, offset, pitch):
+def extra_straps(slots, offset, pitch, spacing=STRAP_SPACING):
     """Net, centre and width of the added straps, as (net, x, width), with net 0 the ground net
     that pdngen puts at the offset.
 
@@ -274,7 +277,7 @@ def extra_straps(slots, offset, pitch):
                 for k in range(math.floor((left - offset) / pitch) - 1, math.ceil((right - offset) / pitch) + 1)]
         gaps = [(left, right)]
         for centre in grid:
-            low, high = centre - STRAP_WIDTH / 2 - STRAP_SPACING, centre + STRAP_WIDTH / 2 + STRAP_SPACING
+            low, high = centre - STRAP_WIDTH / 2 - spacing, centre + STRAP_WIDTH / 2 + spacing
             gaps = [piece for start, end in gaps
                     for piece in ((start, min(end, low)), (max(start, high), end)) if piece[1] - piece[0] > 1e-6]
         gaps = [gap for gap in gaps if gap[1] - gap[0] >= EXTRA_STRAP_WIDTH]

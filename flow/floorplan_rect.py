@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan as shared  # noqa: E402
 from floorplan import (LINES, MACRO_HALO, M4_PITCH, M4_OFFSET, M5_PITCH, M5_OFFSET, PIN_DEPTH, PIN_WIDTH,  # noqa: E402
                        CORNER_KEEP, ROW_HEIGHT, SITE_WIDTH, STRAP_WIDTH, DENSITY_BIN, EDGE_CLEARANCE,
-                       macro_size, snap, polygon_area)
+                       macro_size, snap)
 
 # Cells that size the outline, spares and taps included and fill left out, and the part of them in
 # the channels, measured on the routed layout of the derivative's trial (run P9)
@@ -28,7 +28,6 @@ WEST_COLUMN = 15.0
 # banks west to east, as in the L
 NORTH_BANK = shared.NORTH_BANK
 SOUTH_BANK = shared.SOUTH_BANK
-PIN_EDGES = shared.PIN_EDGES
 
 # Supply straps. The drop scales with the current density under the straps and with the square
 # of their pitch. The L's drop (2.21% on the release 1.4 spare-cell base, run V7, with the pitch of
@@ -44,7 +43,6 @@ BAND_CELL_AREA = 2844.5
 # pins: routing tracks between neighbours, and the edge of each group
 PIN_TRACKS = {"payload": 2, "rows": 2, "north": 2, "scan": 8}
 PIN_COUNT = shared.PIN_COUNT
-STACK_CLEARANCE = shared.STACK_CLEARANCE
 
 # row register band along the east edge, from the cells of its region in the derivative's first
 # layouts (the registers and their port buffers, 335.0 um2 after global route in runs P3 and P4)
@@ -56,29 +54,6 @@ ROW_REGISTER_AREA = 335.0
 # and P4). A cap on the channels moved nothing (run P5). The west column holds only the pin
 # registers and stays uncapped, and so do the ends of the banks, which take what the others leave.
 PLACE_DENSITY = float(os.environ.get("PLACE_DENSITY", 0.50))
-BAND_MARGIN = 0.0
-PARTIAL_BLOCKAGES = {}
-
-
-def bank_slots(bank, groups, x_start, y_of, widen=0.0):
-    """The L's bank rule (floorplan.bank_slots), with the channel of a line whose single macro
-    has one pin edge widened by widen um."""
-    saved = shared.channel_width
-
-    def channel_width(lines, pin_edges=2, macro_height=33.6):
-        return saved(lines, pin_edges, macro_height) + (widen if pin_edges == 1 else 0.0)
-
-    shared.channel_width = channel_width
-    try:
-        return shared.bank_slots(bank, groups, x_start, y_of)
-    finally:
-        shared.channel_width = saved
-
-
-def bank_length(groups):
-    """Length of a bank with its end halos, from the L's slot rule."""
-    slots, _, end = shared.bank_slots("north" if groups is NORTH_BANK else "south", groups, 0.0, lambda h: 0.0)
-    return end - slots[0]["x"] + 2 * MACRO_HALO
 
 
 def bank_floor(groups):
@@ -142,15 +117,6 @@ def start_pitch(band_area):
 EXTRA_STRAP_SPACING = 1.1
 
 
-def extra_straps(slots, offset, pitch):
-    saved = shared.STRAP_SPACING
-    shared.STRAP_SPACING = EXTRA_STRAP_SPACING
-    try:
-        return shared.extra_straps(slots, offset, pitch)
-    finally:
-        shared.STRAP_SPACING = saved
-
-
 def strap_grid(bank_sets, start):
     """The L's strap search (floorplan.strap_grid) from the given pitch down, which also takes
     only a grid under which every 64x64 file has room for its two added straps. bank_sets gives
@@ -161,7 +127,7 @@ def strap_grid(bank_sets, start):
         pitch = start
         while pitch > 4 * STRAP_WIDTH:
             offsets = [round(0.116 + 0.08 * step, 3) for step in range(int(pitch / 0.08))]
-            for widen, banks in bank_sets:
+            for widening, banks in bank_sets:
                 shifts = {}
                 for name, slots, room in banks:
                     steps = int(min(room, pitch / 2) / M5_PITCH) + 1 if moves else 1
@@ -174,21 +140,18 @@ def strap_grid(bank_sets, start):
                             if not all(shared.macro_straps(slot, offset, pitch) for slot in moved):
                                 continue
                             try:
-                                extra_straps(moved, offset, pitch)
+                                shared.extra_straps(moved, offset, pitch, EXTRA_STRAP_SPACING)
                             except AssertionError:
                                 continue
                             shifts[name][offset] = round(step * M5_PITCH, 6)
                 common = sorted(set.intersection(*(set(found) for found in shifts.values())))
                 if common:
-                    return pitch, common[0], {name: shifts[name][common[0]] for name in shifts}, widen
+                    return pitch, common[0], {name: shifts[name][common[0]] for name in shifts}, widening
             pitch = round(pitch - 0.16, 3)
     raise AssertionError("no M9 strap pitch fits the macro banks")
 
 
-def derive(cell_area=CELL_AREA, band_cell_area=None):
-    global BAND_CELL_AREA
-    if band_cell_area is not None:
-        BAND_CELL_AREA = band_cell_area
+def derive(cell_area=CELL_AREA):
     area, macro_floor, channel_floor = die_area(cell_area)
     assert area <= DIE_AREA_LIMIT, f"the cells need a die of {area:.0f} um2, over the limit of {DIE_AREA_LIMIT:.0f}"
     height = snap(math.sqrt(area / ASPECT), ROW_HEIGHT)
@@ -217,8 +180,8 @@ def derive(cell_area=CELL_AREA, band_cell_area=None):
     south_y = lambda h: 0.0  # noqa: E731
 
     # first pass for the room that each bank has to move east, then the strap search
-    north, _, north_end = bank_slots("north", NORTH_BANK, bank_x, north_y)
-    south, _, south_end = bank_slots("south", SOUTH_BANK, bank_x, south_y)
+    north, _, north_end = shared.bank_slots("north", NORTH_BANK, bank_x, north_y)
+    south, _, south_end = shared.bank_slots("south", SOUTH_BANK, bank_x, south_y)
     east_limit = row_band_x - MACRO_HALO
     assert north_end <= east_limit, f"north bank ends at {north_end:.2f} um, in the row band ({row_band_x:.2f})"
     assert south_end <= east_limit, f"south bank ends at {south_end:.2f} um, in the row band ({row_band_x:.2f})"
@@ -235,19 +198,19 @@ def derive(cell_area=CELL_AREA, band_cell_area=None):
     # strap phase that leaves room for its added straps.
     bank_sets = []
     for steps in range(int(pitch / 2 / M5_PITCH) + 1):
-        widen = round(steps * M5_PITCH, 6)
-        wide_south, _, wide_end = bank_slots("south", SOUTH_BANK, bank_x, south_y, widen)
+        widening = round(steps * M5_PITCH, 6)
+        wide_south, _, wide_end = shared.bank_slots("south", SOUTH_BANK, bank_x, south_y, widening)
         if wide_end <= east_limit:
-            bank_sets.append((widen, [("north", north, east_limit - north_end),
-                                      ("south", wide_south, east_limit - wide_end)]))
-    fp["strap_pitch"], fp["strap_offset"], shift, widen = strap_grid(bank_sets, pitch)
-    fp["channel_widening"] = widen
-    north, north_channels, north_end = bank_slots("north", NORTH_BANK, bank_x + shift["north"], north_y)
-    south, south_channels, south_end = bank_slots("south", SOUTH_BANK, bank_x + shift["south"], south_y, widen)
+            bank_sets.append((widening, [("north", north, east_limit - north_end),
+                                         ("south", wide_south, east_limit - wide_end)]))
+    fp["strap_pitch"], fp["strap_offset"], shift, widening = strap_grid(bank_sets, pitch)
+    fp["channel_widening"] = widening
+    north, north_channels, north_end = shared.bank_slots("north", NORTH_BANK, bank_x + shift["north"], north_y)
+    south, south_channels, south_end = shared.bank_slots("south", SOUTH_BANK, bank_x + shift["south"], south_y, widening)
     fp["north_bank"] = [bank_x + shift["north"], north_end]
     fp["south_bank"] = [bank_x + shift["south"], south_end]
     fp["slots"] = north + south
-    fp["extra_straps"] = extra_straps(fp["slots"], fp["strap_offset"], fp["strap_pitch"])
+    fp["extra_straps"] = shared.extra_straps(fp["slots"], fp["strap_offset"], fp["strap_pitch"], EXTRA_STRAP_SPACING)
     fp["channels"] = north_channels + south_channels
     # no strap over the west or east edge's pins
     straps = strap_centres(fp)
@@ -271,8 +234,8 @@ def derive(cell_area=CELL_AREA, band_cell_area=None):
         y1, y2 = channel["y"]
         fp["regions"][f"channel_{channel['bank']}_{'_'.join(line.replace('.', '') for line in channel['lines'])}"] = \
             [x1 + MACRO_HALO, y1, x2 - MACRO_HALO, y2]
-    fp["partial_blockages"] = dict(PARTIAL_BLOCKAGES)
-    cap = math.floor(100 * (fp["planned_density"] - BAND_MARGIN) / PLACE_DENSITY)
+    fp["partial_blockages"] = {}
+    cap = math.floor(100 * fp["planned_density"] / PLACE_DENSITY)
     if cap < 100:
         fp["partial_blockages"]["band"] = cap
     fp["band_area"] = round((row_band_x - WEST_COLUMN) * (north_bottom - south_top - 2 * MACRO_HALO), 1)

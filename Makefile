@@ -11,6 +11,7 @@ include tools/restitch.mk
 include tools/flow_step_trial.mk
 include tools/checks.mk
 include tools/metal.mk
+include formal/handshake_proofs.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/cibch_tx.toml

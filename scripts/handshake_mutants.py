@@ -101,7 +101,9 @@ MUTANTS = [
      "assign take = request_synced & ~acknowledge & ~core_flag & ~core_reset_recorded;", "assign take = 1'b0;"),
 ]
 
-# mutants that no input is believed to reveal, with the reason
+# Mutants that the runs do not catch, with the reason for which each was first taken as equivalent.
+# The proofs of run Q2 show each of them different from the RTL, so each is a listed miss in
+# signoff/pending.
 EQUIVALENT = {
     "fabric flag fall: acknowledge term stuck":
         "the core returns the fabric flag only at an edge after its acknowledge has fallen, and the acknowledge "
@@ -195,7 +197,7 @@ def main():
         elif caught:
             rows.append((name, "caught", caught[0][0], caught[0][1], seconds))
         elif name in EQUIVALENT:
-            rows.append((name, "not caught", "", "believed equivalent because " + EQUIVALENT[name], seconds))
+            rows.append((name, "not caught", "", "a listed miss, first taken as equivalent because " + EQUIVALENT[name], seconds))
         else:
             survivors += 1
             rows.append((name, "SURVIVED", "", "", seconds))
@@ -209,7 +211,7 @@ def main():
         print(f"| {name} | {verdict} | {run} | {first.replace('|', '/')[:limit]} |")
     caught = sum(1 for row in rows if row[1] == "caught")
     equivalent = sum(1 for row in rows if row[1] == "not caught")
-    print(f"{len(rows)} mutants, {caught} caught, {equivalent} not caught and believed equivalent, "
+    print(f"{len(rows)} mutants, {caught} caught, {equivalent} not caught and listed as misses, "
           f"{survivors} survived or listed wrongly")
     return 1 if survivors else 0
 

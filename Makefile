@@ -12,6 +12,7 @@ include tools/flow_step_trial.mk
 include tools/checks.mk
 include tools/metal.mk
 include formal/handshake_proofs.mk
+include formal/survivor_proofs.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/cibch_tx.toml
@@ -48,6 +49,11 @@ signoff-function-1200: handshake-src
 signoff-function-metal: metal-src
 	$(SIGNOFF) run signoff/cibch_tx_1_4_metal.toml --only lock,design,bench \
 		--out build/signoff/function_metal
+
+# proofs of the mutants that the testbench leaves alive, for every RTL version; not a landing check,
+# because they take minutes
+.PHONY: mutant-proofs
+mutant-proofs: handshake-proofs handshake-proofs-1-4 survivor-proofs
 
 # constraints and taps on the placed design
 signoff-early: place

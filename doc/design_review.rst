@@ -65,7 +65,9 @@ and 5,440 um2 of register files with halos were corrected by derivation to 6.912
      - A clock gate whose flops have a synchronous reset ORs its domain's reset into its
        enable. Gates whose flops have no reset may leave it out (R13).
      - ``test=fabric_reset``, ``test=first_access`` and ``test=period`` pass, and the four-state
-       start-up check passes on the RTL and on both final netlists (run F4)
+       start-up check passes on the RTL and on both final netlists (run F4). The sign-off's
+       mutant that inverts the reset term of the payload register's gate survives the
+       testbench, and its proof of equivalence stayed undecided (run Q1, ``signoff/pending``)
      - fixed in the design
    * - R2
      - Zeroing a line until it has been written d times is four rows late. Writes trail reads by
@@ -208,7 +210,10 @@ and 5,440 um2 of register files with halos were corrected by derivation to 6.912
        at 4 ns. In release 1.1 the fabric reset flag replaces the settle count, and
        ``test=handshake_sweep`` with ``reset=fabric`` passes at eight clock pairs from
        ``clk`` 1 to 10 ns against ``hclk`` 2.5 and 10 ns (run H1), and fails on the release
-       1.0 RTL at 4 ns against 2.5 ns
+       1.0 RTL at 4 ns against 2.5 ns. The testbench does not catch three mutants of the fabric
+       flag (its fall without the acknowledge term, its return without the acknowledge or the
+       request term), and the proofs of run Q2 show each different from the RTL with a late
+       synchronizer, so they stand in ``signoff/pending`` as misses
      - release 1.0 (both revisions): open, outside its specified clocks. Release 1.1: fixed in
        the design
    * - R1.1-1
@@ -224,7 +229,9 @@ and 5,440 um2 of register files with halos were corrected by derivation to 6.912
        no request while a reset is recorded.
      - ``test=handshake_sweep`` with ``reset=core`` sweeps a second one-edge core reset across
        the fall of the first flag's return at eight clock pairs, 10 ns against 2.5 ns among them,
-       and passes (run H1)
+       and passes (run H1). The testbench does not catch the core flag's fall without its
+       request term or without its recorded-reset term, and the proofs of run Q2 show both
+       different from the RTL, so they stand in ``signoff/pending`` as misses
      - release 1.0 (both revisions): open. Release 1.1: fixed in the design
    * - R1.1-2
      - ``clk`` runs at 1 ns against ``hclk`` at 2.5 ns. A one-edge core reset sets the flag just
@@ -240,7 +247,10 @@ and 5,440 um2 of register files with halos were corrected by derivation to 6.912
        request has fallen.
      - ``test=handshake_sweep`` with ``reset=core`` at ``clk`` 1 ns against ``hclk`` 2.5 ns with the
        late synchronizer model passes (run H1). On the release 1.0 RTL the sweep fails first on
-       R1.1-5 and stops after 20 failures, so R1.1-2 was not shown there on its own
+       R1.1-5 and stops after 20 failures, so R1.1-2 was not shown there on its own. The
+       testbench does not catch the return without its request term, and run Q2 shows that
+       mutant taking a request after the write ended with ERROR, this very case, within 19
+       ``clk`` and 20 ``hclk`` edges, so it stands in ``signoff/pending`` as a miss
      - release 1.0 (both revisions): open. Release 1.1: fixed in the design
    * - R1.1-3
      - In four-state simulation of the netlist both resets start low and ``hresetn`` rises after
@@ -540,6 +550,8 @@ and found sound:
 * the settle count of 4 ``hclk`` cycles after a fabric reset, for ``clk`` periods within the
   limit of R14,
 * macro address and enable registers without reset, whose one stale write during a core reset
-  zeroing covers,
+  zeroing covers, and a single macro's read enable that follows ``pl_ready``, which could be
+  held at 1 (the sign-off's surviving mutant of L1.1's read enable is proved equivalent on every
+  RTL version, run Q1),
 * a power grid without M8 straps, because horizontal M8 straps broke the rails' via stacks or
   the V8 spacing.

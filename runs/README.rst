@@ -7,6 +7,11 @@ this file give the cause, the fix and the figures before and after. Slack is at 
 (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; hold is at the fast corner.
 Area is standard-cell area without macros, taps or fill.
 
+The pictures beside this file were drawn by the picture targets of the Makefile, and the
+compressed waveforms in ``handshake_proofs/`` and ``survivor_proofs/`` were written by ``make
+handshake-proofs`` and ``make survivor-proofs`` and compressed with ``gzip -9 -n``. The records
+that show or cite them name the run that made each.
+
 Runs N1 to N3, T2 and V6 name commits of an earlier history of release 1.4 that was not kept.
 Its sources were committed again as ``bb95a5e`` to ``b30e271``, and run V7 rebuilt release 1.4
 from them with the same verdicts and with every figure as recorded by run N3.
@@ -593,3 +598,47 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - 0
      - 4,614 (1.5), 4,403 (1.2), 4,507 (1.3), 4,565 (1.4)
      - release_1_5.rst
+   * - Q1 proofs of the sign-off's surviving mutants on the release 1.0, 1.1 and 1.4 RTL
+     - e9b00b8
+     - ``line_read_enable_1`` proved on all three; ``payload_gate`` undecided after 1,500 s on
+       all three, no difference in 12 cycles; the negative check differs in cycle 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - survivor_proofs.rst
+   * - Q2 proofs of the six handshake mutants that the testbench leaves alive, release 1.1 and
+       1.4 RTL
+     - 94bf8a0
+     - all six differ from the RTL with a late synchronizer (12 to 49 ``clk`` edges); the
+       negative check differs in every model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handshake_proofs.rst
+   * - P14 the derivative and the release 1.4 base built again after the floorplan script change
+     - e9b00b8
+     - placed and routed DEFs of the derivative and placed DEF of the 1.4 base equal to V8's
+       byte for byte
+     - as V8
+     - 0
+     - as V8
+     - as V8
+     - 0
+     - as V8
+     - release_1_5_1.rst
+   * - N4 the frozen check of ``cibch_tx_1_4_metal`` again on V8's layout, signoff 1.6d
+     - 80df145
+     - OPEN, layer/M1 with 24 nets as in V8; 13 of 14 items pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_5_1.rst

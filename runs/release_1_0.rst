@@ -37,3 +37,7 @@ The checks that were not applicable: no configuration lists a hardened block, a 
 to compare with a rebuilt one or a planted fault, the kit has no antenna rules, and the base
 freezes nothing. Not run: a top level with the views, and real memory views of the register
 files, whose typical-only views make their paths and power estimates.
+
+``runs/final_layout.png`` and ``runs/eco_layout.png`` show the routed base and its framer growth
+of run F4, and ``runs/layout_small.png`` is the small drawing of the routed base that the README
+showed at this release.

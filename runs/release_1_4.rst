@@ -152,3 +152,8 @@ Not signed off
 ``cibch_tx_1_4_metal`` and ``cibch_tx_eco_1_4_metal`` are not signed off, for the frozen
 check's M1 item above. The SLVT share of a metal-only netlist, as the fix writes it with fill and
 taps, reads 0.17% of 323,211 cells. Its logic cells are those of its start, whose share is 0.27%.
+
+``runs/layout_1_4.png`` shows the routed spare-cell base, and ``runs/metal_fix_spares.png`` the
+spares that the fix takes on it (``make picture-metal``). ``make picture-readme`` draws run V8's
+layout of the base byte for byte as ``runs/layout_1_4.png`` and writes it in 32 colours as
+``runs/layout_1_4_small.png``, which the README shows.

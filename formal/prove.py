@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run ABC on one survivor miter and decide from its logs: proved, differs or undecided."""
+"""Run ABC on one survivor miter or unknown-value model and decide from its logs."""
 
 import argparse
 import json
@@ -29,19 +29,36 @@ def abc(commands, log, seconds, binary):
     return output, code, round(time.time() - start, 1)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--miter", required=True, help="AIGER miter of the outputs")
-    parser.add_argument("--strengthened", required=True, help="AIGER miter of the outputs and invariants")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--search", type=int, default=12, help="cycles of the search for a difference")
-    parser.add_argument("--search-seconds", type=int, default=300)
-    parser.add_argument("--seconds", type=int, default=1800, help="time limit of the proof")
-    parser.add_argument("--abc", default="yosys-abc")
-    args = parser.parse_args()
+def unknown(args, result):
+    # property directed reachability alone, after the registers that agree in every cycle are merged
+    output, code, seconds = abc([
+        f"read_aiger {args.unknown}",
+        "print_stats",
+        "&get -n",
+        "&scorr",
+        "&put",
+        "print_stats",
+        f"pdr -T {args.seconds}",
+        f"write_cex -a {args.work}/cex.aiw",
+    ], f"{args.work}/proof.log", args.seconds + 600, args.abc)
+    sizes = SIZE.findall(output)
+    result["proof_seconds"] = seconds
+    result["size"] = sizes[0] if sizes else None
+    result["size_after_correspondence"] = sizes[1] if len(sizes) > 1 else None
+    asserted = ASSERTED.search(output)
+    if code == 0 and PROVED.search(output) and not asserted:
+        result["verdict"] = "proved"
+        result["reason"] = "no output is unknown in any reachable state"
+    elif code == 0 and asserted:
+        result["verdict"] = "unknown"
+        result["frame"] = int(asserted.group(1))
+        result["reason"] = f"an output can be unknown in cycle {asserted.group(1)}"
+    else:
+        result["verdict"] = "undecided"
+        result["reason"] = f"no proof within {args.seconds} s"
 
-    result = {}
 
+def miter(args, result):
     # a bounded search on the outputs alone, for a difference that shows within a few cycles
     output, code, seconds = abc([
         f"read_aiger {args.miter}",
@@ -84,6 +101,27 @@ def main():
         else:
             result["verdict"] = "undecided"
             result["reason"] = f"no proof within {args.seconds} s"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--miter", help="AIGER miter of the outputs")
+    parser.add_argument("--strengthened", help="AIGER miter of the outputs and invariants")
+    parser.add_argument("--unknown", help="AIGER model whose output is 1 where an output is unknown")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--search", type=int, default=12, help="cycles of the search for a difference")
+    parser.add_argument("--search-seconds", type=int, default=300)
+    parser.add_argument("--seconds", type=int, default=1800, help="time limit of the proof")
+    parser.add_argument("--abc", default="yosys-abc")
+    args = parser.parse_args()
+
+    result = {}
+    if args.unknown:
+        unknown(args, result)
+    elif args.miter and args.strengthened:
+        miter(args, result)
+    else:
+        parser.error("give --unknown, or --miter and --strengthened")
 
     with open(f"{args.work}/result.json", "w") as handle:
         json.dump(result, handle, indent=1)

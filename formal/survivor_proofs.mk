@@ -8,7 +8,8 @@ survivor-proofs: handshake-src metal-src
 	$(PYTHON) formal/survivors.py --out $(SURVIVOR_PROOF_DIR) --jobs $(SURVIVOR_PROOF_JOBS) \
 		--seconds $(SURVIVOR_PROOF_SECONDS)
 
-# one proof: SURVIVOR=payload_gate, line_read_enable_1 or row_period_start_1 and RTL=1_0, 1_1 or 1_4
+# one proof: SURVIVOR=payload_gate, line_read_enable_1, row_period_start_1 or payload_gate_read and
+# RTL=1_0, 1_1 or 1_4
 survivor-proof: handshake-src metal-src
 	@test -n "$(SURVIVOR)" -a -n "$(RTL)" || { echo "give SURVIVOR and RTL"; exit 1; }
 	$(PYTHON) formal/survivors.py --out $(SURVIVOR_PROOF_DIR) --jobs 1 --seconds $(SURVIVOR_PROOF_SECONDS) \

@@ -28,6 +28,16 @@ SURVIVORS = ["payload_gate", "line_read_enable_1"]
 SEARCH_CYCLES = 12
 NEGATIVE = ("1_0", "row_period_start_1")
 
+# Survivors that only change when a register loads are proved on one unmutated copy in which the
+# register loads an unknown value wherever the mutant may load differently: register, its clock
+# gate enable, and the bit where both load the same value. The second entry widens the unknown
+# window to the cycles in which the payload is read, and must fail.
+UNKNOWN_LOADS = {
+    "payload_gate": ("u_input.payload", "u_input.u_payload_gate.enable", "u_input.stage_valid[0]"),
+    "payload_gate_read": ("u_input.payload", "u_input.u_payload_gate.enable", "~u_input.stage_valid[0]"),
+}
+UNKNOWN_NEGATIVE = ("1_0", "payload_gate_read")
+
 
 def digest(paths, extra=""):
     hasher = hashlib.sha256(extra.encode())
@@ -197,21 +207,25 @@ def miter(out, version, mutant):
     return folder
 
 
-def trace(folder, miter_folder, side_json):
-    """Replay ABC's counterexample on the miter, write its VCD and list the outputs that differ."""
-    with open(os.path.join(miter_folder, "miter.ywmap")) as handle:
+def replay(folder, ywmap, model, top):
+    """Replay ABC's counterexample on the model that the AIGER file was written from, as cex.vcd."""
+    with open(ywmap) as handle:
         latches = json.load(handle)["latch_count"]
     with open(os.path.join(folder, "cex.aiw")) as handle:
         frames = [line for line in handle.read().split("\n")[1:] if line and not line.startswith("#")]
 
-    # ABC writes the flops of the reduced miter, and every flop of the miter starts at 0
+    # ABC writes the flops of the reduced model, and every flop of the model starts at 0
     with open(os.path.join(folder, "cex_full.aiw"), "w") as handle:
         handle.write("1\nb0\n" + "0" * latches + "\n" + "\n".join(frames) + "\n.\n")
-    run(["yosys-witness", "aiw2yw", f"{folder}/cex_full.aiw", f"{miter_folder}/miter.ywmap", f"{folder}/cex.yw"],
+    run(["yosys-witness", "aiw2yw", f"{folder}/cex_full.aiw", ywmap, f"{folder}/cex.yw"],
         os.path.join(folder, "witness.log"))
-    replay = f"read_json {miter_folder}/miter.json; hierarchy -top miter; " \
-             f"sim -r {folder}/cex.yw -scope miter -vcd {folder}/cex.vcd"
-    run(["yosys", "-q", "-p", replay], os.path.join(folder, "replay.log"))
+    script = f"read_json {model}; hierarchy -top {top}; sim -r {folder}/cex.yw -scope {top} -vcd {folder}/cex.vcd"
+    run(["yosys", "-q", "-p", script], os.path.join(folder, "replay.log"))
+
+
+def trace(folder, miter_folder, side_json):
+    """Replay ABC's counterexample on the miter, write its VCD and list the outputs that differ."""
+    replay(folder, f"{miter_folder}/miter.ywmap", f"{miter_folder}/miter.json", "miter")
     run([sys.executable, os.path.join(FORMAL, "trace_outputs.py"), "--vcd", f"{folder}/cex.vcd",
          "--side", side_json, "--out", f"{folder}/difference.txt"], os.path.join(folder, "trace_outputs.log"))
 
@@ -241,12 +255,105 @@ def proof(out, version, mutant, seconds):
     return result
 
 
+def unknown_proof(out, version, check, seconds):
+    """Prove that no output is ever unknown when the register of the check loads an unknown value,
+    in two encodings: Yosys's xprop on the word-level model, and three_valued.py gate by gate."""
+    register, gate_enable, known = UNKNOWN_LOADS[check]
+    side_json = os.path.join(side(out, version, "none"), "side.json")
+    folder = os.path.join(out, version, check, "unknown")
+    script = os.path.join(FORMAL, "unknown_load.py")
+    encoder = os.path.join(FORMAL, "three_valued.py")
+    prover = os.path.join(FORMAL, "prove.py")
+    word = os.path.join(folder, "word")
+    gate = os.path.join(folder, "gate")
+    model = "; ".join([
+        f"read_json {word}/model.json",
+        "hierarchy -top side_none",
+        "xprop -split-ports -formal -required",
+        "opt_clean",
+        f"tee -o {word}/xprop.stat stat",
+        f"write_json {word}/xprop.json",
+    ])
+    aiger = "; ".join([
+        f"read_json {word}/property.json",
+        "hierarchy -top side_none",
+        "techmap",
+        "opt_clean",
+        "aigmap",
+        "opt_clean",
+        f"write_aiger -zinit -ywmap {word}/property.ywmap {word}/property.aig",
+    ])
+    gates = "; ".join([
+        f"read_json {gate}/model.json",
+        "hierarchy -top side_none",
+        "techmap",
+        "opt_clean",
+        "aigmap",
+        "opt_clean",
+        f"write_aiger -ascii -zinit -symbols {gate}/model.aag",
+    ])
+    settings = f"{register} {gate_enable} {known} {model} {aiger} {gates} {seconds}"
+    mark = [sys.executable, script, "mark", "--side", side_json, "--register", register, "--gate-enable", gate_enable,
+            "--known", known]
+
+    def work():
+        os.makedirs(word)
+        os.makedirs(gate)
+
+        # word level: the unknown load is x, and xprop encodes every cell
+        run(mark + ["--out", f"{word}/model.json"], os.path.join(word, "mark.log"))
+        run(["yosys", "-q", "-p", model], os.path.join(word, "xprop.log"))
+        run([sys.executable, script, "property", "--model", f"{word}/xprop.json", "--out", f"{word}/property.json"],
+            os.path.join(word, "property.log"))
+        run(["yosys", "-q", "-p", aiger], os.path.join(word, "aiger.log"))
+        subprocess.run([sys.executable, prover, "--unknown", f"{word}/property.aig", "--work", word,
+                        "--seconds", str(seconds)])
+        with open(os.path.join(word, "result.json")) as handle:
+            result = json.load(handle)
+        if result["verdict"] == "unknown":
+            replay(word, f"{word}/property.ywmap", f"{word}/property.json", "side_none")
+            run([sys.executable, script, "flagged", "--vcd", f"{word}/cex.vcd", "--masks", f"{word}/masks.txt",
+                 "--out", f"{word}/unknown.txt"], os.path.join(word, "flagged.log"))
+            if not os.path.isfile(os.path.join(word, "unknown.txt")):
+                result["verdict"] = "undecided"
+                result["reason"] = "the counterexample was not replayed"
+
+        # gate level: the unknown load is an input, and each AND gate is encoded here
+        run(mark + ["--unknown-input", "unknown_load", "--out", f"{gate}/model.json"], os.path.join(gate, "mark.log"))
+        run(["yosys", "-q", "-p", gates], os.path.join(gate, "aiger.log"))
+        run([sys.executable, encoder, "--aag", f"{gate}/model.aag", "--unknown", "unknown_load",
+             "--out", f"{gate}/property.aig"], os.path.join(gate, "three_valued.log"))
+        subprocess.run([sys.executable, prover, "--unknown", f"{gate}/property.aig", "--work", gate,
+                        "--seconds", str(seconds)])
+        with open(os.path.join(gate, "result.json")) as handle:
+            second = json.load(handle)
+
+        # both encodings must agree
+        combined = {"word": result, "gate": second,
+                    "proof_seconds": (result.get("proof_seconds") or 0) + (second.get("proof_seconds") or 0)}
+        if result["verdict"] == second["verdict"]:
+            combined["verdict"] = result["verdict"]
+            combined["reason"] = f"{result['reason']}, in both encodings"
+        else:
+            combined["verdict"] = "undecided"
+            combined["reason"] = f"word level {result['verdict']}, gate level {second['verdict']}"
+        with open(os.path.join(folder, "result.json"), "w") as handle:
+            json.dump(combined, handle, indent=1)
+        print(f"{folder}: {combined['verdict']} ({combined['reason']})")
+
+    os.makedirs(os.path.join(out, version, check), exist_ok=True)
+    stage(folder, [side_json, script, encoder, prover, os.path.join(FORMAL, "miter_copy.py"),
+                   os.path.join(FORMAL, "trace_outputs.py")], settings, ["result.json"], work)
+    with open(os.path.join(folder, "result.json")) as handle:
+        return json.load(handle)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seconds", type=int, default=1800, help="time limit of each property search")
-    parser.add_argument("--survivor", choices=SURVIVORS + [NEGATIVE[1]])
+    parser.add_argument("--survivor", choices=SURVIVORS + [NEGATIVE[1], UNKNOWN_NEGATIVE[1]])
     parser.add_argument("--rtl", choices=sorted(VERSIONS))
     args = parser.parse_args()
     out = os.path.abspath(args.out)
@@ -254,6 +361,7 @@ def main():
 
     jobs = [(version, mutant, "proved") for version in VERSIONS for mutant in SURVIVORS]
     jobs.append((NEGATIVE[0], NEGATIVE[1], "differs"))
+    jobs.append((UNKNOWN_NEGATIVE[0], UNKNOWN_NEGATIVE[1], "unknown"))
     if args.survivor or args.rtl:
         jobs = [job for job in jobs if job[1] == (args.survivor or job[1]) and job[0] == (args.rtl or job[0])]
         if not jobs:
@@ -265,7 +373,8 @@ def main():
 
     start = time.time()
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(proof, out, version, mutant, args.seconds): (version, mutant, expect)
+        futures = {pool.submit(unknown_proof if mutant in UNKNOWN_LOADS else proof, out, version, mutant,
+                               args.seconds): (version, mutant, expect)
                    for version, mutant, expect in jobs}
         results = {}
         for future in concurrent.futures.as_completed(futures):

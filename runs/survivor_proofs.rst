@@ -1,14 +1,15 @@
-=====================================
-Proofs of the surviving mutants (Q1)
-=====================================
+==========================================
+Proofs of the surviving mutants (Q1, Q3)
+==========================================
 
 The mutant check of the sign-off leaves two survivors on every RTL version of the block. Run Q1
 tries to settle each by a sequential equivalence proof of the mutated RTL against the unmutated
 RTL of the same version, at ``cibch_tx``, with ``make -f Makefile -f formal/survivor_proofs.mk
 survivor-proofs`` (one proof: ``survivor-proof SURVIVOR=payload_gate RTL=1_4``). Outputs are in
 ``build/proofs/survivors/<version>/<mutant>/``. ``line_read_enable_1`` is proved equivalent on
-all three RTL versions. ``payload_gate`` is not proved on any. No search found a difference, and
-the negative check fails as it must.
+all three RTL versions by a miter. ``payload_gate`` gave no answer on the miter in run Q1, and is
+proved equivalent on all three by the unknown-load model of run Q3 (section Unknown-load proof).
+Both negative checks fail as they must.
 
 Survivors
 ---------
@@ -76,8 +77,9 @@ a functional case.
 Method
 ------
 
-Each proof builds the miter from Yosys JSON of both copies (``formal/miter_copy.py``), merges
-the registers that agree in every cycle with ABC's signal correspondence, searches 12 cycles for
+``line_read_enable_1`` and the check of section Negative check use a miter, and ``payload_gate``
+uses the one-copy model of section Unknown-load proof. Each miter proof builds the miter from
+Yosys JSON of both copies (``formal/miter_copy.py``), merges the registers that agree in every cycle with ABC's signal correspondence, searches 12 cycles for
 an output difference (``bmc3``) and then runs property directed reachability (``pdr``) on the
 outputs together with the invariants of ``formal/lemmas.py``. These say that each data register
 agrees in both copies wherever the next stage reads it (its valid bit or write enable is 1), that
@@ -196,19 +198,136 @@ line 85, ``stage_valid[PARITY_STAGES] & period_start`` held at 1 in ``row_period
 difference in cycle 1 after 3 s of search. ``row_period_start`` is 1 in the mutant and 0 in the
 RTL, from a power-up state before the first reset cycle, and the replay confirms it. The trace
 (2 cycles, written by ``formal/survivors.py``) is kept as
-``runs/survivor_proofs/row_period_start_1_release_1_0.vcd.gz``. ``make survivor-proofs`` exits 1 because
-the six survivor proofs are undecided.
+``runs/survivor_proofs/row_period_start_1_release_1_0.vcd.gz``. In run Q1 ``make survivor-proofs``
+exited 1 because the ``payload_gate`` proofs were undecided. It now proves ``payload_gate`` with the
+model of the next section, and the miter above is kept for ``line_read_enable_1`` and this check.
+
+Unknown-load proof
+------------------
+
+Run Q3 proves ``payload_gate`` on one copy of the unmutated RTL instead of a miter. The mutant
+changes only the enable of ``u_payload_gate``, which clocks ``u_input.payload`` alone. With
+``stage_valid[0]`` at 1 both enables are 1 and both copies load ``pin_data``. With
+``stage_valid[0]`` at 0 one copy loads ``pin_data`` and the other holds, depending on
+``core_reset``. Every other register is the same logic in both copies.
+
+The model is the unmutated side of the miter (``formal/miter_copy.py``, with the same reset
+sequence, power-up values, ``scan_en`` at 0, register file and fabric cuts) in which
+``u_input.payload`` loads ``pin_data`` where ``stage_valid[0]`` is 1 and an unknown value
+elsewhere. ``formal/unknown_load.py`` makes this change and fails unless the register's load
+enable is the enable of ``u_payload_gate``. Every bit then carries a value and an unknown flag,
+the inputs' flags are 0, and the property is that no flag of the 2,959 output bits (2,960 from
+release 1.1) is 1 in any cycle from power-up. The flags are built twice, and both must prove:
+
+- word level: the unknown value is ``x``, and Yosys's ``xprop -split-ports -formal -required``
+  encodes every cell. The two options stop the run if a cell has no encoding or reads a bit that
+  is not encoded.
+- gate level: the unknown value is an input, the model is mapped to AND gates, and
+  ``formal/three_valued.py`` flags each gate's output where both inputs are flagged, or one is
+  flagged and the other is 1. Each latch has a flag that starts at 0.
+
+Property directed reachability (``pdr``) decides each after signal correspondence, and checks its
+own invariant.
+
+The proof is sound for the claim above for the following reasons:
+
+- Each encoding flags an output bit whenever some value of its flagged inputs could change it,
+  and a bit that is not flagged carries the value that every such choice gives. By induction over
+  cycles, any run that replaces each unknown load by some 706-bit value has, at every bit that is
+  not flagged, the value of the model.
+- The unmutated RTL and the mutant are two such runs. Both take the same inputs and power-up
+  state, and differ only in what ``u_input.payload`` loads while ``stage_valid[0]`` is 0.
+- So where no output is flagged in any reachable state, both produce the same outputs in every
+  cycle. The register file words are inputs as in section Reductions, which holds because the
+  write pins, gated by ``wen_in``, and the read address are outputs and never flagged.
+
+The encodings lose correlations (``a ^ a`` is flagged where ``a`` is), so a failure would only
+mean that the model could not prove the claim. Here no correlation is needed. Registers that load
+the payload or its parity during a core reset are flagged until they load a valid row again, and
+the zeroing of the flop-line entries has a known select, so it masks them until each is written.
+The model tracks this without a lemma, and the invariants of ``formal/lemmas.py`` are not used.
+
+``make survivor-proofs`` on the sources of commit ``3bf8eab`` with the changes of ``formal/`` for
+this run, four jobs. All eight checks settled as expected and make exited 0. The last run took
+96 s, because the miter checks kept the results of an earlier run with the same inputs, which
+took 334 s in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 17 17 17 17
+
+   * - RTL
+     - Check
+     - Registers after merging, word level
+     - Proof, word level
+     - Registers after merging, gate level
+     - Proof, gate level
+   * - 1.0
+     - ``payload_gate``
+     - 4,791
+     - proved, 23 s
+     - 1,912
+     - proved, 11 s
+   * - 1.1
+     - ``payload_gate``
+     - 4,795
+     - proved, 24 s
+     - 1,915
+     - proved, 14 s
+   * - 1.4
+     - ``payload_gate``
+     - 4,795
+     - proved, 27 s
+     - 1,927
+     - proved, 13 s
+   * - 1.0
+     - ``payload_gate_read``
+     - 4,791
+     - fails in cycle 4, 4 s
+     - 1,912
+     - fails in cycle 4, 9 s
+
+The times are those of ABC, reading the model included. The registers before merging are 14,273
+at word level and 14,278 at gate level on release 1.0. From ``word/proof.log`` and
+``gate/proof.log`` of release 1.0:
+
+.. code-block:: text
+
+   word  property : i/o = 8918/    1  lat = 4791  and =  75956  lev = 26
+   word  Verification of invariant with 1495 clauses was successful.  Time =     0.03 sec
+   word  Property proved.  Time =    17.18 sec
+   gate  property : i/o = 9624/    1  lat = 1912  and =  16428  lev = 22
+   gate  Verification of invariant with 147 clauses was successful.  Time =     0.00 sec
+   gate  Property proved.  Time =     0.48 sec
+
+The check ``payload_gate_read`` is the same model with the unknown load moved to the cycles in
+which ``stage_valid[0]`` is 1, whose payload the parity lanes and the output stage read in the
+next cycle. It covers any gate enable that can skip a valid row, such as ``core_reset`` alone, and
+must fail. Both encodings fail in cycle 4. The word-level counterexample is replayed by the
+simulator of Yosys, and ``word/unknown.txt`` lists the outputs that it leaves unknown, ``row_data``
+and the write data of ten macros, for example:
+
+.. code-block:: text
+
+   property output per cycle: 0 0 0 0 1 1
+   macro__g_lane_0_g_line_1_u_line_g_single_g_depth64__wdata_written unknown from cycle 4 in 64 bits, in 2 of 6 cycles
+   row_data unknown from cycle 4 in 768 bits, in 2 of 6 cycles
+
+``formal/unknown_load.py`` was also seen to stop when given the pin register's gate enable for
+``u_input.payload``, and ``formal/three_valued.py`` when the unknown input does not exist.
 
 Not checked
 -----------
 
-``payload_gate`` is neither proved nor shown to differ, so the documents' statement that it is
-harmless still rests on reasoning alone. The negative check's difference lies in the power-up
-cycles, so no check here shows a difference found after the reset sequence. The search covers 12 cycles, which is less than the 28 rows of
-the shortest macro line, so a difference that needs more rows after a reset is not excluded.
-Scan shift was not checked. The register files' own read-during-write behaviour is not used,
-because any read word is allowed. The invariants of ``formal/lemmas.py`` were written for this
-run. They are proved for ``line_read_enable_1``, and for ``payload_gate`` only their first 12
-cycles on release 1.0 were checked. The clock
+The proof of ``payload_gate`` rests on two encodings of unknown values. Yosys's ``xprop`` is used
+as it is and was not checked cell by cell. The gate-level encoding is the project's own and takes
+the AND gates of Yosys's mapping, the same mapping that the miters use. The negative check shows
+that both pass unknown values from the payload register to ``row_data`` and the macro write data,
+but not that every cell type is encoded correctly. The miter's negative check finds its difference in the power-up cycles, so no miter check here
+shows a difference found after the reset sequence. Scan shift was not checked. The register
+files' own read-during-write behaviour is not used, because any read word is allowed. The
+invariants of ``formal/lemmas.py`` were written for run Q1. They are proved for
+``line_read_enable_1``, and for ``payload_gate`` only their first 12 cycles on release 1.0 were
+checked. The unknown-load proof does not use them. The clock
 gate model is the project's own, an enable equal to ``ENA | SE``, and the kit's cell model was read
 but not run. The fabric side's part of the claim rests on the argument above, not on a tool.

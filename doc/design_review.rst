@@ -67,7 +67,8 @@ and 5,440 um2 of register files with halos were corrected by derivation to 6.912
      - ``test=fabric_reset``, ``test=first_access`` and ``test=period`` pass, and the four-state
        start-up check passes on the RTL and on both final netlists (run F4). The sign-off's
        mutant that inverts the reset term of the payload register's gate survives the
-       testbench, and its proof of equivalence stayed undecided (run Q1, ``signoff/pending``)
+       testbench, and is proved equivalent, because that register is read only after a valid
+       row (run Q3)
      - fixed in the design
    * - R2
      - Zeroing a line until it has been written d times is four rows late. Writes trail reads by

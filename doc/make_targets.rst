@@ -568,18 +568,20 @@ or timed-out proof fails its target.
      - Builds and checks
      - Variables
    * - ``mutant-proofs``
-     - Runs ``handshake-proofs``, ``handshake-proofs-1-4`` and ``survivor-proofs``. Fails while
-       the payload gate's proof is undecided (runs Q1 and Q2).
+     - Runs ``handshake-proofs``, ``handshake-proofs-1-4`` and ``survivor-proofs`` (runs Q1 to
+       Q3).
      -
    * - ``survivor-proofs``
      - Sequential equivalence of the sign-off's two surviving mutants against the RTL of
-       releases 1.0 and 1.1 and the patched RTL of release 1.4, with the negative check on a
-       caught mutant (``formal/survivors.py``, run Q1), into ``build/proofs/survivors/``. Fails
+       releases 1.0 and 1.1 and the patched RTL of release 1.4, by a miter (L1.1's read enable)
+       and by an unknown-load model in two encodings (the payload gate), with a negative check for
+       each method (``formal/survivors.py``, runs Q1 and Q3), into ``build/proofs/survivors/``. Fails
        unless every proof ends proved or with a replayed difference and the negative check
        differs.
      - ``SURVIVOR_PROOF_JOBS``, ``SURVIVOR_PROOF_SECONDS``
    * - ``survivor-proof``
-     - One of those proofs.
+     - One of those proofs (``SURVIVOR`` is ``payload_gate``, ``line_read_enable_1``,
+       ``row_period_start_1`` or ``payload_gate_read``).
      - ``SURVIVOR``, ``RTL``
    * - ``handshake-proofs``
      - Sequential equivalence of the six handshake mutants that the testbench does not catch,

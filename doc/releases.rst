@@ -310,8 +310,9 @@ Nothing stood in ``signoff/pending``.
        (``runs/handoff_views.rst``).
      - every shipping revision, whose views the same scripts write
    * - The sign-off's proof against the RTL leaves 433 of 21,717 compare points to 20,000 random
-       cycles. Mutant survivors 5 and 99 only add loads or reads that no output uses.
-     - not recorded (release 1.1 below)
+       cycles. Mutant survivors 5 and 99 only add loads or reads that no output uses, which
+       release 1.5.1 proved (runs Q1 and Q3).
+     - the compare points: not recorded (release 1.1 below); the survivors: settled
 
 Release 1.1
 ===========
@@ -464,8 +465,9 @@ arm.
        them.
      - none (later releases are new implementations)
    * - The sign-off's proof against the RTL leaves 434 of 21,732 compare points to 20,000 random
-       cycles. Mutant survivors 6 and 101 only add loads or reads that no output uses.
-     - not recorded
+       cycles. Mutant survivors 6 and 101 only add loads or reads that no output uses, which
+       release 1.5.1 proved (runs Q1 and Q3).
+     - the compare points: not recorded; the survivors: settled
    * - Not run in V2: a top level with the views, real memory views of the register files, and
        a proof that the six mutants of the new logic believed equivalent are so (run Q2 in
        release 1.5.1 found all six different).
@@ -1378,8 +1380,10 @@ The commits after it and what they change:
      - proofs of the six handshake mutants (run Q2, ``runs/handshake_proofs.rst``), six rows of
        ``signoff/pending``
    * - ``37988c6``, ``40bd5c1``
-     - proofs of the sign-off's two surviving mutants (run Q1, ``runs/survivor_proofs.rst``), one
-       row of ``signoff/pending``, and ``make mutant-proofs``
+     - proofs of the sign-off's two surviving mutants by a miter (run Q1,
+       ``runs/survivor_proofs.rst``), and ``make mutant-proofs``
+   * - ``68e6b61``
+     - the payload gate's survivor proved by an unknown-load model (run Q3)
    * - the landing commit
      - this document, ``doc/make_targets.rst``, the README, the review rows and the run records
 
@@ -1398,8 +1402,8 @@ Mutant proofs
      - proved equivalent, 174 to 205 s each (run Q1)
    * - sign-off survivor: the payload gate's reset term inverted (5, 6, 6)
      - 1.0, 1.1, 1.4
-     - undecided after 1,500 s each, no difference in 12 cycles (run Q1); open in
-       ``signoff/pending``
+     - undecided on the miter after 1,500 s each (run Q1); proved equivalent by the unknown-load
+       model in both of its encodings, 11 to 27 s each (run Q3)
    * - handshake: fabric flag fall, acknowledge term stuck
      - 1.1, 1.4
      - differs with a late synchronizer, 25 ``clk`` and 21 ``hclk`` edges (``hresp``); equivalent
@@ -1427,7 +1431,7 @@ Mutant proofs
 The six handshake mutants are misses of the testbench and stand in ``signoff/pending`` under
 ``handshake_mutant:``, with the trace of each in ``runs/handshake_proofs/``. The locked
 testbench was not changed. The negative checks, mutants that the testbench kills, differ in
-every model (runs Q1 and Q2). All proofs together take far more than a minute, so they are not
+every model (runs Q1 to Q3). All proofs together take far more than a minute, so they are not
 among the landing checks.
 
 Other checks
@@ -1454,10 +1458,10 @@ Every item of release 1.5 holds. New in this release:
        the two clocks within the specified ratios, and whether each one can be repeated with
        one fixed pair of periods was not checked.
      - every shipping revision
-   * - The sign-off's survivor that inverts the payload gate's reset term is neither proved nor
-       shown to differ. A core reset loads the flop-line entries with a row that differs between
-       the copies, and zeroing hides them until each is written again, which needs an invariant
-       over the row counters that the proof did not establish.
+   * - The proof of the payload gate's survivor rests on two encodings of unknown values, Yosys's
+       ``xprop``, used as it is, and the project's own gate-level encoding. Neither was checked
+       cell by cell, and the negative check shows only that both carry unknown values from the
+       payload register to the outputs.
      - every shipping revision
    * - The proofs cover functional mode (``scan_en`` at 0) with both copies powered up equal.
        Run Q1 cuts the fabric side at its ports and Q2 compares the reset synchronizer, core

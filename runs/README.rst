@@ -609,6 +609,17 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - survivor_proofs.rst
+   * - Q3 the payload gate's survivor on an unknown-load model, release 1.0, 1.1 and 1.4 RTL
+     - 3bf8eab
+     - proved on all three in both encodings (11 to 27 s each); the negative check fails in
+       cycle 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - survivor_proofs.rst
    * - Q2 proofs of the six handshake mutants that the testbench leaves alive, release 1.1 and
        1.4 RTL
      - 94bf8a0

@@ -49,8 +49,8 @@ fails them on its M1 item (first row of the table of open items).
 This is release 1.5.1. Every layout figure comes from run V8 on commit `80df145`. The commits
 after it change no layout: `2cab800` adds the picture above (`make picture-readme`), `e9b00b8`
 removes trial knobs from the derivative's floorplan script, whose placed and routed DEFs were
-built again equal to V8's byte for byte (run P14), `94bf8a0`, `37988c6` and `40bd5c1` add the
-proofs of the surviving mutants (runs Q1 and Q2), and the landing commit moves the release
+built again equal to V8's byte for byte (run P14), `94bf8a0`, `37988c6`, `40bd5c1` and `68e6b61` add
+the proofs of the surviving mutants (runs Q1 to Q3), and the landing commit moves the release
 history to `doc/releases.rst` and the make targets to `doc/make_targets.rst`.
 
 | Revision | Release | What it is |
@@ -81,15 +81,15 @@ of `signoff/pending`:
 | `handshake_mutant:core_flag_return_request` | differs in 19 and 20 edges (Q2) | a miss of the testbench, the case of review row R1.1-2 |
 | `handshake_mutant:core_flag_fall_request` | differs in 46 and 40 edges after a long power-up reset (Q2) | a miss of the testbench |
 | `handshake_mutant:core_flag_fall_recorded` | differs in 12 and 7 edges after the shortest power-up reset (Q2) | a miss of the testbench |
-| `survivor_mutant:payload_gate` | undecided after 1,500 s on each RTL version (Q1) | the sign-off's survivor in the payload gate, not proved |
 
-The sign-off's other survivor, L1.1's read enable held at 1, is proved equivalent on every RTL
-version (run Q1). The proofs run with `make mutant-proofs` and are recorded in
-`runs/survivor_proofs.rst` and `runs/handshake_proofs.rst`.
+Both survivors of the sign-off's mutant check are proved equivalent on every RTL version: L1.1's
+read enable held at 1 (run Q1) and the payload gate's inverted reset term (run Q3). The proofs run
+with `make mutant-proofs` and are recorded in `runs/survivor_proofs.rst` and
+`runs/handshake_proofs.rst`.
 
 ## Known weaknesses
 
-- The testbench misses six mutants of the handshake change and one survivor stays unproved (above).
+- The testbench misses six mutants of the handshake change (above), and the proofs cover `scan_en` at 0.
 - `cibch_tx_rect` meets its power goal by 0.18 mW and its cell count by 405 cells, and its hold
   slack is +1.6 ps on a line's write enable into a register file (6 ps flow margin). The
   spare-cell revisions hold +1.7 ps there, and the grade +2.4 ps on an AHB-Lite input (3 ps margin).

@@ -1439,8 +1439,9 @@ Other checks
 
 Run N4 ran the frozen check of ``cibch_tx_1_4_metal`` again with signoff 1.6d on run V8's
 layout, and it still counts the 24 nets' vias from M1 to M2 as M1 changes, so the 'tool:' row
-stays. The landing checks passed on a clean clone of the landing commit
-(``runs/release_1_5_1.rst``).
+stays. The landing checks passed 34 steps in 5 minutes 44 s on a clean clone of ``b52d719``, the
+last commit that changes anything they run, and ``make mutant-proofs`` there from an empty build
+folder settled every proof as recorded in 11 minutes 50 s (``runs/release_1_5_1.rst``).
 
 Weaknesses and open items
 -------------------------

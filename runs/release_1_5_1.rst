@@ -53,6 +53,16 @@ that the fix moves or adds as M1 changes::
 Landing checks
 --------------
 
-The test command (``.ci/run`` with an empty ``HOME``) on a clean clone of ``94bf8a0`` passed 34
-steps in 5 minutes 46 s. The proofs of the surviving mutants are not among them, because they
-take longer than a minute (runs Q1 and Q2).
+The test command (``.ci/run`` with an empty ``HOME``) on a clean clone of ``b52d719``, the last
+commit that changes anything it runs, passed 34 steps in 5 minutes 44 s. The proofs of the
+mutants are not among them, because together they take several minutes (runs Q1 to Q3).
+
+``make mutant-proofs`` on the same clean clone, with its build folder empty, ran the handshake
+proofs of both RTL versions (21 checks each) and the eight survivor checks, and exited 0 in 11
+minutes 50 s with four jobs. Every verdict and every trace length of the release 1.1 handshake
+proofs came out as in run Q2, and the survivor checks as in runs Q1 and Q3::
+
+   1_0  payload_gate         expected proved   proved     24 s  no output is unknown in any reachable state, in both encodings  ok
+   1_0  line_read_enable_1   expected proved   proved     206 s  the outputs and invariants hold in every reachable state  ok
+   1_0  payload_gate_read    expected unknown  unknown    12 s  an output can be unknown in cycle 4, in both encodings  ok
+   8 of 8 settled in 330 s

@@ -14,7 +14,7 @@ rectangular derivative for a chip without a notch.
 
 ![routed release 1.4 spare-cell base cibch_tx_1_4 from run V8, register files in green, the framer's notch at the lower left](runs/layout_1_4_small.png)
 
-Every figure below comes from run V8, `make signoff RELEASE=1` on a clean clone of commit
+Every figure of this table comes from run V8, `make signoff RELEASE=1` on a clean clone of commit
 `80df145`, which gave again every figure of `runs/signoff.csv`, those of the L revisions as run
 V7 recorded them and the derivative's as its sign-off run R1 did.
 

@@ -46,6 +46,10 @@ widths, bank lengths, areas, densities, the pin band's overflow, routing pitches
 budgets), by arithmetic only. R1.5-1 to R1.5-4 came from that reading. The plan's 6.6 um row band
 and 5,440 um2 of register files with halos were corrected by derivation to 6.912 um and 5,318 um2.
 
+Release 1.5.2 added testbench runs for the handshake's surviving mutants, written from the
+specification. R1.5.2-2 and R1.5.2-3 came from writing the random handshake run and the directed
+cases.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 27 18 10
@@ -530,6 +534,31 @@ and 5,440 um2 of register files with halos were corrected by derivation to 6.912
      - the spare check's largest distance, 13.61 um placed and 13.72 um routed, and 28.94 um with
        the far cluster of the L1.2 and L1.3 channel taken out (run R1)
      - fixed in the design
+
+   * - R1.5.2-2
+     - The interface gave an ERRINJ write above 767 three cycles, one wait state and the two
+       ERROR cycles, and a core-bound access whose address phase falls while STATUS.CORE_RESET
+       reads 1 an ERROR from the address phase, and left open which holds for a write that is
+       both.
+     - minor
+     - The interface gives such a write the two ERROR cycles from the address phase, with no
+       wait state.
+     - ``test=handshake_random`` writes ERRINJ above 767 at random points against core resets
+       and accepts two cycles only where the flag may read 1, and passes on the release 1.1 and
+       1.4 RTL (run T3)
+     - fixed in the specification
+   * - R1.5.2-3
+     - The interface ended a core-bound access with OKAY if the core took the request before the
+       reset and with ERROR otherwise, and gave no outcome for a request that the core takes at
+       the first edge at which it is in reset, which the take rule of the specification allows.
+     - minor
+     - The interface gives that case either outcome, whichever of the acknowledge and the flag
+       the fabric sees first, with no effect in the core, because the reset drops what the
+       request set.
+     - the cases ``take_then_core_reset*`` of the handshake run place a one-edge core reset one
+       to three edges after the take, where the response must be OKAY, and pass on the release
+       1.1 and 1.4 RTL; a take at the first reset edge itself has no case (run T3)
+     - fixed in the specification
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737
 information bits), line depths against delays with no read and write collision, the 256-row

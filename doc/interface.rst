@@ -391,7 +391,8 @@ second with ``hreadyout`` 1 and ``hresp`` 1.
      - The two ERROR cycles, no wait state.
    * - ERRINJ write above 767
      - One wait state (``hresp`` 0), in which ``hwdata`` is checked, then the two ERROR cycles.
-       Three cycles in all.
+       Three cycles in all. While STATUS.CORE_RESET reads 1 at the address phase, the write is
+       refused from the address phase instead, with the two ERROR cycles and no wait state.
    * - Core-bound access, no earlier handshake closing
      - Wait states, then one OKAY cycle. At most 6 cycles plus 4 ``clk`` periods, 5 to 7
        cycles at the specified clocks.
@@ -441,7 +442,11 @@ the core was in reset shows every such flag. If it returns CORE_RESET = 0, every
 core-bound access after it ends with OKAY until the core is reset again.
 
 If the core enters reset while a core-bound access waits, the access ends with OKAY if the core
-took the request before the reset, and with ERROR otherwise. Either way it ends within 10
+took the request before the reset, and with ERROR otherwise. The core can still take a request at
+the first edge at which it is in reset, while its flag is not yet set. That access ends with OKAY
+or with ERROR, whichever of the acknowledge and the core reset flag the fabric sees first, and in
+both cases the reset drops what the request set, so a ROWCOUNT read that ends with OKAY returns
+the count from before the reset. In every case the access ends within 10
 ``hclk`` cycles plus 3 ``clk`` cycles after the first ``clk`` edge at which the core is in reset
 (12 ``hclk`` cycles at 1.0 ns against 2.5 ns, and 11 at release 1.3's clocks). An access that
 ends with ERROR has no effect in the core. The reset drops what

@@ -28,7 +28,9 @@ verif-latency:
 	mkdir -p $(VERIF_DIR)/latency
 	{ sed 's|^|$(CURDIR)/|' $(RTL_LIST); echo $(CURDIR)/sim/fakeregfile_128x64.sv; \
 	  echo $(CURDIR)/sim/fakeregfile_64x64.sv; echo $(VERIF_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
-	  echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_tb_pkg.sv; echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_tx_tb.sv; } > $(VERIF_BENCH_FILES)
+	  echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_tb_pkg.sv; \
+	  $(if $(wildcard $(VERIF_TB_DIR)/cibch_late_pkg.sv),echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_late_pkg.sv;) \
+	  echo $(CURDIR)/$(VERIF_TB_DIR)/cibch_tx_tb.sv; } > $(VERIF_BENCH_FILES)
 	python3 scripts/latency_check.py --stages $(PARITY_STAGES) \
 		--run '$(SIM) sim --threads $(VERIF_THREADS) --seed 1 -f $(VERIF_BENCH_FILES) --top cibch_tx_tb \
 		+test=workload +seed=1 +period_ns=$(VERIF_PERIOD_NS)'

@@ -646,3 +646,22 @@ bench-clock-probe: handshake-src
 		--bench $(addprefix $(CLOCK_PROBE_DIR)/,$(HANDSHAKE_BENCH_FILES)) --run '+test=fabric_reset +seed=5' \
 		--work $(CLOCK_PROBE_DIR)/runs $(HANDSHAKE_BENCH_ARGS) --period-ns 0.833 \
 		--expect-fail --expect-text '$(CLOCK_PROBE_TEXT)'
+
+# The sign-off's function checks of the three testbenches with the two handshake cases that fail on
+# the RTL itself left out, so that coverage and mutants can be judged; not a release step.
+PASSING_DIR ?= build/passing_cases
+PASSING_CONFIGS = signoff/cibch_tx_handshake.toml:passing_cases_1_1 signoff/cibch_tx_1200.toml:passing_cases_1200 \
+	signoff/cibch_tx_1_4_metal.toml:passing_cases_1_4
+
+.PHONY: signoff-passing-cases
+signoff-passing-cases: handshake-src metal-src
+	rm -rf $(PASSING_DIR)
+	$(PYTHON) scripts/passing_cases.py --cases $(HANDSHAKE_CASES) --leave-out $(HANDSHAKE_FAILING_CASES) \
+		--out $(PASSING_DIR) $(PASSING_CONFIGS)
+	status=0; for config in $(PASSING_CONFIGS); do \
+		name=$${config#*:}; \
+		$(SIGNOFF) run $(PASSING_DIR)/$$name.toml --only design,bench,coverage,mutants --out $(PASSING_DIR)/$$name \
+			> $(PASSING_DIR)/$$name.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 2 $(PASSING_DIR)/*.log; exit $$status

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shutil
 import sys
 import time
@@ -101,35 +102,27 @@ MUTANTS = [
      "assign take = request_synced & ~acknowledge & ~core_flag & ~core_reset_recorded;", "assign take = 1'b0;"),
 ]
 
-# Mutants that the runs do not catch, with the reason for which each was first taken as equivalent.
-# The proofs of run Q2 show each of them different from the RTL, so each is a listed miss in
-# signoff/pending.
-EQUIVALENT = {
+# Mutants that the runs do not catch, each a listed miss in signoff/pending. Run Q2 shows each one different from the
+# RTL, and at fixed clock periods its difference stays inside a freedom that the specification states.
+LISTED = {
     "fabric flag fall: acknowledge term stuck":
-        "the core returns the fabric flag only at an edge after its acknowledge has fallen, and the acknowledge "
-        "rises again only for a new request, which the fabric raises only while its synchronized acknowledge "
-        "is 0, so a fall one hclk edge early with a stale acknowledge in the synchronizer changes nothing",
+        "with the acknowledge synchronizer late after a fabric reset, the next core-bound access ends one hclk cycle "
+        "sooner, inside its bound (doc/interface.rst, Transfers)",
     "fabric flag return: acknowledge term stuck":
-        "the acknowledge falls at every edge at which the synchronized request is 0, which the return needs as "
-        "well, so the return rises at the edge at which the acknowledge falls instead of one edge later, and "
-        "the fabric flag's acknowledge term holds the flag until the fabric sees that fall",
+        "the first core-bound access after a fabric reset ends one hclk cycle sooner, inside its bound "
+        "(doc/interface.rst, Transfers)",
     "fabric flag return: request term stuck":
-        "with the synchronized request 1 and the acknowledge 0 the core either takes the request at that edge, "
-        "so the acknowledge rises with the return and the fabric sees it before it can raise a request, or it "
-        "cannot take it because its flag or a recorded reset is set, and it clears those only after it sees "
-        "the request low",
+        "with the request synchronizer late after a fabric reset, the next core-bound access ends one hclk cycle "
+        "sooner, inside its bound (doc/interface.rst, Transfers)",
     "core flag return: request term stuck":
-        "the fabric drops its request at the edge after it first sees the core flag, and the return, loaded "
-        "from that synchronized flag, rises at that edge at the earliest, so request and return are never 1 "
-        "together and the core, which clears its flag only with the synchronized request 0, cannot see the old "
-        "request again",
+        "a write right after a one-edge core reset ends with ERROR where the RTL ends it with OKAY, and that order "
+        "is free (doc/interface.rst, Core-bound accesses)",
     "core flag fall: request term stuck":
-        "the return rises at least one hclk cycle after the request has fallen, so the core sees the request "
-        "fall at most one clk edge after it sees the return rise, and a flag that falls one edge early is "
-        "still set for the take at that edge, with the synchronized request 0 at the next",
+        "a write right after a recorded core reset ends with OKAY where the RTL refuses it, and that order is free "
+        "(doc/interface.rst, Core-bound accesses)",
     "core flag fall: recorded term stuck":
-        "a reset is recorded only while the flag is 0 and the record is cleared when the flag rises, so the "
-        "fall branch never meets a recorded reset with the flag set",
+        "differs only from a power-up state that no test can set, where the RTL gives the same ports from other "
+        "power-up states (doc/interface.rst, Core-bound accesses: STATUS shows every flag only after the wait)",
 }
 
 
@@ -158,11 +151,27 @@ def mutate(source, original, replacement, target):
         handle.write(text.replace(original, replacement))
 
 
+def failure_lines(log_path):
+    # Failures by the trial that they fall in, else by their text without times, so that a run failing on the RTL
+    # itself can still tell a mutant apart: a mutant is caught by such a run only in another trial.
+    lines = set()
+    with open(log_path) as handle:
+        for line in handle:
+            if "BENCH FAIL" not in line or re.search(r"BENCH FAIL [0-9]+ mismatches", line):
+                continue
+            trial = re.search(r"\(trial at ([^()]*)\)\s*$", line)
+            if trial:
+                lines.add("trial at " + trial.group(1))
+            else:
+                lines.add(re.sub(r"[0-9]+\.[0-9]+ ns", "T ns", line.strip()))
+    return lines
+
+
 def judge(args, rtl, work):
     os.makedirs(work, exist_ok=True)
     files_path = handshake_bench.write_file_list(work, rtl, args.models, args.cells, args.bench)
     results = handshake_bench.run_all(args.sim, files_path, args.run, work, "1", args.jobs, args.timeout)
-    return [(name, state, first) for name, state, first, _, _, _ in results]
+    return [(name, state, first, failure_lines(log_path)) for name, state, first, _, _, log_path in results]
 
 
 def main():
@@ -173,14 +182,21 @@ def main():
     by_name = {os.path.basename(path): path for path in rtl}
 
     baseline = judge(args, rtl, os.path.join(args.work, "none"))
-    broken = [f"{name}: {first}" for name, state, first in baseline if state != "pass"]
-    if broken:
-        print("runs fail with no mutant, so no mutant can be judged:")
-        print("\n".join(broken))
+    crashed = [f"{name}: {first}" for name, state, first, _ in baseline if state == "crash"]
+    if crashed:
+        print("runs crash with no mutant, so no mutant can be judged:")
+        print("\n".join(crashed))
         return 1
+    # A run that fails on the RTL itself stays in. A mutant is then caught by it only through a failure
+    # that the RTL does not give.
+    rtl_failures = {name: lines for name, state, first, lines in baseline if state != "pass"}
+    for name, state, first, _ in baseline:
+        if state != "pass":
+            print(f"FAILS ON THE RTL  {name}  {first}")
 
     survivors = 0
     rows = []
+    by_run = {name: 0 for name, _, _, _ in baseline}
     mutants = [m for m in MUTANTS if not args.only or args.only in m[0]]
     for number, (name, file_name, original, replacement) in enumerate(mutants):
         work = os.path.join(args.work, f"m{number:02d}")
@@ -189,15 +205,20 @@ def main():
         mutate(by_name[file_name], original, replacement, target)
         start = time.monotonic()
         results = judge(args, [target if os.path.basename(path) == file_name else path for path in rtl], work)
-        caught = [(run, first) for run, state, first in results if state != "pass"]
+        caught = [(run, first) for run, state, first, lines in results if state != "pass" and run not in rtl_failures]
+        caught += [(run, first if state == "crash" else sorted(lines - rtl_failures[run])[0])
+                   for run, state, first, lines in results
+                   if run in rtl_failures and (state == "crash" or lines - rtl_failures[run])]
         seconds = time.monotonic() - start
-        if caught and name in EQUIVALENT:
+        for run in {run for run, _ in caught}:
+            by_run[run] += 1
+        if caught and name in LISTED:
             survivors += 1
-            rows.append((name, "caught, but listed as equivalent", caught[0][0], caught[0][1], seconds))
+            rows.append((name, "caught, but listed as a miss", caught[0][0], caught[0][1], seconds))
         elif caught:
             rows.append((name, "caught", caught[0][0], caught[0][1], seconds))
-        elif name in EQUIVALENT:
-            rows.append((name, "not caught", "", "a listed miss, first taken as equivalent because " + EQUIVALENT[name], seconds))
+        elif name in LISTED:
+            rows.append((name, "not caught", "", "a listed miss: " + LISTED[name], seconds))
         else:
             survivors += 1
             rows.append((name, "SURVIVED", "", "", seconds))
@@ -207,13 +228,18 @@ def main():
     print("| mutant | verdict | first run that fails | its first failure, or the reason |")
     print("|---|---|---|---|")
     for name, verdict, run, first, _ in rows:
-        limit = 400 if name in EQUIVALENT else 160
+        limit = 400 if name in LISTED else 160
         print(f"| {name} | {verdict} | {run} | {first.replace('|', '/')[:limit]} |")
+    print()
+    for run, count in by_run.items():
+        print(f"{count:3d} of {len(rows)} mutants caught by {run}")
     caught = sum(1 for row in rows if row[1] == "caught")
-    equivalent = sum(1 for row in rows if row[1] == "not caught")
-    print(f"{len(rows)} mutants, {caught} caught, {equivalent} not caught and listed as misses, "
+    listed = sum(1 for row in rows if row[1] == "not caught")
+    print(f"{len(rows)} mutants, {caught} caught, {listed} not caught and listed as misses, "
           f"{survivors} survived or listed wrongly")
-    return 1 if survivors else 0
+    if rtl_failures:
+        print(f"{len(rtl_failures)} runs fail on the RTL itself: {', '.join(sorted(rtl_failures))}")
+    return 1 if survivors or rtl_failures else 0
 
 
 if __name__ == "__main__":

@@ -197,6 +197,7 @@ step hs_four_state_rtl  make verif-four-state RTL_LIST="$handshake_rtl" "${xchec
 step hs_latency         make verif-latency RTL_LIST="$handshake_rtl" VERIF_TB_DIR="$handshake/src/tb" \
     VERIF_DIR=build/verif/handshake_rtl
 step hs_bench_remaining make handshake-bench-remaining
+step hs_mutants         make handshake-mutants
 step r13_latency        make verif-latency RTL_LIST="$handshake_rtl" VERIF_TB_DIR="$handshake/src/tb" \
     VERIF_DIR=build/verif/grade_rtl VERIF_PERIOD_NS=0.833
 
@@ -321,6 +322,8 @@ step metal_bench        make metal-bench
 step metal_bench_1_1    make metal-bench-1-1
 step metal_remaining    make metal-bench-remaining
 step metal_mutants      make metal-mutants
+step metal_hs_mutants   make handshake-mutants-1-4
+step hs_rtl_traces      make handshake-rtl-traces
 step metal_four_state_rtl make verif-four-state RTL_LIST="$metal_rtl" "${xcheck[@]}" VERIF_DIR=build/verif/metal_rtl
 step metal_latency      make verif-latency RTL_LIST="$metal_rtl" VERIF_TB_DIR="$metal/src/tb" VERIF_DIR=build/verif/metal_rtl
 fill

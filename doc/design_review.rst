@@ -47,8 +47,9 @@ budgets), by arithmetic only. R1.5-1 to R1.5-4 came from that reading. The plan'
 and 5,440 um2 of register files with halos were corrected by derivation to 6.912 um and 5,318 um2.
 
 Release 1.5.2 added testbench runs for the handshake's surviving mutants, written from the
-specification. R1.5.2-2 and R1.5.2-3 came from writing the random handshake run and the directed
-cases.
+specification. R1.5.2-1 was found when two directed cases of the new handshake run failed on the
+release 1.1 and 1.4 RTL, and it was first seen in a scratch simulation of the sequences that the
+proofs of run Q2 pointed to. R1.5.2-2 and R1.5.2-3 came from writing the random handshake run and the directed cases.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +218,11 @@ cases.
        ``clk`` 1 to 10 ns against ``hclk`` 2.5 and 10 ns (run H1), and fails on the release
        1.0 RTL at 4 ns against 2.5 ns. The testbench does not catch three mutants of the fabric
        flag (its fall without the acknowledge term, its return without the acknowledge or the
-       request term), and the proofs of run Q2 show each different from the RTL with a late
-       synchronizer, so they stand in ``signoff/pending`` as misses
+       request term), which the proofs of run Q2 show different from the RTL. The cases
+       ``fabric_reset_after_take``, ``fabric_reset_late_acknowledge`` and
+       ``core_then_fabric_reset_late_request`` of the handshake run reach their sequences at
+       fixed clock periods, where each only ends an access one ``hclk`` cycle sooner, inside its
+       bound, so they stay in ``signoff/pending`` as misses (run T3)
      - release 1.0 (both revisions): open, outside its specified clocks. Release 1.1: fixed in
        the design
    * - R1.1-1
@@ -235,8 +239,12 @@ cases.
      - ``test=handshake_sweep`` with ``reset=core`` sweeps a second one-edge core reset across
        the fall of the first flag's return at eight clock pairs, 10 ns against 2.5 ns among them,
        and passes (run H1). The testbench does not catch the core flag's fall without its
-       request term or without its recorded-reset term, and the proofs of run Q2 show both
-       different from the RTL, so they stand in ``signoff/pending`` as misses
+       request term or without its recorded-reset term, which the proofs of run Q2 show
+       different from the RTL. The case ``recorded_core_reset_late_request`` of the handshake
+       run reaches the first at fixed clock periods, where it only changes the free outcome of
+       a write right after a core reset, and the second differs only from a power-up state that
+       the RTL matches from other power-up states, so both stay in ``signoff/pending`` as
+       misses (run T3)
      - release 1.0 (both revisions): open. Release 1.1: fixed in the design
    * - R1.1-2
      - ``clk`` runs at 1 ns against ``hclk`` at 2.5 ns. A one-edge core reset sets the flag just
@@ -253,9 +261,13 @@ cases.
      - ``test=handshake_sweep`` with ``reset=core`` at ``clk`` 1 ns against ``hclk`` 2.5 ns with the
        late synchronizer model passes (run H1). On the release 1.0 RTL the sweep fails first on
        R1.1-5 and stops after 20 failures, so R1.1-2 was not shown there on its own. The
-       testbench does not catch the return without its request term, and run Q2 shows that
-       mutant taking a request after the write ended with ERROR, this very case, within 19
-       ``clk`` and 20 ``hclk`` edges, so it stands in ``signoff/pending`` as a miss
+       testbench does not catch the return without its request term. Run Q2 shows that mutant
+       taking a request after the write ended with ERROR, this very case, within 19 ``clk`` and
+       20 ``hclk`` edges, but only with irregular clock edges. At 1 ns against 2.5 ns the case
+       ``core_reset_during_wait_then_one_edge`` of the handshake run reaches its sequence, where
+       the mutant only ends the next write with ERROR instead of OKAY right after a core reset,
+       an order that the interface leaves free, so it stays in ``signoff/pending`` as a miss
+       (run T3)
      - release 1.0 (both revisions): open. Release 1.1: fixed in the design
    * - R1.1-3
      - In four-state simulation of the netlist both resets start low and ``hresetn`` rises after
@@ -535,6 +547,24 @@ cases.
        the far cluster of the L1.2 and L1.3 channel taken out (run R1)
      - fixed in the design
 
+   * - R1.5.2-1
+     - ``clk`` runs at 10 ns against ``hclk`` at 2.5 ns. A one-edge core reset follows the
+       power-up reset closely, and a three-cycle fabric reset clears the core flag's return. The
+       fabric then raises the return again from its synchronized copy of the old flag, which has
+       not yet shown the flag's fall. The core reset finds the return low for one edge and sets
+       a new flag, and the stale return clears it at the next edge. The fabric sees the short
+       flag, ends a waiting ERRINJ write with ERROR and drops the request, but the core, its flag
+       down again, has taken the request, and the next row carries the inversion. The same
+       happens at 3 ns against 2.5 ns after three short core resets and two fabric resets.
+     - serious
+     - None in this release. The RTL stays as released, and the fix comes as a late change of
+       its own. The return must not rise again after a fabric reset from a synchronized flag
+       that predates the reset.
+     - the cases ``core_reset_near_fabric_reset_slow_clk`` and ``reset_storm_slow_clk`` of the
+       handshake run fail on the release 1.1 and 1.4 RTL with "row 0 carries an inversion ...
+       which ended with ERROR" (run T3), and ``signoff/pending`` lists the failure
+     - open in every revision from release 1.1
+
    * - R1.5.2-2
      - The interface gave an ERRINJ write above 767 three cycles, one wait state and the two
        ERROR cycles, and a core-bound access whose address phase falls while STATUS.CORE_RESET
@@ -547,6 +577,7 @@ cases.
        and accepts two cycles only where the flag may read 1, and passes on the release 1.1 and
        1.4 RTL (run T3)
      - fixed in the specification
+
    * - R1.5.2-3
      - The interface ended a core-bound access with OKAY if the core took the request before the
        reset and with ERROR otherwise, and gave no outcome for a request that the core takes at

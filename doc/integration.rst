@@ -65,7 +65,7 @@ integrator this changes the following.
   release 1.0). The interface specification gives the bounds, and the specification derives
   them for the whole clock range.
 * An access that ends with ERROR never has an effect in the core, and one that ends with OKAY
-  is carried out exactly once.
+  is carried out exactly once, apart from the case that section Restrictions gives.
 * At power-up both resets must be low together, with both clocks running, for at least 7
   ``clk`` cycles plus 3 ``hclk`` cycles (100 ns with both clocks at 10 ns). Release 1.0 needs
   four cycles of each clock. Core-bound accesses right after power-up end with ERROR until
@@ -602,6 +602,11 @@ Restrictions
 * In release 1.1 both resets must be low together at power-up, with both clocks running, for at
   least 7 ``clk`` cycles plus 3 ``hclk`` cycles. A shorter fabric reset can leave the fabric
   reset flag undefined.
+* From release 1.1 on, an ERRINJ write that ends with ERROR can still be carried out when a
+  fabric reset and a short core reset fall close together while the core reset flag of an
+  earlier core reset is being returned (review row R1.5.2-1). The testbench shows it at
+  ``clk`` 10 ns against ``hclk`` 2.5 ns and at 3 ns against 2.5 ns. It is open until a later
+  change of the RTL, and no software workaround has been checked.
 * ``hresetn`` must be deasserted synchronously to ``hclk``, as AMBA defines it, because it is
   used without a synchronizer.
 * ``rst_n`` must stay low for at least two ``clk`` cycles with ``clk`` running, because the core

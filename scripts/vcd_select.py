@@ -40,6 +40,10 @@ def main():
             elif words[:1] == ["$enddefinitions"]:
                 header.append(line)
                 break
+            elif words[:1] in (["$version"], ["$date"]):
+                # the writer's name and date stay out, so that the copy depends on the signals alone
+                while "$end" not in words:
+                    words = next(source).split()
             else:
                 header.append(line)
         if not kept:

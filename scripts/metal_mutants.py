@@ -69,7 +69,7 @@ def main():
     by_name = {os.path.basename(path): path for path in rtl}
 
     baseline = handshake_mutants.judge(args, rtl, os.path.join(args.work, "none"))
-    broken = [f"{name}: {first}" for name, state, first in baseline if state != "pass"]
+    broken = [f"{name}: {first}" for name, state, first, _ in baseline if state != "pass"]
     if broken:
         print("runs fail with no mutant, so no mutant can be judged:")
         print("\n".join(broken))
@@ -86,7 +86,7 @@ def main():
         results = handshake_mutants.judge(
             args, [target if os.path.basename(path) == file_name else path for path in rtl], work)
         seconds = time.monotonic() - start
-        caught = [(run, state, first) for run, state, first in results if state != "pass"]
+        caught = [(run, state, first) for run, state, first, _ in results if state != "pass"]
         rows.append((name, "caught" if caught else "SURVIVED", caught, seconds))
         print(f"{rows[-1][1]:8s} {seconds:5.1f} s  {name}  {len(caught)} of {len(results)} runs fail", flush=True)
 

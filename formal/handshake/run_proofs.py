@@ -264,8 +264,8 @@ def main():
     by_name = {os.path.basename(path): path for path in gold}
 
     selected = [m for m in handshake_mutants.MUTANTS
-                if (m[0] in handshake_mutants.EQUIVALENT or m[0] == NEGATIVE) and (not args.only or args.only in m[0])]
-    if not args.only and len(selected) != len(handshake_mutants.EQUIVALENT) + 1:
+                if (m[0] in handshake_mutants.LISTED or m[0] == NEGATIVE) and (not args.only or args.only in m[0])]
+    if not args.only and len(selected) != len(handshake_mutants.LISTED) + 1:
         print("the mutant table does not hold every listed mutant and the negative check")
         return 1
 

@@ -9,7 +9,8 @@ Area is standard-cell area without macros, taps or fill.
 
 The pictures beside this file were drawn by the picture targets of the Makefile, and the
 compressed waveforms in ``handshake_proofs/`` and ``survivor_proofs/`` were written by ``make
-handshake-proofs`` and ``make survivor-proofs`` and compressed with ``gzip -9 -n``. The records
+handshake-proofs`` and ``make survivor-proofs``, and those in ``handshake_tests/`` by ``make
+handshake-rtl-traces``, and compressed with ``gzip -9 -n``. The records
 that show or cite them name the run that made each.
 
 Runs N1 to N3, T2 and V6 name commits of an earlier history of release 1.4 that was not kept.
@@ -653,3 +654,16 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - release_1_5_1.rst
+   * - T3 testbench runs for the handshake mutants, release 1.1 and 1.4 RTL
+     - 10c2306
+     - 28 of 34 handshake mutants caught on both RTL versions, 6 listed, 0 survivors (two on
+       1.4 before); the merged handshake run fails on the RTL itself by two cases (review row
+       R1.5.2-1); with those left out 12 of 12 runs, 100% of lines and branches, 29 of 30 and
+       19 of 20 mutants on all three benches
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handshake_tests.rst

@@ -520,15 +520,28 @@ Function checks
        ``signoff/cibch_tx_rect.toml``.
      -
    * - ``handshake-bench``
-     - Every release 1.0 run and both handshake sweeps on the patched RTL, with the late
-       synchronizer model.
+     - Every release 1.0 run, the merged handshake sweep with its directed cases and the random
+       handshake run on the patched RTL, with the late synchronizer model.
      -
    * - ``handshake-sweep-10``
      - Both sweeps on the release 1.0 RTL, where they must fail.
      -
    * - ``handshake-mutants``
-     - The mutants of the handshake change, each of which a run must catch, apart from the six
-       listed with their reasons in ``scripts/handshake_mutants.py``.
+     - The mutants of the handshake change on the release 1.1 RTL, each of which a run must
+       catch, apart from the six listed with their reasons in ``scripts/handshake_mutants.py``.
+       A run that fails on the RTL itself catches a mutant only in a trial that the RTL passes,
+       and it fails the target.
+     -
+   * - ``handshake-mutants-1-4``
+     - The same on the release 1.4 RTL.
+     -
+   * - ``handshake-rtl-traces``
+     - The directed cases that fail on the RTL itself, each alone on the release 1.1 and 1.4
+       RTL, with a waveform of the ports and the handshake's flops in ``build/handshake/traces``.
+     -
+   * - ``signoff-passing-cases``
+     - The sign-off's design, bench, coverage and mutant checks of the release 1.1, grade and
+       release 1.4 benches with those cases left out, in ``build/passing_cases``.
      -
    * - ``handshake-bench-remaining``
      - The runs of ``tb/runs.txt`` that the release 1.1 sign-off bench leaves out.

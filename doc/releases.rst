@@ -18,7 +18,7 @@ each one for the level above.
      - Release
      - Function
      - Layout
-     - Status at run V8
+     - Status at run V9
    * - ``cibch_tx``
      - 1.0
      - release 1.0 RTL, frozen at ``3d0b9d1``
@@ -43,17 +43,20 @@ each one for the level above.
      - 1.2
      - release 1.1 RTL
      - new implementation with the release 1.2 flow
-     - ships, SIGNOFF PASS in runs V3 to V8
+     - ships, SIGNOFF PASS in runs V3 to V8, SIGNOFF FAIL in run V9 on the function checks
+       (review row R1.5.2-1)
    * - ``cibch_tx_eco_1_2``
      - 1.2
      - release 1.1 RTL
      - framer-growth ECO on ``cibch_tx_1_2``
-     - ships, SIGNOFF PASS in runs V3 to V8
+     - ships, SIGNOFF PASS in runs V3 to V8, SIGNOFF FAIL in run V9 on the function checks
+       (review row R1.5.2-1)
    * - ``cibch_tx_1200``
      - 1.3
      - release 1.1 RTL at 1.2 GHz
      - the grade's flow at 833 ps
-     - ships, SIGNOFF FAIL in run V4 on the function checks, SIGNOFF PASS in runs V5 to V8
+     - ships, SIGNOFF FAIL in run V4 on the function checks, SIGNOFF PASS in runs V5 to V8,
+       SIGNOFF FAIL in run V9 on the function checks (review row R1.5.2-1)
    * - ``cibch_tx_eco_1200``
      - 1.3
      - release 1.1 RTL at 1.2 GHz
@@ -63,17 +66,20 @@ each one for the level above.
      - 1.4
      - release 1.1 RTL
      - release 1.2 flow with 73 spare clusters
-     - ships, SIGNOFF PASS in runs V6 to V8
+     - ships, SIGNOFF PASS in runs V6 to V8, SIGNOFF FAIL in run V9 on the function checks
+       (review row R1.5.2-1)
    * - ``cibch_tx_eco_1_4``
      - 1.4
      - release 1.1 RTL
      - framer-growth ECO on ``cibch_tx_1_4``
-     - ships, SIGNOFF PASS in runs V6 to V8
+     - ships, SIGNOFF PASS in runs V6 to V8, SIGNOFF FAIL in run V9 on the function checks
+       (review row R1.5.2-1)
    * - ``cibch_tx_1_4_metal``
      - 1.4
      - release 1.4 RTL (both patches)
      - metal-only fix on ``cibch_tx_1_4``
-     - ships, not signed off: SIGNOFF FAIL in runs V6 to V8 on the frozen M1 item
+     - ships, not signed off: SIGNOFF FAIL in runs V6 to V8 on the frozen M1 item, in run V9 on
+       it and on the function checks (review row R1.5.2-1)
    * - ``cibch_tx_eco_1_4_metal``
      - 1.4
      - release 1.4 RTL
@@ -83,7 +89,8 @@ each one for the level above.
      - 1.5
      - release 1.4 RTL
      - rectangular derivative with its own flow settings
-     - ships, SIGNOFF PASS in run V8
+     - ships, SIGNOFF PASS in run V8, SIGNOFF FAIL in run V9 on the function checks
+       (review row R1.5.2-1)
 
 Releases 1.0 and 1.1 are superseded. ``make signoff`` still builds the release 1.0 layouts,
 because the floorplan checks compare later layouts with them, but signs them off only with
@@ -135,6 +142,11 @@ because the floorplan checks compare later layouts with them, but signs them off
      - ``80df145``
      - ``runs/release_1_5.rst``
      - ``signoff/cibch_tx_rect.toml`` on the limits ``signoff/cibch_tx_rect.limits.toml``
+   * - 1.5.2
+     - V9
+     - ``4ba742b``
+     - ``runs/release_1_5_2.rst``
+     - none
 
 Each release below lists its weaknesses and open items as they stood at its release run. The
 column "Holds for" names the shipping revisions for which the records show that the item still
@@ -1468,4 +1480,124 @@ Every item of release 1.5 holds. New in this release:
        Run Q1 cuts the fabric side at its ports and Q2 compares the reset synchronizer, core
        control and slave alone, each with the argument of its record. Metastability is modelled
        as at most one late edge.
+     - every shipping revision
+
+Release 1.5.2
+=============
+
+Release 1.5.2 changes the testbench alone. Run Q2 had shown six mutants of the release 1.1
+handshake change different from the RTL, and the testbench let them pass. This release adds
+steerable late synchronizers, 34 directed handshake cases and a constrained-random handshake run,
+written from the specification and the interface (run T3, ``runs/handshake_tests.rst``), and
+completes the interface for two sequences that it had left open (review rows R1.5.2-2 and
+R1.5.2-3). The RTL, both RTL patches, the constraints and every layout script are those of release
+1.5.1. Its release run is V9 on commit ``4ba742b`` (``runs/release_1_5_2.rst``).
+
+Two of the new directed cases fail on the RTL of every revision from release 1.1 (review row
+R1.5.2-1): after a fabric reset and a short core reset that fall close together, an ERRINJ write
+that ends with ERROR is carried out, against the specification's section Core-bound handshake.
+The RTL stays as released in this release, and the fix will come as a late change of its own.
+Until then no revision is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Commit
+     - Change
+   * - ``169f01b``
+     - the interface completed: an ERRINJ write above 767 while CORE_RESET reads 1 is refused
+       from its address phase in two cycles, and a request that the core takes at its first
+       reset edge ends with OKAY or ERROR and has no effect (R1.5.2-2, R1.5.2-3), with the
+       reference model
+   * - ``8c53e89``
+     - the testbench runs in both bench patches, the 34 cases in ``tests/cases/``
+   * - ``59d441f``, ``b60ab5e``, ``10c2306``
+     - the simulator's handshake runs, the mutant script on both RTL versions judging a run that
+       fails on the RTL itself by the trials that the RTL does not fail, the waveforms of the two
+       failing cases
+   * - ``da3c5e9``
+     - the failure listed in ``signoff/pending`` for every revision from release 1.1, with review
+       row R1.5.2-1 and the integration notes' restriction
+   * - ``fd25124``, ``7c79c46``, ``4ba742b``
+     - run T3's record, the tool notes and the make targets
+   * - the landing commit
+     - V9's record, the README and this section
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - sign-off with the release bars, all nine configurations (V9)
+     - SIGNOFF FAIL on bench, coverage, mutants and gatesim, each on the open rows of R1.5.2-1;
+       the metal-only revisions also on the frozen M1 item ('tool:' row, 24 nets as in V8);
+       every other check passes, the record among them
+   * - layout figures (V9)
+     - every figure of V8 again: every record check passed, and the derivative's floorplan,
+       placed and routed DEFs have the sums that run P14 found equal to V8's
+   * - handshake mutants, release 1.1 and 1.4 RTL (V9, as T3)
+     - 28 of 34 caught on both, 6 listed misses, 0 survivors (two on 1.4 before)
+   * - sign-off function checks with the two failing cases left out (T3)
+     - 12 of 12 runs, 100% of lines and branches, 29 of 30 and 19 of 20 mutants on all three
+       benches
+   * - landing checks on a clean clone of ``4ba742b``, empty ``HOME``
+     - 34 steps passed, 0 failed, in 7 minutes 27 s
+
+Handshake mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Caught by, or why it stays listed
+   * - fabric flag return: acknowledge term stuck
+     - listed: the write after a fabric reset ends one ``hclk`` cycle earlier, inside its bound
+       (interface section Transfers)
+   * - fabric flag return: request term stuck
+     - listed: an access one cycle shorter, inside its bound (section Transfers)
+   * - fabric flag fall: acknowledge term stuck
+     - listed: an access one cycle shorter, inside its bound (section Transfers)
+   * - core flag return: request term stuck
+     - listed: ERROR instead of OKAY right after a core reset, which the free order right after a
+       core reset allows (section Core-bound accesses); the case of review row R1.1-2
+   * - core flag fall: request term stuck
+     - listed: OKAY instead of ERROR right after a core reset, the same freedom
+   * - core flag fall: recorded term stuck
+     - listed: differs only from a power-up state that no run can set, where a STATUS value of 0
+       is allowed before 8 Thclk + 5 Tclk after the core's last reset edge
+   * - the other 28 mutants of the change
+     - caught on both RTL versions; the two release 1.4 survivors by the cases
+       ``take_then_core_reset*``
+
+Weaknesses and open items
+-------------------------
+
+Every item of release 1.5.1 holds, but the first, whose six mutants are now settled as above.
+New in this release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - Holds for
+   * - The RTL can carry out an ERRINJ write that ended with ERROR (R1.5.2-1). No software
+       workaround has been checked.
+     - every shipping revision
+   * - The six listed mutants were searched for a sequence that breaks a stated guarantee by
+       random sequences in scratch models and reset storms at 19 fixed clock pairs, and none was
+       found; the searches are not proofs, and the scratch benches were not kept.
+     - every shipping revision
+   * - Whether fixed clock periods allow the Q2 traces of the two core flag mutants, which break a
+       guarantee with irregular edges, is not known.
+     - every shipping revision
+   * - Coverage and the sign-off's mutant check were measured only with the two failing cases
+       left out (T3); in V9 they did not run.
      - every shipping revision

@@ -667,3 +667,15 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - handshake_tests.rst
+   * - V9 release 1.5.2, make signoff RELEASE=1 on a clean clone
+     - 4ba742b
+     - SIGNOFF FAIL with the release bars for all nine configurations on bench, coverage, mutants
+       and gatesim (review row R1.5.2-1), the metal-only revisions on the frozen M1 item too;
+       every record check passes; 134 of 146 steps pass in 91 minutes
+     - as V8
+     - 0
+     - as V8
+     - as V8
+     - 0
+     - as V8
+     - release_1_5_2.rst

@@ -10,17 +10,19 @@ L-shaped, with the framer in a south-west notch. The base that a chip takes toda
 1.4 spare-cell base `cibch_tx_1_4`, shown below, which carries 73 clusters of spare cells for
 late changes by metal alone. `cibch_tx_eco_1_4` is its framer-growth ECO, which hands part of the
 outline to the framer, `cibch_tx_1200` is the same function at 1.2 GHz, and `cibch_tx_rect` is a
-rectangular derivative for a chip without a notch.
+rectangular derivative for a chip without a notch. Release 1.5.2 found a defect in the
+core-bound handshake of every revision from release 1.1 (review row R1.5.2-1), so none of them is
+signed off until a late change of the RTL fixes it.
 
 ![routed release 1.4 spare-cell base cibch_tx_1_4 from run V8, register files in green, the framer's notch at the lower left](runs/layout_1_4_small.png)
 
-Every figure of this table comes from run V8, `make signoff RELEASE=1` on a clean clone of commit
-`80df145`, which gave again every figure of `runs/signoff.csv`, those of the L revisions as run
-V7 recorded them and the derivative's as its sign-off run R1 did.
+Every figure of this table comes from run V9, `make signoff RELEASE=1` on a clean clone of commit
+`4ba742b`, whose record checks gave again every figure of `runs/signoff.csv` as run V8 had them
+(`runs/release_1_5_2.rst`).
 
-| Target | Specification or goal | `cibch_tx_1_4` (V8) | `cibch_tx_eco_1_4` (V8) | `cibch_tx_1200` (V8) | `cibch_tx_rect` (V8) |
+| Target | Specification or goal | `cibch_tx_1_4` (V9) | `cibch_tx_eco_1_4` (V9) | `cibch_tx_1200` (V9) | `cibch_tx_rect` (V9) |
 |---|---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS, framer growth too | PASS |
+| Sign-off with the release bars | SIGNOFF PASS | FAIL on the function checks (R1.5.2-1) | FAIL, the same | FAIL, the same, framer growth too | FAIL, the same |
 | Core clock, setup | 1.0 GHz (grade 833 ps) at SS, extracted, 5% OCV | +55.2 ps | +55.2 ps | +39.1 ps | +66.9 ps |
 | Hold | 8 ps uncertainty, FF, both modes | +1.7 ps | +1.7 ps | +2.4 ps | +1.6 ps |
 | Scan shift | 100 MHz, 12 chains | +736.2 ps | +736.2 ps | +529.6 ps | +507.7 ps |
@@ -37,21 +39,29 @@ V7 recorded them and the derivative's as its sign-off run R1 did.
 | Regions after global route | none denser than the block | west arm 35.4% against 35.8% | 0.39 points below | 35.0% against 35.4% | band and channels open |
 | Spare cells | every logic cell within 15 um of a cluster | 73 clusters, 13.74 um | same | none | 73 clusters, 13.72 um |
 | Framer ECO | at most 15% of cells changed | | 0 cells changed, 737 nets rerouted | framer growth: 0 cells changed, 770 nets rerouted | |
-| Function | testbench, gate-level simulation, coverage, mutants | pass | pass | pass at 0.833 ns | pass |
+| Function | testbench, gate-level simulation, coverage, mutants | handshake run fails (R1.5.2-1); coverage and mutants not measured | the same | the same at 0.833 ns | the same |
 
 The metal-only revisions `cibch_tx_1_4_metal` and `cibch_tx_eco_1_4_metal` take 11 spares of the
 1.4 base and of its framer growth and change 26 nets on V1 to V4 and M2 to M5 (setup +55.1 ps,
-hold +1.7 ps, 160.48 mW in run V8). They are not signed off, because the sign-off's frozen check
-fails them on its M1 item (first row of the table of open items).
+hold +1.7 ps, 160.48 mW in run V9). They are not signed off: the sign-off fails them on the
+function checks as it fails every revision, and its frozen check on its M1 item (first row of the
+table of open items).
 
 ## Release
 
-This is release 1.5.1. Every layout figure comes from run V8 on commit `80df145`. The commits
-after it change no layout: `2cab800` adds the picture above (`make picture-readme`), `e9b00b8`
-removes trial knobs from the derivative's floorplan script, whose placed and routed DEFs were
-built again equal to V8's byte for byte (run P14), `94bf8a0`, `37988c6`, `40bd5c1` and `68e6b61` add
-the proofs of the surviving mutants (runs Q1 to Q3), and the landing commit moves the release
-history to `doc/releases.rst` and the make targets to `doc/make_targets.rst`.
+This is release 1.5.2, whose release run is V9, `make signoff RELEASE=1` on a clean clone of
+commit `4ba742b`. It changes the testbench alone: steerable late synchronizers, 34 directed
+handshake cases and a constrained-random handshake run, written from the specification (run T3,
+`runs/handshake_tests.rst`), and the interface completed for two sequences that it had left open.
+The RTL, the constraints and every layout script are those of release 1.5.1, and V9 built every
+layout figure of V8 again. Two of the new cases fail on the RTL of every revision from release
+1.1: an ERRINJ write that ends with ERROR is carried out after a fabric reset and a short core
+reset fall close together (review row R1.5.2-1). The RTL stays as released, and the fix will come
+as a late change of its own.
+
+The landing commit adds V9's record (`runs/release_1_5_2.rst`), this README and release 1.5.2 in
+`doc/releases.rst`, and changes nothing that a check runs. The landing checks (`.ci/run` with an
+empty `HOME` on a clean clone of `4ba742b`) passed 34 steps, 0 failed, in 7 minutes 27 s.
 
 | Revision | Release | What it is |
 |---|---|---|
@@ -65,31 +75,39 @@ history to `doc/releases.rst` and the make targets to `doc/make_targets.rst`.
 
 ## Closed and open
 
-Signed off (SIGNOFF PASS with the release bars in run V8): the four revisions of the table, the
-grade's framer growth, and `cibch_tx_1_2` and `cibch_tx_eco_1_2`. Not signed off: the two
-metal-only revisions, SIGNOFF FAIL with the release bars on the first row below alone. Every row
-of `signoff/pending`:
+Nothing is signed off at release 1.5.2. Run V9 gave SIGNOFF FAIL with the release bars for all
+nine configurations, on the bench, coverage, mutant and gate-level simulation checks alone, all
+on the open rows of review row R1.5.2-1 below: `cibch_tx_1_2`, `cibch_tx_eco_1_2`,
+`cibch_tx_1200`, `cibch_tx_eco_1200`, `cibch_tx_1_4`, `cibch_tx_eco_1_4` and `cibch_tx_rect`.
+The two metal-only revisions also fail the frozen check's M1 item. Every other check passed on
+every configuration, the record among them. Run V8 had signed off the first seven with the
+release 1.5.1 testbench, which does not reach the failing sequences. Every row of
+`signoff/pending`:
 
 | Row | Figure | What it means |
 |---|---|---|
-| `cibch_tx*_1_4_metal:frozen:layer/M1` | 116 vias from M1 to M2 on 24 nets, all inside the cells' M1 pins | 'tool:' row: the frozen check counts each as an M1 change; `make metal-m1-check` stands in; run N4 found the same with signoff 1.6d |
+| `cibch_tx*_1_4_metal:frozen:layer/M1` | 116 vias from M1 to M2 on 24 nets, all inside the cells' M1 pins | 'tool:' row: the frozen check counts each as an M1 change; `make metal-m1-check` stands in; V9 found the same with signoff 1.6d |
+| `NAME:bench:run/test=handshake_sweep,reset=both,*` for every revision from release 1.1 | 2 of 34 cases fail, on the release 1.1 and 1.4 RTL (T3, V9) | the RTL defect of review row R1.5.2-1; waveforms in `runs/handshake_tests/` |
+| `NAME:coverage:run`, `NAME:mutants:run`, `NAME:gatesim:*/test=handshake_sweep,reset=both,*` | not measured, or the same failure on the netlists | follow from the row above; with the two cases left out, 100% of lines and branches and 29 of 30 and 19 of 20 mutants on every bench (`make signoff-passing-cases`, T3) |
 | `rect_regions:band` | 39.27% against the block's 38.76% (R1) | the project's region check of the derivative after global route |
 | `rect_regions:channel_*` | 52.0 to 61.6% against 38.76% (R1) | the same, for the eight channels |
-| `handshake_mutant:fabric_flag_fall_acknowledge` | differs with a late synchronizer in 25 `clk` and 21 `hclk` edges (Q2) | a miss of the testbench, shown by proof |
-| `handshake_mutant:fabric_flag_return_acknowledge` | differs in 24 and 20 edges (Q2) | a miss of the testbench |
-| `handshake_mutant:fabric_flag_return_request` | differs in 49 and 49 edges after a long power-up reset (Q2) | a miss of the testbench |
-| `handshake_mutant:core_flag_return_request` | differs in 19 and 20 edges (Q2) | a miss of the testbench, the case of review row R1.1-2 |
-| `handshake_mutant:core_flag_fall_request` | differs in 46 and 40 edges after a long power-up reset (Q2) | a miss of the testbench |
-| `handshake_mutant:core_flag_fall_recorded` | differs in 12 and 7 edges after the shortest power-up reset (Q2) | a miss of the testbench |
+| `handshake_mutant:fabric_flag_fall_acknowledge` | next access one `hclk` cycle shorter, inside its bound (T3) | a miss of the testbench that the interface's access-length range allows |
+| `handshake_mutant:fabric_flag_return_acknowledge` | the same (T3) | a miss that the access-length range allows |
+| `handshake_mutant:fabric_flag_return_request` | the same (T3) | a miss that the access-length range allows |
+| `handshake_mutant:core_flag_return_request` | ERROR instead of OKAY right after a core reset (T3) | a miss that the free order right after a core reset allows, the case of review row R1.1-2 |
+| `handshake_mutant:core_flag_fall_request` | OKAY instead of ERROR right after a core reset (T3) | a miss that the free order allows |
+| `handshake_mutant:core_flag_fall_recorded` | differs only from a power-up state that no test sets (Q2) | a miss that the STATUS wait after a core reset allows |
 
-Both survivors of the sign-off's mutant check are proved equivalent on every RTL version: L1.1's
-read enable held at 1 (run Q1) and the payload gate's inverted reset term (run Q3). The proofs run
-with `make mutant-proofs` and are recorded in `runs/survivor_proofs.rst` and
-`runs/handshake_proofs.rst`.
+The other 28 mutants of the handshake change are caught on the release 1.1 and 1.4 RTL, two of
+them on 1.4 for the first time (`make handshake-mutants`, `handshake-mutants-1-4`). Both survivors
+of the sign-off's mutant check are proved equivalent on every RTL version: L1.1's read enable held
+at 1 (run Q1) and the payload gate's inverted reset term (run Q3). The proofs run with `make
+mutant-proofs` and are recorded in `runs/survivor_proofs.rst` and `runs/handshake_proofs.rst`.
 
 ## Known weaknesses
 
-- The testbench misses six mutants of the handshake change (above), and the proofs cover `scan_en` at 0.
+- The RTL of every revision from release 1.1 can carry out an ERRINJ write that ended with ERROR (review row R1.5.2-1); no software workaround has been checked.
+- The testbench misses six mutants of the handshake change, each inside a freedom of the interface at fixed clock periods; the searches for a sequence that breaks a guarantee are random, and the proofs cover `scan_en` at 0.
 - `cibch_tx_rect` meets its power goal by 0.18 mW and its cell count by 405 cells, and its hold
   slack is +1.6 ps on a line's write enable into a register file (6 ps flow margin). The
   spare-cell revisions hold +1.7 ps there, and the grade +2.4 ps on an AHB-Lite input (3 ps margin).
@@ -108,7 +126,7 @@ model test, the sign-off's function checks of every RTL version, synthesis, ever
 through placement with its early sign-off, floorplan, spare and equivalence checks, and the
 project's own checks, and ends with a count of passed and failed steps. `make signoff` rebuilds
 every revision from a clean checkout, signs each off and runs every own check, and
-`make signoff RELEASE=1` applies the release bars (86 minutes in run V8). `make views` writes the
+`make signoff RELEASE=1` applies the release bars (91 minutes in run V9). `make views` writes the
 hand-off views of every revision (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of
 each mode). `make mutant-proofs` runs the proofs of the mutants. Results go to `build/`, which may
 be a link to a cache folder. `doc/make_targets.rst` lists every make target with what it builds

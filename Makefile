@@ -13,6 +13,7 @@ include tools/checks.mk
 include tools/metal.mk
 include formal/handshake_proofs.mk
 include formal/survivor_proofs.mk
+include eco/handshake_1_6/digests.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/cibch_tx.toml

@@ -205,7 +205,7 @@ def named_differences(old, new, prefix):
     if prefix == "net ":
         names = sorted(name[len(prefix):] for name in old.keys() | new.keys() if old.get(name) != new.get(name))
     else:
-        names = sorted({line.split()[1] for line in old.keys() ^ new.keys()})
+        names = sorted({plain(line.split()[2]) for line in old.keys() ^ new.keys()})
     return names
 
 

@@ -369,6 +369,41 @@ Release 1.5 derivative
      - Region densities of the routed derivative without its fill.
      - ``RECT_REGION_DIR``
 
+Release 1.6 metal-only starts
+=============================
+
+Each metal-only ECO of release 1.6 starts from a rebuilt layout, which must equal the one
+whose digest is committed in ``eco/handshake_1_6/digests/``. The checks build nothing, so a
+caller builds the start first. Each DEF is a variable whose default is the start's routed DEF
+under ``build/`` (``DIGEST_DEF_cibch_tx_1_4`` for ``build/flow_1_4/.../6_final.def``, and so on),
+and setting the work folder variables of the releases points all five at another build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Target
+     - Builds and checks
+     - Variables
+   * - ``metal-start-digest-NAME``
+     - Checks one start's DEF against its digest (``scripts/layout_digest.py check``) and names
+       the cells moved, turned, changed, added or removed, the nets and pins that differ and the
+       layers whose wiring differs. NAME is ``cibch_tx_1_4``, ``cibch_tx_eco_1_4``,
+       ``cibch_tx_1_4_metal``, ``cibch_tx_eco_1_4_metal`` or ``cibch_tx_rect``.
+     - ``DIGEST_DEF_NAME``, ``FLOW_1_4_WORK``, ``ECO_1_4_DIR``, ``METAL_1_4_DIR``,
+       ``METAL_ECO_1_4_DIR``, ``FLOW_RECT_WORK``
+   * - ``metal-start-digest``
+     - All five checks.
+     - as above
+   * - ``metal-start-digest-probe``
+     - Must see the check pass on a copy of a start with its entries reversed and respaced, and
+       fail on a copy with one cell moved by one site, naming that cell.
+     - ``DIGEST_PROBE_START``, ``DIGEST_PROBE_CELL``, ``DIGEST_PROBE_DIR``
+   * - ``metal-start-digest-write``, ``metal-start-digest-write-NAME``
+     - Writes the digests and listings anew. Only for a start that is meant to change, from a
+       build whose commit is given.
+     - ``DIGEST_COMMIT``
+
 Measurements
 ============
 

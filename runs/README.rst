@@ -679,3 +679,15 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - 0
      - as V8
      - release_1_5_2.rst
+   * - L1 digests of the five metal-only starts, their check and its probe, on a build of e4d532e
+     - 55d60c2
+     - 5 of 5 starts pass their digest; a copy with its entries reordered passes, and one with a
+       spare moved by one site fails and names it; the derivative's DEF has V9's sha256, the
+       release 1.4 starts V9's cell counts and wire lengths
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - layout_digests.rst

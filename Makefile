@@ -14,6 +14,7 @@ include tools/metal.mk
 include formal/handshake_proofs.mk
 include formal/survivor_proofs.mk
 include formal/handshake_safety.mk
+include eco/handshake_1_6/digests.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/cibch_tx.toml

@@ -32,9 +32,10 @@ Landing checks
        the early sign-off and the floorplan check; the placements of release 1.2, the grade, the
        spare-cell base and the derivative, each with its landing checks; the function checks of
        the sign-off command on release 1.0, the handshake, the grade, the metal-only revisions
-       and the derivative; the proof of the patched RTL and the testbench's clock probe. It keeps
-       going after a failure and ends with the count of passed and failed steps (34 steps in the
-       landing run of release 1.5), and fails if any step failed.
+       and the derivative; the proof of the patched RTL, the testbench's clock probe and the
+       property check of the released handshake. It keeps going after a failure and ends with
+       the count of passed and failed steps (35 steps since release 1.5.2), and fails if any
+       step failed.
      -
    * - ``model-test``
      - Runs the reference model's own test (``tests/test_model.py``).
@@ -368,6 +369,34 @@ Release 1.5 derivative
    * - ``rect-layout-regions``
      - Region densities of the routed derivative without its fill.
      - ``RECT_REGION_DIR``
+
+Handshake property check
+========================
+
+The check covers the core-bound handshake of ``u_ahb`` and ``u_control`` alone, with the
+reset synchronizer, and proves its properties without a bound on depth (section Core-bound
+handshake of the specification, and the record ``runs/handshake_safety.rst``). A proof that is
+not reached within the time limit fails, and so does a counterexample of any other kind than the
+one expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Target
+     - Builds and checks
+     - Variables
+   * - ``handshake-safety-released``
+     - Runs the check on the release 1.1 and release 1.4 RTL, each of which must fail with a
+       take after an access that ended with ERROR and no core reset between them. The traces
+       are kept as ``taken_after_error.vcd`` in ``build/proofs/handshake_safety/``.
+     - ``HANDSHAKE_SAFETY_DIR``
+   * - ``handshake-safety``
+     - Runs the check on the RTL in ``HANDSHAKE_SAFETY_RTL``, which must be proved.
+       ``HANDSHAKE_SAFETY_ARGS`` can add the trial restrictions of the record
+       (``--define POWER_UP_ROUNDS=12``, ``--define MIN_FABRIC_RESET=5``,
+       ``--define RESET_LIMIT=1``), which the release does not use.
+     - ``HANDSHAKE_SAFETY_RTL``, ``HANDSHAKE_SAFETY_ARGS``, ``HANDSHAKE_SAFETY_DIR``
 
 Release 1.6 metal-only starts
 =============================

@@ -62,6 +62,7 @@ declare -A commands=(
     [handshake_function]="make ${made[*]} signoff-function-handshake"
     [grade_function]="make ${made[*]} signoff-function-1200"
     [clock_probe]="make ${made[*]} bench-clock-probe"
+    [handshake_safety]="make ${made[*]} handshake-safety-released"
     [place_1_2]="make ${made[*]} r12-place"
     [early_1_2]="make ${made[*]} signoff-early-1-2"
     [floorplan_1_2]="make ${made[*]} check-floorplan-1-2"
@@ -90,7 +91,7 @@ lanes=(
     "place_1200 early_1200 floorplan_1200 equivalence_1200"
     "place_1_4 spares_1_4 floorplan_1_4"
     "place_rect early_rect floorplan_rect spares_rect spare_probe_rect equivalence_rect"
-    "function handshake clock_probe"
+    "function handshake clock_probe handshake_safety"
     "handshake_function grade_function"
     "metal_function rect_function"
 )

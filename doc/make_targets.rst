@@ -395,7 +395,8 @@ one expected.
      - Runs the check on the RTL in ``HANDSHAKE_SAFETY_RTL``, which must be proved.
        ``HANDSHAKE_SAFETY_ARGS`` can add the trial restrictions of the record
        (``--define POWER_UP_ROUNDS=12``, ``--define MIN_FABRIC_RESET=5``,
-       ``--define RESET_LIMIT=1``), which the release does not use.
+       ``--define RESET_LIMIT=1``), which the release does not use, or ``--property NAME`` to check
+       one property alone.
      - ``HANDSHAKE_SAFETY_RTL``, ``HANDSHAKE_SAFETY_ARGS``, ``HANDSHAKE_SAFETY_DIR``
 
 Release 1.6 metal-only starts

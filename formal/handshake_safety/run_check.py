@@ -15,6 +15,7 @@ MODELS = [os.path.join(ROOT, "formal/handshake/sync_late.sv"), os.path.join(ROOT
           os.path.join(HERE, "handshake_part.sv")]
 CHECK = os.path.join(HERE, "safety_check.v")
 
+PROPERTIES = ["taken_after_error", "taken_without_request", "okay_not_once", "error_with_effect", "access_ends"]
 FAILED = re.compile(r"failed assertion safety_check\.(\w+) at .* step (\d+)")
 STATUS = re.compile(r"DONE \((PASS|FAIL|UNKNOWN|TIMEOUT|ERROR)")
 
@@ -26,6 +27,8 @@ def parse_args():
     parser.add_argument("--expect", choices=["pass", "take-after-error"], required=True)
     parser.add_argument("--seconds", type=int, default=3600, help="time limit of the proof")
     parser.add_argument("--round-bound", type=int, default=40)
+    parser.add_argument("--property", choices=PROPERTIES, action="append",
+                        help="check only these properties (all by default)")
     parser.add_argument("--define", action="append", default=[],
                         help="a trial restriction of the check (POWER_UP_ROUNDS=N, MIN_FABRIC_RESET=N, RESET_LIMIT=N)")
     return parser.parse_args()
@@ -45,8 +48,9 @@ def main():
         if re.search(r"input\s+logic\s+period_start", handle.read()):
             defines.append("-D PERIOD_START_PORT")
     check_defines = [f"-DROUND_BOUND={args.round_bound}"]
-    if args.expect == "take-after-error":
-        check_defines.append("-DTAKE_AFTER_ERROR_ONLY")
+    # the released RTL is checked on the one property whose counterexample it must give
+    properties = args.property or (["taken_after_error"] if args.expect == "take-after-error" else PROPERTIES)
+    check_defines += [f"-DPROPERTY_{name}" for name in properties]
     check_defines += [f"-D{name}" for name in args.define]
 
     shutil.rmtree(args.work, ignore_errors=True)

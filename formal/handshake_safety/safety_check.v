@@ -253,15 +253,20 @@ module safety_check (
       after_error <= 1'b0;
 
   // safety
-  // A take at the first edge of a core reset has no effect, so it is allowed anywhere.
-  // TAKE_AFTER_ERROR_ONLY keeps the one property that the released RTL must break, so that its
-  // trace is of that kind.
+  // A take at the first edge of a core reset has no effect, so it is allowed anywhere. Each
+  // property can be checked alone (PROPERTY_name), so that a trace of that kind is returned.
   always @*
     if (powered_up) begin
+`ifdef PROPERTY_taken_after_error
       taken_after_error: assert (~take | reset_begins | ~after_error);
-`ifndef TAKE_AFTER_ERROR_ONLY
+`endif
+`ifdef PROPERTY_taken_without_request
       taken_without_request: assert (~take | reset_begins | open);
+`endif
+`ifdef PROPERTY_okay_not_once
       okay_not_once: assert (~end_okay | (takes_now == 2'd1));
+`endif
+`ifdef PROPERTY_error_with_effect
       error_with_effect: assert (~end_error | ~live_now);
 `endif
     end
@@ -288,7 +293,7 @@ module safety_check (
       hclk_since <= hclk_since | hclk_edge;
     end
 
-`ifndef TAKE_AFTER_ERROR_ONLY
+`ifdef PROPERTY_access_ends
   always @*
     if (powered_up)
       access_ends: assert (rounds < `ROUND_BOUND);

@@ -13,7 +13,7 @@ COLUMNS = [
     ("c.request", "u_control.u_request_sync.synced"), ("c.return", "u_control.u_flag_sync.synced"),
     ("c.fabric_flag", "u_control.u_fabric_flag_sync.synced"), ("f.ack", "u_ahb.u_acknowledge_sync.synced"),
     ("f.core_flag", "u_ahb.u_flag_sync.synced"), ("f.fabric_return", "u_ahb.u_fabric_flag_return_sync.synced"),
-    ("take", "safety_check.take"), ("end_error", "safety_check.end_error"),
+    ("take", "safety_check.take"), ("end_okay", "safety_check.end_okay"), ("end_error", "safety_check.end_error"),
 ]
 
 
@@ -40,10 +40,10 @@ def main():
                     depth = name.count(".")
                     if label not in chosen or depth < chosen[label][1]:
                         chosen[label] = (parts[3], depth)
+    # a check of one property alone may leave the other monitors out of the trace
     missing = [label for label, _ in COLUMNS if label not in chosen]
     if missing:
-        print(f"signals not found in the trace: {missing}", file=sys.stderr)
-        return 1
+        print(f"not in the trace, shown as '-': {' '.join(missing)}", file=sys.stderr)
 
     by_id = {}
     for label, (ident, _) in chosen.items():
@@ -70,7 +70,7 @@ def main():
     labels = [label for label, _ in COLUMNS]
     print("step " + " ".join(labels))
     for number, (_, row) in enumerate(rows, start=len(steps[::2]) - len(rows)):
-        print(f"{number:4d} " + " ".join(f"{row.get(label, '?'):>{len(label)}}" for label in labels))
+        print(f"{number:4d} " + " ".join(f"{row.get(label, '-' if label in missing else '?'):>{len(label)}}" for label in labels))
     return 0
 
 

@@ -9,8 +9,10 @@ Area is standard-cell area without macros, taps or fill.
 
 The pictures beside this file were drawn by the picture targets of the Makefile, and the
 compressed waveforms in ``handshake_proofs/`` and ``survivor_proofs/`` were written by ``make
-handshake-proofs`` and ``make survivor-proofs``, and those in ``handshake_tests/`` by ``make
-handshake-rtl-traces``, and compressed with ``gzip -9 -n``. The records
+handshake-proofs`` and ``make survivor-proofs``, those in ``handshake_tests/`` by ``make
+handshake-rtl-traces``, and those in ``handshake_safety/`` by ``make handshake-safety-released``
+and ``make handshake-safety``, and compressed with ``gzip -9 -n``. The tables beside the last
+ones were written from them by ``formal/handshake_safety/trace_table.py``. The records
 that show or cite them name the run that made each.
 
 Runs N1 to N3, T2 and V6 name commits of an earlier history of release 1.4 that was not kept.
@@ -691,3 +693,26 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - layout_digests.rst
+   * - F1 property check of the core-bound handshake on the release 1.1 and 1.4 RTL
+     - edaf068
+     - both fail with a take after an ERROR end and no core reset between, as required; the
+       release 1.1 RTL also ends an access with OKAY without its own take after close fabric
+       resets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handshake_safety.rst
+   * - F2 nine forms of the handshake fix, judged by the testbench and the property check
+     - the commit that adds the record
+     - none passes both; one passes the testbench and fails the deadlock property and the
+       four-state check of its netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handshake_safety.rst

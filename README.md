@@ -12,7 +12,8 @@ late changes by metal alone. `cibch_tx_eco_1_4` is its framer-growth ECO, which 
 outline to the framer, `cibch_tx_1200` is the same function at 1.2 GHz, and `cibch_tx_rect` is a
 rectangular derivative for a chip without a notch. Release 1.5.2 found a defect in the
 core-bound handshake of every revision from release 1.1 (review row R1.5.2-1), so none of them is
-signed off until a late change of the RTL fixes it.
+signed off until a late change of the RTL fixes it. The property check of the handshake that the
+fix must pass exists and fails the released RTL, but no fix has yet passed it (runs F1 and F2).
 
 ![routed release 1.4 spare-cell base cibch_tx_1_4 from run V8, register files in green, the framer's notch at the lower left](runs/layout_1_4_small.png)
 
@@ -63,6 +64,29 @@ The landing commit adds V9's record (`runs/release_1_5_2.rst`), this README and 
 `doc/releases.rst`, and changes nothing that a check runs. The landing checks (`.ci/run` with an
 empty `HOME` on a clean clone of `4ba742b`) passed 34 steps, 0 failed, in 7 minutes 27 s.
 
+### Toward release 1.6
+
+Release 1.6 is to fix the handshake by late changes on every revision that a chip can take. Three
+of its parts exist, and the fix itself does not. None of them changes the RTL, the constraints or
+a layout script, so the layout figures above still stand.
+
+- A property check of the handshake alone (`make handshake-safety`, `formal/handshake_safety/`,
+  record `runs/handshake_safety.rst`) proves, without a bound on depth and for any order of the
+  two clocks' edges, any reset of either domain and any synchronizer one edge late, that an
+  access ending with ERROR leaves no effect in the core, one ending with OKAY has its effect
+  once, and every access ends. Run F1: it fails the release 1.1 and 1.4 RTL with a take after an
+  ERROR end, the kind of R1.5.2-1 (`make handshake-safety-released`, in CI), and it also finds an
+  access that ends with OKAY without its own take after a fabric reset.
+- Run F2 judged nine forms of the fix by the locked testbench and the check. None passes both
+  (the table in `runs/handshake_safety.rst`), so the release 1.6 revisions are not built.
+- Run L1 committed a digest of each metal-only start (cells, places and wiring on every layer)
+  and the check that stops a metal-only ECO on a start that differs (`make metal-start-digest`,
+  record `runs/layout_digests.rst`). It failed once, as it must, on a start with one spare moved
+  by a site.
+
+The landing checks of this work (`.ci/run` with an empty `HOME` on a clean clone of `edaf068`)
+passed 35 steps, 0 failed, in 6 minutes 10 s.
+
 | Revision | Release | What it is |
 |---|---|---|
 | `cibch_tx`, `cibch_tx_eco` | 1.0 | first implementation and its framer growth (run V1) |
@@ -88,6 +112,7 @@ release 1.5.1 testbench, which does not reach the failing sequences. Every row o
 |---|---|---|
 | `cibch_tx*_1_4_metal:frozen:layer/M1` | 116 vias from M1 to M2 on 24 nets, all inside the cells' M1 pins | 'tool:' row: the frozen check counts each as an M1 change; `make metal-m1-check` stands in; V9 found the same with signoff 1.6d |
 | `NAME:bench:run/test=handshake_sweep,reset=both,*` for every revision from release 1.1 | 2 of 34 cases fail, on the release 1.1 and 1.4 RTL (T3, V9) | the RTL defect of review row R1.5.2-1; waveforms in `runs/handshake_tests/` |
+| `handshake_safety:released` | the property check fails the release 1.1 and 1.4 RTL: a take after an ERROR end, and an OKAY end without its own take after a fabric reset (F1) | the defects of R1.5.2-1 and of the fabric reset flag, which the release 1.6 fix must close; no form of it passes yet (F2) |
 | `NAME:coverage:run`, `NAME:mutants:run`, `NAME:gatesim:*/test=handshake_sweep,reset=both,*` | not measured, or the same failure on the netlists | follow from the row above; with the two cases left out, 100% of lines and branches and 29 of 30 and 19 of 20 mutants on every bench (`make signoff-passing-cases`, T3) |
 | `rect_regions:band` | 39.27% against the block's 38.76% (R1) | the project's region check of the derivative after global route |
 | `rect_regions:channel_*` | 52.0 to 61.6% against 38.76% (R1) | the same, for the eight channels |
@@ -107,6 +132,7 @@ mutant-proofs` and are recorded in `runs/survivor_proofs.rst` and `runs/handshak
 ## Known weaknesses
 
 - The RTL of every revision from release 1.1 can carry out an ERRINJ write that ended with ERROR (review row R1.5.2-1); no software workaround has been checked.
+- After a fabric reset that follows the previous one closely, the fabric reset flag can fall on a stale return, and the next core-bound access can then end with OKAY on the acknowledge of a request that the reset cut short, without its own effect (run F1, property `okay_not_once`); the testbench has no case for it.
 - The testbench misses six mutants of the handshake change, each inside a freedom of the interface at fixed clock periods; the searches for a sequence that breaks a guarantee are random, and the proofs cover `scan_en` at 0.
 - `cibch_tx_rect` meets its power goal by 0.18 mW and its cell count by 405 cells, and its hold
   slack is +1.6 ps on a line's write enable into a register file (6 ps flow margin). The

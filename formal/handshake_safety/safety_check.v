@@ -272,6 +272,8 @@ module safety_check (
     end
 
   // every access ends while both clocks run and no reset is held
+  // The count starts again at every end, because back to back accesses keep in_data at 1.
+  wire      access_done = hclk_edge & (ended_okay | ended_error);
   // A round is a step by which both clocks have had an edge since the last round.
   reg       clk_since = 1'b0;
   reg       hclk_since = 1'b0;
@@ -279,7 +281,7 @@ module safety_check (
   wire      round = (clk_since | clk_edge) & (hclk_since | hclk_edge);
 
   always @($global_clock)
-    if (~powered_up | ~in_data | ~rst_n | ~hresetn) begin
+    if (~powered_up | ~in_data | ~rst_n | ~hresetn | access_done) begin
       clk_since <= 1'b0;
       hclk_since <= 1'b0;
       rounds <= 6'd0;

@@ -51,6 +51,14 @@ specification. R1.5.2-1 was found when two directed cases of the new handshake r
 release 1.1 and 1.4 RTL, and it was first seen in a scratch simulation of the sequences that the
 proofs of run Q2 pointed to. R1.5.2-2 and R1.5.2-3 came from writing the random handshake run and the directed cases.
 
+Release 1.6, the handshake fix by late changes, was reviewed twice. The plan was read against the
+requirements by a reviewer who had no part in it, and R1.6-1 to R1.6-4 came from that reading.
+The proposed handshake table was then given, with the specification alone, to another reviewer
+who had no part in it and who worked the reset cases through it edge by edge, with any clock
+ratio and any synchronizer late. R1.6-5 to R1.6-7 came from that reading. The table's form had
+been found by the search of run F2 with the testbench and the property check, and both were run
+on the patched RTL while the review ran (run F3).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 27 18 10
@@ -589,6 +597,89 @@ proofs of run Q2 pointed to. R1.5.2-2 and R1.5.2-3 came from writing the random 
      - the cases ``take_then_core_reset*`` of the handshake run place a one-edge core reset one
        to three edges after the take, where the response must be OKAY, and pass on the release
        1.1 and 1.4 RTL; a take at the first reset edge itself has no case (run T3)
+     - fixed in the specification
+
+   * - R1.6-1
+     - The plan's first property, that an access that ends with ERROR is never taken, forbids a
+       request that the core takes at a core reset's first edge, which the specification lets
+       end with ERROR and no effect, so the check would return that trace on the release 1.1
+       RTL instead of R1.5.2-1's, and no correct fix could pass it.
+     - serious
+     - The properties are worded by effect: a take whose effect a core reset drops at or after
+       it counts as no effect, and a take at a reset's first edge has none.
+     - ``make handshake-safety-released`` fails the release 1.1 and 1.4 RTL with a take after an
+       ERROR end and no core reset between (run F1), and the fixed RTL is proved (run F3)
+     - fixed in the check
+
+   * - R1.6-2
+     - No routed database is committed, so a metal-only ECO runs on a rebuild of its start, and
+       a rebuild that differs by one cell a site away would pass every other check.
+     - serious
+     - Each metal-only start has a committed digest of its cells and its wiring on every layer,
+       taken from a build with V9's figures, and the ECO stops on a start that differs.
+     - ``make metal-start-digest`` passes all five starts, and its probe with one spare moved by
+       a site fails and names the spare (run L1)
+     - fixed; the ECO that calls it is not written yet
+
+   * - R1.6-3
+     - The fix rewrites lines that the six listed mutants change, and a mutant that only the
+       property check kills would still survive the sign-off's mutant check.
+     - moderate
+     - The handshake mutants are generated again on both fixed RTL versions and judged by the
+       testbench and the property check, and a counterexample that kills a mutant the testbench
+       misses becomes a bench case of the fix's own patch.
+     - ``make handshake-mutants-fix``, ``handshake-mutants-fix-metal`` and
+       ``handshake-safety-mutants`` (run F3); the bench cases are not written yet
+     - open
+
+   * - R1.6-4
+     - A new register on an existing clock leaf slows every flop on that leaf, and release 1.4
+       measured 3.3 ps from one rerouted leaf against +2.5 ps of hold.
+     - moderate
+     - The functional ECOs route the touched nets with every other net held, join new registers
+       to leaves with hold to spare, and time every path on each touched clock net at both
+       corners before and after. The fix found has no new register.
+     - none yet, because no ECO has run
+     - open
+
+   * - R1.6-5
+     - Every flop starts unknown and both resets are held for the specified time. A fabric reset
+       now reads the fabric flag and its synchronized return to decide whether it is absorbed,
+       and nothing forces either, so the flag, its return at the core and the core flag return
+       stay unknown through any reset length, and STATUS and ``hreadyout`` of the first
+       core-bound access stay unknown in four-state simulation.
+     - serious
+     - None found. The form that the review proposed, the core holding its fabric flag return at
+       0 in a core reset, lets the return rise again from a stale copy after the core reset and
+       fails the property check (``error_with_effect``, run F3). In two-state terms every start
+       state converges, and the property check, which starts every register free, proves the
+       handshake from each.
+     - the four-state check of the fixed netlist fails in 8 of 8 simulations with STATUS reads
+       of unknown data, and the four-state check of the fixed RTL passes (run F3)
+     - open
+
+   * - R1.6-6
+     - ``clk`` at 1 ns against ``hclk`` at 2.5 ns, a one-edge core reset at 0.3 ns and a one-edge
+       fabric reset at 5.0 ns, with late synchronizers: the core flag return stays low until the
+       fabric flag falls at 17.5 ns, so the core flag falls at 23.3 ns, past the stated latest
+       fall of 16.8 ns. The ERROR window after power-up grows in the same way.
+     - moderate
+     - The specification gives the flag's fall 5 Thclk + 9 Tclk after the last edge of a fabric
+       reset that raised the fabric flag, and the power-up ERROR window 9 Thclk + 9 Tclk after
+       both resets end. The access lengths, the STATUS guarantee and the 10 Thclk + 3 Tclk bound
+       stay.
+     - the locked testbench passes on both fixed RTL versions (run F3)
+     - fixed in the specification
+
+   * - R1.6-7
+     - The fabric flag falls at edge h, and a one-edge fabric reset comes at h + Thclk while its
+       synchronized return is still 1. No flag rises and the core flag return is not cleared,
+       against several passages that say every fabric reset raises the flag and clears the
+       return.
+     - minor
+     - The specification and the interface describe the absorbed reset.
+     - the case "Fabric reset while the last fabric flag's return is still up" of the
+       specification; no bench case of its own yet
      - fixed in the specification
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737

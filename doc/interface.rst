@@ -400,8 +400,9 @@ second with ``hreadyout`` 1 and ``hresp`` 1.
      - Waits first for the earlier handshake to close. At most 8 cycles plus 8 ``clk``
        periods, 11 cycles at the specified clocks.
    * - Core-bound access right after a fabric reset
-     - Waits first for the fabric reset flag's handshake. At most 12 cycles plus 13 ``clk``
-       periods, 17 cycles at the specified clocks.
+     - Waits first for the fabric reset flag's handshake, or after an absorbed fabric reset
+       (section Core-bound accesses) for the last flag's return to fall. At most 12 cycles plus
+       13 ``clk`` periods, 17 cycles at the specified clocks.
    * - Core-bound access when the core enters reset
      - See the section Core-bound accesses.
 
@@ -428,7 +429,9 @@ it and raises an acknowledge. When the fabric sees the acknowledge, it ends the 
 OKAY (a read returns the snapshot in ``hrdata``) and drops the request. The core then drops the
 acknowledge. The fabric starts no other core-bound access until it sees the acknowledge low.
 After a fabric reset it first waits for the core to return its reset flag and for that return to
-fall, and it holds a new access in wait states until then.
+fall, and it holds a new access in wait states until then. From release 1.6, a fabric reset that
+comes while the return of the previous flag is still up is absorbed: it raises no new flag, and
+the access waits only for that return to fall.
 
 A core-bound access whose address phase falls while STATUS.CORE_RESET reads 1 ends with ERROR
 and sends nothing to the core. The flag stays visible to the fabric for a few cycles after the
@@ -549,8 +552,9 @@ Collisions and order
        STATUS.CORE_RESET reads 1 at the address phase.
    * - A fabric reset while the core captures held data
      - The held data has no reset and changes only at the edge that raises a request, and no
-       request is raised after the reset until the core has returned the fabric reset flag, so
-       the data is stable while the core may capture it. The core inserts at the requested position or, if
+       request is raised after the reset until the core has returned the fabric reset flag (or,
+       after an absorbed fabric reset, which cuts no request, until the last flag's return has
+       fallen), so the data is stable while the core may capture it. The core inserts at the requested position or, if
        the request fell before the core took it, not at all. The bus transfer is abandoned by
        the reset, and ERRINJ reads 0 after it even when the insertion is carried out.
    * - An ERRINJ write that the core took just before a fabric reset

@@ -302,7 +302,7 @@ reset.
      - ``hresetn``
      - none, deasserted synchronously to ``hclk`` as AMBA defines it
      - CTRL, ERRINJ read-back, request, transfer state, ``hrdata``, fabric reset flag (set),
-       core flag return
+       core flag return, except in an absorbed fabric reset (section Core-bound handshake)
 
 ``hresetn`` has no synchronizer because one would hold the slave in reset for two cycles in
 which a master may already start a transfer. It is timed as an AHB input.
@@ -425,11 +425,24 @@ synchronized acknowledge, the synchronized core reset flag, the fabric reset fla
 synchronized return of the fabric reset flag. Until then the access waits in the data phase.
 
 Each domain's reset flag is a four-phase handshake with the other domain. The flag rises on a
-reset, the other domain returns it once it has seen the flag and holds nothing from before it,
+reset (except an absorbed fabric reset, below), the other domain returns it once it has seen the flag and holds nothing from before it,
 the flag falls on the return, and the return falls when the other domain sees the flag fall. A
 return is therefore raised only while the returning side has no request or acknowledge
 outstanding, and no request from before a reset is carried out after the flag has fallen,
 whatever the ratio of the clock periods.
+
+A fabric reset that finds the fabric reset flag 0 and its synchronized return still 1 is
+absorbed: it neither raises the flag nor clears the core flag return, which can then only fall.
+That flag's handshake has closed on the fabric side, so no request has been raised since, and
+none is raised until the return is seen low, so the reset cuts no request and the core needs no
+new flag. A flag raised there would fall at once on the old return, so the core could miss it,
+and the fabric could then raise a request while the acknowledge of one that the reset cut short
+is still on its way. In every other fabric reset the flag rises and the core flag return is
+cleared at the same edge, and the return stays low until the fabric flag has fallen. The fabric
+flag falls only on a return that the core raised after it saw that flag, so when the core flag
+return can rise again, the fabric's synchronized core flag no longer shows a flag that fell
+before the reset. Without that hold, a return cleared by a fabric reset could rise again from
+such a stale copy and clear a new core flag one edge after it rose (review row R1.5.2-1).
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +454,10 @@ whatever the ratio of the clock periods.
      - Falls
    * - fabric reset flag
      - ``hclk``
-     - at every edge with ``hresetn`` low
-     - at an edge at which the synchronized fabric flag return is 1 and the synchronized
-       acknowledge is 0
+     - at every edge with ``hresetn`` low, except an absorbed reset's edges (flag 0 and
+       synchronized fabric flag return 1), at which it stays 0
+     - at an edge with ``hresetn`` high at which the synchronized fabric flag return is 1 and
+       the synchronized acknowledge is 0
    * - fabric flag return
      - ``clk``
      - loads (synchronized fabric flag AND NOT synchronized request AND NOT acknowledge) at
@@ -462,9 +476,10 @@ whatever the ratio of the clock periods.
      - when the core flag rises
    * - core flag return
      - ``hclk``
-     - loads (synchronized core flag AND NOT request) at every edge, and 0 while ``hresetn`` is
-       low
-     - as loaded
+     - loads (synchronized core flag AND NOT request AND NOT fabric reset flag) at every edge
+       with ``hresetn`` high
+     - as loaded, and to 0 at an edge with ``hresetn`` low, except at an absorbed reset's edges,
+       where it loads (core flag return AND synchronized core flag)
 
 A core reset that finds the core flag's return still high, because the flag of an earlier core
 reset has just fallen, must not set the flag at once, or the old return would clear it before
@@ -487,12 +502,22 @@ ends with ERROR has no effect in the core, and an access that ends with OKAY is 
 exactly once. A request that the core takes just before a fabric reset is carried out, although
 the reset cuts the bus transfer short.
 
+From release 1.6 these rules hold for any order of the edges of ``clk`` and ``hclk``, which covers
+any ratio of the periods, drift, and a clock that stops or changes its period, for a reset of
+either domain that begins and ends at any edge of its clock, and with any synchronizer resolving
+any change one edge late. Under those conditions an access that ends with ERROR leaves no effect
+in the core (the core never took it, or a core reset began between the take and the end of the
+access, a take at the reset's first edge included), an access that ends with OKAY has its effect
+exactly once unless a core reset drops it, and while both clocks run and no reset is held every
+access ends. The property check of the handshake proves the three (``runs/handshake_safety.rst``).
+The releases before 1.6 break the first two after close fabric and core resets (run F1).
+
 Access lengths and reset waits
 ------------------------------
 
-Tclk and Thclk are the ``clk`` and ``hclk`` periods. The handshake holds for ``clk`` from 0.833 to
-10 ns against ``hclk`` from 2.5 to 10 ns, with either one the faster, and the bounds below hold
-over that range. The lower bound on ``clk`` is 1.0 ns in releases 1.1 and 1.2, whose layouts are
+Tclk and Thclk are the ``clk`` and ``hclk`` periods. The bounds below are for fixed periods, and
+they hold for ``clk`` from 0.833 to 10 ns against ``hclk`` from 2.5 to 10 ns, with either one the
+faster. The lower bound on ``clk`` is 1.0 ns in releases 1.1 and 1.2, whose layouts are
 timed at 1.0 ns, and 0.833 ns in release 1.3. An access is counted from its address phase A to the
 ``hclk`` edge that ends its data phase, in ``hclk`` cycles. The bounds are times, and the cycle
 count is the whole number of ``hclk`` cycles within them.
@@ -580,11 +605,13 @@ enters reset ends with OKAY if the core took its request before C, within 5 Thcl
 otherwise with ERROR, within 10 Thclk + 3 Tclk after C.
 
 The flag falls at the latest at the last of three times: 5 Thclk + 4 Tclk after it rose, the
-first edge after the core leaves reset, and Thclk + 4 Tclk after the last edge of a fabric
-reset, because a fabric reset holds the return low. The fabric sees it fall within 4 Thclk
+first edge after the core leaves reset, and 5 Thclk + 9 Tclk after the last edge of a fabric
+reset that raised the fabric reset flag, because the return stays low until that flag has
+fallen, within 4 Thclk + 5 Tclk of that edge (release 1.6; Thclk + 4 Tclk before it, when a
+fabric reset held the return low only while it lasted). The fabric sees it fall within 4 Thclk
 more, and a core-bound access after that ends with OKAY unless the core is reset again. After
-power-up, core-bound accesses therefore end with ERROR until at most 5 Thclk + 4 Tclk after
-both resets have ended. A core-bound access whose
+power-up, core-bound accesses therefore end with ERROR until at most 9 Thclk + 9 Tclk after
+both resets have ended (5 Thclk + 4 Tclk before release 1.6). A core-bound access whose
 address phase falls while STATUS.CORE_RESET reads 1 ends with ERROR in two cycles.
 
 At power-up both resets must be low together, with both clocks running, for at least 7 Tclk +
@@ -592,7 +619,12 @@ At power-up both resets must be low together, with both clocks running, for at l
 ``hclk`` edge, the acknowledge follows within 3 ``clk`` edges and the core reset within 4, and
 each flag and its return are then defined within 3 more cycles of each clock.
 A shorter ``hresetn`` leaves the fabric flag undefined in four-state simulation, and the first
-core-bound access then drives ``hreadyout`` undefined.
+core-bound access then drives ``hreadyout`` undefined. In release 1.6 the absorbed fabric reset
+reads the fabric flag and its synchronized return, which no reset defines, so in a four-state
+simulation of the netlist from an unknown power-up state the two flag loops stay unknown at any
+reset length. From every two-state start state the handshake behaves as this section gives
+after the specified power-up reset, which the property check proves, since it starts every
+register at a free value.
 
 Every bound and wait in this section is given in ``clk`` and ``hclk`` periods and derived for any
 ratio of the two, so each holds at release 1.3's clocks, ``clk`` at 0.833 ns against ``hclk`` at
@@ -719,6 +751,15 @@ Core reset after the core took a request
     cannot overwrite the snapshot with the cleared count, and a ROWCOUNT read returns the rows
     sent before the reset. An ERRINJ write inverts its bit in a row that leaves before the reset,
     and the reset drops the insertion otherwise.
+
+Fabric reset while the last fabric flag's return is still up
+    A fabric reset flag has fallen on its return, and the core, which has seen the flag fall, is
+    dropping the return, but the fabric still sees it high. A fabric reset of one edge now is
+    absorbed: the flag stays 0 and the core flag return can only fall. No request has been raised
+    since the flag fell, so the reset cuts none. A flag raised there would fall at the first edge
+    after the reset on the old return, the core could miss it, and the fabric could then raise
+    its next request while the acknowledge of a request that an earlier reset cut short is still
+    on its way, so that request would end with OKAY and never be carried out.
 
 Short power-up fabric reset
     Both resets are low at power-up and every synchronizer starts unknown. The fabric reset flag

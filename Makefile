@@ -11,6 +11,7 @@ include tools/restitch.mk
 include tools/flow_step_trial.mk
 include tools/checks.mk
 include tools/metal.mk
+include tools/fix.mk
 include formal/handshake_proofs.mk
 include formal/survivor_proofs.mk
 include formal/handshake_safety.mk

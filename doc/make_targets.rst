@@ -33,9 +33,10 @@ Landing checks
        spare-cell base and the derivative, each with its landing checks; the function checks of
        the sign-off command on release 1.0, the handshake, the grade, the metal-only revisions
        and the derivative; the proof of the patched RTL, the testbench's clock probe and the
-       property check of the released handshake. It keeps going after a failure and ends with
-       the count of passed and failed steps (35 steps since release 1.5.2), and fails if any
-       step failed.
+       property check of the released handshake, and a lane of the release 1.6 fix (its
+       testbench runs, its property check on both functions and the equivalence of both fixed
+       netlists). It keeps going after a failure and ends with the count of passed and failed
+       steps (39 steps with the fix), and fails if any step failed.
      -
    * - ``model-test``
      - Runs the reference model's own test (``tests/test_model.py``).
@@ -391,6 +392,15 @@ one expected.
        take after an access that ended with ERROR and no core reset between them. The traces
        are kept as ``taken_after_error.vcd`` in ``build/proofs/handshake_safety/``.
      - ``HANDSHAKE_SAFETY_DIR``
+   * - ``handshake-safety-fix``
+     - Runs the check on the RTL with the release 1.6 fix, of both functions, each of which must
+       be proved.
+     - ``HANDSHAKE_SAFETY_DIR``
+   * - ``handshake-safety-mutants``
+     - Runs the check on each mutant of ``scripts/handshake_mutants.py --fix`` on both fixed RTL
+       versions (``formal/handshake_safety/mutants.py``) and lists each as killed, passing or
+       undecided. It judges and fails on nothing.
+     - ``HANDSHAKE_SAFETY_DIR``
    * - ``handshake-safety``
      - Runs the check on the RTL in ``HANDSHAKE_SAFETY_RTL``, which must be proved.
        ``HANDSHAKE_SAFETY_ARGS`` can add the trial restrictions of the record
@@ -398,6 +408,39 @@ one expected.
        ``--define RESET_LIMIT=1``), which the release does not use, or ``--property NAME`` to check
        one property alone.
      - ``HANDSHAKE_SAFETY_RTL``, ``HANDSHAKE_SAFETY_ARGS``, ``HANDSHAKE_SAFETY_DIR``
+
+Release 1.6 handshake fix
+=========================
+
+The fix is ``eco/handshake_1_6/rtl.patch``, applied to a copy of the sources after the patches of
+each function, like the release 1.1 and 1.4 copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Target
+     - Builds and checks
+     - Variables
+   * - ``fix-src``, ``fix-metal-src``
+     - Copies the sources into ``build/fix/src`` with the release 1.1 patches and the fix, or
+       into ``build/fix_metal/src`` with the release 1.4 patches and the fix. A hunk that fails or
+       needs fuzz stops the copy.
+     - ``FIX_DIR``, ``FIX_METAL_DIR``
+   * - ``fix-synth``, ``fix-metal-synth``, ``fix-grade-synth``
+     - Synthesizes each fixed RTL with the base's script and settings, the last at 833 ps.
+     - as above
+   * - ``fix-equivalence``, ``fix-metal-equivalence``, ``fix-grade-equivalence``
+     - Proves each netlist equal to its fixed RTL.
+     - as above
+   * - ``fix-bench``, ``fix-metal-bench``
+     - Every run of the testbench and both handshake sweeps on each fixed RTL (and the period run
+       on the release 1.4 function). Fails if a run is not as expected.
+     - as above
+   * - ``handshake-mutants-fix``, ``handshake-mutants-fix-metal``
+     - The mutants of the fixed handshake (``scripts/handshake_mutants.py --fix``), each judged by
+       the runs. No mutant is listed yet, so any that no run catches fails the target.
+     - as above
 
 Release 1.6 metal-only starts
 =============================

@@ -102,6 +102,30 @@ MUTANTS = [
      "assign take = request_synced & ~acknowledge & ~core_flag & ~core_reset_recorded;", "assign take = 1'b0;"),
 ]
 
+# The release 1.6 fix rewrites the core flag return and adds the absorbed fabric reset, so its set keeps every
+# mutant whose text is unchanged, takes the return's mutants on the new line, and adds the fix's own.
+FIX_RETURN = "core_flag_return <= core_flag_synced & ~request & ~fabric_flag;"
+FIX_ABSORBED = "assign reset_absorbed = ~hresetn & ~fabric_flag & fabric_flag_return_synced;"
+FIX_MUTANTS = [m for m in MUTANTS if m[2] != "core_flag_return <= core_flag_synced & ~request;"] + [
+    ("core flag return: request term stuck", SLAVE, FIX_RETURN, "core_flag_return <= core_flag_synced & ~fabric_flag;"),
+    ("core flag return: request term inverted", SLAVE, FIX_RETURN,
+     "core_flag_return <= core_flag_synced & request & ~fabric_flag;"),
+    ("core flag return: flag term stuck", SLAVE, FIX_RETURN, "core_flag_return <= ~request & ~fabric_flag;"),
+    ("core flag return: fabric flag term stuck", SLAVE, FIX_RETURN, "core_flag_return <= core_flag_synced & ~request;"),
+    ("core flag return: fabric flag term inverted", SLAVE, FIX_RETURN,
+     "core_flag_return <= core_flag_synced & ~request & fabric_flag;"),
+    ("absorbed reset: return term stuck", SLAVE, FIX_ABSORBED, "assign reset_absorbed = ~hresetn & ~fabric_flag;"),
+    ("absorbed reset: flag term stuck", SLAVE, FIX_ABSORBED,
+     "assign reset_absorbed = ~hresetn & fabric_flag_return_synced;"),
+    ("absorbed reset stuck at 0", SLAVE, FIX_ABSORBED, "assign reset_absorbed = 1'b0;"),
+    ("absorbed reset: flag raised", SLAVE, "if (reset_absorbed)\n      fabric_flag <= 1'b0;",
+     "if (reset_absorbed)\n      fabric_flag <= 1'b1;"),
+    ("absorbed reset: return cleared", SLAVE, "core_flag_return <= core_flag_return & core_flag_synced;",
+     "core_flag_return <= 1'b0;"),
+    ("absorbed reset: return may rise", SLAVE, "core_flag_return <= core_flag_return & core_flag_synced;",
+     "core_flag_return <= core_flag_synced;"),
+]
+
 # Mutants that the runs do not catch, each a listed miss in signoff/pending. Run Q2 shows each one different from the
 # RTL, and at fixed clock periods its difference stays inside a freedom that the specification states.
 LISTED = {
@@ -138,6 +162,7 @@ def parse_args():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=120)
     parser.add_argument("--only", help="names of mutants containing this text")
+    parser.add_argument("--fix", action="store_true", help="the mutants of the RTL with the release 1.6 fix")
     return parser.parse_args()
 
 
@@ -197,7 +222,9 @@ def main():
     survivors = 0
     rows = []
     by_run = {name: 0 for name, _, _, _ in baseline}
-    mutants = [m for m in MUTANTS if not args.only or args.only in m[0]]
+    mutants = [m for m in (FIX_MUTANTS if args.fix else MUTANTS) if not args.only or args.only in m[0]]
+    # no mutant of the fixed RTL is listed until the runs and the property check have judged it
+    listed = {} if args.fix else LISTED
     for number, (name, file_name, original, replacement) in enumerate(mutants):
         work = os.path.join(args.work, f"m{number:02d}")
         os.makedirs(work, exist_ok=True)
@@ -212,13 +239,13 @@ def main():
         seconds = time.monotonic() - start
         for run in {run for run, _ in caught}:
             by_run[run] += 1
-        if caught and name in LISTED:
+        if caught and name in listed:
             survivors += 1
             rows.append((name, "caught, but listed as a miss", caught[0][0], caught[0][1], seconds))
         elif caught:
             rows.append((name, "caught", caught[0][0], caught[0][1], seconds))
-        elif name in LISTED:
-            rows.append((name, "not caught", "", "a listed miss: " + LISTED[name], seconds))
+        elif name in listed:
+            rows.append((name, "not caught", "", "a listed miss: " + listed[name], seconds))
         else:
             survivors += 1
             rows.append((name, "SURVIVED", "", "", seconds))
@@ -228,7 +255,7 @@ def main():
     print("| mutant | verdict | first run that fails | its first failure, or the reason |")
     print("|---|---|---|---|")
     for name, verdict, run, first, _ in rows:
-        limit = 400 if name in LISTED else 160
+        limit = 400 if name in listed else 160
         print(f"| {name} | {verdict} | {run} | {first.replace('|', '/')[:limit]} |")
     print()
     for run, count in by_run.items():

@@ -63,6 +63,10 @@ declare -A commands=(
     [grade_function]="make ${made[*]} signoff-function-1200"
     [clock_probe]="make ${made[*]} bench-clock-probe"
     [handshake_safety]="make ${made[*]} handshake-safety-released"
+    [fix_bench]="make ${made[*]} fix-bench"
+    [fix_safety]="make ${made[*]} handshake-safety-fix"
+    [fix_equivalence]="make ${made[*]} fix-equivalence"
+    [fix_metal_equivalence]="make ${made[*]} fix-metal-equivalence"
     [place_1_2]="make ${made[*]} r12-place"
     [early_1_2]="make ${made[*]} signoff-early-1-2"
     [floorplan_1_2]="make ${made[*]} check-floorplan-1-2"
@@ -94,6 +98,7 @@ lanes=(
     "function handshake clock_probe handshake_safety"
     "handshake_function grade_function"
     "metal_function rect_function"
+    "fix_bench fix_safety fix_equivalence fix_metal_equivalence"
 )
 
 # a lane that could not start for a failed first step reports each of its steps as failed

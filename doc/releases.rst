@@ -1606,8 +1606,8 @@ Toward release 1.6
 ==================
 
 Release 1.6 is to fix the core-bound handshake by late changes on the seven revisions that a
-chip can take (review rows R1.6-1 to R1.6-4). It has not been built. What exists changes no RTL,
-constraint or layout script, so every revision is as in release 1.5.2.
+chip can take (review rows R1.6-1 to R1.6-7). The fix exists as a patch of the RTL, and no
+revision has been built with it. Every shipping revision is as in release 1.5.2.
 
 .. list-table::
    :header-rows: 1
@@ -1619,18 +1619,26 @@ constraint or layout script, so every revision is as in release 1.5.2.
      - ``make handshake-safety``, worded by effect as R1.6-1 asks. Run F1: it fails the release
        1.1 and 1.4 RTL with a take after an ERROR end and no core reset between, as required,
        and finds a second defect, an OKAY end without its own take after close fabric resets
-       (``runs/handshake_safety.rst``). In CI since this work.
+       (``runs/handshake_safety.rst``). In CI.
    * - Digests of the metal-only starts (R1.6-2)
      - ``make metal-start-digest``, committed from a build of ``e4d532e`` with V9's layout
        figures. Run L1: all five starts pass, and a start with one spare moved by a site fails
        (``runs/layout_digests.rst``).
    * - The fix
-     - Not found. Run F2 judged nine forms by the locked testbench and the property check, and
-       none passes both. One form passes the testbench but fails the check's deadlock property
-       and the four-state check of its netlist.
-   * - Mutants on the fixed RTL (R1.6-3), the ECOs and their timing (R1.6-4), release run V10
-     - Not started, because they need the fix.
+     - Found by run F2 among nine forms. The specification changed first, and its table was
+       reviewed independently (R1.6-5 to R1.6-7). ``eco/handshake_1_6/rtl.patch`` (run F3)
+       changes ``u_ahb`` alone and adds no register, so the spare revisions can take it by metal.
+       On both functions the locked testbench passes, the property check proves the handshake,
+       and the netlist is equivalent to the RTL. In CI.
+   * - Four-state start-up of the fixed netlist (R1.6-5)
+     - Fails. Open, in ``signoff/pending``.
+   * - Mutants on the fixed RTL (R1.6-3)
+     - 42 mutants: 33 caught by the testbench, six missed by both the testbench and the property
+       check (the listed misses of release 1.5.2), three killed only by the property check. The
+       fix's bench patch for those three is not written.
+   * - ECOs, their timing (R1.6-4), sign-off configurations, release run V10
+     - Not started.
 
 The weaknesses of release 1.5.2 hold, with one more: a fabric reset that follows the previous
 one closely can end the next core-bound access with OKAY on the acknowledge of a request that
-the reset cut short (F1). The testbench has no case for it.
+the reset cut short (F1). The fix closes it in the RTL, and the testbench has no case for it.

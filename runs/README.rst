@@ -706,9 +706,20 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - handshake_safety.rst
    * - F2 nine forms of the handshake fix, judged by the testbench and the property check
-     - the commit that adds the record
-     - none passes both; one passes the testbench and fails the deadlock property and the
-       four-state check of its netlist
+     - 5729ccd, property check again at the commit of F3
+     - one passes both on both RTL versions; the others fail the testbench and the check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - handshake_safety.rst
+   * - F3 the release 1.6 handshake patch on both functions, with its 42 mutants
+     - the commit that adds the record of F3
+     - testbench 14 and 18 of 14 and 18 runs pass, property check proved on both, netlists
+       equivalent, four-state check of the netlist fails 8 of 8; mutants 33 caught by the
+       testbench, 30 killed by the check, 3 killed only by the check
      - n/a
      - n/a
      - n/a

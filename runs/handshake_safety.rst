@@ -1,15 +1,16 @@
-=====================================================
-Property check of the core-bound handshake (F1, F2)
-=====================================================
+=========================================================
+Property check of the core-bound handshake (F1 to F3)
+=========================================================
 
 Review row R1.5.2-1 showed that every revision from release 1.1 can carry out an ERRINJ write
 that ended with ERROR. Release 1.6 is to fix the handshake by late changes, and the fix must be
 proved correct for any order of the edges of ``clk`` and ``hclk``, for resets of either domain
 that begin and end at any edge of their clock, and for synchronizers that resolve any change
 one edge late. Run F1 built the property check that decides this and ran it on the released
-RTL. Run F2 searched for a fix with it and with the testbench. No form of the fix was found that
-passes both, so release 1.6 is not built, and the check's verdict on a fixed RTL is still
-missing.
+RTL. Run F2 searched for a fix with it and with the testbench, and found one form that passes
+both on both RTL versions. Run F3 is that form as the release 1.6 patch of the handshake, with its
+mutants. It fails the four-state check of its netlist (review row R1.6-5), and no revision has
+been built with it yet.
 
 The check
 =========
@@ -106,7 +107,8 @@ beside this record. Each was judged by the locked testbench (the 14 runs of ``ma
 handshake-bench``, with the two cases of R1.5.2-1) and by the property check with every
 property, both at the specified power-up reset and with the longer one of the trials (``make
 handshake-safety HANDSHAKE_SAFETY_RTL=...``, with ``--define POWER_UP_ROUNDS=12`` for the
-second). The bench runs in four-state simulation of the RTL. No candidate passes both.
+second). The bench runs in four-state simulation of the RTL. One candidate passes both, the last
+of the table.
 
 .. list-table::
    :header-rows: 1
@@ -120,58 +122,144 @@ second). The bench runs in four-state simulation of the RTL. No candidate passes
      - the return stays low while the fabric flag is up, the core flag does not fall while the
        core sees it, the fabric flag return holds once raised
      - 1 of 14 fails, core_reset_near_fabric_reset_slow_clk
-     - ``taken_after_error``, ``taken_after_error``
+     - ``error_with_effect``, ``error_with_effect``
    * - ``flag_forced_without_return_reset``
      - no fabric reset on the return, and a core reset sets the flag whatever the return reads
        while the core sees the fabric flag
      - 1 of 14 fails, the same case
-     - ``taken_after_error``, ``taken_after_error``
+     - ``taken_after_error``, ``okay_not_once``
    * - ``return_without_reset``
      - no fabric reset on the return
      - 10 of 14 stall, the flag loop stays unknown
-     - ``taken_after_error``, ``okay_not_once``
+     - ``error_with_effect``, ``okay_not_once``
    * - ``reset_pending_flag_low``
      - a new ``hclk`` register holds a fabric reset until the fabric flag can rise on a low
        return, and the flag is low during the reset
      - 1 of 14 fails, an access after a fabric reset takes 20 cycles against 17
-     - ``taken_after_error``, ``taken_after_error``
+     - ``taken_without_request``, ``error_with_effect``
    * - ``reset_pending_refresh``
      - as above with the flag high during the reset and dropped once after it while the
        return is high
      - 4 of 14 fail on access lengths
-     - ``error_with_effect``, ``okay_not_once``
+     - ``taken_after_error``, ``okay_not_once``
    * - ``reset_pending_flag_kept``
      - as above with the flag kept through the reset
      - 10 of 14 fail, accesses end with ERROR
-     - ``taken_after_error``, not decided in 25 minutes
+     - ``okay_not_once``, ``access_ends``
    * - ``core_flag_dropped_for_fabric_flag``
      - the fabric flag falls only with the core flag seen low, and the core drops its flag while
        it sees the fabric flag
      - 2 of 14 fail, ERROR after STATUS read 0
-     - ``error_with_effect``, ``error_with_effect``
+     - ``error_with_effect``, ``taken_after_error``
    * - ``return_cleared_after_fabric_return``
      - the fabric reset lowers the return only once the core has returned the fabric flag
      - 1 of 14 fails, fabric_reset_after_take
-     - ``error_with_effect``, ``taken_after_error``
+     - ``taken_after_error``, ``error_with_effect``
    * - ``fabric_flag_held_for_stale_return``
      - a fabric reset that finds the fabric flag low and its return high neither raises the flag
        nor clears the return, and the return stays low while the fabric flag is up
      - passes
-     - ``access_ends``, ``access_ends``
+     - proved in 52 s, proved in 97 s
 
-The last candidate passes the testbench, but it leaves a request waiting 40 rounds with no reset
-held, and its synthesized netlist fails the four-state check at the shortest power-up reset
-(``make verif-four-state`` with the handshake bench and the eight clock pairs: STATUS reads
-return unknown data in every simulation), because a fabric reset that keeps the flag low leaves
-the fabric flag loop without a forced value.
+The property results in the table are those of the check at the commit that adds run F3, whose
+deadlock bound counts each access from its own start. An earlier version let the count run over
+back-to-back accesses, and it had failed the last candidate on ``access_ends`` alone. The last
+candidate also passes on the release 1.4 RTL (proved in 52 s and 97 s), since the slave is the
+same in both.
 
-Every form breaks on the same pair of facts. Each flag loop needs a value that a reset forces,
-or it stays unknown from power-up in four-state simulation, and so do the RTL bench and the
-netlist checks. A forced value is an edge that the other domain did not cause, and the
-synchronizers can still show the other domain an older value of the same loop. The released
-RTL forces the fabric flag high (its return can then be stale, and the flag short) and the core
-flag's return low (R1.5.2-1). Moving the forced value elsewhere moves the stale copy with it,
-and the forms that make either handshake wait for a whole exchange lengthen the accesses after
-a fabric reset past the bounds that the locked testbench holds. A fix therefore needs a new way
-for each domain to tell a return of its current flag from a return of an earlier one, and none
-was found in this run.
+Every other form breaks on the same pair of facts. Each flag loop needs a value that a reset
+forces, or it stays unknown from power-up in four-state simulation, and so does the RTL bench. A
+forced value is an edge that the other domain did not cause, and the synchronizers can still
+show the other domain an older value of the same loop. The released RTL forces the fabric flag
+high (its return can then be stale, and the flag short) and the core flag's return low
+(R1.5.2-1). Moving the forced value elsewhere moves the stale copy with it, and the forms that
+make either handshake wait for a whole exchange lengthen the accesses after a fabric reset past
+the bounds that the locked testbench holds. The last form keeps both forced values and skips
+them in the one phase where they do harm, when the last fabric flag has fallen and its return is
+still up.
+
+F3: the fix
+===========
+
+``eco/handshake_1_6/rtl.patch`` is the last form of F2, written again with a named term
+(``reset_absorbed``) and applied after the release 1.1 patches (``make fix-src``) and after the
+release 1.4 patches (``make fix-metal-src``). It changes only ``u_ahb``: two flop inputs and one
+term, no register, port or other crossing. The run of this record is the working build of the
+commit that adds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - release 1.1 with the fix
+     - release 1.4 with the fix
+   * - locked testbench (``make fix-bench``, ``fix-metal-bench``)
+     - 14 of 14 runs pass, the two cases of R1.5.2-1 among them
+     - 18 of 18 runs pass
+   * - property check (``make handshake-safety-fix``)
+     - proved, 49.2 s
+     - proved, 54.3 s
+   * - equivalence of the synthesized netlist (``make fix-equivalence``, ``fix-metal-equivalence``)
+     - equivalent
+     - equivalent
+   * - four-state check of the RTL (handshake bench, eight clock pairs)
+     - passes
+     - not run
+   * - four-state check of the synthesized netlist (the same)
+     - fails in 8 of 8 simulations, STATUS reads unknown
+     - not run
+
+The four-state failure is review row R1.6-5. The absorbed reset reads the fabric flag and its
+synchronized return, which nothing forces at power-up, so in a gate-level simulation from an
+unknown state the flag loops stay unknown at any reset length. The RTL simulation resolves the
+``if`` on an unknown condition to its else branch and so passes. The form that the review
+proposed, the core holding its fabric flag return at 0 in a core reset, fails the property check
+(``error_with_effect``), because the return then rises again from a stale copy after the core
+reset, the fault of R1.5.2-1 moved to the other loop. The row stays open.
+
+Mutants
+-------
+
+``scripts/handshake_mutants.py --fix`` keeps the 34 mutants of the handshake change whose lines
+the fix leaves, takes the core flag return's four mutants on its new line, and adds seven of the
+fix's own lines, 42 in all (``make handshake-mutants-fix``, ``handshake-mutants-fix-metal``).
+``formal/handshake_safety/mutants.py`` runs the property check on each (``make
+handshake-safety-mutants``, 42 checks of 34 to 104 s on each version). Both RTL versions give the
+same verdicts, 30 killed and 12 passing. The run of this record printed "proved equal" where the
+script now prints "passes".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutant
+     - Testbench
+     - Property check
+   * - 33 mutants
+     - caught
+     - 27 killed, and 6 pass (``core flag: lost reset``, ``core flag rise: acknowledge term
+       stuck``, ``acknowledge: cleared by a core reset``, ``recorded reset: never cleared``,
+       ``recorded reset: flag term stuck``, ``core flag return: request term inverted``), which
+       break timing or order rules that the check leaves to the testbench
+   * - ``fabric flag fall: acknowledge term stuck``, ``fabric flag return: request term stuck``,
+       ``fabric flag return: acknowledge term stuck``, ``core flag return: request term stuck``,
+       ``core flag fall: request term stuck``, ``core flag fall: recorded term stuck``
+     - missed
+     - passes
+   * - ``core flag return: lost reset``
+     - missed
+     - killed, ``taken_after_error``
+   * - ``core flag return: fabric flag term stuck``
+     - missed
+     - killed, ``error_with_effect``
+   * - ``absorbed reset: return may rise``
+     - missed
+     - killed, ``taken_after_error``
+
+The six that both miss are the six listed misses of release 1.5.2 on their lines of the fixed
+RTL, and the property check shows that none breaks a guarantee. The three that only the property
+check kills need cases in a bench patch of the fix's own, written from the specification by an
+engineer other than the author of the patch, with irregular clock edges where the trace needs
+them (review row R1.6-3). That patch is not written yet, so the sign-off's mutant check would
+see them survive.

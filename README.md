@@ -12,8 +12,9 @@ late changes by metal alone. `cibch_tx_eco_1_4` is its framer-growth ECO, which 
 outline to the framer, `cibch_tx_1200` is the same function at 1.2 GHz, and `cibch_tx_rect` is a
 rectangular derivative for a chip without a notch. Release 1.5.2 found a defect in the
 core-bound handshake of every revision from release 1.1 (review row R1.5.2-1), so none of them is
-signed off until a late change of the RTL fixes it. The property check of the handshake that the
-fix must pass exists and fails the released RTL, but no fix has yet passed it (runs F1 and F2).
+signed off until a late change of the RTL fixes it. The release 1.6 fix of the handshake is
+specified, reviewed and proved by the property check (runs F1 to F3), but no revision has been
+built with it yet, and its netlist fails the four-state start-up check (review row R1.6-5).
 
 ![routed release 1.4 spare-cell base cibch_tx_1_4 from run V8, register files in green, the framer's notch at the lower left](runs/layout_1_4_small.png)
 
@@ -66,9 +67,9 @@ empty `HOME` on a clean clone of `4ba742b`) passed 34 steps, 0 failed, in 7 minu
 
 ### Toward release 1.6
 
-Release 1.6 is to fix the handshake by late changes on every revision that a chip can take. Three
-of its parts exist, and the fix itself does not. None of them changes the RTL, the constraints or
-a layout script, so the layout figures above still stand.
+Release 1.6 is to fix the handshake by late changes on every revision that a chip can take. The
+fix exists as a patch of the RTL, and none of the revisions does. Nothing here changes a
+constraint or a layout script, so the layout figures above still stand.
 
 - A property check of the handshake alone (`make handshake-safety`, `formal/handshake_safety/`,
   record `runs/handshake_safety.rst`) proves, without a bound on depth and for any order of the
@@ -76,26 +77,24 @@ a layout script, so the layout figures above still stand.
   access ending with ERROR leaves no effect in the core, one ending with OKAY has its effect
   once, and every access ends. Run F1: it fails the release 1.1 and 1.4 RTL with a take after an
   ERROR end, the kind of R1.5.2-1 (`make handshake-safety-released`, in CI), and it also finds an
-  access that ends with OKAY without its own take after a fabric reset.
-- Run F2 judged nine forms of the fix by the locked testbench and the check. None passes both
-  (the table in `runs/handshake_safety.rst`), so the release 1.6 revisions are not built.
+  access that ends with OKAY without its own take after close fabric resets.
+- Run F2 judged nine forms of the fix by the locked testbench and the check. One passes both.
+- The fix (`eco/handshake_1_6/rtl.patch`, run F3) absorbs a fabric reset that finds the last
+  fabric flag down and its return still up, and holds the core flag return low until the fabric
+  flag falls. The specification was changed first and its table reviewed independently (review
+  rows R1.6-5 to R1.6-7). On both functions the locked testbench passes, the property check
+  proves the handshake, and the netlist is equivalent to the RTL. The netlist fails the
+  four-state start-up check (R1.6-5), and three of its 42 mutants are killed by the property
+  check but missed by the testbench (R1.6-3).
 - Run L1 committed a digest of each metal-only start (cells, places and wiring on every layer)
   and the check that stops a metal-only ECO on a start that differs (`make metal-start-digest`,
   record `runs/layout_digests.rst`). It failed once, as it must, on a start with one spare moved
   by a site.
+- Not done: the fix's bench patch, the seven ECOs and their sign-off configurations, and release
+  run V10.
 
-The landing checks of this work (`.ci/run` with an empty `HOME` on a clean clone of `edaf068`)
-passed 35 steps, 0 failed, in 6 minutes 10 s.
-
-| Revision | Release | What it is |
-|---|---|---|
-| `cibch_tx`, `cibch_tx_eco` | 1.0 | first implementation and its framer growth (run V1) |
-| `cibch_tx_handshake`, `cibch_tx_eco_handshake` | 1.1 | core-bound handshake fixed by a functional ECO on both (run V2) |
-| `cibch_tx_1_2`, `cibch_tx_eco_1_2` | 1.2 | new layout of the 1.1 function with hold and power recovered (run V3) |
-| `cibch_tx_1200`, `cibch_tx_eco_1200` | 1.3, 1.3.1 | 1.2 GHz grade of the 1.1 function (runs V4 and V5) |
-| `cibch_tx_1_4`, `cibch_tx_eco_1_4` | 1.4 | 1.1 function with 73 spare-cell clusters (run V7) |
-| `cibch_tx_1_4_metal`, `cibch_tx_eco_1_4_metal` | 1.4 | two late changes by metal alone on the spare-cell revisions (run V7) |
-| `cibch_tx_rect` | 1.5 | rectangular derivative of the metal-only function (runs R1 and V8) |
+The landing checks of this work (`.ci/run` with an empty `HOME` on a clean clone of `8436615`)
+passed 39 steps, 0 failed, in 5 minutes 25 s.
 
 ## Closed and open
 
@@ -112,7 +111,9 @@ release 1.5.1 testbench, which does not reach the failing sequences. Every row o
 |---|---|---|
 | `cibch_tx*_1_4_metal:frozen:layer/M1` | 116 vias from M1 to M2 on 24 nets, all inside the cells' M1 pins | 'tool:' row: the frozen check counts each as an M1 change; `make metal-m1-check` stands in; V9 found the same with signoff 1.6d |
 | `NAME:bench:run/test=handshake_sweep,reset=both,*` for every revision from release 1.1 | 2 of 34 cases fail, on the release 1.1 and 1.4 RTL (T3, V9) | the RTL defect of review row R1.5.2-1; waveforms in `runs/handshake_tests/` |
-| `handshake_safety:released` | the property check fails the release 1.1 and 1.4 RTL: a take after an ERROR end, and an OKAY end without its own take after a fabric reset (F1) | the defects of R1.5.2-1 and of the fabric reset flag, which the release 1.6 fix must close; no form of it passes yet (F2) |
+| `handshake_safety:released` | the property check fails the release 1.1 and 1.4 RTL: a take after an ERROR end, and an OKAY end without its own take after a fabric reset (F1) | the defects of R1.5.2-1 and of the fabric reset flag; the release 1.6 fix closes both in the RTL (F3), and no revision carries it yet |
+| `fix_four_state:netlist` | the fixed netlist's STATUS reads stay unknown in 8 of 8 four-state simulations (F3) | review row R1.6-5: the absorbed reset reads two flops that no reset forces; no form that removes it passes the property check |
+| `handshake_mutants_fix` | 3 of 42 mutants of the fixed RTL missed by the testbench and killed by the property check (F3) | review row R1.6-3: the fix's bench patch with their cases is not written yet |
 | `NAME:coverage:run`, `NAME:mutants:run`, `NAME:gatesim:*/test=handshake_sweep,reset=both,*` | not measured, or the same failure on the netlists | follow from the row above; with the two cases left out, 100% of lines and branches and 29 of 30 and 19 of 20 mutants on every bench (`make signoff-passing-cases`, T3) |
 | `rect_regions:band` | 39.27% against the block's 38.76% (R1) | the project's region check of the derivative after global route |
 | `rect_regions:channel_*` | 52.0 to 61.6% against 38.76% (R1) | the same, for the eight channels |

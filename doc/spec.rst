@@ -509,7 +509,7 @@ any change one edge late. Under those conditions an access that ends with ERROR 
 in the core (the core never took it, or a core reset began between the take and the end of the
 access, a take at the reset's first edge included), an access that ends with OKAY has its effect
 exactly once unless a core reset drops it, and while both clocks run and no reset is held every
-access ends. The property check of the handshake proves the three (``runs/handshake_safety.rst``).
+access ends. The property check of the handshake proves the three (run F3).
 The releases before 1.6 break the first two after close fabric and core resets (run F1).
 
 Access lengths and reset waits

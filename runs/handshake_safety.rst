@@ -31,8 +31,9 @@ The bus master issues only legal core-bound transfers: ERRINJ writes of position
 reads, NONSEQ or IDLE at every edge with ``hreadyout`` at 1, the address phase held while it is
 0. An access is open from the edge that raises its request to the edge that ends its data phase.
 A fabric reset abandons an access, which then has no end, and its request may still be taken. The
-effect of an access is its take, which sets the pending insertion or takes the ROWCOUNT snapshot,
-and a core reset that begins at or after the take drops the effect.
+effect of an access is its take, which sets the pending insertion or takes the ROWCOUNT snapshot
+and which the check sees as the rise of the acknowledge, and a core reset that begins at or after
+the take drops the effect.
 
 .. list-table::
    :header-rows: 1

@@ -125,7 +125,9 @@ release 1.5.1 testbench, which does not reach the failing sequences. Every row o
 | `handshake_mutant:core_flag_fall_recorded` | differs only from a power-up state that no test sets (Q2) | a miss that the STATUS wait after a core reset allows |
 
 The other 28 mutants of the handshake change are caught on the release 1.1 and 1.4 RTL, two of
-them on 1.4 for the first time (`make handshake-mutants`, `handshake-mutants-1-4`). Both survivors
+them on 1.4 for the first time (`make handshake-mutants`, `handshake-mutants-1-4`). On the RTL with the
+release 1.6 fix the six listed mutants are missed by the testbench again and pass the property
+check on both functions, so they break none of its three properties there either (run F3). Both survivors
 of the sign-off's mutant check are proved equivalent on every RTL version: L1.1's read enable held
 at 1 (run Q1) and the payload gate's inverted reset term (run Q3). The proofs run with `make
 mutant-proofs` and are recorded in `runs/survivor_proofs.rst` and `runs/handshake_proofs.rst`.

@@ -81,8 +81,8 @@ constraint or a layout script, so the layout figures above still stand.
 - Run F2 judged nine forms of the fix by the locked testbench and the check. One passes both.
 - The fix (`eco/handshake_1_6/rtl.patch`, run F3) absorbs a fabric reset that finds the last
   fabric flag down and its return still up, and holds the core flag return low until the fabric
-  flag falls. The specification was changed first and its table reviewed independently (review
-  rows R1.6-5 to R1.6-7). On both functions the locked testbench passes, the property check
+  flag falls. The specification was changed before the patch was committed, and its table was
+  reviewed independently (review rows R1.6-5 to R1.6-7). On both functions the locked testbench passes, the property check
   proves the handshake, and the netlist is equivalent to the RTL. The netlist fails the
   four-state start-up check (R1.6-5), and three of its 42 mutants are killed by the property
   check but missed by the testbench (R1.6-3).
@@ -93,8 +93,8 @@ constraint or a layout script, so the layout figures above still stand.
 - Not done: the fix's bench patch, the seven ECOs and their sign-off configurations, and release
   run V10.
 
-The landing checks of this work (`.ci/run` with an empty `HOME` on a clean clone of `8436615`)
-passed 39 steps, 0 failed, in 5 minutes 25 s.
+The landing checks of this work (`.ci/run` with an empty `HOME` on a clean clone of `611b8e0`)
+passed 39 steps, 0 failed, in 5 minutes 10 s.
 
 ## Closed and open
 

@@ -1625,8 +1625,8 @@ revision has been built with it. Every shipping revision is as in release 1.5.2.
        figures. Run L1: all five starts pass, and a start with one spare moved by a site fails
        (``runs/layout_digests.rst``).
    * - The fix
-     - Found by run F2 among nine forms. The specification changed first, and its table was
-       reviewed independently (R1.6-5 to R1.6-7). ``eco/handshake_1_6/rtl.patch`` (run F3)
+     - Found by run F2 among nine forms. The specification changed before the patch was
+       committed, and its table was reviewed independently (R1.6-5 to R1.6-7). ``eco/handshake_1_6/rtl.patch`` (run F3)
        changes ``u_ahb`` alone and adds no register, so the spare revisions can take it by metal.
        On both functions the locked testbench passes, the property check proves the handshake,
        and the netlist is equivalent to the RTL. In CI.

@@ -1626,11 +1626,11 @@ revision has been built with it. Every shipping revision is as in release 1.5.2.
        (``runs/layout_digests.rst``).
    * - The fix
      - Found by run F2 among nine forms. The specification changed before the patch was
-       committed, and its table was reviewed independently (R1.6-5 to R1.6-7). ``eco/handshake_1_6/rtl.patch`` (run F3)
-       changes ``u_ahb`` alone and adds no register, so a metal-only change on the spares is not ruled
-       out (not tried).
-       On both functions the locked testbench passes, the property check proves the handshake,
-       and the netlist is equivalent to the RTL. In CI.
+       committed, and its table was reviewed independently (R1.6-5 to R1.6-7).
+       ``eco/handshake_1_6/rtl.patch`` (run F3) changes ``u_ahb`` alone and adds no register, so
+       a metal-only change on the spares is not ruled out (not tried). On both functions the
+       locked testbench passes, the property check proves the handshake, and the netlist is
+       equivalent to the RTL. In CI.
    * - Four-state start-up of the fixed netlist (R1.6-5)
      - Fails. Open, in ``signoff/pending``.
    * - Mutants on the fixed RTL (R1.6-3)

@@ -73,7 +73,7 @@ fix-grade-equivalence: fix-grade-synth
 
 # every run of the locked testbench and both handshake sweeps on each fixed RTL
 FIX_CASES = $(wildcard tests/cases/handshake_1_6_cases.txt)
-FIX_SWEEPS = $(HANDSHAKE_SWEEPS) $(if $(FIX_CASES),--run '+test=handshake_sweep +reset=both +cases=$(FIX_CASES) +seed=21')
+FIX_SWEEPS = $(HANDSHAKE_SWEEPS) $(FIX_CASE_RUN)
 
 .PHONY: fix-bench fix-metal-bench
 fix-bench: fix-src
@@ -86,14 +86,16 @@ fix-metal-bench: fix-metal-src
 		--bench $(addprefix $(FIX_METAL_SRC)/,$(HANDSHAKE_BENCH_FILES)) \
 		--runs $(FIX_METAL_SRC)/tb/runs.txt $(FIX_SWEEPS) $(METAL_PERIOD_RUN) --work $(FIX_METAL_DIR)/bench $(HANDSHAKE_BENCH_ARGS)
 
-# mutants of the fixed handshake on both RTL versions, each judged by the runs
+# mutants of the fixed handshake on both RTL versions, each judged by the runs and the fix's own cases
+FIX_CASE_RUN = $(if $(FIX_CASES),--run '+test=handshake_sweep +reset=both +cases=$(FIX_CASES) +seed=21')
+
 .PHONY: handshake-mutants-fix handshake-mutants-fix-metal
 handshake-mutants-fix: fix-src
 	$(PYTHON) scripts/handshake_mutants.py --fix --rtl-list $(FIX_SRC)/rtl/files.f \
 		--bench $(addprefix $(FIX_SRC)/,$(HANDSHAKE_BENCH_FILES)) --work $(FIX_DIR)/mutants \
-		$(HANDSHAKE_MUTANT_ARGS)
+		$(HANDSHAKE_MUTANT_ARGS) $(FIX_CASE_RUN)
 
 handshake-mutants-fix-metal: fix-metal-src
 	$(PYTHON) scripts/handshake_mutants.py --fix --rtl-list $(FIX_METAL_SRC)/rtl/files.f \
 		--bench $(addprefix $(FIX_METAL_SRC)/,$(HANDSHAKE_BENCH_FILES)) --work $(FIX_METAL_DIR)/mutants \
-		$(HANDSHAKE_MUTANT_ARGS)
+		$(HANDSHAKE_MUTANT_ARGS) $(FIX_CASE_RUN)

@@ -629,7 +629,9 @@ on the patched RTL while the review ran (run F3).
        testbench and the property check, and a counterexample that kills a mutant the testbench
        misses becomes a bench case of the fix's own patch.
      - ``make handshake-mutants-fix``, ``handshake-mutants-fix-metal`` and
-       ``handshake-safety-mutants`` (run F3); the bench cases are not written yet
+       ``handshake-safety-mutants`` (runs F3 and F4); two cases of the fix's bench patch catch two
+       of the three with the late synchronizer model, and the third differs only from power-up
+       states that no bench can set
      - open
 
    * - R1.6-4

@@ -1,5 +1,5 @@
 =========================================================
-Property check of the core-bound handshake (F1 to F3)
+Property check of the core-bound handshake (F1 to F4)
 =========================================================
 
 Review row R1.5.2-1 showed that every revision from release 1.1 can carry out an ERRINJ write
@@ -264,3 +264,131 @@ check kills need cases in a bench patch of the fix's own, written from the speci
 engineer other than the author of the patch, with irregular clock edges where the trace needs
 them (review row R1.6-3). That patch is not written yet, so the sign-off's mutant check would
 see them survive.
+
+F4: bench cases of the fix
+==========================
+
+Run F3 left three mutants of the fix that the property check kills and every testbench run
+passes. Their traces start from a free state, at irregular edges of both clocks, with many
+resets of either domain, so they cannot be replayed as they are. The cases below were written
+from the specification, with the traces as hints of the order to reach. To find that order at
+fixed periods, the property check was run in a scratch copy with the clocks tied to fixed
+periods counted in prover steps, with no two rising edges in one step, ERRINJ writes only and,
+for the second case, the longer power-up reset of the trials. Each counterexample was read as a
+case line (resets at the edges where the trace holds them, and each late synchronizer of the
+trace as a late order) and cut down to the fewest resets and orders with which the mutant still
+breaks a guarantee and the fixed RTL of both functions still passes. The scratch copy and its
+scripts were not kept.
+
+The bench patch of the fix (``eco/handshake_1_6/bench.patch``) adds one thing. A late order that
+ends in ``:optional`` may find no change to hold, where a plain order fails the case. The second
+case needs a late rise of the fabric's copy of the core flag that only the faulty handshake
+makes, and the fixed RTL never raises that copy there. Every other order is checked as before,
+and the locked runs do not use the new form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 40 16
+
+   * - Case (``tests/cases/handshake_1_6_cases.txt``)
+     - Clocks
+     - What it reaches
+     - Catches
+   * - ``fabric_reset_clears_return_slow_clk``
+     - 10 ns, 2.5 ns
+     - A one-edge fabric reset during a core reset must clear the core flag return. Short
+       resets of both domains follow, with the core's return synchronizer late twice, and a
+       write waits while the core enters reset again.
+     - ``core flag return: lost reset``
+   * - ``fabric_reset_return_held_clk15``
+     - 1.5 ns, 2.5 ns
+     - A four-edge fabric reset at the end of a power-up core reset, then a one-edge and a
+       five-edge core reset, and a write in the second, with the fabric's flag synchronizer
+       late at the address phase. The return must stay low while the fabric reset flag is up.
+     - ``core flag return: fabric flag term stuck``
+
+On the mutants the write of each case ends with ERROR and is carried out::
+
+    row 0 carries an inversion at bit 102 (lane 0 group 1 bit 38, payload) of
+      fabric_reset_clears_return_slow_clk: ERRINJ write 102, address phase 369.25 ns, which ended with ERROR
+    fabric_reset_return_held_clk15: ERRINJ write 100, address phase 178.00 ns ended with ERROR at 190.50 ns
+      and was carried out, on the row loaded at 188.25 ns
+
+The fixed RTL ends the same writes with ERROR after 18 and 2 cycles and carries out neither.
+``make fix-bench`` passes 15 of 15 runs and ``make fix-metal-bench`` 19 of 19, the new run with
+both cases among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Mutants of the fixed RTL (``make handshake-mutants-fix``, ``handshake-mutants-fix-metal``)
+     - 1.1 before
+     - 1.1 after
+     - 1.4 before
+     - 1.4 after
+   * - caught by the testbench
+     - 33
+     - 35
+     - 33
+     - 35
+   * - missed, killed by the property check
+     - 3
+     - 1
+     - 3
+     - 1
+   * - missed, passing the property check (the six listed misses of release 1.5.2)
+     - 6
+     - 6
+     - 6
+     - 6
+
+Before is run F3. After is this run at the commit that adds this section, where the new run
+catches 32 and 30 mutants alone. Both scripts exit with status 1, because the fixed RTL has no
+listed misses yet, so all seven misses print as survivors.
+
+The third mutant, ``absorbed reset: return may rise``, has no case. The property check on it,
+in the same scratch copy, gives these verdicts for ``taken_after_error``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Restriction
+     - Verdict
+   * - fixed periods, shortest power-up reset, ratios of the ``clk`` period to the ``hclk``
+       period 4:1, 6:5, 4:5, 3:5, 2:5, 1:1, 1:4, 1:10
+     - passes at each
+   * - fixed periods with one stop of ``hclk`` (4:1, 6:5, 2:5, 3:5, 1:1) or of ``clk`` (4:1,
+       2:5)
+     - passes at each
+   * - free edges, power-up reset one round longer
+     - fails, step 43
+   * - free edges, power-up reset three rounds longer
+     - passes
+   * - free edges, power-up reset twelve rounds longer, all five properties
+     - passes
+
+A free start state, the shortest power-up reset and irregular edges are all needed. Every state
+that the handshake reaches after a longer power-up reset passes, resets of either domain
+included, so no sequence of resets and accesses from the bench's start can show the mutant. It
+differs only from power-up states that the bench cannot set, as ``core flag fall: recorded term
+stuck`` does, and it is a candidate for a listed miss on the same grounds. It stays a survivor
+in ``signoff/pending`` until it is listed.
+
+Commands, in the working build of the commit that adds this section::
+
+    make fix-bench fix-metal-bench
+    make handshake-mutants-fix
+    make handshake-mutants-fix-metal
+
+Not checked
+-----------
+
+* Both cases need a late synchronizer. Without the late model, as in the sign-off's mutant check
+  and in gate-level simulation, the orders are not placed, and neither case catches its mutant,
+  so the sign-off's mutant check still sees both survive.
+* The sign-off's bench check was not run with the new run. The patched testbench passes a lint
+  in Verilator, and neither case was run there.
+* The scratch restrictions of the property check prove nothing about the fixed RTL, and the
+  verdicts on the third mutant rest on ratios and stops that were tried, not on all of them.

@@ -629,9 +629,9 @@ on the patched RTL while the review ran (run F3).
        testbench and the property check, and a counterexample that kills a mutant the testbench
        misses becomes a bench case of the fix's own patch.
      - ``make handshake-mutants-fix``, ``handshake-mutants-fix-metal`` and
-       ``handshake-safety-mutants`` (runs F3 and F4); two cases of the fix's bench patch catch two
-       of the three with the late synchronizer model, and the third differs only from power-up
-       states that no bench can set
+       ``handshake-safety-mutants`` (runs F3 and F4); three cases of the fix catch two of the
+       three, one of them only with the late synchronizer model, and the third differs only from
+       power-up states that no bench can set
      - open
 
    * - R1.6-4

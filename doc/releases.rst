@@ -1635,8 +1635,8 @@ revision has been built with it. Every shipping revision is as in release 1.5.2.
    * - Mutants on the fixed RTL (R1.6-3)
      - 42 mutants: 35 caught by the testbench, six missed by both the testbench and the property
        check (the listed misses of release 1.5.2), one killed only by the property check (run F4).
-       The fix's bench cases catch two with the late synchronizer model, which the sign-off's
-       mutant check runs without.
+       Of the fix's bench cases, the one that catches ``core flag return: lost reset`` needs the
+       late synchronizer model, which the sign-off's mutant check runs without.
    * - ECOs, their timing (R1.6-4), sign-off configurations, release run V10
      - Not started.
 

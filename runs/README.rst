@@ -729,7 +729,7 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - handshake_safety.rst
    * - F4 bench cases of the fix for the three mutants that only the property check kills
      - the commit that adds the record of F4
-     - two cases catch two of them on both functions, 35 of 42 mutants caught; the third
+     - three cases catch two of them on both functions, 35 of 42 mutants caught; the third
        differs only from power-up states that no bench can set
      - n/a
      - n/a

@@ -273,8 +273,9 @@ passes. Their traces start from a free state, at irregular edges of both clocks,
 resets of either domain, so they cannot be replayed as they are. The cases below were written
 from the specification, with the traces as hints of the order to reach. To find that order at
 fixed periods, the property check was run in a scratch copy with the clocks tied to fixed
-periods counted in prover steps, with no two rising edges in one step, ERRINJ writes only and,
-for the second case, the longer power-up reset of the trials. Each counterexample was read as a
+periods counted in prover steps. For the second and third cases the copy also allowed ERRINJ
+writes only, no two rising edges in one step and the longer power-up reset of the trials, and
+for the third every synchronizer resolved on time. Each counterexample was read as a
 case line (resets at the edges where the trace holds them, and each late synchronizer of the
 trace as a late order) and cut down to the fewest resets and orders with which the mutant still
 breaks a guarantee and the fixed RTL of both functions still passes. The scratch copy and its
@@ -306,6 +307,11 @@ and the locked runs do not use the new form.
        five-edge core reset, and a write in the second, with the fabric's flag synchronizer
        late at the address phase. The return must stay low while the fabric reset flag is up.
      - ``core flag return: fabric flag term stuck``
+   * - ``fabric_resets_around_core_reset_clk15``
+     - 1.5 ns, 2.5 ns
+     - One-edge fabric resets during a long core reset, at its end and between two short core
+       resets, and a write right after the last, with every synchronizer on time.
+     - ``core flag return: fabric flag term stuck``
 
 On the mutants the write of each case ends with ERROR and is carried out::
 
@@ -313,10 +319,12 @@ On the mutants the write of each case ends with ERROR and is carried out::
       fabric_reset_clears_return_slow_clk: ERRINJ write 102, address phase 369.25 ns, which ended with ERROR
     fabric_reset_return_held_clk15: ERRINJ write 100, address phase 178.00 ns ended with ERROR at 190.50 ns
       and was carried out, on the row loaded at 188.25 ns
+    fabric_resets_around_core_reset_clk15: ERRINJ write 101, address phase 185.50 ns ended with ERROR at
+      195.50 ns and was carried out, on the row loaded at 192.75 ns
 
-The fixed RTL ends the same writes with ERROR after 18 and 2 cycles and carries out neither.
+The fixed RTL ends the same writes with ERROR after 18, 2 and 6 cycles and carries out none.
 ``make fix-bench`` passes 15 of 15 runs and ``make fix-metal-bench`` 19 of 19, the new run with
-both cases among them.
+the three cases among them.
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +393,13 @@ Commands, in the working build of the commit that adds this section::
 Not checked
 -----------
 
-* Both cases need a late synchronizer. Without the late model, as in the sign-off's mutant check
-  and in gate-level simulation, the orders are not placed, and neither case catches its mutant,
-  so the sign-off's mutant check still sees both survive.
+* The first two cases need a late synchronizer. Without the late model, as in the sign-off's
+  mutant check and in gate-level simulation, the orders are not placed and neither catches its
+  mutant. The third catches ``core flag return: fabric flag term stuck`` without the model (seen
+  in the simulator with the model left out), but no case catches ``core flag return: lost
+  reset`` there. In the scratch copy with every synchronizer on time, the check passes that
+  mutant at 4:1 with the shortest power-up reset and at 3:5 with a power-up reset four rounds
+  longer, so it may need a late synchronizer at fixed periods.
 * The sign-off's bench check was not run with the new run. The patched testbench passes a lint
   in Verilator, and neither case was run there.
 * The scratch restrictions of the property check prove nothing about the fixed RTL, and the

@@ -86,8 +86,8 @@ constraint or a layout script, so the layout figures above still stand.
   proves the handshake, and the netlist is equivalent to the RTL. The netlist fails the
   four-state start-up check (R1.6-5), and three of its 42 mutants are killed by the property
   check but missed by the testbench (R1.6-3). Run F4 added the fix's bench cases, which catch two
-  of them with the late synchronizer model. The third differs only from power-up states that no
-  bench can set.
+  of them, one only with the late synchronizer model. The third differs only from power-up states
+  that no bench can set.
 - Run L1 committed a digest of each metal-only start (cells, places and wiring on every layer)
   and the check that stops a metal-only ECO on a start that differs (`make metal-start-digest`,
   record `runs/layout_digests.rst`). It failed once, as it must, on a start with one spare moved
@@ -115,7 +115,7 @@ release 1.5.1 testbench, which does not reach the failing sequences. Every row o
 | `NAME:bench:run/test=handshake_sweep,reset=both,*` for every revision from release 1.1 | 2 of 34 cases fail, on the release 1.1 and 1.4 RTL (T3, V9) | the RTL defect of review row R1.5.2-1; waveforms in `runs/handshake_tests/` |
 | `handshake_safety:released` | the property check fails the release 1.1 and 1.4 RTL: a take after an ERROR end, and an OKAY end without its own take after a fabric reset (F1) | the defects of R1.5.2-1 and of the fabric reset flag; the release 1.6 fix closes both in the RTL (F3), and no revision carries it yet |
 | `fix_four_state:netlist` | the fixed netlist's STATUS reads stay unknown in 8 of 8 four-state simulations (F3) | review row R1.6-5: the absorbed reset reads two flops that no reset forces; no form that removes it passes the property check |
-| `handshake_mutants_fix` | 1 of 42 mutants of the fixed RTL missed by the testbench and killed by the property check (F4), and 2 caught only with the late synchronizer model | review row R1.6-3: the third breaks a guarantee only from a free power-up state; the sign-off's mutant check runs without the late model |
+| `handshake_mutants_fix` | 1 of 42 mutants of the fixed RTL missed by the testbench and killed by the property check (F4), and 1 caught only with the late synchronizer model | review row R1.6-3: the first breaks a guarantee only from a free power-up state; the sign-off's mutant check runs without the late model |
 | `NAME:coverage:run`, `NAME:mutants:run`, `NAME:gatesim:*/test=handshake_sweep,reset=both,*` | not measured, or the same failure on the netlists | follow from the row above; with the two cases left out, 100% of lines and branches and 29 of 30 and 19 of 20 mutants on every bench (`make signoff-passing-cases`, T3) |
 | `rect_regions:band` | 39.27% against the block's 38.76% (R1) | the project's region check of the derivative after global route |
 | `rect_regions:channel_*` | 52.0 to 61.6% against 38.76% (R1) | the same, for the eight channels |

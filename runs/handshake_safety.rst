@@ -398,8 +398,8 @@ Not checked
   mutant. The third catches ``core flag return: fabric flag term stuck`` without the model (seen
   in the simulator with the model left out), but no case catches ``core flag return: lost
   reset`` there. In the scratch copy with every synchronizer on time, the check passes that
-  mutant at 4:1 with the shortest power-up reset and at 3:5 with a power-up reset four rounds
-  longer, so it may need a late synchronizer at fixed periods.
+  mutant at 4:1 and 6:5 with the shortest power-up reset and at 3:5 with a power-up reset
+  four rounds longer, so it may need a late synchronizer at fixed periods.
 * The sign-off's bench check was not run with the new run. The patched testbench passes a lint
   in Verilator, and neither case was run there.
 * The scratch restrictions of the property check prove nothing about the fixed RTL, and the

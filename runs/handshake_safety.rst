@@ -401,6 +401,6 @@ Not checked
   mutant at 4:1 and 6:5 with the shortest power-up reset and at 3:5 with a power-up reset
   four rounds longer, so it may need a late synchronizer at fixed periods.
 * The sign-off's bench check was not run with the new run. The patched testbench passes a lint
-  in Verilator, and neither case was run there.
+  in Verilator, and no case was run there.
 * The scratch restrictions of the property check prove nothing about the fixed RTL, and the
   verdicts on the third mutant rest on ratios and stops that were tried, not on all of them.

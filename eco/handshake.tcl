@@ -692,12 +692,12 @@ dict for {clock group} $groups {
 }
 
 # every chain, traced through the netlist from its scan input to its scan output
-# Repair put inverter pairs on some scan paths, so the trace passes inverters and counts them.
+# Repair put inverters and hold cells on some scan paths, so the trace passes both. A chain's
+# polarity is left to the scan shift check.
 proc trace_back {net} {
-  set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
-      return [expr {$inversions % 2 ? "" : [[lindex [$net getBTerms] 0] getName]}]
+      return [[lindex [$net getBTerms] 0] getName]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -711,11 +711,9 @@ proc trace_back {net} {
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
     if {[string match SDFH* $cell]} {
-      return [expr {$inversions % 2 ? "" : [plain [$inst getName]]}]
+      return [plain [$inst getName]]
     }
-    if {[string match INV* $cell]} {
-      incr inversions
-    } elseif {![string match BUF* $cell]} {
+    if {![regexp {^(INV|BUF|HB)} $cell]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]

@@ -33,11 +33,15 @@ read_spef -corner slow $::env(METAL_REPORT).spef
 read_spef -corner fast $::env(METAL_REPORT).spef
 
 # worst setup at the slow corner and hold at the fast one through each pin
+# A pin marked "setup" is a crossing's first stage, whose hold is a false path.
 set pins {}
+set setup_only [dict create]
 set file [open $::env(METAL_PINS)]
 foreach line [split [read $file] \n] {
-  if {[string trim $line] ne ""} {
-    lappend pins [string trim $line]
+  lassign [split [string trim $line] \t] pin mark
+  if {$pin ne ""} {
+    lappend pins $pin
+    dict set setup_only $pin [expr {$mark eq "setup"}]
   }
 }
 close $file
@@ -48,6 +52,10 @@ sta::redirect_file_begin $::env(METAL_REPORT).paths
 foreach pin $pins {
   set slack {}
   foreach corner {slow fast} delay {max min} {
+    if {$delay eq "min" && [dict get $setup_only $pin]} {
+      lappend slack -
+      continue
+    }
     set path [find_timing_paths -through [get_pins $pin] -path_delay $delay -corner $corner]
     if {[llength $path] == 0} {
       error "no path through $pin"

@@ -99,3 +99,152 @@ handshake-mutants-fix-metal: fix-metal-src
 	$(PYTHON) scripts/handshake_mutants.py --fix --rtl-list $(FIX_METAL_SRC)/rtl/files.f \
 		--bench $(addprefix $(FIX_METAL_SRC)/,$(HANDSHAKE_BENCH_FILES)) --work $(FIX_METAL_DIR)/mutants \
 		$(HANDSHAKE_MUTANT_ARGS) $(FIX_CASE_RUN)
+
+# release 1.6 functional ECO: the cones that the fix changes, copied from the fixed RTL's synthesis
+# into the routed database of each revision by the release 1.1 method
+FIX_ECO_DIR ?= build/fix_eco
+FIX_SYNTH = $(FIX_DIR)/synth/cibch_tx.v
+FIX_GRADE_SYNTH = $(FIX_GRADE_SYNTH_DIR)/cibch_tx.v
+FIX_ECO_SCRIPTS = eco/handshake.tcl scripts/cone_diff.py flow/fastroute.tcl eco/metal_timing.tcl \
+	scripts/handshake_pins.py
+
+# one revision: folder, start database, its netlist, its SPEF (or none, to extract), output name,
+# synthesis of the start, synthesis with the fix, scan chains, flow settings (stamp only), constraints,
+# start DEF
+define fix_eco
+	rm -rf $(1) && mkdir -p $(1) $(FLOW_WORK)/results/asap7/cibch_tx/fix_$(5) $(FLOW_WORK)/logs/asap7/cibch_tx/fix_$(5)
+	$(PYTHON) scripts/cone_diff.py --old $(6) --new $(7) --layout $(3) $(HANDSHAKE_LEFS) \
+		$(addprefix --liberty ,$(filter-out %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(call view_libs,SS))) \
+		--edits $(1)/edits.tcl --summary $(1)/cone_diff.txt
+	HANDSHAKE_BASE_ODB=$(abspath $(2)) HANDSHAKE_SPEF=$(if $(4),$(abspath $(4))) HANDSHAKE_NAME=$(5) \
+		HANDSHAKE_DIR=$(abspath $(1)) HANDSHAKE_EDITS=$(abspath $(1))/edits.tcl \
+		HANDSHAKE_CHAINS_IN=$(abspath $(8)) HANDSHAKE_THREADS=$(HANDSHAKE_THREADS) \
+		HANDSHAKE_SLOW_LIBS="$(call view_libs,SS)" HANDSHAKE_FAST_LIBS="$(call view_libs,FF)" \
+		HANDSHAKE_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules HANDSHAKE_WINDOW_UM=8 \
+		HANDSHAKE_HOLD_CELL=BUFx2_ASAP7_75t_R HOLD_SLACK_MARGIN=$(call fix_flow_setting,HOLD_SLACK_MARGIN) \
+		BLOCK_SDC=$(abspath $(10)) FLOW_DIR=$(abspath flow) \
+		MIN_ROUTING_LAYER=$(call fix_flow_setting,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call fix_flow_setting,MAX_ROUTING_LAYER) \
+		MIN_CLK_ROUTING_LAYER=$(call fix_flow_setting,MIN_CLK_ROUTING_LAYER) \
+		FILL_CELLS="$(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))" \
+		$(OPENROAD_EXE) -threads $(HANDSHAKE_THREADS) -exit eco/handshake.tcl > $(1)/handshake.log 2>&1 \
+		|| { tail -30 $(1)/handshake.log; exit 1; }
+	grep -E '^(Before|After):|^Cells|^Macros moved [0-9]|^Hold buffers [0-9]' $(1)/handshake.log $(1)/changes.txt
+	$(PYTHON) scripts/handshake_pins.py --netlist $(3) --netlist $(1)/$(5).v --out $(1)/handshake_pins.txt
+	$(METAL_ENV) BLOCK_SDC=$(abspath $(10)) METAL_DEF=$(abspath $(11)) METAL_PINS=$(abspath $(1))/handshake_pins.txt \
+		METAL_REPORT=$(abspath $(1))/timing_start.tsv \
+		$(OPENROAD_EXE) -threads $(HANDSHAKE_THREADS) -exit eco/metal_timing.tcl > $(1)/timing_start.log 2>&1 \
+		|| { tail -30 $(1)/timing_start.log; exit 1; }
+	$(METAL_ENV) BLOCK_SDC=$(abspath $(10)) METAL_DEF=$(abspath $(1))/$(5).def METAL_PINS=$(abspath $(1))/handshake_pins.txt \
+		METAL_REPORT=$(abspath $(1))/timing_fixed.tsv \
+		$(OPENROAD_EXE) -threads $(HANDSHAKE_THREADS) -exit eco/metal_timing.tcl > $(1)/timing_fixed.log 2>&1 \
+		|| { tail -30 $(1)/timing_fixed.log; exit 1; }
+	paste $(1)/timing_start.tsv $(1)/timing_fixed.tsv | cut -f1-3,5-6 > $(1)/timing_table.tsv
+	cp $(1)/$(5).def $(FLOW_WORK)/results/asap7/cibch_tx/fix_$(5)/6_final.def
+	$(FLOW_MAKE) FLOW_VARIANT=fix_$(5) do-gds
+	cp $(FLOW_WORK)/results/asap7/cibch_tx/fix_$(5)/6_final.gds $(1)/$(5).gds
+endef
+
+# the release 1.0 settings that every later flow keeps
+fix_flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+# each revision is redone when the content of its inputs changes, not their dates
+FIX_1_6_DIR = $(FIX_ECO_DIR)/1_6
+FIX_ECO_1_6_DIR = $(FIX_ECO_DIR)/eco_1_6
+FIX_1200_1_6_DIR = $(FIX_ECO_DIR)/1200_1_6
+FIX_ECO_1200_1_6_DIR = $(FIX_ECO_DIR)/eco_1200_1_6
+
+.PHONY: fix-eco fix-eco-1-6 fix-eco-eco-1-6 fix-eco-1200-1-6 fix-eco-eco-1200-1-6 fix-eco-stamps
+fix-eco: fix-eco-1-6 fix-eco-eco-1-6 fix-eco-1200-1-6 fix-eco-eco-1200-1-6
+
+fix-eco-1-6: r12-final fix-synth
+	$(flow_1_2) $(FIX_1_6_DIR)/cibch_tx_1_6.gds
+
+fix-eco-eco-1-6: r12-eco fix-synth
+	$(flow_1_2) $(FIX_ECO_1_6_DIR)/cibch_tx_eco_1_6.gds
+
+fix-eco-1200-1-6: r13-final fix-grade-synth
+	$(flow_1200) $(FIX_1200_1_6_DIR)/cibch_tx_1200_1_6.gds
+
+fix-eco-eco-1200-1-6: r13-eco fix-grade-synth
+	$(flow_1200) $(FIX_ECO_1200_1_6_DIR)/cibch_tx_eco_1200_1_6.gds
+
+$(FIX_1_6_DIR)/inputs.sha256: fix-eco-stamps
+	$(call handshake_stamp,$(addprefix $(FLOW_1_2_RESULTS)/6_final.,odb v spef def) $(FLOW_1_2_RESULTS)/scan_chains.tsv \
+		$(HANDSHAKE_SYNTH) $(FIX_SYNTH) $(FIX_ECO_SCRIPTS) flow/config.mk $(FLOW_1_2_CONFIG) constraints/cibch_tx_func.sdc)
+
+$(FIX_ECO_1_6_DIR)/inputs.sha256: fix-eco-stamps
+	$(call handshake_stamp,$(addprefix $(ECO_1_2_DIR)/cibch_tx_eco.,odb v def) $(FLOW_1_2_RESULTS)/scan_chains.tsv \
+		$(HANDSHAKE_SYNTH) $(FIX_SYNTH) $(FIX_ECO_SCRIPTS) flow/config.mk $(FLOW_1_2_CONFIG) constraints/cibch_tx_func.sdc)
+
+$(FIX_1200_1_6_DIR)/inputs.sha256: fix-eco-stamps
+	$(call handshake_stamp,$(addprefix $(FLOW_1200_RESULTS)/6_final.,odb v spef def) $(FLOW_1200_RESULTS)/scan_chains.tsv \
+		$(GRADE_SYNTH) $(FIX_GRADE_SYNTH) $(FIX_ECO_SCRIPTS) flow/config.mk $(FLOW_1200_CONFIG) $(GRADE_SDC))
+
+$(FIX_ECO_1200_1_6_DIR)/inputs.sha256: fix-eco-stamps
+	$(call handshake_stamp,$(addprefix $(ECO_1200_DIR)/cibch_tx_eco.,odb v def) $(FLOW_1200_RESULTS)/scan_chains.tsv \
+		$(GRADE_SYNTH) $(FIX_GRADE_SYNTH) $(FIX_ECO_SCRIPTS) flow/config.mk $(FLOW_1200_CONFIG) $(GRADE_SDC))
+
+$(FIX_1_6_DIR)/cibch_tx_1_6.gds: $(FIX_1_6_DIR)/inputs.sha256
+	$(call fix_eco,$(FIX_1_6_DIR),$(FLOW_1_2_RESULTS)/6_final.odb,$(FLOW_1_2_RESULTS)/6_final.v,$\
+		$(FLOW_1_2_RESULTS)/6_final.spef,cibch_tx_1_6,$(HANDSHAKE_SYNTH),$(FIX_SYNTH),$\
+		$(FLOW_1_2_RESULTS)/scan_chains.tsv,$(FLOW_1_2_CONFIG),constraints/cibch_tx_func.sdc,$(FLOW_1_2_RESULTS)/6_final.def)
+
+$(FIX_ECO_1_6_DIR)/cibch_tx_eco_1_6.gds: $(FIX_ECO_1_6_DIR)/inputs.sha256
+	$(call fix_eco,$(FIX_ECO_1_6_DIR),$(ECO_1_2_DIR)/cibch_tx_eco.odb,$(ECO_1_2_DIR)/cibch_tx_eco.v,,$\
+		cibch_tx_eco_1_6,$(HANDSHAKE_SYNTH),$(FIX_SYNTH),$\
+		$(FLOW_1_2_RESULTS)/scan_chains.tsv,$(FLOW_1_2_CONFIG),constraints/cibch_tx_func.sdc,$(ECO_1_2_DIR)/cibch_tx_eco.def)
+
+$(FIX_1200_1_6_DIR)/cibch_tx_1200_1_6.gds: $(FIX_1200_1_6_DIR)/inputs.sha256
+	$(call fix_eco,$(FIX_1200_1_6_DIR),$(FLOW_1200_RESULTS)/6_final.odb,$(FLOW_1200_RESULTS)/6_final.v,$\
+		$(FLOW_1200_RESULTS)/6_final.spef,cibch_tx_1200_1_6,$(GRADE_SYNTH),$(FIX_GRADE_SYNTH),$\
+		$(FLOW_1200_RESULTS)/scan_chains.tsv,$(FLOW_1200_CONFIG),$(GRADE_SDC),$(FLOW_1200_RESULTS)/6_final.def)
+
+$(FIX_ECO_1200_1_6_DIR)/cibch_tx_eco_1200_1_6.gds: $(FIX_ECO_1200_1_6_DIR)/inputs.sha256
+	$(call fix_eco,$(FIX_ECO_1200_1_6_DIR),$(ECO_1200_DIR)/cibch_tx_eco.odb,$(ECO_1200_DIR)/cibch_tx_eco.v,,$\
+		cibch_tx_eco_1200_1_6,$(GRADE_SYNTH),$(FIX_GRADE_SYNTH),$\
+		$(FLOW_1200_RESULTS)/scan_chains.tsv,$(FLOW_1200_CONFIG),$(GRADE_SDC),$(ECO_1200_DIR)/cibch_tx_eco.def)
+
+# release 1.6 metal-only ECO on the spares of each spare-cell revision, by the release 1.4 method
+# with the fix's own netlist edit; each stops unless its rebuilt start gives the committed digest
+FIX_METAL_ECO_SCRIPTS = eco/handshake_1_6/metal.tcl eco/metal_route.tcl eco/metal_timing.tcl scripts/def_nets.py \
+	scripts/splice_def.py scripts/def_wiring_diff.py constraints/cibch_tx_func.sdc
+FIX_METAL_1_6_DIR = $(FIX_ECO_DIR)/1_6_metal
+FIX_METAL_ECO_1_6_DIR = $(FIX_ECO_DIR)/eco_1_6_metal
+FIX_RECT_1_6_DIR = $(FIX_ECO_DIR)/rect_1_6
+
+.PHONY: fix-metal-eco fix-metal-eco-1-6 fix-metal-eco-eco-1-6 fix-metal-eco-rect-1-6
+fix-metal-eco: fix-metal-eco-1-6 fix-metal-eco-eco-1-6 fix-metal-eco-rect-1-6
+
+fix-metal-eco-1-6: metal-fix-base
+	$(MAKE) metal-start-digest-cibch_tx_1_4_metal
+	$(flow_1_4) $(FIX_METAL_1_6_DIR)/cibch_tx_1_6_metal.gds
+
+fix-metal-eco-eco-1-6: metal-fix-eco
+	$(MAKE) metal-start-digest-cibch_tx_eco_1_4_metal
+	$(flow_1_4) $(FIX_METAL_ECO_1_6_DIR)/cibch_tx_eco_1_6_metal.gds
+
+fix-metal-eco-rect-1-6: rect-final
+	$(MAKE) metal-start-digest-cibch_tx_rect
+	$(flow_rect) $(FIX_RECT_1_6_DIR)/cibch_tx_rect_1_6.gds
+
+$(FIX_METAL_1_6_DIR).sha256: metal-stamps
+	$(call metal_stamp,$(addprefix $(METAL_1_4_DIR)/cibch_tx_1_4_metal.,odb def) $(FIX_METAL_ECO_SCRIPTS))
+
+$(FIX_METAL_ECO_1_6_DIR).sha256: metal-stamps
+	$(call metal_stamp,$(addprefix $(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.,odb def) $(FIX_METAL_ECO_SCRIPTS))
+
+$(FIX_RECT_1_6_DIR).sha256: metal-stamps
+	$(call metal_stamp,$(addprefix $(FLOW_RECT_RESULTS)/6_final.,odb def) $(FIX_METAL_ECO_SCRIPTS))
+
+$(FIX_METAL_1_6_DIR)/cibch_tx_1_6_metal.gds: $(FIX_METAL_1_6_DIR).sha256
+	$(call metal_fix,$(FIX_METAL_1_6_DIR),$(METAL_1_4_DIR)/cibch_tx_1_4_metal.odb,$\
+		$(METAL_1_4_DIR)/cibch_tx_1_4_metal.def,cibch_tx_1_6_metal,eco/handshake_1_6/metal.tcl)
+
+$(FIX_METAL_ECO_1_6_DIR)/cibch_tx_eco_1_6_metal.gds: $(FIX_METAL_ECO_1_6_DIR).sha256
+	$(call metal_fix,$(FIX_METAL_ECO_1_6_DIR),$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.odb,$\
+		$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.def,cibch_tx_eco_1_6_metal,eco/handshake_1_6/metal.tcl)
+
+$(FIX_RECT_1_6_DIR)/cibch_tx_rect_1_6.gds: $(FIX_RECT_1_6_DIR).sha256
+	$(call metal_fix,$(FIX_RECT_1_6_DIR),$(FLOW_RECT_RESULTS)/6_final.odb,$\
+		$(FLOW_RECT_RESULTS)/6_final.def,cibch_tx_rect_1_6,eco/handshake_1_6/metal.tcl)

@@ -46,14 +46,14 @@ METAL_ENV = METAL_THREADS=$(METAL_THREADS) METAL_SLOW_LIBS="$(call view_libs,SS)
 	METAL_FAST_LIBS="$(call view_libs,FF)" METAL_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	BLOCK_SDC=$(abspath constraints/cibch_tx_func.sdc) FLOW_HOME=$(FLOW_HOME)
 
-# one revision: folder, routed database, its DEF, name
+# one revision: folder, routed database, its DEF, name, and the netlist edit if not the release 1.4 fix's
 # The netlist edit writes the nets to route and the pins that other nets lose; the latter are cut
 # back to their remaining pins, the former routed with every other net held, and spliced in.
 define metal_fix
 	rm -rf $(1) && mkdir -p $(1)
 	$(PYTHON) scripts/def_nets.py layers --def $(3) --out $(1)/base_layers.tsv
 	$(METAL_ENV) METAL_BASE_ODB=$(abspath $(2)) METAL_DIR=$(abspath $(1)) METAL_NET_LAYERS=$(abspath $(1))/base_layers.tsv \
-		$(OPENROAD_EXE) -threads $(METAL_THREADS) -exit eco/metal_fix.tcl > $(1)/metal_fix.log 2>&1 \
+		$(OPENROAD_EXE) -threads $(METAL_THREADS) -exit $(or $(5),eco/metal_fix.tcl) > $(1)/metal_fix.log 2>&1 \
 		|| { tail -30 $(1)/metal_fix.log; exit 1; }
 	$(PYTHON) scripts/def_nets.py prune --def $(1)/edited.def --pins $(1)/prune_pins.tsv $(METAL_CELL_LEFS) \
 		--out $(1)/pruned.def | tee $(1)/pruned.txt

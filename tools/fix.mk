@@ -208,7 +208,7 @@ $(FIX_ECO_1200_1_6_DIR)/cibch_tx_eco_1200_1_6.gds: $(FIX_ECO_1200_1_6_DIR)/input
 # release 1.6 metal-only ECO on the spares of each spare-cell revision, by the release 1.4 method
 # with the fix's own netlist edit; each stops unless its rebuilt start gives the committed digest
 FIX_METAL_ECO_SCRIPTS = eco/handshake_1_6/metal.tcl eco/metal_route.tcl eco/metal_timing.tcl scripts/def_nets.py \
-	scripts/splice_def.py scripts/def_wiring_diff.py constraints/cibch_tx_func.sdc
+	scripts/splice_def.py scripts/def_wiring_diff.py scripts/handshake_pins.py constraints/cibch_tx_func.sdc
 FIX_METAL_1_6_DIR = $(FIX_ECO_DIR)/1_6_metal
 FIX_METAL_ECO_1_6_DIR = $(FIX_ECO_DIR)/eco_1_6_metal
 FIX_RECT_1_6_DIR = $(FIX_ECO_DIR)/rect_1_6
@@ -237,14 +237,33 @@ $(FIX_METAL_ECO_1_6_DIR).sha256: metal-stamps
 $(FIX_RECT_1_6_DIR).sha256: metal-stamps
 	$(call metal_stamp,$(addprefix $(FLOW_RECT_RESULTS)/6_final.,odb def) $(FIX_METAL_ECO_SCRIPTS))
 
+# the handshake registers' paths on the start and on the fixed layout: folder, start DEF, name;
+# it runs after the GDS merge, so a failure removes the GDS
+define fix_metal_timing
+	$(PYTHON) scripts/handshake_pins.py --netlist $(1)/edited.v --netlist $(1)/$(3).v --out $(1)/handshake_pins.txt \
+		|| { rm -f $(1)/$(3).gds; exit 1; }
+	$(METAL_ENV) METAL_DEF=$(abspath $(2)) METAL_PINS=$(abspath $(1))/handshake_pins.txt \
+		METAL_REPORT=$(abspath $(1))/handshake_start.tsv \
+		$(OPENROAD_EXE) -threads $(METAL_THREADS) -exit eco/metal_timing.tcl > $(1)/handshake_start.log 2>&1 \
+		|| { tail -30 $(1)/handshake_start.log; rm -f $(1)/$(3).gds; exit 1; }
+	$(METAL_ENV) METAL_DEF=$(abspath $(1))/$(3).def METAL_PINS=$(abspath $(1))/handshake_pins.txt \
+		METAL_REPORT=$(abspath $(1))/handshake_fixed.tsv \
+		$(OPENROAD_EXE) -threads $(METAL_THREADS) -exit eco/metal_timing.tcl > $(1)/handshake_fixed.log 2>&1 \
+		|| { tail -30 $(1)/handshake_fixed.log; rm -f $(1)/$(3).gds; exit 1; }
+	paste $(1)/handshake_start.tsv $(1)/handshake_fixed.tsv | cut -f1-3,5-6 > $(1)/timing_table.tsv
+endef
+
 $(FIX_METAL_1_6_DIR)/cibch_tx_1_6_metal.gds: $(FIX_METAL_1_6_DIR).sha256
 	$(call metal_fix,$(FIX_METAL_1_6_DIR),$(METAL_1_4_DIR)/cibch_tx_1_4_metal.odb,$\
 		$(METAL_1_4_DIR)/cibch_tx_1_4_metal.def,cibch_tx_1_6_metal,eco/handshake_1_6/metal.tcl)
+	$(call fix_metal_timing,$(FIX_METAL_1_6_DIR),$(METAL_1_4_DIR)/cibch_tx_1_4_metal.def,cibch_tx_1_6_metal)
 
 $(FIX_METAL_ECO_1_6_DIR)/cibch_tx_eco_1_6_metal.gds: $(FIX_METAL_ECO_1_6_DIR).sha256
 	$(call metal_fix,$(FIX_METAL_ECO_1_6_DIR),$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.odb,$\
 		$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.def,cibch_tx_eco_1_6_metal,eco/handshake_1_6/metal.tcl)
+	$(call fix_metal_timing,$(FIX_METAL_ECO_1_6_DIR),$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.def,cibch_tx_eco_1_6_metal)
 
 $(FIX_RECT_1_6_DIR)/cibch_tx_rect_1_6.gds: $(FIX_RECT_1_6_DIR).sha256
 	$(call metal_fix,$(FIX_RECT_1_6_DIR),$(FLOW_RECT_RESULTS)/6_final.odb,$\
 		$(FLOW_RECT_RESULTS)/6_final.def,cibch_tx_rect_1_6,eco/handshake_1_6/metal.tcl)
+	$(call fix_metal_timing,$(FIX_RECT_1_6_DIR),$(FLOW_RECT_RESULTS)/6_final.def,cibch_tx_rect_1_6)

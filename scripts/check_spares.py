@@ -250,7 +250,8 @@ def main():
                         help="check a copy of the DEF without this cluster (repeatable)")
     parser.add_argument("--write", help="where the copy without the cluster goes")
     parser.add_argument("--base", help="layout whose spares must stand in the same places with the same cells")
-    parser.add_argument("--used", help="spares that a fix took, as its list gives them (instance in the second column)")
+    parser.add_argument("--used", action="append",
+                        help="spares that a fix took, as its list gives them (instance in the second column); once for each fix")
     args = parser.parse_args()
 
     try:
@@ -294,12 +295,14 @@ def check(args):
 
     # spares that a fix took are checked for use, not for ties
     used = set()
-    if args.used:
-        with open(args.used) as handle:
+    for path in args.used or []:
+        with open(path) as handle:
             rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
-        used = {row[1] for row in rows[1:]}
-        if not used:
-            raise Missing(f"{args.used} lists no spare")
+        listed = {row[1] for row in rows[1:]}
+        if not listed:
+            raise Missing(f"{path} lists no spare")
+        used |= listed
+    if used:
         for name in sorted(used):
             if name not in design.components or not SPARE.match(name):
                 misses.append(f"{name}, listed as used, is no spare of this layout")

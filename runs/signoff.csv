@@ -39,6 +39,27 @@ cibch_tx_1200,setup_slack_ns,0.039091
 cibch_tx_1200,synth_cells,21357
 cibch_tx_1200,timed_endpoints,29094
 cibch_tx_1200,wire_length_um,324739
+cibch_tx_1200_1_6,bench_cycles,2320
+cibch_tx_1200_1_6,bench_parity_loop_rows,4
+cibch_tx_1200_1_6,bench_parity_loop_rows_checked,2192
+cibch_tx_1200_1_6,bench_payload_bits_per_cycle,706
+cibch_tx_1200_1_6,bench_payload_to_row_cycles,4
+cibch_tx_1200_1_6,bench_workload_end_ns,1816
+cibch_tx_1200_1_6,bench_workload_start_ns,150
+cibch_tx_1200_1_6,cell_area_um2,4507.3
+cibch_tx_1200_1_6,core_area_um2,22480.1
+cibch_tx_1200_1_6,die_area_um2,22480.1
+cibch_tx_1200_1_6,excepted_endpoints,216
+cibch_tx_1200_1_6,exceptions,14
+cibch_tx_1200_1_6,fix_cells_changed_pct,0.0185007
+cibch_tx_1200_1_6,hold_slack_ns,0.002308
+cibch_tx_1200_1_6,max_delays_ns,0.833
+cibch_tx_1200_1_6,period_ns,0.833
+cibch_tx_1200_1_6,power_mw,192.645
+cibch_tx_1200_1_6,setup_slack_ns,0.03909
+cibch_tx_1200_1_6,synth_cells,21384
+cibch_tx_1200_1_6,timed_endpoints,29094
+cibch_tx_1200_1_6,wire_length_um,324752
 cibch_tx_1_2,bench_cycles,2314
 cibch_tx_1_2,bench_parity_loop_rows,4
 cibch_tx_1_2,bench_parity_loop_rows_checked,2192
@@ -143,6 +164,27 @@ cibch_tx_eco_1200,setup_slack_ns,0.039091
 cibch_tx_eco_1200,synth_cells,21357
 cibch_tx_eco_1200,timed_endpoints,29094
 cibch_tx_eco_1200,wire_length_um,315516
+cibch_tx_eco_1200_1_6,bench_cycles,2320
+cibch_tx_eco_1200_1_6,bench_parity_loop_rows,4
+cibch_tx_eco_1200_1_6,bench_parity_loop_rows_checked,2192
+cibch_tx_eco_1200_1_6,bench_payload_bits_per_cycle,706
+cibch_tx_eco_1200_1_6,bench_payload_to_row_cycles,4
+cibch_tx_eco_1200_1_6,bench_workload_end_ns,1816
+cibch_tx_eco_1200_1_6,bench_workload_start_ns,150
+cibch_tx_eco_1200_1_6,cell_area_um2,4507.3
+cibch_tx_eco_1200_1_6,core_area_um2,22480.1
+cibch_tx_eco_1200_1_6,die_area_um2,22480.1
+cibch_tx_eco_1200_1_6,excepted_endpoints,216
+cibch_tx_eco_1200_1_6,exceptions,14
+cibch_tx_eco_1200_1_6,fix_cells_changed_pct,0.0185007
+cibch_tx_eco_1200_1_6,hold_slack_ns,0.002308
+cibch_tx_eco_1200_1_6,max_delays_ns,0.833
+cibch_tx_eco_1200_1_6,period_ns,0.833
+cibch_tx_eco_1200_1_6,power_mw,192.654
+cibch_tx_eco_1200_1_6,setup_slack_ns,0.03909
+cibch_tx_eco_1200_1_6,synth_cells,21384
+cibch_tx_eco_1200_1_6,timed_endpoints,29094
+cibch_tx_eco_1200_1_6,wire_length_um,315528
 cibch_tx_eco_1_2,bench_cycles,2314
 cibch_tx_eco_1_2,bench_parity_loop_rows,4
 cibch_tx_eco_1_2,bench_parity_loop_rows_checked,2192

@@ -1,0 +1,92 @@
+include = "signoff/cibch_tx.limits.toml"
+name = "cibch_tx_1_6"
+design = "design_fix.json"
+patience = 3
+
+[vars]
+layout = "build/fix_eco/1_6"
+
+[files]
+synth = "build/fix/synth/cibch_tx.v"
+def = "$layout/cibch_tx_1_6.def"
+gds = "$layout/cibch_tx_1_6.gds"
+
+# functional ECO: the cells of the start keep their places and the clock tree its leaves, and only
+# the gates that the two changed cones alone used are removed (the ECO's change list names them)
+[frozen]
+start = "build/flow_1_2/results/asap7/cibch_tx/base/6_final.def"
+keep = ["placement", "clock_tree"]
+except = ["_38309_", "_38343_"]
+reason = "the fix copies the changed cones of the fabric flag and the core flag return into cibch_tx_1_2 and removes the gates that only their old cones used"
+
+# cells added, moved or resized by the fix, as a share of the start's placed cells (taps, fill
+# and macros are not counted in placed_cells)
+[[goal]]
+figure = "fix_cells_changed_pct"
+value = "100.0 * (cells_added + cells_moved + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max = 2.0
+
+# release 1.2 goals: placed cells, and cell area and power below release 1.1's (run V2)
+[[goal]]
+figure = "placed_cells"
+max = 27100
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4651.7
+
+[[goal]]
+figure = "power_mw"
+max = 161.49
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cibch_tx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cibch_tx_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the twelve chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave decodes htrans[1] alone: IDLE and BUSY both start nothing, NONSEQ and SEQ both start a transfer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is asynchronous at the pin and only the core reset synchronizer reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_ahb.hold", "u_ahb.core_flag_return", "u_ahb.fabric_flag"]
+reason = "request, hold setting, core flag return and fabric reset flag are single bits from the fabric into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.acknowledge", "u_control.core_flag", "u_control.insert_pending", "u_control.fabric_flag_return"]
+reason = "acknowledge, core reset flag, pending insertion and fabric flag return are single bits from the core into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_write", "u_ahb.held_position"]
+reason = "held handshake data, stable while the request is up, taken by the core only on a synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.row_count_snapshot"]
+reason = "held snapshot, stable while the acknowledge is up, read by the fabric only on a synchronized acknowledge"

@@ -362,6 +362,34 @@ rect-layout-regions: rect-final
 views-rect: rect-final
 	$(call write_views,rect,$(FLOW_RECT_RESULTS)/6_final.odb,$(FLOW_RECT_RESULTS)/6_final.gds,$(FLOW_RECT_RESULTS)/6_final.def)
 
+# release 1.6: views of the seven revisions with the handshake fix
+FIX_VIEWS = views-fix-1-6 views-fix-eco-1-6 views-fix-1200-1-6 views-fix-eco-1200-1-6 views-fix-1-6-metal \
+	views-fix-eco-1-6-metal views-fix-rect-1-6
+.PHONY: views-fix $(FIX_VIEWS)
+views-fix: $(FIX_VIEWS)
+
+fix_layout = $(FIX_ECO_DIR)/$(1)/$(2)
+views-fix-1-6: fix-eco-1-6
+	$(call write_views,fix_1_6,$(call fix_layout,1_6,cibch_tx_1_6).odb,$(call fix_layout,1_6,cibch_tx_1_6).gds,$(call fix_layout,1_6,cibch_tx_1_6).def)
+
+views-fix-eco-1-6: fix-eco-eco-1-6
+	$(call write_views,fix_eco_1_6,$(call fix_layout,eco_1_6,cibch_tx_eco_1_6).odb,$(call fix_layout,eco_1_6,cibch_tx_eco_1_6).gds,$(call fix_layout,eco_1_6,cibch_tx_eco_1_6).def)
+
+views-fix-1200-1-6: fix-eco-1200-1-6
+	$(call write_views,fix_1200_1_6,$(call fix_layout,1200_1_6,cibch_tx_1200_1_6).odb,$(call fix_layout,1200_1_6,cibch_tx_1200_1_6).gds,$(call fix_layout,1200_1_6,cibch_tx_1200_1_6).def,cibch_tx_1200)
+
+views-fix-eco-1200-1-6: fix-eco-eco-1200-1-6
+	$(call write_views,fix_eco_1200_1_6,$(call fix_layout,eco_1200_1_6,cibch_tx_eco_1200_1_6).odb,$(call fix_layout,eco_1200_1_6,cibch_tx_eco_1200_1_6).gds,$(call fix_layout,eco_1200_1_6,cibch_tx_eco_1200_1_6).def,cibch_tx_1200)
+
+views-fix-1-6-metal: fix-metal-eco-1-6
+	$(call write_views,fix_1_6_metal,$(call fix_layout,1_6_metal,cibch_tx_1_6_metal).odb,$(call fix_layout,1_6_metal,cibch_tx_1_6_metal).gds,$(call fix_layout,1_6_metal,cibch_tx_1_6_metal).def)
+
+views-fix-eco-1-6-metal: fix-metal-eco-eco-1-6
+	$(call write_views,fix_eco_1_6_metal,$(call fix_layout,eco_1_6_metal,cibch_tx_eco_1_6_metal).odb,$(call fix_layout,eco_1_6_metal,cibch_tx_eco_1_6_metal).gds,$(call fix_layout,eco_1_6_metal,cibch_tx_eco_1_6_metal).def)
+
+views-fix-rect-1-6: fix-metal-eco-rect-1-6
+	$(call write_views,fix_rect_1_6,$(call fix_layout,rect_1_6,cibch_tx_rect_1_6).odb,$(call fix_layout,rect_1_6,cibch_tx_rect_1_6).gds,$(call fix_layout,rect_1_6,cibch_tx_rect_1_6).def)
+
 # whole routed layout of the derivative
 .PHONY: picture-rect
 PICTURE_RECT_PNG ?= $(PICTURE_DIR)/layout_rect.png

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the whole sign-off of releases 1.2, 1.3, 1.4 and 1.5, each revision with the project's own checks; every step runs
+# the whole sign-off of release 1.6 and of the starts of its ECOs, each revision with the project's own checks;
+# every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,6 +23,10 @@ results_rect=${FLOW_RECT_RESULTS:-build/flow_rect/results/asap7/cibch_tx/base}
 reports_rect=${FLOW_RECT_REPORTS:-build/flow_rect/reports/asap7/cibch_tx/base}
 release_1_0=${SIGNOFF_1_0:-0}
 release_1_1=${SIGNOFF_1_1:-0}
+release_1_5=${SIGNOFF_1_5:-0}
+fix=${FIX_DIR:-build/fix}
+fix_metal=${FIX_METAL_DIR:-build/fix_metal}
+fix_eco=${FIX_ECO_DIR:-build/fix_eco}
 hold_buffers_max=1866
 signoff_args=(${SIGNOFF_ARGS:-})
 if [[ ${RELEASE:-0} == 1 ]]; then
@@ -110,7 +115,7 @@ drain() {
 # The layouts are built first, because each run reads its layout from the start. The release 1.0
 # layouts are built in any case, since the floorplan checks compare the later layouts with them.
 rm -f "$log_dir"/*.exit
-step sources make handshake-src metal-src
+step sources make handshake-src metal-src fix-src fix-metal-src
 
 # Each layout build keeps to its own folders, but the release 1.2 and grade builds share the patched
 # sources, so both are told to leave them as made above (-o), to avoid two calls rewriting their
@@ -119,6 +124,7 @@ step sources make handshake-src metal-src
 # The release 1.4 fix and the derivative share the synthesis of the release 1.4 RTL too.
 step synth_1_1   make -o handshake-src handshake-synth
 step synth_1_4   make -o handshake-src -o metal-src metal-synth
+step synth_1_6   make -o handshake-src -o fix-src -o fix-metal-src fix-synth fix-grade-synth fix-metal-synth
 start build_1_0  make final eco
 start build_1_2  make -o handshake-src -o handshake-synth r12-eco
 start build_1200 make -o handshake-src r13-eco
@@ -134,9 +140,24 @@ if [[ $release_1_1 == 1 ]]; then
     step handshake_build make handshake-eco
 fi
 
+# the release 1.6 ECOs on the starts built above, each after its start's digest check where it is
+# metal-only
+fix_built=(-o handshake-src -o handshake-synth -o metal-src -o metal-synth -o fix-src -o fix-metal-src -o fix-synth
+    -o fix-grade-synth -o fix-metal-synth)
+start build_fix_1_2  make "${fix_built[@]}" fix-eco-1-6 fix-eco-eco-1-6
+start build_fix_1200 make "${fix_built[@]}" fix-eco-1200-1-6 fix-eco-eco-1200-1-6
+start build_fix_metal make "${fix_built[@]}" fix-metal-eco-1-6 fix-metal-eco-eco-1-6 fix-metal-eco-rect-1-6
+wait "${jobs[build_fix_1_2]}" "${jobs[build_fix_1200]}" "${jobs[build_fix_metal]}"
+finish build_fix_1_2
+finish build_fix_1200
+finish build_fix_metal
+
 # hand-off views of every revision signed off
-views=(views-base-1-2 views-eco-1-2 views-base-1200 views-eco-1200 views-base-1-4 views-eco-1-4 views-metal-1-4
-    views-metal-eco-1-4 views-rect)
+views=(views-fix)
+if [[ $release_1_5 == 1 ]]; then
+    views+=(views-base-1-2 views-eco-1-2 views-base-1200 views-eco-1200 views-base-1-4 views-eco-1-4 views-metal-1-4
+        views-metal-eco-1-4 views-rect)
+fi
 if [[ $release_1_0 == 1 ]]; then
     views+=(views-base views-eco)
 fi
@@ -146,19 +167,26 @@ fi
 step views make "${views[@]}"
 
 # the framer-growth runs are the longest, so they go first
-run signoff_eco_1200 signoff/cibch_tx_eco_1200.toml 4
-run signoff_rect     signoff/cibch_tx_rect.toml 5
-run signoff_eco_1_2  signoff/cibch_tx_eco_1_2.toml 4
-run signoff_eco_1_4  signoff/cibch_tx_eco_1_4.toml 4
-run signoff_eco_1_4_metal signoff/cibch_tx_eco_1_4_metal.toml 4
+release_1_6=(cibch_tx_eco_1200_1_6 cibch_tx_eco_1_6 cibch_tx_eco_1_6_metal cibch_tx_rect_1_6 cibch_tx_1200_1_6
+    cibch_tx_1_6 cibch_tx_1_6_metal)
+for config in "${release_1_6[@]}"; do
+    run "signoff_$config" "signoff/$config.toml" 5
+done
+
+# the configurations that release 1.6 supersedes
+if [[ $release_1_5 == 1 ]]; then
+    run signoff_eco_1200 signoff/cibch_tx_eco_1200.toml 4
+    run signoff_rect     signoff/cibch_tx_rect.toml 5
+    run signoff_eco_1_2  signoff/cibch_tx_eco_1_2.toml 4
+    run signoff_eco_1_4  signoff/cibch_tx_eco_1_4.toml 4
+    run signoff_eco_1_4_metal signoff/cibch_tx_eco_1_4_metal.toml 4
+    run signoff_1200     signoff/cibch_tx_1200.toml 5
+    run signoff_1_2      signoff/cibch_tx_1_2.toml 5
+    run signoff_1_4      signoff/cibch_tx_1_4.toml 5
+    run signoff_1_4_metal signoff/cibch_tx_1_4_metal.toml 5
+fi
 if [[ $release_1_1 == 1 ]]; then
     run signoff_eco_handshake signoff/cibch_tx_eco_handshake.toml 4
-fi
-run signoff_1200     signoff/cibch_tx_1200.toml 5
-run signoff_1_2      signoff/cibch_tx_1_2.toml 5
-run signoff_1_4      signoff/cibch_tx_1_4.toml 5
-run signoff_1_4_metal signoff/cibch_tx_1_4_metal.toml 5
-if [[ $release_1_1 == 1 ]]; then
     run signoff_handshake signoff/cibch_tx_handshake.toml 5
 fi
 if [[ $release_1_0 == 1 ]]; then
@@ -375,6 +403,84 @@ step rect_spare_probe   make spare-probe-rect
 step rect_equivalence_place make -o metal-src -o metal-synth equivalence-place-rect
 fill
 
+# release 1.6: the fixed RTL of both functions, with its testbench runs and cases, the property
+# check of the handshake, which the released RTL must fail, and the mutants of the fix
+fix_rtl=$fix/src/rtl/files.f
+fix_metal_rtl=$fix_metal/src/rtl/files.f
+step fix_bench          make -o fix-src fix-bench
+step fix_metal_bench    make -o fix-metal-src fix-metal-bench
+step fix_safety         make -o fix-src -o fix-metal-src handshake-safety-fix
+step fix_safety_released make -o handshake-src -o metal-src handshake-safety-released
+step fix_mutants        make -o fix-src handshake-mutants-fix
+step fix_metal_mutants  make -o fix-metal-src handshake-mutants-fix-metal
+step fix_four_state_rtl make verif-four-state RTL_LIST="$fix_rtl" "${xcheck[@]}" VERIF_DIR=build/verif/fix_rtl
+step fix_metal_four_state_rtl make verif-four-state RTL_LIST="$fix_metal_rtl" "${xcheck[@]}" \
+    VERIF_DIR=build/verif/fix_metal_rtl
+step fix_latency        make verif-latency RTL_LIST="$fix_rtl" VERIF_TB_DIR="$fix/src/tb" VERIF_DIR=build/verif/fix_rtl
+step fix_metal_latency  make verif-latency RTL_LIST="$fix_metal_rtl" VERIF_TB_DIR="$fix_metal/src/tb" \
+    VERIF_DIR=build/verif/fix_metal_rtl
+fill
+
+# the functional ECOs: chains, start-up, Vt share, floorplan against the start, hold buffers, and
+# the netlist proved equal to the fixed RTL
+for revision in 1_6 eco_1_6 1200_1_6 eco_1200_1_6; do
+    case $revision in
+        1_6) start_def="$results_1_2/6_final.def" framer=() equivalence=fix-equivalence ;;
+        eco_1_6) start_def="$eco_1_2/cibch_tx_eco.def" framer=(--eco --base "$results_1_2/6_final.def")
+            equivalence=fix-equivalence ;;
+        1200_1_6) start_def="$results_1200/6_final.def" framer=() equivalence=fix-grade-equivalence ;;
+        eco_1200_1_6) start_def="$eco_1200/cibch_tx_eco.def" framer=(--eco --base "$results_1200/6_final.def")
+            equivalence=fix-grade-equivalence ;;
+    esac
+    dir=$fix_eco/$revision
+    name=cibch_tx_$revision
+    step "fix_${revision}_scan_shift" make verif-scan SCAN_NETLIST="$dir/$name.v" SCAN_CHAINS="$dir/scan_chains.tsv" \
+        VERIF_DIR="build/verif/fix_$revision"
+    step "fix_${revision}_four_state" make verif-four-state FOUR_STATE_NETLIST="$dir/$name.v" "${xcheck[@]}" \
+        VERIF_DIR="build/verif/fix_$revision"
+    step "fix_${revision}_slvt_share" python3 scripts/vt_share.py "$dir/$name.v"
+    step "fix_${revision}_floorplan" python3 scripts/check_floorplan.py "${framer[@]}" --def "$dir/$name.def" \
+        --chains "$dir/scan_chains.tsv" --start "$start_def"
+    step "fix_${revision}_strip" python3 scripts/strip_nets.py ${framer[0]:-} --def "$dir/$name.def"
+    step "fix_${revision}_hold_buffers" python3 scripts/hold_buffers.py "$dir/$name.v" --max "$hold_buffers_max"
+    step "fix_${revision}_equivalence" make -o fix-src -o fix-synth -o fix-grade-synth "$equivalence" \
+        EQ_NETLIST="$dir/$name.v" EQ_DIR="$fix/synth/equivalence_$revision" EQ_HINTS=
+    fill
+done
+
+# the metal-only ECOs: digests of their starts and the probe of that check, wiring and M1 against
+# the start, the netlist proved equal to the fixed RTL, and the checks of the start
+step fix_digests        make metal-start-digest
+step fix_digest_probe   make metal-start-digest-probe
+for revision in 1_6_metal eco_1_6_metal rect_1_6; do
+    case $revision in
+        1_6_metal) start_def="$metal_1_4/cibch_tx_1_4_metal.def" chains="$results_1_4/scan_chains.tsv"
+            spares=(--used "$metal_1_4/spares_used.tsv") ;;
+        eco_1_6_metal) start_def="$metal_eco_1_4/cibch_tx_eco_1_4_metal.def" chains="$results_1_4/scan_chains.tsv"
+            spares=(--used "$metal_eco_1_4/spares_used.tsv") ;;
+        rect_1_6) start_def="$results_rect/6_final.def" chains="$results_rect/scan_chains.tsv"
+            spares=(--clusters 73) ;;
+    esac
+    dir=$fix_eco/$revision
+    name=cibch_tx_$revision
+    step "fix_${revision}_wiring" python3 scripts/def_wiring_diff.py "$start_def" "$dir/$name.def" \
+        --lef "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef" --nets "$dir/changed_nets.txt" \
+        --layers V1 V2 V3 V4 M2 M3 M4 M5
+    step "fix_${revision}_m1" make metal-m1-check METAL_M1_START="$start_def" METAL_M1_FINAL="$dir/$name.def"
+    step "fix_${revision}_equivalence" make -o fix-metal-src -o fix-metal-synth fix-metal-equivalence \
+        EQ_NETLIST="$dir/$name.v" EQ_DIR="$fix_metal/synth/equivalence_$revision" EQ_HINTS=
+    step "fix_${revision}_scan_shift" make verif-scan SCAN_NETLIST="$dir/$name.v" SCAN_CHAINS="$chains" \
+        VERIF_DIR="build/verif/fix_$revision"
+    step "fix_${revision}_four_state" make verif-four-state FOUR_STATE_NETLIST="$dir/$name.v" "${xcheck[@]}" \
+        VERIF_DIR="build/verif/fix_$revision"
+    step "fix_${revision}_slvt_share" python3 scripts/vt_share.py "$dir/$name.v"
+    step "fix_${revision}_hold_buffers" python3 scripts/hold_buffers.py "$dir/$name.v" --max "$hold_buffers_max" \
+        --spares spare_c
+    step "fix_${revision}_spares" python3 scripts/check_spares.py --def "$dir/$name.def" --base "$start_def" \
+        --used "$dir/spares_used.tsv" "${spares[@]}"
+    fill
+done
+
 # the testbench's clock at periods off the 2 ps grid, and its old generator, which must fail
 step r13_fabric_seeds   make grade-seeds
 step bench_clock_probe  make bench-clock-probe
@@ -388,15 +494,14 @@ if [[ $release_1_1 == 1 ]]; then
     finish signoff_handshake
     finish signoff_eco_handshake
 fi
-finish signoff_1_2
-finish signoff_eco_1_2
-finish signoff_1200
-finish signoff_eco_1200
-finish signoff_1_4
-finish signoff_eco_1_4
-finish signoff_1_4_metal
-finish signoff_eco_1_4_metal
-finish signoff_rect
+for config in "${release_1_6[@]}"; do
+    finish "signoff_$config"
+done
+if [[ $release_1_5 == 1 ]]; then
+    for name in 1_2 eco_1_2 1200 eco_1200 1_4 eco_1_4 1_4_metal eco_1_4_metal rect; do
+        finish "signoff_$name"
+    done
+fi
 
 # the worst paths of each mode for the run records, and the paths from pl_valid of releases 1.2 and 1.3
 if [[ $release_1_0 == 1 ]]; then
@@ -407,51 +512,65 @@ if [[ $release_1_1 == 1 ]]; then
     step hs_paths       python3 scripts/path_excerpt.py build/signoff/cibch_tx_handshake/timing
     step eco_hs_paths   python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_handshake/timing
 fi
-step r12_paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx_1_2/timing
-step eco_r12_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_1_2/timing
-step r13_paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx_1200/timing
-step eco_r13_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_1200/timing
-for config in cibch_tx_1_4 cibch_tx_eco_1_4 cibch_tx_1_4_metal cibch_tx_eco_1_4_metal cibch_tx_rect; do
+for config in "${release_1_6[@]}"; do
     step "paths_$config" python3 scripts/path_excerpt.py "build/signoff/$config/timing"
 done
-step r12_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1_2/6_final.odb" PL_VALID_NAME=cibch_tx_1_2
-step eco_r12_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1_2/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1_2
-step r13_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1200/6_final.odb" PL_VALID_NAME=cibch_tx_1200 \
-    PL_VALID_SDC=constraints/cibch_tx_1200_func.sdc
-step eco_r13_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1200/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1200 \
-    PL_VALID_SDC=constraints/cibch_tx_1200_func.sdc
-step r14_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1_4/6_final.odb" PL_VALID_NAME=cibch_tx_1_4
-step eco_r14_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1_4/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1_4
-step metal_1_4_pl_valid make pl-valid-paths PL_VALID_LAYOUT="$metal_1_4/cibch_tx_1_4_metal.odb" \
-    PL_VALID_NAME=cibch_tx_1_4_metal
-step metal_eco_1_4_pl_valid make pl-valid-paths PL_VALID_LAYOUT="$metal_eco_1_4/cibch_tx_eco_1_4_metal.odb" \
-    PL_VALID_NAME=cibch_tx_eco_1_4_metal
-step rect_pl_valid      make pl-valid-paths PL_VALID_LAYOUT="$results_rect/6_final.odb" PL_VALID_NAME=cibch_tx_rect
-
-# setup by path class on sign-off's parasitics, the east cut and the timing models' figures of both
-# releases' bases, for the release record
-step r12_classes        make path-classes CLASS_LAYOUT="$results_1_2/6_final.odb" CLASS_PARASITICS=spef \
-    CLASS_SPEF=build/signoff/cibch_tx_1_2/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
-    CLASS_SDC=constraints/cibch_tx_func.sdc CLASS_REPORT=build/paths/classes_1_2.rpt
-step r13_classes        make path-classes CLASS_LAYOUT="$results_1200/6_final.odb" CLASS_PARASITICS=spef \
-    CLASS_SPEF=build/signoff/cibch_tx_1200/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
-    CLASS_REPORT=build/paths/classes_1200.rpt
-step eco_r13_classes    make path-classes CLASS_LAYOUT="$eco_1200/cibch_tx_eco.odb" CLASS_PARASITICS=spef \
-    CLASS_SPEF=build/signoff/cibch_tx_eco_1200/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
-    CLASS_REPORT=build/paths/classes_eco_1200.rpt
-step r12_east_cut       make east-cut EAST_CUT_DEF="$results_1_2/6_final.def"
-step r13_east_cut       make east-cut EAST_CUT_DEF="$results_1200/6_final.def"
 for corner in ss ff; do
-    for view in base_1_2 base_1200 base_1_4 metal_1_4 rect; do
+    for view in fix_1_6 fix_1200_1_6 fix_1_6_metal fix_rect_1_6; do
         step "models_${view}_$corner" python3 scripts/model_figures.py "build/views/$view/cibch_tx_$corner.lib" \
             --ports pl_data pl_valid pl_ready row_data hrdata
     done
 done
 
-# hold buffers by class, flow against sign-off hold slack, clock arrivals and power of both revisions
-# of each release, for the release records
-step hold_report_1_2    make hold-report-1-2
-step hold_report_1200   make hold-report-1200
+# the superseded configurations' paths, path classes, east cut, timing models and hold reports, from
+# their own sign-off runs and views
+if [[ $release_1_5 == 1 ]]; then
+    step r12_paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx_1_2/timing
+    step eco_r12_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_1_2/timing
+    step r13_paths          python3 scripts/path_excerpt.py build/signoff/cibch_tx_1200/timing
+    step eco_r13_paths      python3 scripts/path_excerpt.py build/signoff/cibch_tx_eco_1200/timing
+    for config in cibch_tx_1_4 cibch_tx_eco_1_4 cibch_tx_1_4_metal cibch_tx_eco_1_4_metal cibch_tx_rect; do
+        step "paths_$config" python3 scripts/path_excerpt.py "build/signoff/$config/timing"
+    done
+    step r12_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1_2/6_final.odb" PL_VALID_NAME=cibch_tx_1_2
+    step eco_r12_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1_2/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1_2
+    step r13_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1200/6_final.odb" PL_VALID_NAME=cibch_tx_1200 \
+        PL_VALID_SDC=constraints/cibch_tx_1200_func.sdc
+    step eco_r13_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1200/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1200 \
+        PL_VALID_SDC=constraints/cibch_tx_1200_func.sdc
+    step r14_pl_valid       make pl-valid-paths PL_VALID_LAYOUT="$results_1_4/6_final.odb" PL_VALID_NAME=cibch_tx_1_4
+    step eco_r14_pl_valid   make pl-valid-paths PL_VALID_LAYOUT="$eco_1_4/cibch_tx_eco.odb" PL_VALID_NAME=cibch_tx_eco_1_4
+    step metal_1_4_pl_valid make pl-valid-paths PL_VALID_LAYOUT="$metal_1_4/cibch_tx_1_4_metal.odb" \
+        PL_VALID_NAME=cibch_tx_1_4_metal
+    step metal_eco_1_4_pl_valid make pl-valid-paths PL_VALID_LAYOUT="$metal_eco_1_4/cibch_tx_eco_1_4_metal.odb" \
+        PL_VALID_NAME=cibch_tx_eco_1_4_metal
+    step rect_pl_valid      make pl-valid-paths PL_VALID_LAYOUT="$results_rect/6_final.odb" PL_VALID_NAME=cibch_tx_rect
+
+    # setup by path class on sign-off's parasitics, the east cut and the timing models' figures of both
+    # releases' bases, for the release record
+    step r12_classes        make path-classes CLASS_LAYOUT="$results_1_2/6_final.odb" CLASS_PARASITICS=spef \
+        CLASS_SPEF=build/signoff/cibch_tx_1_2/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
+        CLASS_SDC=constraints/cibch_tx_func.sdc CLASS_REPORT=build/paths/classes_1_2.rpt
+    step r13_classes        make path-classes CLASS_LAYOUT="$results_1200/6_final.odb" CLASS_PARASITICS=spef \
+        CLASS_SPEF=build/signoff/cibch_tx_1200/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
+        CLASS_REPORT=build/paths/classes_1200.rpt
+    step eco_r13_classes    make path-classes CLASS_LAYOUT="$eco_1200/cibch_tx_eco.odb" CLASS_PARASITICS=spef \
+        CLASS_SPEF=build/signoff/cibch_tx_eco_1200/parasitics/SS.spef CLASS_CLOCK_TREE=1 CLASS_SLACK_MAX=250 \
+        CLASS_REPORT=build/paths/classes_eco_1200.rpt
+    step r12_east_cut       make east-cut EAST_CUT_DEF="$results_1_2/6_final.def"
+    step r13_east_cut       make east-cut EAST_CUT_DEF="$results_1200/6_final.def"
+    for corner in ss ff; do
+        for view in base_1_2 base_1200 base_1_4 metal_1_4 rect; do
+            step "models_${view}_$corner" python3 scripts/model_figures.py "build/views/$view/cibch_tx_$corner.lib" \
+                --ports pl_data pl_valid pl_ready row_data hrdata
+        done
+    done
+
+    # hold buffers by class, flow against sign-off hold slack, clock arrivals and power of both revisions
+    # of each release, for the release records
+    step hold_report_1_2    make hold-report-1-2
+    step hold_report_1200   make hold-report-1200
+fi
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

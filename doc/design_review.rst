@@ -618,8 +618,9 @@ on the patched RTL while the review ran (run F3).
      - Each metal-only start has a committed digest of its cells and its wiring on every layer,
        taken from a build with V9's figures, and the ECO stops on a start that differs.
      - ``make metal-start-digest`` passes all five starts, and its probe with one spare moved by
-       a site fails and names the spare (run L1)
-     - fixed; the ECO that calls it is not written yet
+       a site fails and names the spare (run L1); each metal-only ECO runs the check of its start
+       first, and the three starts rebuilt for it passed (run F5)
+     - fixed
 
    * - R1.6-3
      - The fix rewrites lines that the six listed mutants change, and a mutant that only the
@@ -641,8 +642,11 @@ on the patched RTL while the review ran (run F3).
      - The functional ECOs route the touched nets with every other net held, join new registers
        to leaves with hold to spare, and time every path on each touched clock net at both
        corners before and after. The fix found has no new register.
-     - none yet, because no ECO has run
-     - open
+     - the functional ECOs added five gates and no register, touched no clock net, and needed
+       no hold buffer; the handshake registers' paths at both corners, before and after, lost at
+       most 4.5 ps of hold, to 37.5 ps, and 96 ps of setup, to more than 1 ns on ``hclk`` (run
+       F5, ``runs/fix_eco_1_6.rst``)
+     - fixed in the design
 
    * - R1.6-5
      - Every flop starts unknown and both resets are held for the specified time. A fabric reset

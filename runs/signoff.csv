@@ -122,6 +122,48 @@ cibch_tx_1_4_metal,setup_slack_ns,0.055088
 cibch_tx_1_4_metal,synth_cells,20924
 cibch_tx_1_4_metal,timed_endpoints,29240
 cibch_tx_1_4_metal,wire_length_um,314443
+cibch_tx_1_6,bench_cycles,2314
+cibch_tx_1_6,bench_parity_loop_rows,4
+cibch_tx_1_6,bench_parity_loop_rows_checked,2192
+cibch_tx_1_6,bench_payload_bits_per_cycle,706
+cibch_tx_1_6,bench_payload_to_row_cycles,4
+cibch_tx_1_6,bench_workload_end_ns,2177
+cibch_tx_1_6,bench_workload_start_ns,176
+cibch_tx_1_6,cell_area_um2,4403.23
+cibch_tx_1_6,core_area_um2,22480.1
+cibch_tx_1_6,die_area_um2,22480.1
+cibch_tx_1_6,excepted_endpoints,216
+cibch_tx_1_6,exceptions,14
+cibch_tx_1_6,fix_cells_changed_pct,0.0193416
+cibch_tx_1_6,hold_slack_ns,0.002451
+cibch_tx_1_6,max_delays_ns,1
+cibch_tx_1_6,period_ns,1
+cibch_tx_1_6,power_mw,160.058
+cibch_tx_1_6,setup_slack_ns,0.069756
+cibch_tx_1_6,synth_cells,20944
+cibch_tx_1_6,timed_endpoints,29094
+cibch_tx_1_6,wire_length_um,311453
+cibch_tx_1_6_metal,bench_cycles,2314
+cibch_tx_1_6_metal,bench_parity_loop_rows,4
+cibch_tx_1_6_metal,bench_parity_loop_rows_checked,2192
+cibch_tx_1_6_metal,bench_payload_bits_per_cycle,706
+cibch_tx_1_6_metal,bench_payload_to_row_cycles,4
+cibch_tx_1_6_metal,bench_workload_end_ns,2177
+cibch_tx_1_6_metal,bench_workload_start_ns,176
+cibch_tx_1_6_metal,cell_area_um2,4565.1
+cibch_tx_1_6_metal,core_area_um2,22480.1
+cibch_tx_1_6_metal,die_area_um2,22480.1
+cibch_tx_1_6_metal,excepted_endpoints,216
+cibch_tx_1_6_metal,exceptions,14
+cibch_tx_1_6_metal,hold_slack_ns,0.001717
+cibch_tx_1_6_metal,max_delays_ns,1
+cibch_tx_1_6_metal,period_ns,1
+cibch_tx_1_6_metal,placed_cells_without_spares,26244
+cibch_tx_1_6_metal,power_mw,160.48
+cibch_tx_1_6_metal,setup_slack_ns,0.055088
+cibch_tx_1_6_metal,synth_cells,20912
+cibch_tx_1_6_metal,timed_endpoints,29240
+cibch_tx_1_6_metal,wire_length_um,314624
 cibch_tx_eco,bench_cycles,2300
 cibch_tx_eco,bench_parity_loop_rows,4
 cibch_tx_eco,bench_parity_loop_rows_checked,2192
@@ -249,6 +291,48 @@ cibch_tx_eco_1_4_metal,setup_slack_ns,0.055088
 cibch_tx_eco_1_4_metal,synth_cells,20924
 cibch_tx_eco_1_4_metal,timed_endpoints,29240
 cibch_tx_eco_1_4_metal,wire_length_um,305121
+cibch_tx_eco_1_6,bench_cycles,2314
+cibch_tx_eco_1_6,bench_parity_loop_rows,4
+cibch_tx_eco_1_6,bench_parity_loop_rows_checked,2192
+cibch_tx_eco_1_6,bench_payload_bits_per_cycle,706
+cibch_tx_eco_1_6,bench_payload_to_row_cycles,4
+cibch_tx_eco_1_6,bench_workload_end_ns,2177
+cibch_tx_eco_1_6,bench_workload_start_ns,176
+cibch_tx_eco_1_6,cell_area_um2,4403.23
+cibch_tx_eco_1_6,core_area_um2,22480.1
+cibch_tx_eco_1_6,die_area_um2,22480.1
+cibch_tx_eco_1_6,excepted_endpoints,216
+cibch_tx_eco_1_6,exceptions,14
+cibch_tx_eco_1_6,fix_cells_changed_pct,0.0193416
+cibch_tx_eco_1_6,hold_slack_ns,0.002731
+cibch_tx_eco_1_6,max_delays_ns,1
+cibch_tx_eco_1_6,period_ns,1
+cibch_tx_eco_1_6,power_mw,160.063
+cibch_tx_eco_1_6,setup_slack_ns,0.055474
+cibch_tx_eco_1_6,synth_cells,20944
+cibch_tx_eco_1_6,timed_endpoints,29094
+cibch_tx_eco_1_6,wire_length_um,302158
+cibch_tx_eco_1_6_metal,bench_cycles,2314
+cibch_tx_eco_1_6_metal,bench_parity_loop_rows,4
+cibch_tx_eco_1_6_metal,bench_parity_loop_rows_checked,2192
+cibch_tx_eco_1_6_metal,bench_payload_bits_per_cycle,706
+cibch_tx_eco_1_6_metal,bench_payload_to_row_cycles,4
+cibch_tx_eco_1_6_metal,bench_workload_end_ns,2177
+cibch_tx_eco_1_6_metal,bench_workload_start_ns,176
+cibch_tx_eco_1_6_metal,cell_area_um2,4565.1
+cibch_tx_eco_1_6_metal,core_area_um2,22480.1
+cibch_tx_eco_1_6_metal,die_area_um2,22480.1
+cibch_tx_eco_1_6_metal,excepted_endpoints,216
+cibch_tx_eco_1_6_metal,exceptions,14
+cibch_tx_eco_1_6_metal,hold_slack_ns,0.001714
+cibch_tx_eco_1_6_metal,max_delays_ns,1
+cibch_tx_eco_1_6_metal,period_ns,1
+cibch_tx_eco_1_6_metal,placed_cells_without_spares,26244
+cibch_tx_eco_1_6_metal,power_mw,160.481
+cibch_tx_eco_1_6_metal,setup_slack_ns,0.055088
+cibch_tx_eco_1_6_metal,synth_cells,20912
+cibch_tx_eco_1_6_metal,timed_endpoints,29240
+cibch_tx_eco_1_6_metal,wire_length_um,305303
 cibch_tx_eco_handshake,bench_cycles,2314
 cibch_tx_eco_handshake,bench_parity_loop_rows,4
 cibch_tx_eco_handshake,bench_parity_loop_rows_checked,2192
@@ -312,3 +396,24 @@ cibch_tx_rect,setup_slack_ns,0.066877
 cibch_tx_rect,synth_cells,20924
 cibch_tx_rect,timed_endpoints,29240
 cibch_tx_rect,wire_length_um,308759
+cibch_tx_rect_1_6,bench_cycles,2314
+cibch_tx_rect_1_6,bench_parity_loop_rows,4
+cibch_tx_rect_1_6,bench_parity_loop_rows_checked,2192
+cibch_tx_rect_1_6,bench_payload_bits_per_cycle,706
+cibch_tx_rect_1_6,bench_payload_to_row_cycles,4
+cibch_tx_rect_1_6,bench_workload_end_ns,2177
+cibch_tx_rect_1_6,bench_workload_start_ns,176
+cibch_tx_rect_1_6,cell_area_um2,4614.15
+cibch_tx_rect_1_6,core_area_um2,17584
+cibch_tx_rect_1_6,die_area_um2,17584
+cibch_tx_rect_1_6,excepted_endpoints,216
+cibch_tx_rect_1_6,exceptions,14
+cibch_tx_rect_1_6,hold_slack_ns,0.001565
+cibch_tx_rect_1_6,max_delays_ns,1
+cibch_tx_rect_1_6,period_ns,1
+cibch_tx_rect_1_6,placed_cells_without_spares,26695
+cibch_tx_rect_1_6,power_mw,161.31
+cibch_tx_rect_1_6,setup_slack_ns,0.066877
+cibch_tx_rect_1_6,synth_cells,20912
+cibch_tx_rect_1_6,timed_endpoints,29240
+cibch_tx_rect_1_6,wire_length_um,308877

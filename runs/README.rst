@@ -12,7 +12,8 @@ compressed waveforms in ``handshake_proofs/`` and ``survivor_proofs/`` were writ
 handshake-proofs`` and ``make survivor-proofs``, those in ``handshake_tests/`` by ``make
 handshake-rtl-traces``, and those in ``handshake_safety/`` by ``make handshake-safety-released``
 and ``make handshake-safety``, and compressed with ``gzip -9 -n``. The tables beside the last
-ones were written from them by ``formal/handshake_safety/trace_table.py``. The records
+ones were written from them by ``formal/handshake_safety/trace_table.py``. The tables in ``fix_eco_1_6/``
+were copied from the build of run F5, where ``make fix-eco`` and ``make fix-metal-eco`` wrote them. The records
 that show or cite them name the run that made each.
 
 Runs N1 to N3, T2 and V6 name commits of an earlier history of release 1.4 that was not kept.
@@ -738,3 +739,13 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - handshake_safety.rst
+   * - F5 the release 1.6 ECOs on the seven starts, and one sign-off run of each
+     - sources of ``fb281b2``
+     - routed; four functional revisions SIGNOFF PASS, three metal-only OPEN on the frozen M1 item
+     - +39.1 to +69.8
+     - 0
+     - +1.6 to +2.7
+     - n/a
+     - 0
+     - 4,403.2 to 4,614.1
+     - fix_eco_1_6.rst

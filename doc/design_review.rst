@@ -632,7 +632,8 @@ on the patched RTL while the review ran (run F3).
      - ``make handshake-mutants-fix``, ``handshake-mutants-fix-metal`` and
        ``handshake-safety-mutants`` (runs F3 and F4); three cases of the fix catch two of the
        three, one of them only with the late synchronizer model, and the third differs only from
-       power-up states that no bench can set
+       power-up states that no bench can set; the sign-off's mutant check passes on both fixed
+       functions (run F5)
      - open
 
    * - R1.6-4

@@ -243,6 +243,20 @@ picture-metal: metal-fix-base
 		|| { tail -20 $(METAL_PICTURE:.png=.log); exit 1; }
 	grep '^picture:' $(METAL_PICTURE:.png=.log)
 
+# close view of the release 1.6 metal-only fix on the spare-cell base, with the spares that it took
+.PHONY: picture-fix-metal
+FIX_METAL_PICTURE ?= $(FIX_ECO_DIR)/1_6_metal/picture/spares_taken.png
+picture-fix-metal: fix-metal-eco-1-6
+	mkdir -p $(dir $(FIX_METAL_PICTURE))
+	rm -f $(FIX_METAL_PICTURE)
+	awk 'NR > 1 {print $$2}' $(FIX_ECO_DIR)/1_6_metal/spares_used.tsv > $(FIX_METAL_PICTURE:.png=.txt)
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(FIX_ECO_DIR)/1_6_metal/cibch_tx_1_6_metal.def) \
+		PICTURE_PNG=$(abspath $(FIX_METAL_PICTURE)) PICTURE_CELLS=$(abspath $(FIX_METAL_PICTURE:.png=.txt)) \
+		PICTURE_GATES_LABEL="spares taken by the release 1.6 fix" \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_eco_cells.tcl > $(FIX_METAL_PICTURE:.png=.log) 2>&1 \
+		|| { tail -20 $(FIX_METAL_PICTURE:.png=.log); exit 1; }
+	grep '^picture:' $(FIX_METAL_PICTURE:.png=.log)
+
 # the M1 of a metal-only fix against its start: every via to M1 that differs lies inside a cell's M1
 METAL_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: metal-m1-check spare-probe

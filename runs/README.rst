@@ -7,7 +7,7 @@ this file give the cause, the fix and the figures before and after. Slack is at 
 (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; hold is at the fast corner.
 Area is standard-cell area without macros, taps or fill.
 
-The pictures beside this file were drawn by the picture targets of the Makefile, and the
+The pictures beside this file were drawn by the picture targets of the Makefile (``spares_taken_1_6_metal.png`` by ``make picture-fix-metal`` in the build of run F5), and the
 compressed waveforms in ``handshake_proofs/`` and ``survivor_proofs/`` were written by ``make
 handshake-proofs`` and ``make survivor-proofs``, those in ``handshake_tests/`` by ``make
 handshake-rtl-traces``, and those in ``handshake_safety/`` by ``make handshake-safety-released``

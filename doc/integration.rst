@@ -9,12 +9,14 @@ The block is flat and has no partitions of its own.
 Revisions
 =========
 
-Two layouts of the block ship in each release, and the chip takes one of them. Releases 1.0 to
-1.2 run ``clk`` at 1.0 GHz, and release 1.3 is a speed grade at 1.2 GHz (section Release 1.3). The base and the framer-growth layout share the netlist, the placement, the clock trees and
-every pin but the payload pins. The framer-growth layout is an ECO on the routed base that hands
-the strip above the notch to the framer. Release 1.1 is a functional ECO on the routed database
-of each 1.0 layout that changes the core-bound register handshake (section Release 1.1) and
-keeps the outline, the pins and the macros of its 1.0 layout.
+Two layouts of the block ship in each release, and the chip takes one of them (seven in release
+1.6, section Release 1.6). Releases 1.0 to 1.2 run ``clk`` at 1.0 GHz, and release 1.3 is a
+speed grade at 1.2 GHz (section Release 1.3). The base and the framer-growth layout share the
+netlist, the placement, the clock trees and every pin but the payload pins. The framer-growth
+layout is an ECO on the routed base that hands the strip above the notch to the framer. Release
+1.1 is a functional ECO on the routed database of each 1.0 layout that changes the core-bound
+register handshake (section Release 1.1) and keeps the outline, the pins and the macros of its
+1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +407,67 @@ The release 1.5 figures are read by ``scripts/model_figures.py`` from the views 
 release 1.4 figures are those of the spare-cell base given above. ``pl_ready`` leaves 57.5 ps
 later at SS than in the L, because its register stands 54 um into the band from its pin on the
 west edge.
+
+Release 1.6
+===========
+
+Release 1.6 fixes the core-bound register handshake (review row R1.5.2-1) by a late change on
+each revision that a chip can take. The change touches ``u_ahb`` alone and adds no register, so
+the spare-cell revisions take it by metal alone. Each revision of release 1.6 replaces one
+earlier revision, and the chip takes the one that replaces its current layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Current layout
+     - Release 1.6 layout
+     - Masks that change
+   * - ``cibch_tx_1_2``
+     - ``cibch_tx_1_6``
+     - five gates added and two removed in ``u_ahb``, so every base layer, and the wiring of 14 nets
+   * - ``cibch_tx_eco_1_2``
+     - ``cibch_tx_eco_1_6``
+     - the same
+   * - ``cibch_tx_1200``
+     - ``cibch_tx_1200_1_6``
+     - five gates added and two removed, and the wiring of 15 nets
+   * - ``cibch_tx_eco_1200``
+     - ``cibch_tx_eco_1200_1_6``
+     - the same
+   * - ``cibch_tx_1_4`` or ``cibch_tx_1_4_metal``
+     - ``cibch_tx_1_6_metal``
+     - V1 to V4 and M2 to M5 against ``cibch_tx_1_4_metal``
+   * - ``cibch_tx_eco_1_4`` or ``cibch_tx_eco_1_4_metal``
+     - ``cibch_tx_eco_1_6_metal``
+     - V1 to V4 and M2 to M5 against ``cibch_tx_eco_1_4_metal``
+   * - ``cibch_tx_rect``
+     - ``cibch_tx_rect_1_6``
+     - V1 to V4 and M2 to M5
+
+A chip on ``cibch_tx_1_4`` or ``cibch_tx_eco_1_4`` moves to the metal-only revision, which also
+carries the release 1.4 function change. The ports, pins, outline, abstract, supply straps, macro
+places, clock trees, scan chains, register map and port budgets of each release 1.6 layout are
+those of its start, and no port changes its function. The handshake behaves as the interface
+specification (section Core-bound accesses) gives it from release 1.6: a fabric reset that comes
+while the previous flag's return is still up is absorbed, the fabric reset flag falls at most 5
+``hclk`` plus 9 ``clk`` cycles after the last edge of a fabric reset that raised it, and after
+power-up a core-bound access may end with ERROR for up to 9 ``hclk`` plus 9 ``clk`` cycles after
+both resets end. Firmware that retries a core-bound access after ERROR needs no change.
+
+A gate-level simulation of the chip that starts every flop unknown sees STATUS and the first
+core-bound access of the block unknown after the power-up reset, at any reset length, because
+the fabric reset now reads the fabric flag and its synchronized return, which no reset forces
+(review row R1.6-5). In silicon every start state converges, and the property check of the
+handshake proves it from each. Such a simulation must start the block's flops at 0 or 1, as the
+sign-off's gate-level runs do.
+
+The timing models of each release 1.6 layout, read by ``scripts/model_figures.py`` from the views
+of run V10, give the figures of its start's views within 0.4 ps. ``hrdata`` leaves up to 0.4 ps
+later, since the fix loads the AHB-Lite slave's flops a little more, and every other figure of
+the tables above is unchanged. Power at TT on the workload is that of the start within 0.01 mW
+(160.06 mW for ``cibch_tx_1_6``, 192.65 mW for the grade, 160.48 mW for the metal-only L
+revisions and 161.31 mW for the derivative, run V10).
 
 Views
 =====

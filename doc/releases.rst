@@ -7,7 +7,7 @@ in ``signoff/``. A release adds revisions and is closed by a release run, ``make
 RELEASE=1`` on a clean clone of one commit, which rebuilds every revision from the sources and
 runs the sign-off command with the release bars, under which an open item of ``signoff/pending``
 fails. The run table in ``runs/README.rst`` lists every run named here, with its commit and
-record. Thirteen revisions exist, and the integration notes (``doc/integration.rst``) describe
+record. Twenty revisions exist, and the integration notes (``doc/integration.rst``) describe
 each one for the level above.
 
 .. list-table::
@@ -18,7 +18,7 @@ each one for the level above.
      - Release
      - Function
      - Layout
-     - Status at run V9
+     - Status at run V10
    * - ``cibch_tx``
      - 1.0
      - release 1.0 RTL, frozen at ``3d0b9d1``
@@ -43,58 +43,95 @@ each one for the level above.
      - 1.2
      - release 1.1 RTL
      - new implementation with the release 1.2 flow
-     - ships, SIGNOFF PASS in runs V3 to V8, SIGNOFF FAIL in run V9 on the function checks
-       (review row R1.5.2-1)
+     - superseded by ``cibch_tx_1_6``, SIGNOFF PASS in runs V3 to V8, SIGNOFF FAIL in runs V9
+       and V10 on the function checks (review row R1.5.2-1)
    * - ``cibch_tx_eco_1_2``
      - 1.2
      - release 1.1 RTL
      - framer-growth ECO on ``cibch_tx_1_2``
-     - ships, SIGNOFF PASS in runs V3 to V8, SIGNOFF FAIL in run V9 on the function checks
-       (review row R1.5.2-1)
+     - superseded by ``cibch_tx_eco_1_6``, as ``cibch_tx_1_2``
    * - ``cibch_tx_1200``
      - 1.3
      - release 1.1 RTL at 1.2 GHz
      - the grade's flow at 833 ps
-     - ships, SIGNOFF FAIL in run V4 on the function checks, SIGNOFF PASS in runs V5 to V8,
-       SIGNOFF FAIL in run V9 on the function checks (review row R1.5.2-1)
+     - superseded by ``cibch_tx_1200_1_6``, SIGNOFF FAIL in run V4 on the function checks,
+       SIGNOFF PASS in runs V5 to V8, SIGNOFF FAIL in runs V9 and V10 on the function checks
+       (review row R1.5.2-1)
    * - ``cibch_tx_eco_1200``
      - 1.3
      - release 1.1 RTL at 1.2 GHz
      - framer-growth ECO on ``cibch_tx_1200``
-     - as ``cibch_tx_1200``
+     - superseded by ``cibch_tx_eco_1200_1_6``, as ``cibch_tx_1200``
    * - ``cibch_tx_1_4``
      - 1.4
      - release 1.1 RTL
      - release 1.2 flow with 73 spare clusters
-     - ships, SIGNOFF PASS in runs V6 to V8, SIGNOFF FAIL in run V9 on the function checks
-       (review row R1.5.2-1)
+     - superseded by ``cibch_tx_1_6_metal``, SIGNOFF PASS in runs V6 to V8, SIGNOFF FAIL in
+       runs V9 and V10 on the function checks (review row R1.5.2-1)
    * - ``cibch_tx_eco_1_4``
      - 1.4
      - release 1.1 RTL
      - framer-growth ECO on ``cibch_tx_1_4``
-     - ships, SIGNOFF PASS in runs V6 to V8, SIGNOFF FAIL in run V9 on the function checks
-       (review row R1.5.2-1)
+     - superseded by ``cibch_tx_eco_1_6_metal``, as ``cibch_tx_1_4``
    * - ``cibch_tx_1_4_metal``
      - 1.4
      - release 1.4 RTL (both patches)
      - metal-only fix on ``cibch_tx_1_4``
-     - ships, not signed off: SIGNOFF FAIL in runs V6 to V8 on the frozen M1 item, in run V9 on
-       it and on the function checks (review row R1.5.2-1)
+     - superseded by ``cibch_tx_1_6_metal``, not signed off: SIGNOFF FAIL in runs V6 to V8 on
+       the frozen M1 item, in runs V9 and V10 on it and on the function checks (review row
+       R1.5.2-1)
    * - ``cibch_tx_eco_1_4_metal``
      - 1.4
      - release 1.4 RTL
      - metal-only fix on ``cibch_tx_eco_1_4``
-     - as ``cibch_tx_1_4_metal``
+     - superseded by ``cibch_tx_eco_1_6_metal``, as ``cibch_tx_1_4_metal``
    * - ``cibch_tx_rect``
      - 1.5
      - release 1.4 RTL
      - rectangular derivative with its own flow settings
-     - ships, SIGNOFF PASS in run V8, SIGNOFF FAIL in run V9 on the function checks
-       (review row R1.5.2-1)
+     - superseded by ``cibch_tx_rect_1_6``, SIGNOFF PASS in run V8, SIGNOFF FAIL in runs V9
+       and V10 on the function checks (review row R1.5.2-1)
+   * - ``cibch_tx_1_6``
+     - 1.6
+     - release 1.1 RTL with the handshake fix
+     - functional ECO on ``cibch_tx_1_2``
+     - ships, SIGNOFF PASS in run V10
+   * - ``cibch_tx_eco_1_6``
+     - 1.6
+     - release 1.1 RTL with the fix
+     - functional ECO on ``cibch_tx_eco_1_2``
+     - ships, SIGNOFF PASS in run V10
+   * - ``cibch_tx_1200_1_6``
+     - 1.6
+     - release 1.1 RTL with the fix at 1.2 GHz
+     - functional ECO on ``cibch_tx_1200``
+     - ships, SIGNOFF PASS in run V10
+   * - ``cibch_tx_eco_1200_1_6``
+     - 1.6
+     - release 1.1 RTL with the fix at 1.2 GHz
+     - functional ECO on ``cibch_tx_eco_1200``
+     - ships, SIGNOFF PASS in run V10
+   * - ``cibch_tx_1_6_metal``
+     - 1.6
+     - release 1.4 RTL with the fix
+     - metal-only ECO on ``cibch_tx_1_4_metal``
+     - ships, not signed off: SIGNOFF FAIL in run V10 on the frozen M1 item alone ('tool:' row)
+   * - ``cibch_tx_eco_1_6_metal``
+     - 1.6
+     - release 1.4 RTL with the fix
+     - metal-only ECO on ``cibch_tx_eco_1_4_metal``
+     - as ``cibch_tx_1_6_metal``
+   * - ``cibch_tx_rect_1_6``
+     - 1.6
+     - release 1.4 RTL with the fix
+     - metal-only ECO on ``cibch_tx_rect``
+     - as ``cibch_tx_1_6_metal``
 
 Releases 1.0 and 1.1 are superseded. ``make signoff`` still builds the release 1.0 layouts,
 because the floorplan checks compare later layouts with them, but signs them off only with
-``SIGNOFF_1_0=1``, and release 1.1 only with ``SIGNOFF_1_1=1``.
+``SIGNOFF_1_0=1``, and release 1.1 only with ``SIGNOFF_1_1=1``. Release 1.6 supersedes the
+revisions of releases 1.2 to 1.5, which are still built as the starts of its ECOs with their
+layout checks, and signed off only with ``SIGNOFF_1_5=1``.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +184,21 @@ because the floorplan checks compare later layouts with them, but signs them off
      - ``4ba742b``
      - ``runs/release_1_5_2.rst``
      - none
+   * - 1.6
+     - V10
+     - ``df9dd2f``
+     - ``runs/release_1_6.rst``
+     - ``signoff/cibch_tx_1_6.toml``, ``signoff/cibch_tx_eco_1_6.toml``,
+       ``signoff/cibch_tx_1200_1_6.toml``, ``signoff/cibch_tx_eco_1200_1_6.toml``,
+       ``signoff/cibch_tx_1_6_metal.toml``, ``signoff/cibch_tx_eco_1_6_metal.toml``,
+       ``signoff/cibch_tx_rect_1_6.toml``
 
 Each release below lists its weaknesses and open items as they stood at its release run. The
 column "Holds for" names the shipping revisions for which the records show that the item still
 holds: 1.2 (``cibch_tx_1_2`` and ``cibch_tx_eco_1_2``), 1.3 (``cibch_tx_1200`` and
 ``cibch_tx_eco_1200``), 1.4 spare-cell (``cibch_tx_1_4`` and ``cibch_tx_eco_1_4``), 1.4
-metal-only (``cibch_tx_1_4_metal`` and ``cibch_tx_eco_1_4_metal``) and 1.5 (``cibch_tx_rect``).
+metal-only (``cibch_tx_1_4_metal`` and ``cibch_tx_eco_1_4_metal``), 1.5 (``cibch_tx_rect``)
+and 1.6 (the seven revisions of that release).
 "None" means that no shipping revision carries it, and "not recorded" that no later record
 measured it again.
 
@@ -1602,45 +1648,119 @@ New in this release:
        left out (T3); in V9 they did not run.
      - every shipping revision
 
-Toward release 1.6
-==================
+Release 1.6
+===========
 
-Release 1.6 is to fix the core-bound handshake by late changes on the seven revisions that a
-chip can take (review rows R1.6-1 to R1.6-7). The fix exists as a patch of the RTL, and no
-revision has been built with it. Every shipping revision is as in release 1.5.2.
+Release 1.6 fixes the core-bound handshake of review row R1.5.2-1 by late changes on the seven
+revisions that a chip can take. A fabric reset that finds the fabric reset flag down and its
+synchronized return still up is absorbed: it raises no new flag and lets the core flag return
+fall but not rise. Every other fabric reset raises the flag and clears the return as before, and
+the return stays low until the flag has fallen. The flag then falls only on a return that the
+core raised after seeing it, so no return rises again from a stale copy of an old core flag. The
+patch (``eco/handshake_1_6/rtl.patch``) changes ``u_ahb`` alone, with no new register, and has the
+same logic on the release 1.1 and 1.4 RTL. The specification and the interface changed first,
+and the change was reviewed by a reviewer who had no part in it (R1.6-5 to R1.6-7). Its release
+run is V10 on commit ``df9dd2f`` (``runs/release_1_6.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 22 48
 
-   * - Part
-     - State
-   * - Property check of the handshake (R1.6-1)
-     - ``make handshake-safety``, worded by effect as R1.6-1 asks. Run F1: it fails the release
-       1.1 and 1.4 RTL with a take after an ERROR end and no core reset between, as required,
-       and finds a second defect, an OKAY end without its own take after close fabric resets
-       (``runs/handshake_safety.rst``). In CI.
-   * - Digests of the metal-only starts (R1.6-2)
-     - ``make metal-start-digest``, committed from a build of ``e4d532e`` with V9's layout
-       figures. Run L1: all five starts pass, and a start with one spare moved by a site fails
-       (``runs/layout_digests.rst``).
-   * - The fix
-     - Found by run F2 among nine forms. The specification changed before the patch was
-       committed, and its table was reviewed independently (R1.6-5 to R1.6-7).
-       ``eco/handshake_1_6/rtl.patch`` (run F3) changes ``u_ahb`` alone and adds no register, so
-       a metal-only change on the spares is not ruled out (not tried). On both functions the
-       locked testbench passes, the property check proves the handshake, and the netlist is
-       equivalent to the RTL. In CI.
-   * - Four-state start-up of the fixed netlist (R1.6-5)
-     - Fails. Open, in ``signoff/pending``.
-   * - Mutants on the fixed RTL (R1.6-3)
-     - 42 mutants: 35 caught by the testbench, six missed by both the testbench and the property
-       check (the listed misses of release 1.5.2), one killed only by the property check (run F4).
-       Of the fix's bench cases, the one that catches ``core flag return: lost reset`` needs the
-       late synchronizer model, which the sign-off's mutant check runs without.
-   * - ECOs, their timing (R1.6-4), sign-off configurations, release run V10
-     - Not started.
+   * - Revision
+     - Start
+     - Change
+   * - ``cibch_tx_1_6``, ``cibch_tx_eco_1_6``
+     - ``cibch_tx_1_2``, ``cibch_tx_eco_1_2``
+     - functional ECO: five gates added, two removed, 14 nets routed again
+   * - ``cibch_tx_1200_1_6``, ``cibch_tx_eco_1200_1_6``
+     - ``cibch_tx_1200``, ``cibch_tx_eco_1200``
+     - functional ECO at 833 ps: five gates added, two removed, 15 nets
+   * - ``cibch_tx_1_6_metal``, ``cibch_tx_eco_1_6_metal``
+     - ``cibch_tx_1_4_metal``, ``cibch_tx_eco_1_4_metal``
+     - metal-only ECO: eight spares, 17 nets on V1 to V4 and M2 to M5
+   * - ``cibch_tx_rect_1_6``
+     - ``cibch_tx_rect``
+     - metal-only ECO: eight spares of one cluster, 16 nets
 
-The weaknesses of release 1.5.2 hold, with one more: a fabric reset that follows the previous
-one closely can end the next core-bound access with OKAY on the acknowledge of a request that
-the reset cut short (F1). The fix closes it in the RTL, and the testbench has no case for it.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Commit
+     - Change
+   * - ``aedf7b6`` to ``1556867``
+     - the property check of the handshake (runs F1 and F2), the patch with its bench patch and
+       cases (runs F3 and F4), the specification's change and review rows R1.6-1 to R1.6-7, and
+       the digests of the metal-only starts (run L1)
+   * - ``2ef56eb``, ``8482aca``, ``81532bb``
+     - the ECO scripts and targets: the functional ECO by the release 1.1 method, the metal-only
+       ECO by the release 1.4 method with the fix's own netlist edit, the digest check of each
+       metal-only start first, and the handshake registers' timing before and after
+   * - ``7b084dd``, ``5f126b9``, ``fb281b2``, ``df9dd2f``
+     - the spare check for a start that carries the release 1.4 fix, the seven configurations and
+       their recorded figures, the release run's steps, and the configurations that release 1.6
+       supersedes signed off only with ``SIGNOFF_1_5=1``
+   * - ``1e0bb17``, ``524d335``, the landing commit
+     - run F5's record, the rows that it settles, V10's record, the README and this section
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - sign-off with the release bars, seven release 1.6 configurations (V10)
+     - SIGNOFF PASS for ``cibch_tx_1_6``, ``cibch_tx_eco_1_6``, ``cibch_tx_1200_1_6`` and
+       ``cibch_tx_eco_1200_1_6``; the three metal-only revisions fail only the frozen check's M1
+       item, a 'tool:' row that ``make metal-m1-check`` stands in for
+   * - setup, hold and power (V10)
+     - +69.8, +55.5, +39.1, +39.1, +55.1, +55.1 and +66.9 ps; +2.5, +2.7, +2.3, +2.3, +1.7,
+       +1.7 and +1.6 ps; 160.06, 160.06, 192.65, 192.65, 160.48, 160.48 and 161.31 mW, in the
+       order of the table above
+   * - the superseded configurations (V10, ``SIGNOFF_1_5=1``)
+     - SIGNOFF FAIL for all nine on the function checks of R1.5.2-1, as in V9, the release 1.4
+       metal-only ones also on the M1 item; every record check passed, so every layout figure of
+       V9 came again
+   * - property check of the handshake (V10)
+     - proved on the fixed RTL of both functions (56 s and 64 s), and fails the release 1.1 and
+       1.4 RTL with a take after an ERROR end
+   * - mutants of the fixed RTL (F3, F4, V10)
+     - 42 on each function: 35 caught by the testbench, the six listed misses of release 1.5.2,
+       and one killed only by the property check; the sign-off's mutant check catches 96.7% and
+       95%
+   * - four-state start-up of the seven netlists (V10)
+     - fails, 8 of 8 simulations each (R1.6-5)
+   * - own checks (V10)
+     - 212 of 236 steps passed; the failures are the 12 sign-off runs above and the 12 checks
+       listed in ``runs/release_1_6.rst`` (four-state R1.6-5, the mutant scripts, the release 1.4
+       RTL's bench run of R1.5.2-1)
+
+Weaknesses and open items
+-------------------------
+
+The weaknesses of release 1.5.2 hold for the revisions that release 1.6 supersedes. For the
+release 1.6 revisions, the defect of R1.5.2-1 and the OKAY end without its own take (F1) are
+closed in the RTL, and these hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - Holds for
+   * - A four-state simulation from an unknown start leaves STATUS unknown after any reset
+       (R1.6-5); no form that removes it has passed the property check.
+     - every release 1.6 revision
+   * - One mutant of the fix is killed only by the property check, and one is caught only with
+       the late synchronizer model (R1.6-3).
+     - every release 1.6 revision
+   * - The property check leaves out scan, the datapath, held data values, other registers,
+       ERRINJ positions above 767, clock-gate glitches and metastability beyond one late edge.
+     - every release 1.6 revision
+   * - The frozen check's M1 item is judged by the project's own M1 check in its place.
+     - the three metal-only revisions
+   * - The six listed handshake mutants are settled by searches that are not proofs.
+     - every revision

@@ -682,6 +682,18 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - 0
      - as V8
      - release_1_5_2.rst
+   * - V10 release 1.6, make signoff RELEASE=1 SIGNOFF_1_5=1 on a clean clone
+     - df9dd2f
+     - SIGNOFF PASS for the four functional release 1.6 revisions, FAIL for the three metal-only
+       ones on the frozen M1 item alone, FAIL for the nine superseded ones as in V9; every record
+       check passes; 212 of 236 steps pass in 2 hours 40 minutes
+     - +39.1 to +69.8
+     - 0
+     - +1.6 to +2.7
+     - n/a
+     - 0
+     - 4,403.2 to 4,614.1
+     - release_1_6.rst
    * - L1 digests of the five metal-only starts, their check and its probe, on a build of e4d532e
      - 55d60c2
      - 5 of 5 starts pass their digest; a copy with its entries reordered passes, and one with a

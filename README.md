@@ -6,142 +6,99 @@ interleaved BCH encoder in ASAP7 at 1.0 GHz with a speed grade at 1.2 GHz. Each 
 the new halves of two codewords of a shortened, extended, triple-error-correcting BCH code over
 GF(2^10), and their old halves come from ten delay lines on fifteen 1R1W register files and two
 flop lines. Control and status are on a 32-bit AHB-Lite port on its own clock. The block is
-L-shaped, with the framer in a south-west notch. The base that a chip takes today is the release
-1.4 spare-cell base `cibch_tx_1_4`, shown below, which carries 73 clusters of spare cells for
-late changes by metal alone. `cibch_tx_eco_1_4` is its framer-growth ECO, which hands part of the
-outline to the framer, `cibch_tx_1200` is the same function at 1.2 GHz, and `cibch_tx_rect` is a
-rectangular derivative for a chip without a notch. Release 1.5.2 found a defect in the
-core-bound handshake of every revision from release 1.1 (review row R1.5.2-1), so none of them is
-signed off until a late change of the RTL fixes it. The release 1.6 fix of the handshake is
-specified, reviewed and proved by the property check (runs F1 to F3), but no revision has been
-built with it yet, and its netlist fails the four-state start-up check (review row R1.6-5).
+L-shaped, with the framer in a south-west notch, and a rectangular derivative serves a chip
+without a notch. Release 1.6 fixes a defect of the core-bound register handshake (review row
+R1.5.2-1) by a late change on each of the seven revisions that a chip can take: a functional ECO
+on the two release 1.2 layouts and the two 1.2 GHz layouts, and a metal-only ECO on the spares of
+the two release 1.4 metal-only layouts and of the derivative. Each `_eco` revision is the
+framer-growth ECO that hands part of the outline to the framer.
 
-![routed release 1.4 spare-cell base cibch_tx_1_4 from run V8, register files in green, the framer's notch at the lower left](runs/layout_1_4_small.png)
+![routed release 1.4 spare-cell base cibch_tx_1_4 from run V8, the start of the metal-only revisions, register files in green, the framer's notch at the lower left](runs/layout_1_4_small.png)
 
-Every figure of this table comes from run V9, `make signoff RELEASE=1` on a clean clone of commit
-`4ba742b`, whose record checks gave again every figure of `runs/signoff.csv` as run V8 had them
-(`runs/release_1_5_2.rst`).
+The metal-only fix takes eight spares beside the AHB-Lite slave (`runs/spares_taken_1_6_metal.png`).
 
-| Target | Specification or goal | `cibch_tx_1_4` (V9) | `cibch_tx_eco_1_4` (V9) | `cibch_tx_1200` (V9) | `cibch_tx_rect` (V9) |
+Every figure of this table comes from run V10, `make signoff RELEASE=1 SIGNOFF_1_5=1` on a clean
+clone of commit `df9dd2f` (`runs/release_1_6.rst`).
+
+| Target | Specification or goal | `cibch_tx_1_6` | `cibch_tx_1200_1_6` | `cibch_tx_1_6_metal` | `cibch_tx_rect_1_6` |
 |---|---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS | FAIL on the function checks (R1.5.2-1) | FAIL, the same | FAIL, the same, framer growth too | FAIL, the same |
-| Core clock, setup | 1.0 GHz (grade 833 ps) at SS, extracted, 5% OCV | +55.2 ps | +55.2 ps | +39.1 ps | +66.9 ps |
-| Hold | 8 ps uncertainty, FF, both modes | +1.7 ps | +1.7 ps | +2.4 ps | +1.6 ps |
-| Scan shift | 100 MHz, 12 chains | +736.2 ps | +736.2 ps | +529.6 ps | +507.7 ps |
-| Outline | L box at most 22,481 um2; rectangle at most 17,800 um2 | 170.964 x 131.490 um, notch 68.364 x 45.900 um | notch 68.364 x 59.130 um | as `cibch_tx_1_4` | 139.158 x 126.360 um, 17,584 um2 |
-| Placed cells | at most 27,100 without the spares | 26,244 (27,339 with them) | same cells | 27,026 | 26,695 (27,790) |
-| Hold buffers | at most 1,866 | 1,166 | 1,166 | 963 | 851 |
-| Cell area | at most 4,651.7 um2 | 4,565.1 um2 | 4,565.1 um2 | 4,507.0 um2 | 4,614.1 um2 |
-| Power at TT on the workload | at most 161.49 mW (grade reported) | 160.48 mW | 160.48 mW | 192.65 mW | 161.31 mW |
-| Static IR drop | 3% per rail | 2.21% | 2.21% | 2.91% | 2.15% |
-| Port registers | within the larger of 5% of the period and 30 ps | 25.2 ps | 25.3 ps | 29.9 ps | 18.5 ps |
+| Start and change | | `cibch_tx_1_2`, functional ECO: 5 gates added, 2 removed | `cibch_tx_1200`, the same | `cibch_tx_1_4_metal`, metal-only: 8 spares, 17 nets on V1 to V4 and M2 to M5 | `cibch_tx_rect`, metal-only: 8 spares, 16 nets |
+| Sign-off with the release bars | SIGNOFF PASS | PASS, and `cibch_tx_eco_1_6` PASS | PASS, and `cibch_tx_eco_1200_1_6` PASS | FAIL on the frozen M1 item alone ('tool:' row), and `cibch_tx_eco_1_6_metal` the same | FAIL on the frozen M1 item alone ('tool:' row) |
+| Core clock, setup | 1.0 GHz (grade 833 ps) at SS, extracted, 5% OCV | +69.8 ps (framer growth +55.5 ps) | +39.1 ps | +55.1 ps | +66.9 ps |
+| Hold | 8 ps uncertainty, FF, both modes | +2.5 ps (+2.7 ps) | +2.3 ps | +1.7 ps | +1.6 ps |
+| Scan shift | 100 MHz, 12 chains | +708.8 ps | +529.6 ps | +695.7 ps | +506.5 ps |
+| Placed cells | at most 27,100 (without spares) | 25,854 | 27,029 | 26,244 | 26,695 |
+| Hold buffers | at most 1,866 | 924 | 963 | 1,166 | 851 |
+| Cell area | at most 4,651.7 um2 | 4,403.2 um2 | 4,507.3 um2 | 4,565.1 um2 | 4,614.1 um2 |
+| Power at TT on the workload | at most 161.49 mW (grade reported) | 160.06 mW | 192.65 mW | 160.48 mW | 161.31 mW |
+| Static IR drop | 3% per rail | 2.21% | 2.91% | 2.21% | 2.15% |
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
-| Payload to row, throughput | at most 7 cycles, 706 bits a cycle | 4 cycles, 706 bits | 4 cycles, 706 bits | 4 cycles, 706 bits | 4 cycles, 706 bits |
-| SLVT share | at most 32% | 0.27% | 0.27% | 3.92% | 4.10% |
-| Regions after global route | none denser than the block | west arm 35.4% against 35.8% | 0.39 points below | 35.0% against 35.4% | band and channels open |
-| Spare cells | every logic cell within 15 um of a cluster | 73 clusters, 13.74 um | same | none | 73 clusters, 13.72 um |
-| Framer ECO | at most 15% of cells changed | | 0 cells changed, 737 nets rerouted | framer growth: 0 cells changed, 770 nets rerouted | |
-| Function | testbench, gate-level simulation, coverage, mutants | handshake run fails (R1.5.2-1); coverage and mutants not measured | the same | the same at 0.833 ns | the same |
+| Function | testbench, gate-level simulation, coverage, mutants | all pass; 100% of lines and branches, 96.7% and 95% of mutants | the same at 0.833 ns | the same, release 1.4 function | the same |
+| Handshake property check | proved without a bound on depth | proved (56 s) | same RTL | proved (64 s) | same RTL |
+| Four-state start-up of the netlist | STATUS known after the power-up reset | fails 8 of 8 (R1.6-5) | fails | fails | fails |
 
-The metal-only revisions `cibch_tx_1_4_metal` and `cibch_tx_eco_1_4_metal` take 11 spares of the
-1.4 base and of its framer growth and change 26 nets on V1 to V4 and M2 to M5 (setup +55.1 ps,
-hold +1.7 ps, 160.48 mW in run V9). They are not signed off: the sign-off fails them on the
-function checks as it fails every revision, and its frozen check on its M1 item (first row of the
-table of open items).
+The framer-growth revisions have their base's figures but setup and hold of `cibch_tx_eco_1_6`
+above; the outlines, pins and port budgets of all seven are those of their starts
+(`doc/integration.rst`).
 
 ## Release
 
-This is release 1.5.2, whose release run is V9, `make signoff RELEASE=1` on a clean clone of
-commit `4ba742b`. It changes the testbench alone: steerable late synchronizers, 34 directed
-handshake cases and a constrained-random handshake run, written from the specification (run T3,
-`runs/handshake_tests.rst`), and the interface completed for two sequences that it had left open.
-The RTL, the constraints and every layout script are those of release 1.5.1, and V9 built every
-layout figure of V8 again. Two of the new cases fail on the RTL of every revision from release
-1.1: an ERRINJ write that ends with ERROR is carried out after a fabric reset and a short core
-reset fall close together (review row R1.5.2-1). The RTL stays as released, and the fix will come
-as a late change of its own.
-
-The landing commit adds V9's record (`runs/release_1_5_2.rst`), this README and release 1.5.2 in
-`doc/releases.rst`, and changes nothing that a check runs. The landing checks (`.ci/run` with an
-empty `HOME` on a clean clone of `4ba742b`) passed 34 steps, 0 failed, in 7 minutes 27 s.
-
-### Toward release 1.6
-
-Release 1.6 is to fix the handshake by late changes on every revision that a chip can take. The
-fix exists as a patch of the RTL, and none of the revisions does. Nothing here changes a
-constraint or a layout script, so the layout figures above still stand.
-
-- A property check of the handshake alone (`make handshake-safety`, `formal/handshake_safety/`,
-  record `runs/handshake_safety.rst`) proves, without a bound on depth and for any order of the
-  two clocks' edges, any reset of either domain and any synchronizer one edge late, that an
-  access ending with ERROR leaves no effect in the core, one ending with OKAY has its effect
-  once, and every access ends. Run F1: it fails the release 1.1 and 1.4 RTL with a take after an
-  ERROR end, the kind of R1.5.2-1 (`make handshake-safety-released`, in CI), and it also finds an
-  access that ends with OKAY without its own take after close fabric resets.
-- Run F2 judged nine forms of the fix by the locked testbench and the check. One passes both.
-- The fix (`eco/handshake_1_6/rtl.patch`, run F3) absorbs a fabric reset that finds the last
-  fabric flag down and its return still up, and holds the core flag return low until the fabric
-  flag falls. The specification was changed before the patch was committed, and its table was
-  reviewed independently (review rows R1.6-5 to R1.6-7). On both functions the locked testbench passes, the property check
-  proves the handshake, and the netlist is equivalent to the RTL. The netlist fails the
-  four-state start-up check (R1.6-5), and three of its 42 mutants are killed by the property
-  check but missed by the testbench (R1.6-3). Run F4 added the fix's bench cases, which catch two
-  of them, one only with the late synchronizer model. The third differs only from power-up states
-  that no bench can set.
-- Run L1 committed a digest of each metal-only start (cells, places and wiring on every layer)
-  and the check that stops a metal-only ECO on a start that differs (`make metal-start-digest`,
-  record `runs/layout_digests.rst`). It failed once, as it must, on a start with one spare moved
-  by a site.
-- Not done: the fix's bench patch, the seven ECOs and their sign-off configurations, and release
-  run V10.
-
-The landing checks of this work (`.ci/run` with an empty `HOME` on a clean clone of `611b8e0`)
-passed 39 steps, 0 failed, in 5 minutes 10 s.
+This is release 1.6, whose release run is V10 (above). It brings the handshake fix of
+`eco/handshake_1_6/rtl.patch` to every revision: a fabric reset that finds the fabric reset flag
+down and its synchronized return still up is absorbed, and the core flag return stays low until
+the fabric flag has fallen, so no return rises again from a stale copy of an old core flag. The
+patch changes `u_ahb` alone and adds no register. The property check of the handshake
+(`make handshake-safety-fix`, `formal/handshake_safety/`) proves it on both functions without a
+bound on depth, for any order of the two clocks' edges, any reset of either domain and any
+synchronizer one edge late, and it fails the release 1.1 and 1.4 RTL with a take after an ERROR
+end, trace kept (`runs/handshake_safety.rst`). The ECOs are run F5 (`runs/fix_eco_1_6.rst`), and
+the configurations that release 1.6 supersedes are still built as their starts and are signed
+off only with `SIGNOFF_1_5=1`. Which revision a chip takes, and what changes for it, is in
+`doc/integration.rst`, section Release 1.6.
 
 ## Closed and open
 
-Nothing is signed off at release 1.5.2. Run V9 gave SIGNOFF FAIL with the release bars for all
-nine configurations, on the bench, coverage, mutant and gate-level simulation checks alone, all
-on the open rows of review row R1.5.2-1 below: `cibch_tx_1_2`, `cibch_tx_eco_1_2`,
-`cibch_tx_1200`, `cibch_tx_eco_1200`, `cibch_tx_1_4`, `cibch_tx_eco_1_4` and `cibch_tx_rect`.
-The two metal-only revisions also fail the frozen check's M1 item. Every other check passed on
-every configuration, the record among them. Run V8 had signed off the first seven with the
-release 1.5.1 testbench, which does not reach the failing sequences. Every row of
-`signoff/pending`:
+Signed off with the release bars in run V10: `cibch_tx_1_6`, `cibch_tx_eco_1_6`,
+`cibch_tx_1200_1_6` and `cibch_tx_eco_1200_1_6` (SIGNOFF PASS). The three metal-only revisions,
+`cibch_tx_1_6_metal`, `cibch_tx_eco_1_6_metal` and `cibch_tx_rect_1_6`, pass every check but the
+frozen check's M1 item, whose row starts with 'tool:', so they are not signed off; the project's
+M1 check stands in and finds every changed via inside a cell's M1 pin. The nine configurations
+that release 1.6 supersedes fail as in run V9, on the function checks of review row R1.5.2-1,
+and the release 1.4 metal-only ones also on the M1 item; their record checks passed, so every
+layout figure of V9 came out again. Of the project's own checks in V10, the four-state start-up
+of all seven release 1.6 netlists fails (review row R1.6-5, open), as do the mutant scripts of
+the handshake (listed misses and the fix's open mutants) and the release 1.4 RTL's bench run
+of R1.5.2-1.
+
+Every row of `signoff/pending`:
 
 | Row | Figure | What it means |
 |---|---|---|
-| `cibch_tx*_1_4_metal:frozen:layer/M1` | 116 vias from M1 to M2 on 24 nets, all inside the cells' M1 pins | 'tool:' row: the frozen check counts each as an M1 change; `make metal-m1-check` stands in; V9 found the same with signoff 1.6d |
-| `NAME:bench:run/test=handshake_sweep,reset=both,*` for every revision from release 1.1 | 2 of 34 cases fail, on the release 1.1 and 1.4 RTL (T3, V9) | the RTL defect of review row R1.5.2-1; waveforms in `runs/handshake_tests/` |
-| `handshake_safety:released` | the property check fails the release 1.1 and 1.4 RTL: a take after an ERROR end, and an OKAY end without its own take after a fabric reset (F1) | the defects of R1.5.2-1 and of the fabric reset flag; the release 1.6 fix closes both in the RTL (F3), and no revision carries it yet |
-| `fix_four_state:netlist` | the fixed netlist's STATUS reads stay unknown in 8 of 8 four-state simulations (F3) | review row R1.6-5: the absorbed reset reads two flops that no reset forces; no form that removes it passes the property check |
-| `handshake_mutants_fix` | 1 of 42 mutants of the fixed RTL missed by the testbench and killed by the property check (F4), and 1 caught only with the late synchronizer model | review row R1.6-3: the first breaks a guarantee only from a free power-up state; the sign-off's mutant check runs without the late model |
-| `NAME:coverage:run`, `NAME:mutants:run`, `NAME:gatesim:*/test=handshake_sweep,reset=both,*` | not measured, or the same failure on the netlists | follow from the row above; with the two cases left out, 100% of lines and branches and 29 of 30 and 19 of 20 mutants on every bench (`make signoff-passing-cases`, T3) |
+| `cibch_tx*_1_6_metal:frozen:layer/M1`, `cibch_tx_rect_1_6:frozen:layer/M1` | 76 vias from M1 to M2 on 16 nets (63 on the derivative), all inside the cells' M1 pins (F5) | 'tool:' row, tried again with signoff 1.6d: the frozen check counts each as an M1 change; `make metal-m1-check` stands in |
+| `fix_four_state:netlist` | STATUS reads stay unknown in 8 of 8 four-state simulations of the fixed netlist and of each of the seven release 1.6 netlists (F3, F5) | review row R1.6-5: the absorbed reset reads two flops that no reset forces; two-state runs from random starts pass, and no form that removes it has passed the property check |
+| `handshake_mutants_fix` | 1 of 42 mutants of the fixed RTL missed by the testbench and killed by the property check, and 1 caught only with the late synchronizer model (F4) | review row R1.6-3: the first breaks a guarantee only from a free power-up state; the sign-off's own mutant check passes on both fixed functions (F5) |
+| `handshake_safety:released` | the property check fails the release 1.1 and 1.4 RTL: a take after an ERROR end, and an OKAY end without its own take after a fabric reset (F1) | the defects of R1.5.2-1 and of the fabric reset flag, closed in release 1.6 and left in the superseded revisions |
+| `NAME:bench`, `coverage`, `mutants` and `gatesim` rows of every revision that release 1.6 supersedes | 2 of 34 handshake cases fail on the release 1.1 and 1.4 RTL (T3, V9, V10) | the RTL defect of review row R1.5.2-1; these configurations are signed off only with `SIGNOFF_1_5=1` |
+| `cibch_tx*_1_4_metal:frozen:layer/M1` | 116 vias on 24 nets inside the cells' M1 (V9, V10) | the same 'tool:' row for the release 1.4 metal-only revisions |
 | `rect_regions:band` | 39.27% against the block's 38.76% (R1) | the project's region check of the derivative after global route |
 | `rect_regions:channel_*` | 52.0 to 61.6% against 38.76% (R1) | the same, for the eight channels |
-| `handshake_mutant:fabric_flag_fall_acknowledge` | next access one `hclk` cycle shorter, inside its bound (T3) | a miss of the testbench that the interface's access-length range allows |
-| `handshake_mutant:fabric_flag_return_acknowledge` | the same (T3) | a miss that the access-length range allows |
-| `handshake_mutant:fabric_flag_return_request` | the same (T3) | a miss that the access-length range allows |
-| `handshake_mutant:core_flag_return_request` | ERROR instead of OKAY right after a core reset (T3) | a miss that the free order right after a core reset allows, the case of review row R1.1-2 |
-| `handshake_mutant:core_flag_fall_request` | OKAY instead of ERROR right after a core reset (T3) | a miss that the free order allows |
-| `handshake_mutant:core_flag_fall_recorded` | differs only from a power-up state that no test sets (Q2) | a miss that the STATUS wait after a core reset allows |
-
-The other 28 mutants of the handshake change are caught on the release 1.1 and 1.4 RTL, two of
-them on 1.4 for the first time (`make handshake-mutants`, `handshake-mutants-1-4`). On the RTL with the
-release 1.6 fix the six listed mutants are missed by the testbench again and pass the property
-check on both functions, so they break none of its three properties there either (run F3). Both survivors
-of the sign-off's mutant check are proved equivalent on every RTL version: L1.1's read enable held
-at 1 (run Q1) and the payload gate's inverted reset term (run Q3). The proofs run with `make
-mutant-proofs` and are recorded in `runs/survivor_proofs.rst` and `runs/handshake_proofs.rst`.
+| six `handshake_mutant:` rows | the testbench misses them on the release 1.1, 1.4 and fixed RTL, and the property check passes them on the fixed RTL (T3, F3) | each lies inside a freedom of the interface at fixed clock periods |
 
 ## Known weaknesses
 
-- The RTL of every revision from release 1.1 can carry out an ERRINJ write that ended with ERROR (review row R1.5.2-1); no software workaround has been checked.
-- After a fabric reset that follows the previous one closely, the fabric reset flag can fall on a stale return, and the next core-bound access can then end with OKAY on the acknowledge of a request that the reset cut short, without its own effect (run F1, property `okay_not_once`); the testbench has no case for it.
-- The testbench misses six mutants of the handshake change, each inside a freedom of the interface at fixed clock periods; the searches for a sequence that breaks a guarantee are random, and the proofs cover `scan_en` at 0.
-- `cibch_tx_rect` meets its power goal by 0.18 mW and its cell count by 405 cells, and its hold
-  slack is +1.6 ps on a line's write enable into a register file (6 ps flow margin). The
-  spare-cell revisions hold +1.7 ps there, and the grade +2.4 ps on an AHB-Lite input (3 ps margin).
+- A gate-level simulation that starts every flop unknown sees the block's STATUS unknown after
+  any reset (review row R1.6-5). A chip's four-state simulation must start the block's flops at
+  0 or 1.
+- One mutant of the fix (absorbed reset: return may rise) is killed only by the property check,
+  and one only with the late synchronizer model (review row R1.6-3).
+- The property check leaves out scan, the datapath, held data values, other registers, ERRINJ
+  positions above 767, clock-gate glitches and metastability beyond one late edge.
+- The testbench misses six mutants of the handshake, each inside a freedom of the interface at
+  fixed clock periods; the searches for a sequence that breaks a guarantee are random, and the
+  proofs cover `scan_en` at 0.
+- `cibch_tx_rect_1_6` meets its power goal by 0.18 mW, and its hold slack is +1.6 ps on a line's
+  write enable into a register file. The metal-only L revisions hold +1.7 ps there, and the
+  grade +2.3 ps.
 - The grade's VDD drop leaves 0.6 mV of the 21 mV budget to the level above.
 - The register files have typical-only timing and power views, so their paths and power are estimates.
 - The timing models leave out the bounds between the clocks, and no top level was built with the views.
@@ -157,8 +114,9 @@ model test, the sign-off's function checks of every RTL version, synthesis, ever
 through placement with its early sign-off, floorplan, spare and equivalence checks, and the
 project's own checks, and ends with a count of passed and failed steps. `make signoff` rebuilds
 every revision from a clean checkout, signs each off and runs every own check, and
-`make signoff RELEASE=1` applies the release bars (91 minutes in run V9). `make views` writes the
-hand-off views of every revision (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of
+`make signoff RELEASE=1` applies the release bars, and `SIGNOFF_1_5=1` adds the configurations
+that release 1.6 supersedes (2 hours 40 minutes in run V10). `make views-fix` writes the
+hand-off views of every release 1.6 revision, and `make views` those of the earlier ones (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of
 each mode). `make mutant-proofs` runs the proofs of the mutants. Results go to `build/`, which may
 be a link to a cache folder. `doc/make_targets.rst` lists every make target with what it builds
 and checks.

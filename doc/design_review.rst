@@ -658,11 +658,14 @@ on the patched RTL while the review ran (run F3).
      - serious
      - None found. The form that the review proposed, the core holding its fabric flag return at
        0 in a core reset, lets the return rise again from a stale copy after the core reset and
-       fails the property check (``error_with_effect``, run F3). In two-state terms every start
-       state converges, and the property check, which starts every register free, proves the
-       handshake from each.
+       fails the property check (``error_with_effect``, run F3), and so does a scratch form in
+       which the core reset also clears the input of the core's fabric flag synchronizer
+       (``okay_not_once`` and ``taken_after_error``, tried beside run F5, not kept). In two-state
+       terms every start state converges, and the property check, which starts every register
+       free, proves the handshake from each.
      - the four-state check of the fixed netlist fails in 8 of 8 simulations with STATUS reads
-       of unknown data, and the four-state check of the fixed RTL passes (run F3)
+       of unknown data, and the four-state check of the fixed RTL passes (run F3); the seven
+       release 1.6 netlists fail it too (run V10)
      - open
 
    * - R1.6-6

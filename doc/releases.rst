@@ -1733,6 +1733,8 @@ Results
        95%
    * - four-state start-up of the seven netlists (V10)
      - fails, 8 of 8 simulations each (R1.6-5)
+   * - landing checks on a clean clone of ``cac6f4e``, empty ``HOME``
+     - 39 steps passed, 0 failed, in 5 minutes 11 s
    * - own checks (V10)
      - 212 of 236 steps passed; the failures are the 12 sign-off runs above and the 12 checks
        listed in ``runs/release_1_6.rst`` (four-state R1.6-5, the mutant scripts, the release 1.4

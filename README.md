@@ -56,6 +56,12 @@ the configurations that release 1.6 supersedes are still built as their starts a
 off only with `SIGNOFF_1_5=1`. Which revision a chip takes, and what changes for it, is in
 `doc/integration.rst`, section Release 1.6.
 
+The landing commit adds V10's record (`runs/release_1_6.rst`), this README, release 1.6 in
+`doc/releases.rst`, the integration notes' release 1.6 section, a picture target and the text of
+some rows of `signoff/pending` and of `doc/design_review.rst`, and changes nothing that a check
+runs. The landing checks (`.ci/run` with an empty `HOME` on a clean clone of `cac6f4e`) passed 39
+steps, 0 failed, in 5 minutes 11 s.
+
 ## Closed and open
 
 Signed off with the release bars in run V10: `cibch_tx_1_6`, `cibch_tx_eco_1_6`,

@@ -450,8 +450,9 @@ carries the release 1.4 function change. The ports, pins, outline, abstract, sup
 places, clock trees, scan chains, register map and port budgets of each release 1.6 layout are
 those of its start, and no port changes its function. The handshake behaves as the interface
 specification (section Core-bound accesses) gives it from release 1.6: a fabric reset that comes
-while the previous flag's return is still up is absorbed, the fabric reset flag falls at most 5
-``hclk`` plus 9 ``clk`` cycles after the last edge of a fabric reset that raised it, and after
+while the previous flag's return is still up is absorbed, the core reset flag falls at most 5
+``hclk`` plus 9 ``clk`` cycles after the last edge of a fabric reset that raised the fabric reset
+flag, and after
 power-up a core-bound access may end with ERROR for up to 9 ``hclk`` plus 9 ``clk`` cycles after
 both resets end. Firmware that retries a core-bound access after ERROR needs no change.
 
@@ -665,11 +666,11 @@ Restrictions
 * In release 1.1 both resets must be low together at power-up, with both clocks running, for at
   least 7 ``clk`` cycles plus 3 ``hclk`` cycles. A shorter fabric reset can leave the fabric
   reset flag undefined.
-* From release 1.1 on, an ERRINJ write that ends with ERROR can still be carried out when a
-  fabric reset and a short core reset fall close together while the core reset flag of an
+* In releases 1.1 to 1.5.2, an ERRINJ write that ends with ERROR can still be carried out when
+  a fabric reset and a short core reset fall close together while the core reset flag of an
   earlier core reset is being returned (review row R1.5.2-1). The testbench shows it at
-  ``clk`` 10 ns against ``hclk`` 2.5 ns and at 3 ns against 2.5 ns. It is open until a later
-  change of the RTL, and no software workaround has been checked.
+  ``clk`` 10 ns against ``hclk`` 2.5 ns and at 3 ns against 2.5 ns. No software workaround has
+  been checked.
 * ``hresetn`` must be deasserted synchronously to ``hclk``, as AMBA defines it, because it is
   used without a synchronizer.
 * ``rst_n`` must stay low for at least two ``clk`` cycles with ``clk`` running, because the core

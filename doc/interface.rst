@@ -176,7 +176,8 @@ Hold
 
 A write that sets or clears CTRL.HOLD changes ``pl_ready`` at the third or fourth ``clk`` edge
 after the ``hclk`` edge that ends the write's data phase (two synchronizer stages and the
-``pl_ready`` register). Words offered until then are accepted as usual. A word offered while
+``pl_ready`` register). A HOLD value that lasts less than a ``clk`` period may not reach
+``pl_ready`` at all. Words offered until then are accepted as usual. A word offered while
 ``pl_ready`` is 0 is not taken and no word is lost or duplicated, because every transfer is
 decided by the registered ``pl_ready`` seen at the edge. Rows of words accepted before the hold
 still leave with the normal latency. The hold synchronizer takes no core reset, so a core
@@ -244,7 +245,8 @@ unknown.
 
 In releases 1.0 to 1.3 and the spare-cell revisions the row register's clock gate has no reset
 term, and there is one exception. At the first edge of a core reset a row that has reached the
-last stage is still loaded into ``row_data`` while ``row_valid`` stays 0. In
+last stage is still loaded into ``row_data``, with any waiting insertion applied, while
+``row_valid`` stays 0. In
 ``cibch_tx_1_4_metal`` and ``cibch_tx_eco_1_4_metal`` the gate is closed while the core is in
 reset, so ``row_data`` changes only with a row that is sent (``row_valid`` = 1) and keeps the last
 row sent through every core reset.
@@ -337,13 +339,15 @@ ignored on a write. A register keeps its value when an access to it ends with ER
      - [0] CORE_RESET
      - RO
      - follows the core
-     - The core reset flag, synchronized into ``hclk``.
+     - The core reset flag, synchronized into ``hclk``. A read returns the flags as synchronized
+       at its address phase.
    * - 0x008
      - STATUS
      - [1] ERR_PENDING
      - RO
      - 0
-     - An error insertion waits in the core, synchronized into ``hclk``.
+     - An error insertion waits in the core, synchronized into ``hclk``. A read returns the flags
+       as synchronized at its address phase.
    * - 0x00C
      - ERRINJ
      - [9:0] POSITION
@@ -457,7 +461,7 @@ the request set, so a pending insertion is lost. A ROWCOUNT read that ends with 
 snapshot taken before the reset.
 
 ROWCOUNT is a snapshot of the count at the edge at which the core takes the request, and all 32
-bits come from that one edge. It counts at least the rows sent before the address phase and at
+bits come from that one edge. A row loaded at that edge is not counted. It counts at least the rows sent before the address phase and at
 most the rows sent before the last cycle of the data phase.
 
 An ERRINJ write sets the pending insertion in the core to POSITION. Outside the metal-only

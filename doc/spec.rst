@@ -656,8 +656,9 @@ Software writes a position P (0 to 767) to ERRINJ. The core takes the request an
 that leaves has ``row_data[P]`` inverted, once. Only the sent row changes, because the lines are
 written from the combined row before the inversion. A request that reaches the core while
 another is pending replaces the pending position. A core reset drops a pending insertion. The
-inversion is applied at the row register, after the parity, so it is one bit error in one
-codeword at the receiving end.
+inversion is applied at the row register, after the parity, so it is one bit error in each of
+the two codewords that hold the bit, that of its own row and that of the row d rows later, where d
+is the delay of the bit's line.
 
 A request that the core takes just before a fabric reset is carried out, although the reset
 cuts the bus transfer short and the read-back returns to 0.

@@ -8,15 +8,18 @@ VERIF_THREADS ?= 4
 verif: verif-four-state verif-latency verif-scan
 
 # the RTL, or a netlist given as FOUR_STATE_NETLIST; another bench as FOUR_STATE_BENCH, run once
-# for each clock pair of FOUR_STATE_CLOCKS (clk and hclk periods in ns, a pair a line)
+# for each clock pair of FOUR_STATE_CLOCKS (clk and hclk periods in ns, a pair a line) and for each
+# line of plusargs of FOUR_STATE_RUNS
 FOUR_STATE_NETLIST ?=
 FOUR_STATE_BENCH ?= tests/cibch_xcheck_tb.sv
 FOUR_STATE_CLOCKS ?=
+FOUR_STATE_RUNS ?=
 
 verif-four-state:
 	python3 scripts/four_state_check.py --work $(VERIF_DIR)/four_state $(VERIF_MODELS) --rtl-list $(RTL_LIST) \
 		--cells $(VERIF_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST)) \
 		--bench $(FOUR_STATE_BENCH) $(if $(FOUR_STATE_CLOCKS),--clock-pairs $(FOUR_STATE_CLOCKS)) \
+		$(if $(FOUR_STATE_RUNS),--runs $(FOUR_STATE_RUNS)) \
 		--sim '$(SIM) sim --threads $(VERIF_THREADS) --seed 1 --top {top} -f {files}'
 
 # the workload run of the testbench, which prints the latency figures

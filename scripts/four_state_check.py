@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--plusargs", action="append", default=[],
                         help="plusargs of one simulation, repeated for one simulation each")
     parser.add_argument("--clock-pairs", help="file with the clk and hclk periods in ns of one simulation a line")
+    parser.add_argument("--runs", help="file with the plusargs of one simulation a line")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", default=os.environ.get("XCHECK_SIM"),
                         help="simulator command with {top}, {files} and {work} (default: $XCHECK_SIM)")
@@ -78,6 +79,21 @@ def main():
         if not pairs:
             fail(f"no clock pair in {args.clock_pairs}")
         args.plusargs += pairs
+    if args.runs:
+        if not os.path.exists(args.runs):
+            fail(f"{args.runs} not found")
+        runs = []
+        with open(args.runs) as handle:
+            for line in handle:
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                if not all(word.startswith("+") for word in words):
+                    fail(f"{args.runs}: cannot read the run '{line.strip()}'")
+                runs.append(" ".join(words))
+        if not runs:
+            fail(f"no run in {args.runs}")
+        args.plusargs += runs
     os.makedirs(args.work, exist_ok=True)
     if args.netlist:
         if not os.path.exists(args.netlist):

@@ -218,8 +218,9 @@ fi
 # the checks of the patched RTL, which releases 1.2 and 1.3 implement unchanged, and the latency at
 # the grade's clock
 # The four-state runs hold both resets for the shortest power-up reset that the specification gives,
-# at each clock pair of the handshake sweeps, and read ROWCOUNT first after the resets.
-xcheck=(FOUR_STATE_BENCH=tests/cibch_xcheck_handshake_tb.sv FOUR_STATE_CLOCKS=tests/cases/clock_pairs.txt)
+# at each clock pair of the handshake sweeps and at two more, and make a core-bound access in the
+# first hclk cycle after the fabric reset, some with rst_n released three clk cycles later.
+xcheck=(FOUR_STATE_BENCH=tests/cibch_xcheck_handshake_tb.sv FOUR_STATE_RUNS=tests/cases/four_state_runs.txt)
 handshake_rtl=$handshake/src/rtl/files.f
 step hs_four_state_rtl  make verif-four-state RTL_LIST="$handshake_rtl" "${xcheck[@]}" VERIF_DIR=build/verif/handshake_rtl
 step hs_latency         make verif-latency RTL_LIST="$handshake_rtl" VERIF_TB_DIR="$handshake/src/tb" \

@@ -8,7 +8,7 @@ module cibch_xcheck_handshake_tb;
   localparam logic [11:0] ROWCOUNT = 12'h010;
   localparam logic [11:0] STATUS = 12'h008;
   localparam logic [11:0] CTRL = 12'h004;
-  localparam logic [11:0] SCRATCH = 12'h00C;
+  localparam logic [11:0] ERRINJ = 12'h00C;
 
   // shortest power-up reset (specification, section Core-bound handshake), both resets low together
   localparam int RESET_CLK_CYCLES = 7;
@@ -20,6 +20,9 @@ module cibch_xcheck_handshake_tb;
   real hclk_phase = 0.37;
   int reset_clk_cycles = RESET_CLK_CYCLES;
   int reset_hclk_cycles = RESET_HCLK_CYCLES;
+  int core_release_clk_cycles = 0;
+  string first_access = "rowcount";
+  int payload_first_cycles = 0;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -74,6 +77,9 @@ module cibch_xcheck_handshake_tb;
     void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
     void'($value$plusargs("reset_clk_cycles=%d", reset_clk_cycles));
     void'($value$plusargs("reset_hclk_cycles=%d", reset_hclk_cycles));
+    void'($value$plusargs("core_release_clk_cycles=%d", core_release_clk_cycles));
+    void'($value$plusargs("first_access=%s", first_access));
+    void'($value$plusargs("payload_first_cycles=%d", payload_first_cycles));
   end
 
   initial begin
@@ -99,6 +105,25 @@ module cibch_xcheck_handshake_tb;
       $display("%0.2f ns: %s", $realtime, text);
   endfunction
 
+  // first time and count of each output seen unknown
+  realtime unknown_from [string];
+  int unknown_edges [string];
+
+  function automatic void list_unknown();
+    foreach (unknown_edges[name])
+      $display("four-state check: %s unknown at %0d edges from %0.2f ns", name, unknown_edges[name],
+               unknown_from[name]);
+  endfunction
+
+  function automatic void unknown(string name);
+    if (!unknown_edges.exists(name)) begin
+      unknown_from[name] = $realtime;
+      unknown_edges[name] = 0;
+    end
+    unknown_edges[name]++;
+    report($sformatf("%s unknown", name));
+  endfunction
+
   // outputs are defined once each reset has been asserted for four cycles of its clock, and are
   // sampled at an edge with the values that the previous edge gave them
   always @(posedge clk) begin
@@ -108,15 +133,15 @@ module cibch_xcheck_handshake_tb;
       core_low_edges++;
     if (core_defined) begin
       if ($isunknown(pl_ready))
-        report("pl_ready unknown");
+        unknown("pl_ready");
       if ($isunknown(row_valid))
-        report("row_valid unknown");
+        unknown("row_valid");
       if ($isunknown(row_period_start))
-        report("row_period_start unknown");
+        unknown("row_period_start");
       if (row_valid === 1'b1) begin
         rows++;
         if ($isunknown(row_data))
-          report($sformatf("row %0d has unknown bits in row_data", rows));
+          unknown("row_data of a valid row");
       end
     end
   end
@@ -128,11 +153,11 @@ module cibch_xcheck_handshake_tb;
       fabric_low_edges++;
     if (fabric_defined) begin
       if ($isunknown(hreadyout))
-        report("hreadyout unknown");
+        unknown("hreadyout");
       if ($isunknown(hresp))
-        report("hresp unknown");
+        unknown("hresp");
       if ($isunknown(hrdata))
-        report("hrdata unknown");
+        unknown("hrdata");
     end
   end
 
@@ -197,8 +222,18 @@ module cibch_xcheck_handshake_tb;
     @(posedge hclk);
     #(0.3);
     hresetn = 1'b1;
-    rst_n = 1'b1;
-    $display("four-state check: both resets released at %0.2f ns, %0d clk and %0d hclk cycles asked for (%0.2f ns)",
+    if (core_release_clk_cycles == 0)
+      rst_n = 1'b1;
+    else
+      fork
+        begin
+          repeat (core_release_clk_cycles) @(posedge clk);
+          #(0.2 * clk_period);
+          rst_n = 1'b1;
+          $display("four-state check: rst_n released at %0.2f ns", $realtime);
+        end
+      join_none
+    $display("four-state check: hresetn released at %0.2f ns, %0d clk and %0d hclk cycles asked for (%0.2f ns)",
              $realtime, reset_clk_cycles, reset_hclk_cycles, shortest);
   endtask
 
@@ -216,9 +251,25 @@ module cibch_xcheck_handshake_tb;
     #(0.01);
     $display("four-state check: clk %0.3f ns, hclk %0.3f ns", clk_period, hclk_period);
 
-    // power-up, then a ROWCOUNT read in the first cycle after the resets
+    // power-up, then a core-bound access in the first cycle after the fabric reset, or after some
+    // cycles of payload
     power_up();
-    bus_transfer(1'b0, ROWCOUNT, 32'd0, "first ROWCOUNT read after power-up");
+    if (payload_first_cycles > 0) begin
+      traffic = 1'b1;
+      repeat (payload_first_cycles) @(posedge clk);
+      @(posedge hclk);
+      #(0.3);
+    end
+    if (first_access == "errinj")
+      bus_transfer(1'b1, ERRINJ, 32'd5, "first ERRINJ write after power-up");
+    else if (first_access == "rowcount")
+      bus_transfer(1'b0, ROWCOUNT, 32'd0, "first ROWCOUNT read after power-up");
+    else
+      report($sformatf("unknown first access %s", first_access));
+    wait (rst_n === 1'b1);
+    @(posedge hclk);
+    #(0.3);
+    bus_transfer(1'b0, ROWCOUNT, 32'd0, "ROWCOUNT read after power-up");
     bus_transfer(1'b0, STATUS, 32'd0, "STATUS read after power-up");
 
     // the first ROWCOUNT read that reaches the core, once STATUS no longer shows the core reset
@@ -229,7 +280,7 @@ module cibch_xcheck_handshake_tb;
     // rows through every line, with the macros still unknown behind the zeroing
     traffic = 1'b1;
     wait_rows(300);
-    bus_transfer(1'b1, SCRATCH, 32'd77, "SCRATCH write");
+    bus_transfer(1'b1, ERRINJ, 32'd77, "ERRINJ write");
     bus_transfer(1'b0, ROWCOUNT, 32'd0, "ROWCOUNT read in traffic");
     bus_transfer(1'b0, STATUS, 32'd0, "STATUS read in traffic");
     wait_rows(300);
@@ -262,6 +313,7 @@ module cibch_xcheck_handshake_tb;
     traffic = 1'b0;
     repeat (20) @(posedge clk);
     $display("four-state check: %0d rows, %0d unknown outputs", rows, errors);
+    list_unknown();
     if (rows < 1000)
       report($sformatf("only %0d rows sent", rows));
     if (errors == 0)
@@ -275,6 +327,7 @@ module cibch_xcheck_handshake_tb;
   initial begin
     #(0.01);
     #(2000 * clk_period + 3000 * hclk_period);
+    list_unknown();
     $display("XCHECK FAIL watchdog");
     $finish;
   end

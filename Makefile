@@ -53,6 +53,16 @@ signoff-function-metal: metal-src
 	$(SIGNOFF) run signoff/cibch_tx_1_4_metal.toml --only lock,design,bench \
 		--out build/signoff/function_metal
 
+# the same checks, with coverage and mutants, on the delivered RTL of both functions
+.PHONY: signoff-function-fix signoff-function-fix-metal
+signoff-function-fix: fix-src
+	$(SIGNOFF) run signoff/cibch_tx_1_6.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/function_1_6
+
+signoff-function-fix-metal: fix-metal-src
+	$(SIGNOFF) run signoff/cibch_tx_1_6_metal.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/function_1_6_metal
+
 # proofs of the mutants that the testbench leaves alive, for every RTL version; not a landing check,
 # because they take minutes
 .PHONY: mutant-proofs
@@ -265,8 +275,9 @@ metal-m1-check:
 		$(addprefix --lef $(METAL_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 		asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
-# landing checks of the spare-cell placement: the spares, the floorplan and constraints
-.PHONY: check-spares-1-4 check-floorplan-1-4 signoff-early-1-4
+# landing checks of the spare-cell placement: the spares, the floorplan, constraints and taps, and its
+# netlist with the spares proved equal to the release 1.1 RTL
+.PHONY: check-spares-1-4 check-floorplan-1-4 signoff-early-1-4 equivalence-place-1-4
 check-spares-1-4: r14-place
 	python3 scripts/check_spares.py --def $(FLOW_1_4_RESULTS)/3_place.def
 
@@ -284,6 +295,9 @@ check-floorplan-1-4: r14-place
 
 signoff-early-1-4: r14-place
 	$(SIGNOFF) run signoff/cibch_tx_1_4.toml --early $(FLOW_1_4_RESULTS)/3_place.def --out build/signoff/early_1_4
+
+equivalence-place-1-4: r14-place
+	$(MAKE) handshake-equivalence EQ_NETLIST=$(FLOW_1_4_RESULTS)/3_place.v EQ_DIR=$(HANDSHAKE_DIR)/synth/equivalence_place_1_4
 
 # release 1.5: the rectangular derivative of the release 1.4 function, laid out from the patched
 # RTL's own synthesis with release 1.2's flow and release 1.4's spare cells on a rectangle

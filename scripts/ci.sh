@@ -39,7 +39,7 @@ report() {
 # Each release's layout and sign-off checks keep to their own folders, so they run side by side.
 # The sources and netlists that several of them read are made first, and the lanes are told to
 # leave them as made.
-made=(-o handshake-src -o metal-src -o handshake-synth -o metal-synth -o grade-synth)
+made=(-o handshake-src -o metal-src -o fix-src -o fix-metal-src -o handshake-synth -o metal-synth -o grade-synth)
 lane() {
     local name
     for name in "$@"; do
@@ -48,10 +48,10 @@ lane() {
 }
 declare -A commands=(
     [model]="python3 tests/test_model.py"
-    [sources]="make handshake-src metal-src"
+    [sources]="make handshake-src metal-src fix-src fix-metal-src"
     [synth]="make synth"
-    [synth_patched]="make ${made[*]:0:4} handshake-synth metal-synth"
-    [synth_grade]="make ${made[*]:0:4} grade-synth"
+    [synth_patched]="make ${made[*]:0:8} handshake-synth metal-synth"
+    [synth_grade]="make ${made[*]:0:8} grade-synth"
     [function]="make signoff-function"
     [place]="make place"
     [verif]="make verif"
@@ -63,6 +63,8 @@ declare -A commands=(
     [grade_function]="make ${made[*]} signoff-function-1200"
     [clock_probe]="make ${made[*]} bench-clock-probe"
     [handshake_safety]="make ${made[*]} handshake-safety-released"
+    [fix_function]="make ${made[*]} signoff-function-fix"
+    [fix_metal_function]="make ${made[*]} signoff-function-fix-metal"
     [fix_bench]="make ${made[*]} fix-bench"
     [fix_safety]="make ${made[*]} handshake-safety-fix"
     [fix_equivalence]="make ${made[*]} fix-equivalence"
@@ -79,6 +81,8 @@ declare -A commands=(
     [place_1_4]="make ${made[*]} r14-place"
     [spares_1_4]="make ${made[*]} check-spares-1-4"
     [floorplan_1_4]="make ${made[*]} check-floorplan-1-4"
+    [early_1_4]="make ${made[*]} signoff-early-1-4"
+    [equivalence_1_4]="make ${made[*]} equivalence-place-1-4"
     [place_rect]="make ${made[*]} rect-place"
     [early_rect]="make ${made[*]} signoff-early-rect"
     [floorplan_rect]="make ${made[*]} check-floorplan-rect"
@@ -93,12 +97,14 @@ lanes=(
     "place verif equivalence early floorplan"
     "place_1_2 early_1_2 floorplan_1_2 equivalence_1_2"
     "place_1200 early_1200 floorplan_1200 equivalence_1200"
-    "place_1_4 spares_1_4 floorplan_1_4"
+    "place_1_4 spares_1_4 floorplan_1_4 early_1_4 equivalence_1_4"
     "place_rect early_rect floorplan_rect spares_rect spare_probe_rect equivalence_rect"
     "function handshake clock_probe handshake_safety"
     "handshake_function grade_function"
     "metal_function rect_function"
     "fix_bench fix_safety fix_equivalence fix_metal_equivalence"
+    "fix_function"
+    "fix_metal_function"
 )
 
 # a lane that could not start for a failed first step reports each of its steps as failed

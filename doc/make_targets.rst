@@ -312,6 +312,9 @@ Release 1.4 spares and metal-only
      - The floorplan check and the early sign-off of ``signoff/cibch_tx_1_4.toml`` on the
        spare-cell placement.
      -
+   * - ``equivalence-place-1-4``
+     - Proves the placed spare-cell netlist, spares included, equal to the release 1.1 RTL.
+     -
    * - ``metal-m1-check``
      - Compares the vias to M1 of two layouts with the cells' M1, and fails when a via that
        differs lies outside a cell's M1.
@@ -609,7 +612,8 @@ Function checks
      -
    * - ``verif-four-state``
      - The four-state start-up simulation of the RTL or a netlist, once for each clock pair of a
-       list. Fails when a control output is unknown after reset.
+       list and for each line of plusargs of a file of runs. Fails when a control output is
+       unknown after reset, and lists each such output with the time it first went unknown.
      - ``FOUR_STATE_NETLIST``, ``FOUR_STATE_BENCH``, ``FOUR_STATE_CLOCKS``, ``RTL_LIST``
    * - ``verif-latency``
      - The workload run of the testbench, and fails when payload to row or the flop-line loop
@@ -626,6 +630,10 @@ Function checks
    * - ``signoff-function-metal``, ``signoff-function-rect``
      - The lock, design and bench checks of ``signoff/cibch_tx_1_4_metal.toml`` and
        ``signoff/cibch_tx_rect.toml``.
+     -
+   * - ``signoff-function-fix``, ``signoff-function-fix-metal``
+     - The lock, design, bench, coverage and mutants checks of ``signoff/cibch_tx_1_6.toml`` and
+       ``signoff/cibch_tx_1_6_metal.toml``, on the release 1.6 RTL of each function.
      -
    * - ``handshake-bench``
      - Every release 1.0 run, the merged handshake sweep with its directed cases and the random

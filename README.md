@@ -116,9 +116,13 @@ Every release's full list is in `doc/releases.rst`.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the
-model test, the sign-off's function checks of every RTL version, synthesis, every revision's flow
-through placement with its early sign-off, floorplan, spare and equivalence checks, and the
-project's own checks, and ends with a count of passed and failed steps. `make signoff` rebuilds
+model test, the sign-off's lock, design, bench, coverage and mutant checks on the release 1.6 RTL
+of both functions (`cibch_tx_1_6` and `cibch_tx_1_6_metal`), the same checks on the release 1.0,
+1.1 and grade RTL and the lock, design and bench checks on the release 1.4 and derivative RTL,
+synthesis, the flow of every placed revision through placement with its early sign-off,
+floorplan and equivalence checks (and the spare checks where it has spares), and the project's
+own checks, and ends with a count of passed and failed steps. CI places no ECO revision: the
+release 1.6 layouts and the framer-growth ECOs are built only by `make signoff`. `make signoff` rebuilds
 every revision from a clean checkout, signs each off and runs every own check, and
 `make signoff RELEASE=1` applies the release bars, and `SIGNOFF_1_5=1` adds the configurations
 that release 1.6 supersedes (2 hours 40 minutes in run V10). `make views-fix` writes the

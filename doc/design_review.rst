@@ -51,11 +51,11 @@ specification. R1.5.2-1 was found when two directed cases of the new handshake r
 release 1.1 and 1.4 RTL, and it was first seen in a scratch simulation of the sequences that the
 proofs of run Q2 pointed to. R1.5.2-2 and R1.5.2-3 came from writing the random handshake run and the directed cases.
 
-Release 1.6, the handshake fix by late changes, was reviewed twice. The plan was read against the
-requirements by a reviewer who had no part in it, and R1.6-1 to R1.6-4 came from that reading.
-The proposed handshake table was then given, with the specification alone, to another reviewer
-who had no part in it and who worked the reset cases through it edge by edge, with any clock
-ratio and any synchronizer late. R1.6-5 to R1.6-7 came from that reading. The table's form had
+Release 1.6, the handshake fix by late changes, was read twice apart from its design. The plan
+was read against the requirements, and R1.6-1 to R1.6-4 came from that reading. The proposed
+handshake table was then worked through with the specification alone, reset case by reset case
+and edge by edge, with any clock ratio and any synchronizer late. R1.6-5 to R1.6-7 came from that
+reading. The table's form had
 been found by the search of run F2 with the testbench and the property check, and both were run
 on the patched RTL while the review ran (run F3).
 
@@ -651,21 +651,20 @@ on the patched RTL while the review ran (run F3).
 
    * - R1.6-5
      - Every flop starts unknown and both resets are held for the specified time. A fabric reset
-       now reads the fabric flag and its synchronized return to decide whether it is absorbed,
-       and nothing forces either, so the flag, its return at the core and the core flag return
-       stay unknown through any reset length, and STATUS and ``hreadyout`` of the first
-       core-bound access stay unknown in four-state simulation.
+       reads the fabric flag and its synchronized return to decide whether it is absorbed, and
+       nothing forces either, so the flag, its return at the core, the core flag return and the
+       core flag stay unknown through any reset length. At the first core-bound access
+       ``hresp``, ``hreadyout`` and ``hrdata`` go unknown and stay unknown in four-state
+       simulation of the netlist.
      - serious
-     - None found. The form that the review proposed, the core holding its fabric flag return at
-       0 in a core reset, lets the return rise again from a stale copy after the core reset and
-       fails the property check (``error_with_effect``, run F3), and so does a scratch form in
-       which the core reset also clears the input of the core's fabric flag synchronizer
-       (``okay_not_once`` and ``taken_after_error``, tried beside run F5, not kept). In two-state
-       terms every start state converges, and the property check, which starts every register
-       free, proves the handshake from each.
-     - the four-state check of the fixed netlist fails in 8 of 8 simulations with STATUS reads
-       of unknown data, and the four-state check of the fixed RTL passes (run F3); the seven
-       release 1.6 netlists fail it too (run V10)
+     - None found. Of 42 forms, every one that defines both loops at power-up breaks the
+       four-phase order of one loop in some other reset and fails the property check, and the
+       four that pass it on both functions keep the loops unknown from power-up (run M1,
+       ``runs/four_state_mend.rst``). In two-state terms every start state converges, and the
+       property check, which starts every register free, proves the handshake from each.
+     - the four-state check with twelve runs fails 12 of 12 on the fixed synthesis and on each
+       of the seven release 1.6 netlists and passes 12 of 12 on the release 1.2 layout (run F6);
+       the RTL passes it only because an unknown ``if`` condition takes its else branch
      - open
 
    * - R1.6-6

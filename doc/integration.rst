@@ -456,12 +456,13 @@ flag, and after
 power-up a core-bound access may end with ERROR for up to 9 ``hclk`` plus 9 ``clk`` cycles after
 both resets end. Firmware that retries a core-bound access after ERROR needs no change.
 
-A gate-level simulation of the chip that starts every flop unknown sees STATUS and the first
-core-bound access of the block unknown after the power-up reset, at any reset length, because
-the fabric reset now reads the fabric flag and its synchronized return, which no reset forces
-(review row R1.6-5). In silicon every start state converges, and the property check of the
-handshake proves it from each. Such a simulation must start the block's flops at 0 or 1, as the
-sign-off's gate-level runs do.
+A gate-level simulation of the chip that starts every flop unknown sees ``hresp``,
+``hreadyout`` and ``hrdata`` of the block unknown from its first core-bound access after the
+power-up reset on, at any reset length, because the fabric reset reads the fabric flag and its
+synchronized return, which no reset forces (review row R1.6-5). On the shared AHB-Lite bus the
+unknown ``hreadyout`` reaches every master. In silicon every start state converges, and the
+property check of the handshake proves it from each. Such a simulation must start the block's
+flops at 0 or 1, as the sign-off's gate-level runs do.
 
 The timing models of each release 1.6 layout, read by ``scripts/model_figures.py`` from the views
 of run V10, give the figures of its start's views within 0.4 ps. ``hrdata`` leaves up to 0.4 ps

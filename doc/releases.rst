@@ -1659,7 +1659,7 @@ the return stays low until the flag has fallen. The flag then falls only on a re
 core raised after seeing it, so no return rises again from a stale copy of an old core flag. The
 patch (``eco/handshake_1_6/rtl.patch``) changes ``u_ahb`` alone, with no new register, and has the
 same logic on the release 1.1 and 1.4 RTL. The specification and the interface changed first,
-and the change was reviewed by a reviewer who had no part in it (R1.6-5 to R1.6-7). Its release
+and review rows R1.6-5 to R1.6-7 came from a reading of the change against them. Its release
 run is V10 on commit ``df9dd2f`` (``runs/release_1_6.rst``).
 
 .. list-table::
@@ -1753,8 +1753,9 @@ closed in the RTL, and these hold:
 
    * - Item
      - Holds for
-   * - A four-state simulation from an unknown start leaves STATUS unknown after any reset
-       (R1.6-5); no form that removes it has passed the property check.
+   * - A four-state simulation from an unknown start leaves ``hresp``, ``hreadyout`` and
+       ``hrdata`` unknown from the first core-bound access after the power-up reset (R1.6-5,
+       run F6); none of 42 forms both removes it and passes the property check (run M1).
      - every release 1.6 revision
    * - One mutant of the fix is killed only by the property check, and one is caught only with
        the late synchronizer model (R1.6-3).

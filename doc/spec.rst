@@ -616,13 +616,14 @@ address phase falls while STATUS.CORE_RESET reads 1 ends with ERROR in two cycle
 
 At power-up both resets must be low together, with both clocks running, for at least 7 Tclk +
 3 Thclk (100 ns at 10 ns for both clocks). The fabric reset clears the request at its first
-``hclk`` edge, the acknowledge follows within 3 ``clk`` edges and the core reset within 4, and
-each flag and its return are then defined within 3 more cycles of each clock.
-A shorter ``hresetn`` leaves the fabric flag undefined in four-state simulation, and the first
-core-bound access then drives ``hreadyout`` undefined. In release 1.6 the absorbed fabric reset
-reads the fabric flag and its synchronized return, which no reset defines, so in a four-state
+``hclk`` edge, the acknowledge follows within 3 ``clk`` edges and the core reset within 4. Up to
+release 1.5.2 each flag and its return are then defined within 3 more cycles of each clock, and a
+shorter ``hresetn`` leaves the fabric flag undefined in four-state simulation, so that the first
+core-bound access drives ``hreadyout`` undefined. In release 1.6 the absorbed fabric reset reads
+the fabric flag and its synchronized return, which no reset defines, so in a four-state
 simulation of the netlist from an unknown power-up state the two flag loops stay unknown at any
-reset length. From every two-state start state the handshake behaves as this section gives
+reset length, and ``hresp``, ``hreadyout`` and ``hrdata`` are unknown from the first core-bound
+access on. From every two-state start state the handshake behaves as this section gives
 after the specified power-up reset, which the property check proves, since it starts every
 register at a free value.
 

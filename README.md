@@ -18,7 +18,9 @@ framer-growth ECO that hands part of the outline to the framer.
 The metal-only fix takes eight spares beside the AHB-Lite slave (`runs/spares_taken_1_6_metal.png`).
 
 Every figure of this table comes from run V10, `make signoff RELEASE=1 SIGNOFF_1_5=1` on a clean
-clone of commit `df9dd2f` (`runs/release_1_6.rst`).
+clone of commit `df9dd2f` (`runs/release_1_6.rst`), but the four-state row, which comes from run
+F6, the twelve-run check of commit `09a23a0` on the same seven netlists rebuilt
+(`runs/four_state_mend.rst`).
 
 | Target | Specification or goal | `cibch_tx_1_6` | `cibch_tx_1200_1_6` | `cibch_tx_1_6_metal` | `cibch_tx_rect_1_6` |
 |---|---|---|---|---|---|
@@ -35,7 +37,7 @@ clone of commit `df9dd2f` (`runs/release_1_6.rst`).
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
 | Function | testbench, gate-level simulation, coverage, mutants | all pass; 100% of lines and branches, 96.7% and 95% of mutants | the same at 0.833 ns | the same, release 1.4 function | the same |
 | Handshake property check | proved without a bound on depth | proved (56 s) | same RTL | proved (64 s) | same RTL |
-| Four-state start-up of the netlist | STATUS known after the power-up reset | fails 8 of 8 (R1.6-5) | fails | fails | fails |
+| Four-state start-up of the netlist | no control output unknown after reset | fails 12 of 12 (R1.6-5) | fails 12 of 12 | fails 12 of 12 | fails 12 of 12 |
 
 The framer-growth revisions have their base's figures but setup and hold of `cibch_tx_eco_1_6`
 above; the outlines, pins and port budgets of all seven are those of their starts
@@ -72,16 +74,17 @@ M1 check stands in and finds every changed via inside a cell's M1 pin. The nine 
 that release 1.6 supersedes fail as in run V9, on the function checks of review row R1.5.2-1,
 and the release 1.4 metal-only ones also on the M1 item; their record checks passed, so every
 layout figure of V9 came out again. Of the project's own checks in V10, the four-state start-up
-of all seven release 1.6 netlists fails (review row R1.6-5, open), as do the mutant scripts of
-the handshake (listed misses and the fix's open mutants) and the release 1.4 RTL's bench run
-of R1.5.2-1.
+of all seven release 1.6 netlists fails (review row R1.6-5, open, and again with twelve runs in
+run F6), as do the mutant scripts of the handshake (listed misses and the fix's open mutants)
+and the release 1.4 RTL's bench run of R1.5.2-1. No RTL change that would mend R1.6-5 passed the
+property check (run M1), so the release 1.6 layouts are unchanged.
 
 Every row of `signoff/pending`:
 
 | Row | Figure | What it means |
 |---|---|---|
 | `cibch_tx*_1_6_metal:frozen:layer/M1`, `cibch_tx_rect_1_6:frozen:layer/M1` | 76 vias from M1 to M2 on 16 nets (63 on the derivative), all inside the cells' M1 pins (F5) | 'tool:' row, tried again with signoff 1.6d: the frozen check counts each as an M1 change; `make metal-m1-check` stands in |
-| `fix_four_state:netlist` | STATUS reads stay unknown in 8 of 8 four-state simulations of the fixed netlist and of each of the seven release 1.6 netlists (F3, F5) | review row R1.6-5: the absorbed reset reads two flops that no reset forces; two-state runs from random starts pass, and no form that removes it has passed the property check |
+| `fix_four_state:netlist` | `hresp`, `hreadyout` and `hrdata` unknown from the first core-bound access in 12 of 12 four-state simulations of the fixed synthesis and of each of the seven release 1.6 netlists (F6) | review row R1.6-5: the absorbed reset reads two flops that no reset forces; two-state runs from random starts pass, and none of 42 forms both defines the loops at power-up and passes the property check (M1) |
 | `handshake_mutants_fix` | 1 of 42 mutants of the fixed RTL missed by the testbench and killed by the property check, and 1 caught only with the late synchronizer model (F4) | review row R1.6-3: the first breaks a guarantee only from a free power-up state; the sign-off's own mutant check passes on both fixed functions (F5) |
 | `handshake_safety:released` | the property check fails the release 1.1 and 1.4 RTL: a take after an ERROR end, and an OKAY end without its own take after a fabric reset (F1) | the defects of R1.5.2-1 and of the fabric reset flag, closed in release 1.6 and left in the superseded revisions |
 | `NAME:bench`, `coverage`, `mutants` and `gatesim` rows of every revision that release 1.6 supersedes | 2 of 34 handshake cases fail on the release 1.1 and 1.4 RTL (T3, V9, V10) | the RTL defect of review row R1.5.2-1; these configurations are signed off only with `SIGNOFF_1_5=1` |
@@ -92,9 +95,10 @@ Every row of `signoff/pending`:
 
 ## Known weaknesses
 
-- A gate-level simulation that starts every flop unknown sees the block's STATUS unknown after
-  any reset (review row R1.6-5). A chip's four-state simulation must start the block's flops at
-  0 or 1.
+- A gate-level simulation that starts every flop unknown sees the block's `hresp`, `hreadyout`
+  and `hrdata` unknown from its first core-bound access after the power-up reset (review row
+  R1.6-5), so an unknown `hreadyout` reaches the shared bus. A chip's four-state simulation must
+  start the block's flops at 0 or 1.
 - One mutant of the fix (absorbed reset: return may rise) is killed only by the property check,
   and one only with the late synchronizer model (review row R1.6-3).
 - The property check leaves out scan, the datapath, held data values, other registers, ERRINJ

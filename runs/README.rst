@@ -761,3 +761,25 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - 0
      - 4,403.2 to 4,614.1
      - fix_eco_1_6.rst
+   * - F6 the twelve-run four-state start-up check on the fixed synthesis, the seven release 1.6
+       netlists and the release 1.2 netlist
+     - the bench of ``09a23a0``, layouts rebuilt from the scripts of V10
+     - fails 12 of 12 on every release 1.6 netlist, passes 12 of 12 on the release 1.2 netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - four_state_mend.rst
+   * - M1 42 RTL forms of the handshake against the property check and a part-level four-state
+       run
+     - release 1.6 RTL of both functions
+     - no form passes both; four pass the property check on both functions and stay unknown
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - four_state_mend.rst

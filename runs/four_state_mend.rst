@@ -30,6 +30,14 @@ scripts of run V10, each metal-only start passing its committed digest.
    * - release 1.2 layout (release 1.1 RTL, no absorbed reset)
      - 0 of 12
      - none, 1044 rows sent in the last run
+   * - the framer growth of release 1.2, the grade and its framer growth, the release 1.4
+       spare-cell base and its framer growth, the two release 1.4 metal-only layouts and the
+       derivative
+     - 0 of 12 each
+     - none
+   * - the RTL of release 1.1, of release 1.4 and of both functions with the release 1.6 fix
+     - 0 of 12 each
+     - none, the fixed RTL only because an unknown ``if`` condition takes its else branch
    * - release 1.6 synthesis of the release 1.1 function
      - 12 of 12
      - ``hresp``, ``hreadyout`` and ``hrdata`` in every run, from the first core-bound access to

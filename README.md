@@ -58,11 +58,13 @@ the configurations that release 1.6 supersedes are still built as their starts a
 off only with `SIGNOFF_1_5=1`. Which revision a chip takes, and what changes for it, is in
 `doc/integration.rst`, section Release 1.6.
 
-The landing commit adds V10's record (`runs/release_1_6.rst`), this README, release 1.6 in
-`doc/releases.rst`, the integration notes' release 1.6 section, a picture target and the text of
-some rows of `signoff/pending` and of `doc/design_review.rst`, and changes nothing that a check
-runs. The landing checks (`.ci/run` with an empty `HOME` on a clean clone of `cac6f4e`) passed 39
-steps, 0 failed, in 5 minutes 11 s.
+Since V10 the RTL, the layouts and every sign-off configuration are unchanged, so V10's verdicts
+and figures stand. The later commits correct seven statements of the interface specification,
+the specification and the integration notes, give CI the sign-off's function checks of the
+release 1.6 RTL of both functions and the early sign-off and equivalence of the release 1.4
+spare-cell placement, and extend the four-state start-up check to twelve runs that list every
+unknown control output (run F6). The landing checks (`.ci/run` with an empty `HOME` on a clean
+clone of `a8447fd`) passed 43 steps, 0 failed, in 8 minutes 19 s.
 
 ## Closed and open
 
@@ -70,7 +72,8 @@ Signed off with the release bars in run V10: `cibch_tx_1_6`, `cibch_tx_eco_1_6`,
 `cibch_tx_1200_1_6` and `cibch_tx_eco_1200_1_6` (SIGNOFF PASS). The three metal-only revisions,
 `cibch_tx_1_6_metal`, `cibch_tx_eco_1_6_metal` and `cibch_tx_rect_1_6`, pass every check but the
 frozen check's M1 item, whose row starts with 'tool:', so they are not signed off; the project's
-M1 check stands in and finds every changed via inside a cell's M1 pin. The nine configurations
+M1 check stands in and finds every changed via inside a cell's M1 pin. That item, run again on
+`cibch_tx_1_6_metal` with the installed sign-off (1.6d) after V10, failed on the same 16 nets. The nine configurations
 that release 1.6 supersedes fail as in run V9, on the function checks of review row R1.5.2-1,
 and the release 1.4 metal-only ones also on the M1 item; their record checks passed, so every
 layout figure of V9 came out again. Of the project's own checks in V10, the four-state start-up

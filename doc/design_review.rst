@@ -657,10 +657,10 @@ on the patched RTL while the review ran (run F3).
        ``hresp``, ``hreadyout`` and ``hrdata`` go unknown and stay unknown in four-state
        simulation of the netlist.
      - serious
-     - None found. Of 42 forms, every one that defines both loops at power-up breaks the
+     - None found. Of 53 forms, every one that defines both loops at power-up breaks the
        four-phase order of one loop in some other reset and fails the property check, and the
-       four that pass it on both functions keep the loops unknown from power-up (run M1,
-       ``runs/four_state_mend.rst``). In two-state terms every start state converges, and the
+       five that pass it on both functions keep the loops unknown from power-up or leave the
+       core flag unreturned after it (run M1, ``runs/four_state_mend.rst``). In two-state terms every start state converges, and the
        property check, which starts every register free, proves the handshake from each.
      - the four-state check with twelve runs fails 12 of 12 on the fixed synthesis and on each
        of the seven release 1.6 netlists and passes 12 of 12 on the release 1.2 layout (run F6);

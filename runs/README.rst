@@ -772,10 +772,10 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - four_state_mend.rst
-   * - M1 42 RTL forms of the handshake against the property check and a part-level four-state
+   * - M1 53 RTL forms of the handshake against the property check and a part-level four-state
        run
      - release 1.6 RTL of both functions
-     - no form passes both; four pass the property check on both functions and stay unknown
+     - no form passes both; five pass the property check on both functions and stay unknown or lock
      - n/a
      - n/a
      - n/a

@@ -4,7 +4,7 @@ Runs F6 and M1: four-state start-up of release 1.6 and the search for a mend
 Review row R1.6-5 stays open. Run F6 is the four-state start-up check with its twelve runs on
 every release 1.6 netlist, and run M1 is a search for an RTL change that lets the specified
 power-up reset define both flag loops while the property check of the handshake still proves
-its guarantees on both functions. No form met both, so the RTL, the layouts and the sign-off of
+its guarantees on both functions. None of 53 forms met both, so the RTL, the layouts and the sign-off of
 release 1.6 are unchanged and run V10 still gives their figures.
 
 Run F6
@@ -130,6 +130,23 @@ of the two loops unknown.
        return cleared in every fabric reset
      - ``taken_after_error``, ``error_with_effect`` or ``okay_not_once``
      - 12 of 12 (lsp)
+   * - ga
+     - fud, with every fabric reset clearing the core flag return and a new ``hclk`` flop that
+       holds the return low until the core flag is seen low or the fabric flag has made a round
+       trip
+     - pass on both (98.5 s and 96.7 s)
+     - 11 of 12, and the core flag is never returned after power-up
+   * - gc, gf, gr, gk, gn, gp
+     - ga with the flag raised in a fabric reset on raw low reads, or the core flag held low
+       through a core reset, or the core's return forced high in a core reset with the flag
+       set from it in a fabric reset
+     - ``error_with_effect`` or ``taken_after_error``
+     - 11 of 12 (gf), 12 of 12 (gr, gk, gn, gp)
+   * - gq, gs, gt, gu
+     - ga with a synchronized ``rst_n`` in the fabric that raises the flag in a fabric reset
+       while the core reset is seen, with the fall or the raise further gated
+     - ``error_with_effect``, ``taken_after_error`` or ``okay_not_once``
+     - 12 of 12 (gq, gt), 11 of 12 (gu)
 
 Cause
 -----
@@ -146,13 +163,20 @@ again from a copy of a core flag that has already fallen, with no round trip of 
 between, so a new core flag falls on it. A forced register can also resolve too late at the
 ratio of 1.0 ns against 10 ns, whose chain is longer than 7 Tclk + 3 Thclk.
 
-The forms f2, fd, fu and fud pass the property check because the fabric trusts a low return
+The forms f2, fd, fu, fud and ga pass the property check because the fabric trusts a low return
 only where it has also seen the core flag low at two edges in a row. The core flag stays up
 until its return, so it covers every drop of the return that a core reset makes. The same mask
 keeps the loops unknown from power-up, because the fabric flag is then raised only on a trusted
 low, a trusted low needs the core flag known, and the core flag is known only once the core flag
-return is cleared, which happens only where the fabric flag is raised. A second register that
-clears the core flag return at power-up without a round trip of the fabric flag was not tried.
+return is cleared, which happens only where the fabric flag is raised. Form ga clears that
+return in every fabric reset and holds it low with a second register until the core flag is
+seen low or the fabric flag has made a round trip. It passes the property check, but at 1.0 ns
+against 10 ns the core's copy of the fabric flag is still unknown when ``hresetn`` rises, and
+after power-up the core flag is up, the fabric flag down and the hold set, so the core flag is
+never returned and every core-bound access ends with ERROR. The property check does not see
+that, since an ERROR end counts as an end. Every form that decides the fabric flag in time from
+a value that the core reset alone forces breaks the fabric flag loop: the flag rises while a
+return from before the reset is still crossing and falls on it at once.
 
 Not run
 -------
@@ -161,4 +185,6 @@ No form was synthesized with the project's synthesis or run through ``make verif
 because none passed both checks. Liveness, an access ending with OKAY after both resets, is
 outside the property check. It was seen for f2, fu and fud only in two-state runs of the part
 harness from random start states, where every access ended and ROWCOUNT reads ended with OKAY
-after the power-up, after a core reset alone and after a fabric reset alone.
+after the power-up, after a core reset alone and after a fabric reset alone. The judge was not
+run on gc and gs, and the failing forms of the g group were checked on the release 1.1 function
+only.

@@ -64,7 +64,7 @@ the specification and the integration notes, give CI the sign-off's function che
 release 1.6 RTL of both functions and the early sign-off and equivalence of the release 1.4
 spare-cell placement, and extend the four-state start-up check to twelve runs that list every
 unknown control output (run F6). The landing checks (`.ci/run` with an empty `HOME` on a clean
-clone of `a8447fd`) passed 43 steps, 0 failed, in 8 minutes 19 s.
+clone of `b45587f`) passed 43 steps, 0 failed, in 8 minutes 0 s.
 
 ## Closed and open
 

@@ -411,6 +411,18 @@ one expected.
        ``--define RESET_LIMIT=1``), which the release does not use, or ``--property NAME`` to check
        one property alone.
      - ``HANDSHAKE_SAFETY_RTL``, ``HANDSHAKE_SAFETY_ARGS``, ``HANDSHAKE_SAFETY_DIR``
+   * - ``handshake-four-state-part``
+     - Synthesizes ``u_ahb`` and ``u_control`` with the check's wrapper to generic gates (every
+       flop a plain D flop, every reset and enable as logic) and runs the netlist from every flop
+       unknown in 32 cases of clock pair, ``rst_n`` release and first access
+       (``formal/handshake_four_state/run.py``). A case passes when no handshake output is
+       unknown after release, no flop but held data is unknown after 600 ``hclk`` cycles and an
+       access has ended with OKAY. The release 1.1 and 1.4 RTL must pass every case, and the RTL
+       with the release 1.6 fix, of both functions, must fail one or more (review row R1.6-5).
+     - ``HANDSHAKE_FOUR_STATE_DIR``
+   * - ``handshake-four-state-part-rtl``
+     - Runs the same cases on the RTL in ``HANDSHAKE_FOUR_STATE_RTL``, which must pass every one.
+     - ``HANDSHAKE_FOUR_STATE_RTL``, ``HANDSHAKE_FOUR_STATE_DIR``
 
 Release 1.6 handshake fix
 =========================

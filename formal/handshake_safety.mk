@@ -35,3 +35,33 @@ handshake-safety-fix: fix-src fix-metal-src
 handshake-safety-mutants: fix-src fix-metal-src
 	$(PYTHON) formal/handshake_safety/mutants.py --rtl $(FIX_SRC)/rtl --work $(HANDSHAKE_SAFETY_DIR)/mutants_1_1
 	$(PYTHON) formal/handshake_safety/mutants.py --rtl $(FIX_METAL_SRC)/rtl --work $(HANDSHAKE_SAFETY_DIR)/mutants_1_4
+
+# four-state start-up of the two handshake modules alone, as generic gates from every flop unknown
+# (formal/handshake_four_state/run.py): the RTL of releases 1.1 and 1.4 defines both flag loops in
+# every case, and the release 1.6 fix of both functions fails every case (review row R1.6-5)
+HANDSHAKE_FOUR_STATE_DIR ?= build/proofs/four_state_part
+
+.PHONY: handshake-four-state-part handshake-four-state-part-rtl
+handshake-four-state-part: handshake-src metal-src fix-src fix-metal-src
+	mkdir -p $(HANDSHAKE_FOUR_STATE_DIR)
+	status=0; \
+	$(PYTHON) formal/handshake_four_state/run.py --rtl $(HANDSHAKE_SRC)/rtl --expect pass \
+		--work $(HANDSHAKE_FOUR_STATE_DIR)/release_1_1 > $(HANDSHAKE_FOUR_STATE_DIR)/release_1_1.log 2>&1 || status=1; \
+	tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/release_1_1.log; \
+	$(PYTHON) formal/handshake_four_state/run.py --rtl $(METAL_SRC)/rtl --expect pass \
+		--work $(HANDSHAKE_FOUR_STATE_DIR)/release_1_4 > $(HANDSHAKE_FOUR_STATE_DIR)/release_1_4.log 2>&1 || status=1; \
+	tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/release_1_4.log; \
+	$(PYTHON) formal/handshake_four_state/run.py --rtl $(FIX_SRC)/rtl --expect fail \
+		--work $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_1 > $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_1.log 2>&1 || status=1; \
+	tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_1.log; \
+	$(PYTHON) formal/handshake_four_state/run.py --rtl $(FIX_METAL_SRC)/rtl --expect fail \
+		--work $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_4 > $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_4.log 2>&1 || status=1; \
+	tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_4.log; \
+	exit $$status
+
+# any other RTL folder, which must pass every case
+HANDSHAKE_FOUR_STATE_RTL ?=
+
+handshake-four-state-part-rtl:
+	$(PYTHON) formal/handshake_four_state/run.py --rtl $(HANDSHAKE_FOUR_STATE_RTL) --expect pass \
+		--work $(HANDSHAKE_FOUR_STATE_DIR)/check

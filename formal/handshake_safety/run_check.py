@@ -11,8 +11,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 MODULES = ["cibch_pkg.sv", "cibch_sync.sv", "cibch_reset_sync.sv", "cibch_clock_gate.sv",
            "cibch_core_control.sv", "cibch_ahb_slave.sv"]
-MODELS = [os.path.join(ROOT, "formal/handshake/sync_late.sv"), os.path.join(ROOT, "formal/handshake/cell_models.sv"),
-          os.path.join(HERE, "handshake_part.sv")]
+MODELS = [os.path.join(ROOT, "formal/handshake/sync_late.sv"), os.path.join(ROOT, "formal/handshake/cell_models.sv")]
+PART = os.path.join(HERE, "handshake_part.sv")
 CHECK = os.path.join(HERE, "safety_check.v")
 
 PROPERTIES = ["taken_after_error", "taken_without_request", "okay_not_once", "error_with_effect", "access_ends"]
@@ -31,19 +31,23 @@ def parse_args():
                         help="check only these properties (all by default)")
     parser.add_argument("--define", action="append", default=[],
                         help="a trial restriction of the check (POWER_UP_ROUNDS=N, MIN_FABRIC_RESET=N, RESET_LIMIT=N)")
+    parser.add_argument("--part", default=PART, help="wrapper of the two modules (a trial form's own)")
+    parser.add_argument("--rtl-define", action="append", default=[],
+                        help="a define for the RTL and the wrapper (a trial form's ports)")
     return parser.parse_args()
 
 
 def main():
     args = parse_args()
     sources = [os.path.abspath(os.path.join(args.rtl, name)) for name in MODULES]
-    for path in sources + MODELS + [CHECK]:
+    models = MODELS + [os.path.abspath(args.part)]
+    for path in sources + models + [CHECK]:
         if not os.path.isfile(path):
             print(f"FAIL missing input {path}")
             return 1
 
     # the release 1.4 core control has the period start input
-    defines = ["-D CIBCH_LATE_SYNC"]
+    defines = ["-D CIBCH_LATE_SYNC"] + [f"-D {name}" for name in args.rtl_define]
     with open(sources[4]) as handle:
         if re.search(r"input\s+logic\s+period_start", handle.read()):
             defines.append("-D PERIOD_START_PORT")
@@ -55,13 +59,13 @@ def main():
 
     shutil.rmtree(args.work, ignore_errors=True)
     os.makedirs(args.work)
-    names = [os.path.basename(path) for path in sources + MODELS]
+    names = [os.path.basename(path) for path in sources + models]
     with open(os.path.join(args.work, "check.sby"), "w") as handle:
         handle.write("[options]\nmode prove\nmulticlock on\n\n[engines]\nabc pdr\n\n[script]\n")
         handle.write(f"read_slang --threads 1 {' '.join(defines)} --top handshake_part {' '.join(names)}\n")
         handle.write(f"read_verilog -formal {' '.join(check_defines)} safety_check.v\n")
         handle.write("prep -top safety_check\n\n[files]\n")
-        handle.write("\n".join(sources + MODELS + [CHECK]) + "\n")
+        handle.write("\n".join(sources + models + [CHECK]) + "\n")
 
     start = time.time()
     try:

@@ -13,7 +13,8 @@ handshake-proofs`` and ``make survivor-proofs``, those in ``handshake_tests/`` b
 handshake-rtl-traces``, and those in ``handshake_safety/`` by ``make handshake-safety-released``
 and ``make handshake-safety``, and compressed with ``gzip -9 -n``. The tables beside the last
 ones were written from them by ``formal/handshake_safety/trace_table.py``. The tables in ``fix_eco_1_6/``
-were copied from the build of run F5, where ``make fix-eco`` and ``make fix-metal-eco`` wrote them. The records
+were copied from the build of run F5, where ``make fix-eco`` and ``make fix-metal-eco`` wrote them. The file ``four_state_mend/m2/results.txt`` was
+written by ``four_state_mend/m2/run_m2.py`` in run M2. The records
 that show or cite them name the run that made each.
 
 Runs N1 to N3, T2 and V6 name commits of an earlier history of release 1.4 that was not kept.
@@ -776,6 +777,18 @@ from them with the same verdicts and with every figure as recorded by run N3.
        run
      - release 1.6 RTL of both functions
      - no form passes both; five pass the property check on both functions and stay unknown or lock
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - four_state_mend.rst
+   * - M2 138 more RTL forms and a control, against the property check and the four-state
+       start-up of the handshake modules (``make handshake-four-state-part``)
+     - release 1.6 RTL of the release 1.1 function, scripts in ``four_state_mend/m2/``
+     - no form passes both; 60 pass all 32 four-state cases and fail the property check; the
+       control (release 1.6 unchanged) passes the property check alone
      - n/a
      - n/a
      - n/a

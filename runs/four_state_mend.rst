@@ -1,11 +1,12 @@
-Runs F6 and M1: four-state start-up of release 1.6 and the search for a mend
-============================================================================
+Runs F6, M1 and M2: four-state start-up of release 1.6 and the search for a mend
+=================================================================================
 
 Review row R1.6-5 stays open. Run F6 is the four-state start-up check with its twelve runs on
-every release 1.6 netlist, and run M1 is a search for an RTL change that lets the specified
-power-up reset define both flag loops while the property check of the handshake still proves
-its guarantees on both functions. None of 53 forms met both, so the RTL, the layouts and the sign-off of
-release 1.6 are unchanged and run V10 still gives their figures.
+every release 1.6 netlist, and runs M1 and M2 are searches for an RTL change that lets the
+specified power-up reset define both flag loops while the property check of the handshake still
+proves its guarantees on both functions. None of the 53 forms of M1 and the 138 of M2 met both,
+so the RTL, the layouts and the sign-off of release 1.6 are unchanged and run V10 still gives
+their figures.
 
 Run F6
 ------
@@ -188,3 +189,128 @@ harness from random start states, where every access ended and ROWCOUNT reads en
 after the power-up, after a core reset alone and after a fabric reset alone. The judge was not
 run on gc and gs, and the failing forms of the g group were checked on the release 1.1 function
 only.
+
+Run M2
+------
+
+Run M2 judges 138 more forms, and one control form, with two checks that are both kept in the
+tree, so that each figure below can be made again:
+
+* the property check, ``formal/handshake_safety/run_check.py``, which takes a form's own wrapper
+  and defines (``--part``, ``--rtl-define``) where the form adds ports between the two modules;
+* the four-state start-up of the two modules alone, ``formal/handshake_four_state/run.py``
+  (``make handshake-four-state-part``): the modules and the wrapper synthesized by Yosys to
+  generic gates with plain D flops, every reset and enable as logic, simulated by Icarus Verilog
+  from every flop unknown in 32 cases (eight clock pairs from 1.0 ns against 9.756 ns to 7 ns
+  against 5 ns, ``rst_n`` released with ``hresetn`` or three ``clk`` cycles later, an ERRINJ write
+  or a ROWCOUNT read first, from the first ``hclk`` edge after release), with both resets held for
+  exactly the shortest power-up reset. A case passes when no handshake output is unknown after
+  release, no flop but held data is unknown after 600 ``hclk`` cycles, and an access has ended
+  with OKAY. The release 1.1 and 1.4 RTL pass 32 of 32 and the release 1.6 RTL of both functions
+  passes 0 of 32. This check replaces the scratch harness of M1's four-state column, whose figures
+  it does not repeat.
+
+Every form is written again from the release 1.6 RTL of the release 1.1 function by the scripts
+in ``runs/four_state_mend/m2/`` and judged by ``run_m2.py`` there, whose output at this record's
+commit is ``runs/four_state_mend/m2/results.txt``. Each form was checked on the release 1.1
+function only, since none passed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 18 18
+
+   * - Forms
+     - Change
+     - Property check
+     - Four-state, all 32 cases
+   * - c1
+     - the release 1.1 fabric flag (raised at every fabric reset edge), and the core flag return
+       cleared in every fabric reset and held low until the fabric flag has fallen and three
+       ``hclk`` edges have passed since the reset ended
+     - fails
+     - passes
+   * - ``s_*``, 89 and the control
+     - a synchronized copy of the core reset in the fabric and of ``hresetn`` in the core; the
+       core's fabric flag return forced low in every core reset, or while the core also sees the
+       fabric reset, or not forced; with a force, the return optionally kept low after it until
+       the core sees the fabric flag low; the reset absorbed as in release 1.6, or not while the
+       core reset is seen, or not while the core flag is seen; the absorbed hold of the core flag
+       return kept, dropped while the core reset is seen, or replaced by a clear; the fabric flag
+       optionally falling only on a return seen low since the last reset edge
+     - the control alone passes (release 1.6 with the two copies unused)
+     - 36 of 90, none of them without a core force; not absorbing while the core reset is seen,
+       without a core force, passes 30 of 32 and leaves the loops unknown at 1.0 ns against 1.37 ns
+   * - ``b_*``, 32
+     - the forms of ``s_*`` with the force and the kept-low return, the return released also when
+       the core sees the fabric reset end, or while it sees the fabric reset
+     - all fail
+     - 8 of 32
+   * - q1
+     - the core's fabric flag return blocked from a core reset until the core sees the fabric
+       flag low, the block sent to the fabric, which holds its flag low while it sees the block
+       and raises it again afterwards
+     - fails
+     - passes
+   * - r1 to r4
+     - the fabric flag raised in a reset only on a low return and otherwise later, once the return
+       reads low; the core flag return cleared in every fabric reset and held low until that flag
+       has fallen; the core's return forced low in a core reset (or while both resets are seen)
+       and raised again only for a flag that it has not returned before, that mark cleared by a
+       core reset or by both resets seen
+     - all fail
+     - all pass
+   * - b5, b6
+     - q1 with the block a four-phase handshake: the fabric answers it, a fabric reset clears the
+       answer, the core raises a new block only once the answer is low and records a core reset
+       until then, and returns nothing while the block or the answer is seen; b6 also holds the
+       core flag return low while the fabric sees the block
+     - both fail
+     - both pass
+   * - s1 to s3
+     - each domain, while it is in reset and sees the other's reset and for 2, 0 or 3 edges after,
+       reads the other domain's synchronized outputs as the state that a long reset of both
+       settles to, and the fabric raises its flag there
+     - all fail
+     - all pass
+   * - d1 to d4
+     - the deferred fabric flag of r1; the core's fabric flag return held low while the core is in
+       reset and sees the fabric reset (d4: in every core reset), that hold sent to the fabric,
+       which raises no request while it sees it or saw it at the edge before (d3: nor its flag);
+       the core flag return cleared in every fabric reset (d2: held in a deferred one)
+     - all fail
+     - d1, d3, d4 pass; d2 passes 4 of 32
+   * - gx1, gx2
+     - form ga of run M1, its hold of the core flag return also released where the fabric sees
+       the core reset at two edges in a row and the core flag up (gx1 only while the fabric is in
+       reset)
+     - both fail
+     - both pass
+
+The traces of the failing forms show the two faults of M1 again, reached by new paths. Each form
+that passes the four-state check does so through a register that a reset forces regardless of
+the loops: the core's fabric flag return, a block or hold register, or a fabric register in a
+reset while the core reset or the core flag is seen. In each, a counterexample has that forced
+value give a return that the other domain reads as the return of a later flag: in q1 the fabric
+still sees a block that the core has already ended, holds its flag low and raises it again while
+the core's return to the old flag is crossing; in r1 the mark of a returned flag is cleared by the
+power-up force, so the core returns a flag from a copy that it took before the flag fell; in b6
+the fabric reset's clear of the answer makes a second answer that the core reads as the answer
+to a later block; in s1 the fabric, holding alone, reads a return that the core never gave and
+lowers its flag on it. The fabric flag then falls before the core has seen it, the core flag
+return rises from a copy of a core flag that has already fallen, and a new core flag falls on it,
+as in R1.5.2-1, or a request cut by a fabric reset is taken after a new one has been raised.
+
+Two bounds on any mend were read from the runs and are reasoning, not proved:
+
+* The fabric's copy of the core flag must be known at the first ``hclk`` edge after ``hresetn``
+  rises, because the address phase of a core-bound access reads it there. Within 7 Tclk + 3 Thclk
+  that leaves room for a force only at the first reset edges of either domain. A force that waits
+  for the other domain's reset to be seen through a synchronizer resolves too late at some clock
+  pairs (the ``s_none_*_crs_*`` forms leave both loops unknown at 1.0 ns against 1.37 ns).
+* A force that leaves two-state behaviour as release 1.6 has it must act only where the absorbed
+  reset has already ended, which the fabric can know only from a copy of ``hresetn`` counted in
+  the core and sent back. That round trip passes four synchronizer stages after the core's count,
+  and the loops would then still have to settle, which does not fit into 7 Tclk + 3 Thclk at the
+  clock pairs above. No such form was written or run.
+
+Run M2 changed no RTL, layout or sign-off configuration.

@@ -660,8 +660,8 @@ on the patched RTL while the review ran (run F3).
      - None found. Of 53 forms, every one that defines both loops at power-up breaks the
        four-phase order of one loop in some other reset and fails the property check, and the
        five that pass it on both functions keep the loops unknown from power-up or leave the
-       core flag unreturned after it (run M1, ``runs/four_state_mend.rst``). Of 138 more forms,
-       60 define both loops in all 32 cases of the four-state start-up of the handshake modules
+       core flag unreturned after it (run M1, ``runs/four_state_mend.rst``). Of 141 more forms,
+       62 define both loops in all 32 cases of the four-state start-up of the handshake modules
        and each fails the property check (run M2). In two-state terms every start state converges, and the
        property check, which starts every register free, proves the handshake from each.
      - the four-state check with twelve runs fails 12 of 12 on the fixed synthesis and on each

@@ -784,10 +784,10 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - four_state_mend.rst
-   * - M2 138 more RTL forms and a control, against the property check and the four-state
+   * - M2 141 more RTL forms and a control, against the property check and the four-state
        start-up of the handshake modules (``make handshake-four-state-part``)
      - release 1.6 RTL of the release 1.1 function, scripts in ``four_state_mend/m2/``
-     - no form passes both; 60 pass all 32 four-state cases and fail the property check; the
+     - no form passes both; 62 pass all 32 four-state cases and fail the property check; the
        control (release 1.6 unchanged) passes the property check alone
      - n/a
      - n/a

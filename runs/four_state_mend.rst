@@ -4,7 +4,7 @@ Runs F6, M1 and M2: four-state start-up of release 1.6 and the search for a mend
 Review row R1.6-5 stays open. Run F6 is the four-state start-up check with its twelve runs on
 every release 1.6 netlist, and runs M1 and M2 are searches for an RTL change that lets the
 specified power-up reset define both flag loops while the property check of the handshake still
-proves its guarantees on both functions. None of the 53 forms of M1 and the 138 of M2 met both,
+proves its guarantees on both functions. None of the 53 forms of M1 and the 141 of M2 met both,
 so the RTL, the layouts and the sign-off of release 1.6 are unchanged and run V10 still gives
 their figures.
 
@@ -193,7 +193,7 @@ only.
 Run M2
 ------
 
-Run M2 judges 138 more forms, and one control form, with two checks that are both kept in the
+Run M2 judges 141 more forms, and one control form, with two checks that are both kept in the
 tree, so that each figure below can be made again:
 
 * the property check, ``formal/handshake_safety/run_check.py``, which takes a form's own wrapper
@@ -278,7 +278,14 @@ function only, since none passed there.
        which raises no request while it sees it or saw it at the edge before (d3: nor its flag);
        the core flag return cleared in every fabric reset (d2: held in a deferred one)
      - all fail
-     - d1, d3, d4 pass; d2 passes 4 of 32
+     - d1, d3, d4 pass; d2 passes 24 of 32
+   * - e1 to e3
+     - the fabric flag held low through every fabric reset and raised after it once the return
+       reads low and the core's copy of the flag, sent back through a new synchronizer, has read
+       low at the last two edges (e2: one, e3: three); the core flag return cleared in every
+       fabric reset and held low until that flag has fallen
+     - all fail
+     - e1, e2 pass; e3 passes 24 of 32
    * - gx1, gx2
      - form ga of run M1, its hold of the core flag return also released where the fabric sees
        the core reset at two edges in a row and the core flag up (gx1 only while the fabric is in
@@ -296,7 +303,9 @@ the core's return to the old flag is crossing; in r1 the mark of a returned flag
 power-up force, so the core returns a flag from a copy that it took before the flag fell; in b6
 the fabric reset's clear of the answer makes a second answer that the core reads as the answer
 to a later block; in s1 the fabric, holding alone, reads a return that the core never gave and
-lowers its flag on it. The fabric flag then falls before the core has seen it, the core flag
+lowers its flag on it; in e1 the copy sent back reads low only because the core has not yet
+seen a flag that a reset lowered again one edge after raising it, and the core's return to that
+short flag ends the next one. The fabric flag then falls before the core has seen it, the core flag
 return rises from a copy of a core flag that has already fallen, and a new core flag falls on it,
 as in R1.5.2-1, or a request cut by a fabric reset is taken after a new one has been raised.
 
@@ -312,5 +321,11 @@ Two bounds on any mend were read from the runs and are reasoning, not proved:
   the core and sent back. That round trip passes four synchronizer stages after the core's count,
   and the loops would then still have to settle, which does not fit into 7 Tclk + 3 Thclk at the
   clock pairs above. No such form was written or run.
+* Every force changes a flag or a return at a reset without the other domain's answer. Where the
+  changed level lasts shorter than the other domain's synchronizer needs, the other domain may or
+  may not see it, and nothing on a level wire tells the first domain which happened, so it can
+  neither wait for an answer (which may never come) nor go on without one (which may still
+  come). The absorbed reset of release 1.6 avoids the force by reading the loop, which is what
+  leaves the loop unknown from power-up.
 
 Run M2 changed no RTL, layout or sign-off configuration.

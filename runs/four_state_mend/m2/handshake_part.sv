@@ -32,6 +32,7 @@ module handshake_part import cibch_pkg::*; (
   logic                     return_blocked;
   logic                     block_seen;
   logic                     return_held;
+  logic                     fabric_flag_seen;
   logic                     insert_pending;
   logic [POSITION_BITS-1:0] insert_position;
   logic [31:0]              row_count_snapshot;
@@ -76,6 +77,9 @@ module handshake_part import cibch_pkg::*; (
 `ifdef HELD_PORT
     .return_held        (return_held),
 `endif
+`ifdef ECHO_PORT
+    .fabric_flag_seen   (fabric_flag_seen),
+`endif
     .hold               (hold),
     .insert_pending     (insert_pending),
     .insert_position    (insert_position),
@@ -116,6 +120,9 @@ module handshake_part import cibch_pkg::*; (
 `endif
 `ifdef HELD_PORT
     .return_held        (return_held),
+`endif
+`ifdef ECHO_PORT
+    .fabric_flag_seen   (fabric_flag_seen),
 `endif
     .insert_pending     (insert_pending),
     .row_count_snapshot (row_count_snapshot)

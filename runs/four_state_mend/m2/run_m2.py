@@ -47,6 +47,8 @@ def forms():
         table.append((name, "form_s.py", opts, BOTH))
     for name, opts in [("d1", []), ("d2", ["cfr=hold"]), ("d3", ["pendf=1"]), ("d4", ["force=crst"])]:
         table.append((name, "form_d.py", opts, ["CORE_SEES_FABRIC_RESET", "HELD_PORT"]))
+    for name, opts in [("e1", []), ("e2", ["edges=1"]), ("e3", ["edges=3"])]:
+        table.append((name, "form_e.py", opts, ["ECHO_PORT"]))
     table.append(("gx1", "form_g.py", ["release=fabric"], BOTH))
     table.append(("gx2", "form_g.py", ["release=both"], BOTH))
     return table

@@ -66,7 +66,7 @@ spare-cell placement, and extend the four-state start-up check to twelve runs th
 unknown control output (run F6). Run M2 judged 141 more RTL forms against the property check
 and a four-state start-up check of the handshake modules alone that is now kept in the tree and
 in CI (`make handshake-four-state-part`, `runs/four_state_mend.rst`); none passed both. The landing checks (`.ci/run` with an empty `HOME` on a clean
-clone of `b45587f`) passed 43 steps, 0 failed, in 8 minutes 0 s.
+clone of `3ce71b6`) passed 44 steps, 0 failed, in 7 minutes 43 s.
 
 ## Closed and open
 

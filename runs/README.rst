@@ -14,7 +14,8 @@ handshake-rtl-traces``, and those in ``handshake_safety/`` by ``make handshake-s
 and ``make handshake-safety``, and compressed with ``gzip -9 -n``. The tables beside the last
 ones were written from them by ``formal/handshake_safety/trace_table.py``. The tables in ``fix_eco_1_6/``
 were copied from the build of run F5, where ``make fix-eco`` and ``make fix-metal-eco`` wrote them. The file ``four_state_mend/m2/results.txt`` was
-written by ``four_state_mend/m2/run_m2.py`` in run M2. The records
+written by ``four_state_mend/m2/run_m2.py`` in run M2, and ``four_state_mend/m3/results.txt`` by
+``four_state_mend/m3/run_m3.py`` in run M3. The records
 that show or cite them name the run that made each.
 
 Runs N1 to N3, T2 and V6 name commits of an earlier history of release 1.4 that was not kept.
@@ -789,6 +790,17 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - release 1.6 RTL of the release 1.1 function, scripts in ``four_state_mend/m2/``
      - no form passes both; 62 pass all 32 four-state cases and fail the property check; the
        control (release 1.6 unchanged) passes the property check alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - four_state_mend.rst
+   * - M3 seven more RTL forms and form ga of M1 again, against the same two checks
+     - release 1.6 RTL of the release 1.1 function, scripts in ``four_state_mend/m3/``
+     - no form passes both; the seven pass all 32 four-state cases and fail the property check;
+       ga passes the property check and no access of the four-state cases ends with OKAY
      - n/a
      - n/a
      - n/a

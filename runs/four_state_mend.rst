@@ -1,12 +1,12 @@
-Runs F6, M1 and M2: four-state start-up of release 1.6 and the search for a mend
-=================================================================================
+Runs F6 and M1 to M3: four-state start-up of release 1.6 and the search for a mend
+================================================================================
 
 Review row R1.6-5 stays open. Run F6 is the four-state start-up check with its twelve runs on
-every release 1.6 netlist, and runs M1 and M2 are searches for an RTL change that lets the
+every release 1.6 netlist, and runs M1 to M3 are searches for an RTL change that lets the
 specified power-up reset define both flag loops while the property check of the handshake still
-proves its guarantees on both functions. None of the 53 forms of M1 and the 141 of M2 met both,
-so the RTL, the layouts and the sign-off of release 1.6 are unchanged and run V10 still gives
-their figures.
+proves its guarantees on both functions. None of the 53 forms of M1, the 141 of M2 and the 7 new
+forms of M3 met both, so the RTL, the layouts and the sign-off of release 1.6 are unchanged and
+run V10 still gives their figures.
 
 Run F6
 ------
@@ -329,3 +329,78 @@ Two bounds on any mend were read from the runs and are reasoning, not proved:
   leaves the loop unknown from power-up.
 
 Run M2 changed no RTL, layout or sign-off configuration.
+
+Run M3
+------
+
+Run M3 tries two kinds of form that M2 did not: a force of the core's fabric flag return that
+follows the fabric reset as the core sees it, and a reset notice that the fabric holds until the
+core echoes it. It also writes form ga of M1 again and judges it with the kept four-state check.
+The forms are written by the scripts in ``runs/four_state_mend/m3/`` and judged by ``run_m3.py``
+there, with a copy of M2's wrapper that has the two notice ports. Its output at this record's
+commit is ``runs/four_state_mend/m3/results.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 18 18
+
+   * - Form
+     - Change
+     - Property check
+     - Four-state, all 32 cases
+   * - h1, h2
+     - the core's fabric flag return held low while the core sees the fabric reset through a new
+       synchronizer of ``hresetn``; h2 also absorbs a fabric reset only where no request was raised
+       since the fabric flag last stood
+     - both fail
+     - both pass
+   * - n1 to n4
+     - every fabric reset raises a notice that falls once the fabric sees the core's echo of it
+       (n3, n4: and the notice has stood for three edges); the core holds its return low while it
+       sees the notice; the fabric flag rises and the core flag return is cleared in every fabric
+       reset, and the fabric reads the return only with the notice down and the echo low at two
+       edges in a row (n2, n4: the core flag return also waits for that)
+     - all fail
+     - all pass
+   * - ga
+     - form ga of M1, written again from ``runs/four_state_mend/ga.diff``
+     - passes (98.9 s)
+     - 0 of 32: every flop known, but no access ends with OKAY
+   * - gb
+     - ga, with the fabric flag raised, not dropped, in a fabric reset while the core flag is seen
+     - fails
+     - passes
+
+Each failing form failed in every run made of it (two or three), but the property that the
+prover names, and the step, differed between runs, because it returns the first counterexample
+that it finds. The names in ``results.txt`` are those of the run that wrote it, and the traces
+below were read from an earlier run of the same forms. Three forms of M2 run again by
+``run_m2.py`` gave M2's verdicts with other properties named (d1, e1, q1).
+
+Each form that passes the four-state check again does so through a level that a reset forces
+without the other domain's answer, and each counterexample is one of M2's two faults reached
+through it. In h1 and h2 the fabric reads a low return that the core's force put on the wire
+ahead of the core's return to an earlier fabric flag. In h1 it raises a request on that low, a
+fabric reset that then sees the return is absorbed, and the core takes both the cut request and
+the next one, whose access ends with OKAY after two takes. In h2, which does not absorb a reset
+after a request, a reset raises the fabric flag on that low, the return lowers the flag at once
+before the core has seen it, and the core flag return then rises from a stale copy of the core
+flag. In n1 to n4 the echo that lowers a notice can be the core's echo of an earlier notice,
+since a fabric reset cannot wait for the echo to fall. The fabric then trusts a return that the
+core gave before the reset, so the notice loop has the fault of the fabric flag loop that it was
+to cover. Counting three edges of the notice (n3, n4) does not help, since the old echo can
+still read high after them. Form ga resolves every flop but drops the fabric flag in each fabric reset that
+sees the core flag, so the hold of the core flag return never ends after power-up and every
+core-bound access ends with ERROR. The property check does not see this, since an ERROR end
+counts as an end. Form gb raises the flag there instead, so a fabric reset that sees the core
+flag can raise it while the core's return to an earlier flag is still crossing. The flag falls on
+that return at once, and this false round ends the hold of the core flag return too early.
+
+Two ways out were weighed and not run, because the plan excludes each. A force that counts
+``hclk`` edges of a long fabric reset would leave two-state behaviour as release 1.6 has it only
+while a ``clk`` period spans at most four ``hclk`` periods, against the plan's rule that the
+handshake holds for any order of the two clocks' edges, and it needs some twenty ``hclk``
+registers, which no spare can give. A force of both loops at once while both resets are low
+needs flops with an asynchronous set and reset, and no ASAP7 scan flop has one.
+
+Run M3 changed no RTL, layout or sign-off configuration.

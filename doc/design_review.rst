@@ -662,9 +662,9 @@ on the patched RTL while the review ran (run F3).
        five that pass it on both functions keep the loops unknown from power-up or leave the
        core flag unreturned after it (run M1, ``runs/four_state_mend.rst``). Of 141 more forms,
        62 define both loops in all 32 cases of the four-state start-up of the handshake modules
-       and each fails the property check (run M2). Seven more, with a force of the core's return
-       that follows the fabric reset or a reset notice that the core echoes, define both loops and
-       fail the property check (run M3). A force that counts edges of a long reset would need a
+       and each fails the property check (run M2). Eleven more, with a force of the core's return
+       that follows the fabric reset, a reset notice that the core echoes, or a count of edges
+       before a return is read, define both loops and fail the property check (run M3). A force that counts edges of a long reset would need a
        bound on the clock ratio, and a force of both loops at once would need flops with an
        asynchronous set and reset. The plan excludes both. In two-state terms every start state converges, and the
        property check, which starts every register free, proves the handshake from each.

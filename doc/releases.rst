@@ -1755,7 +1755,7 @@ closed in the RTL, and these hold:
      - Holds for
    * - A four-state simulation from an unknown start leaves ``hresp``, ``hreadyout`` and
        ``hrdata`` unknown from the first core-bound access after the power-up reset (R1.6-5,
-       run F6); none of 201 forms both removes it and passes the property check (runs M1 to M3).
+       run F6); none of 205 forms both removes it and passes the property check (runs M1 to M3).
      - every release 1.6 revision
    * - One mutant of the fix is killed only by the property check, and one is caught only with
        the late synchronizer model (R1.6-3).

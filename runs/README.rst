@@ -797,9 +797,9 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - four_state_mend.rst
-   * - M3 seven more RTL forms and form ga of M1 again, against the same two checks
+   * - M3 eleven more RTL forms and form ga of M1 again, against the same two checks
      - release 1.6 RTL of the release 1.1 function, scripts in ``four_state_mend/m3/``
-     - no form passes both; the seven pass all 32 four-state cases and fail the property check;
+     - no form passes both; the eleven pass all 32 four-state cases and fail the property check;
        ga passes the property check and no access of the four-state cases ends with OKAY
      - n/a
      - n/a

@@ -4,7 +4,7 @@ Runs F6 and M1 to M3: four-state start-up of release 1.6 and the search for a me
 Review row R1.6-5 stays open. Run F6 is the four-state start-up check with its twelve runs on
 every release 1.6 netlist, and runs M1 to M3 are searches for an RTL change that lets the
 specified power-up reset define both flag loops while the property check of the handshake still
-proves its guarantees on both functions. None of the 53 forms of M1, the 141 of M2 and the 7 new
+proves its guarantees on both functions. None of the 53 forms of M1, the 141 of M2 and the 11 new
 forms of M3 met both, so the RTL, the layouts and the sign-off of release 1.6 are unchanged and
 run V10 still gives their figures.
 
@@ -333,9 +333,11 @@ Run M2 changed no RTL, layout or sign-off configuration.
 Run M3
 ------
 
-Run M3 tries two kinds of form that M2 did not: a force of the core's fabric flag return that
-follows the fabric reset as the core sees it, and a reset notice that the fabric holds until the
-core echoes it. It also writes form ga of M1 again and judges it with the kept four-state check.
+Run M3 tries three kinds of form that M2 did not: a force of the core's fabric flag return that
+follows the fabric reset as the core sees it, a reset notice that the fabric holds until the core
+echoes it, and flags that every reset raises and that fall on a return read only a count of edges
+after the last raise. It also writes form ga of M1 again and judges it with the kept four-state
+check.
 The forms are written by the scripts in ``runs/four_state_mend/m3/`` and judged by ``run_m3.py``
 there, with a copy of M2's wrapper that has the two notice ports. Its output at this record's
 commit is ``runs/four_state_mend/m3/results.txt``.
@@ -362,9 +364,17 @@ commit is ``runs/four_state_mend/m3/results.txt``.
        edges in a row (n2, n4: the core flag return also waits for that)
      - all fail
      - all pass
+   * - l2 to l4, l3c
+     - every fabric reset raises the fabric flag and every core reset that finds the acknowledge
+       low raises the core flag, as in release 1.1 but with no wait for a low return; each flag
+       falls on its return only once 2, 3 or 4 edges of its own clock have passed without a raise;
+       the core flag return follows the synchronized core flag and the request (l3c: and every
+       fabric reset clears it)
+     - all fail
+     - all pass
    * - ga
      - form ga of M1, written again from ``runs/four_state_mend/ga.diff``
-     - passes (98.9 s)
+     - passes (122.8 s)
      - 0 of 32: every flop known, but no access ends with OKAY
    * - gb
      - ga, with the fabric flag raised, not dropped, in a fabric reset while the core flag is seen
@@ -389,7 +399,11 @@ flag. In n1 to n4 the echo that lowers a notice can be the core's echo of an ear
 since a fabric reset cannot wait for the echo to fall. The fabric then trusts a return that the
 core gave before the reset, so the notice loop has the fault of the fabric flag loop that it was
 to cover. Counting three edges of the notice (n3, n4) does not help, since the old echo can
-still read high after them. Form ga resolves every flop but drops the fabric flag in each fabric reset that
+still read high after them. In l2 to l4 and l3c a return read after the count can still have been
+computed before the flag rose, because the other domain holds its return until its own next edge,
+and so it can be the return to the flag before. A core flag then falls on the fabric's return to
+the core flag before it, while the fabric, which saw the first one fall, raises a request that
+the core takes after the access has ended with ERROR. Form ga resolves every flop but drops the fabric flag in each fabric reset that
 sees the core flag, so the hold of the core flag return never ends after power-up and every
 core-bound access ends with ERROR. The property check does not see this, since an ERROR end
 counts as an end. Form gb raises the flag there instead, so a fabric reset that sees the core

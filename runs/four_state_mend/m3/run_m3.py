@@ -21,6 +21,8 @@ def forms():
              ("h2", "form_h.py", ["req=1"], ["CORE_SEES_FABRIC_RESET"])]
     for name, opts in [("n1", []), ("n2", ["cfrt=1"]), ("n3", ["age=1"]), ("n4", ["age=1", "cfrt=1"])]:
         table.append((name, "form_n.py", opts, ["NOTICE_PORT"]))
+    for name, opts in [("l2", ["q=2"]), ("l3", ["q=3"]), ("l4", ["q=4"]), ("l3c", ["q=3", "cfrclr=1"])]:
+        table.append((name, "form_l.py", opts, []))
     table.append(("ga", "form_ga.py", ["raise=0"], []))
     table.append(("gb", "form_ga.py", ["raise=1"], []))
     return table

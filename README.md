@@ -66,8 +66,9 @@ spare-cell placement, and extend the four-state start-up check to twelve runs th
 unknown control output (run F6). Run M2 judged 141 more RTL forms against the property check
 and a four-state start-up check of the handshake modules alone that is now kept in the tree and
 in CI (`make handshake-four-state-part`, `runs/four_state_mend.rst`); none passed both. Run M3
-judged 7 more forms, with a force of the core's return that follows the fabric reset or a reset
-notice that the core echoes, and none passed both either. The landing checks (`.ci/run` with an empty `HOME` on a clean
+judged 11 more forms, with a force of the core's return that follows the fabric reset, a reset
+notice that the core echoes, or a count of edges before a return is read, and none passed both
+either. The landing checks (`.ci/run` with an empty `HOME` on a clean
 clone of `3ce71b6`) passed 44 steps, 0 failed, in 7 minutes 43 s.
 
 ## Closed and open
@@ -84,7 +85,7 @@ layout figure of V9 came out again. Of the project's own checks in V10, the four
 of all seven release 1.6 netlists fails (review row R1.6-5, open, and again with twelve runs in
 run F6), as do the mutant scripts of the handshake (listed misses and the fix's open mutants)
 and the release 1.4 RTL's bench run of R1.5.2-1. No RTL change that would mend R1.6-5 passed the
-property check (runs M1 to M3, 201 forms), so the release 1.6 layouts are unchanged, and review
+property check (runs M1 to M3, 205 forms), so the release 1.6 layouts are unchanged, and review
 row R1.6-5 stays open.
 
 Every row of `signoff/pending`:
@@ -92,7 +93,7 @@ Every row of `signoff/pending`:
 | Row | Figure | What it means |
 |---|---|---|
 | `cibch_tx*_1_6_metal:frozen:layer/M1`, `cibch_tx_rect_1_6:frozen:layer/M1` | 76 vias from M1 to M2 on 16 nets (63 on the derivative), all inside the cells' M1 pins (F5) | 'tool:' row, tried again with signoff 1.6d: the frozen check counts each as an M1 change; `make metal-m1-check` stands in |
-| `fix_four_state:netlist` | `hresp`, `hreadyout` and `hrdata` unknown from the first core-bound access in 12 of 12 four-state simulations of the fixed synthesis and of each of the seven release 1.6 netlists (F6) | review row R1.6-5: the absorbed reset reads two flops that no reset forces; two-state runs from random starts pass, and none of 201 forms both defines the loops at power-up and passes the property check (M1 to M3) |
+| `fix_four_state:netlist` | `hresp`, `hreadyout` and `hrdata` unknown from the first core-bound access in 12 of 12 four-state simulations of the fixed synthesis and of each of the seven release 1.6 netlists (F6) | review row R1.6-5: the absorbed reset reads two flops that no reset forces; two-state runs from random starts pass, and none of 205 forms both defines the loops at power-up and passes the property check (M1 to M3) |
 | `handshake_mutants_fix` | 1 of 42 mutants of the fixed RTL missed by the testbench and killed by the property check, and 1 caught only with the late synchronizer model (F4) | review row R1.6-3: the first breaks a guarantee only from a free power-up state; the sign-off's own mutant check passes on both fixed functions (F5) |
 | `handshake_safety:released` | the property check fails the release 1.1 and 1.4 RTL: a take after an ERROR end, and an OKAY end without its own take after a fabric reset (F1) | the defects of R1.5.2-1 and of the fabric reset flag, closed in release 1.6 and left in the superseded revisions |
 | `NAME:bench`, `coverage`, `mutants` and `gatesim` rows of every revision that release 1.6 supersedes | 2 of 34 handshake cases fail on the release 1.1 and 1.4 RTL (T3, V9, V10) | the RTL defect of review row R1.5.2-1; these configurations are signed off only with `SIGNOFF_1_5=1` |

@@ -107,7 +107,11 @@ Every row of `signoff/pending`:
 - A gate-level simulation that starts every flop unknown sees the block's `hresp`, `hreadyout`
   and `hrdata` unknown from its first core-bound access after the power-up reset (review row
   R1.6-5), so an unknown `hreadyout` reaches the shared bus. A chip's four-state simulation must
-  start the block's flops at 0 or 1.
+  start the block's flops at 0 or 1. Every form tried within the plan's rules (synchronous resets,
+  level crossings, any order of the two clocks' edges) fails the property check or leaves the
+  loops unknown, and the two forces left, a count of edges of a long reset or a force of both
+  loops at once from both resets, need a bound on the clock ratio or flops with an asynchronous
+  set and reset, which the plan excludes (run M3).
 - One mutant of the fix (absorbed reset: return may rise) is killed only by the property check,
   and one only with the late synchronizer model (review row R1.6-3).
 - The property check leaves out scan, the datapath, held data values, other registers, ERRINJ

@@ -664,10 +664,11 @@ on the patched RTL while the review ran (run F3).
        62 define both loops in all 32 cases of the four-state start-up of the handshake modules
        and each fails the property check (run M2). Eleven more, with a force of the core's return
        that follows the fabric reset, a reset notice that the core echoes, or a count of edges
-       before a return is read, define both loops and fail the property check (run M3). A force that counts edges of a long reset would need a
-       bound on the clock ratio, and a force of both loops at once would need flops with an
-       asynchronous set and reset. The plan excludes both. In two-state terms every start state converges, and the
-       property check, which starts every register free, proves the handshake from each.
+       before a return is read, define both loops and fail the property check (run M3). A force
+       that counts edges of a long reset would need a bound on the clock ratio, and a force of
+       both loops at once would need flops with an asynchronous set and reset. The plan excludes
+       both. In two-state terms every start state converges, and the property check, which starts
+       every register free, proves the handshake from each.
      - the four-state check with twelve runs fails 12 of 12 on the fixed synthesis and on each
        of the seven release 1.6 netlists and passes 12 of 12 on the release 1.2 layout (run F6);
        the RTL passes it only because an unknown ``if`` condition takes its else branch;

@@ -69,7 +69,7 @@ in CI (`make handshake-four-state-part`, `runs/four_state_mend.rst`); none passe
 judged 11 more forms, with a force of the core's return that follows the fabric reset, a reset
 notice that the core echoes, or a count of edges before a return is read, and none passed both
 either. The landing checks (`.ci/run` with an empty `HOME` on a clean
-clone of `a7fa5e1`) passed 44 steps, 0 failed, in 7 minutes 21 s.
+clone of `0f62fba`) passed 44 steps, 0 failed, in 7 minutes 0 s.
 
 ## Closed and open
 

@@ -1,6 +1,7 @@
-# release 1.6: the core-bound handshake fix, applied after the patches of each function
-FIX_PATCH = eco/handshake_1_6/rtl.patch
-FIX_BENCH_PATCH = $(wildcard eco/handshake_1_6/bench.patch)
+# release 1.6: the core-bound handshake fix and the handshake's joint reset, applied after the
+# patches of each function
+FIX_PATCH = eco/handshake_1_6/rtl.patch eco/handshake_1_6/four_state.patch
+FIX_BENCH_PATCH = eco/handshake_1_6/bench.patch eco/handshake_1_6/four_state_bench.patch
 
 # release 1.1 function with the fix
 FIX_DIR ?= build/fix
@@ -15,9 +16,18 @@ FIX_METAL_PATCHES = eco/handshake/rtl.patch eco/handshake/bench.patch eco/metal_
 	eco/metal_fix/bench.patch $(FIX_PATCH) $(FIX_BENCH_PATCH)
 FIX_METAL_STAMP = $(FIX_METAL_DIR)/src.sha256
 
-.PHONY: fix-src fix-src-stamp fix-metal-src fix-metal-src-stamp
+# release 1.1 function with the fix but without the joint reset: the input on which the four-state
+# checks must fail
+FIX_BARE_DIR ?= build/fix_bare
+FIX_BARE_SRC = $(FIX_BARE_DIR)/src
+FIX_BARE_PATCHES = eco/handshake/rtl.patch eco/handshake/bench.patch eco/handshake_1_6/rtl.patch \
+	eco/handshake_1_6/bench.patch
+FIX_BARE_STAMP = $(FIX_BARE_DIR)/src.sha256
+
+.PHONY: fix-src fix-src-stamp fix-metal-src fix-metal-src-stamp fix-bare-src fix-bare-src-stamp
 fix-src: $(FIX_SRC)/rtl/files.f
 fix-metal-src: $(FIX_METAL_SRC)/rtl/files.f
+fix-bare-src: $(FIX_BARE_SRC)/rtl/files.f
 
 # the copies are redone when the content of the patches or of the copied files changes
 $(FIX_STAMP): fix-src-stamp
@@ -28,6 +38,11 @@ $(FIX_STAMP): fix-src-stamp
 $(FIX_METAL_STAMP): fix-metal-src-stamp
 	@mkdir -p $(@D)
 	@new=$$(mktemp $@.XXXXXX) && sha256sum $(HANDSHAKE_COPIED) $(FIX_METAL_PATCHES) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(FIX_BARE_STAMP): fix-bare-src-stamp
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(HANDSHAKE_COPIED) $(FIX_BARE_PATCHES) > $$new && \
 		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # a hunk that fails or needs fuzz stops the copy
@@ -47,6 +62,9 @@ $(FIX_SRC)/rtl/files.f: $(FIX_STAMP)
 
 $(FIX_METAL_SRC)/rtl/files.f: $(FIX_METAL_STAMP)
 	$(call fix_copy,$(FIX_METAL_SRC),$(FIX_METAL_PATCHES))
+
+$(FIX_BARE_SRC)/rtl/files.f: $(FIX_BARE_STAMP)
+	$(call fix_copy,$(FIX_BARE_SRC),$(FIX_BARE_PATCHES))
 
 # synthesis and equivalence of each fixed RTL with the base's script and settings, and the
 # grade's synthesis at 833 ps

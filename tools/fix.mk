@@ -72,22 +72,22 @@ FIX_GRADE_SYNTH_DIR ?= $(FIX_DIR)/synth_1200
 
 .PHONY: fix-synth fix-equivalence fix-metal-synth fix-metal-equivalence fix-grade-synth fix-grade-equivalence
 fix-synth: fix-src
-	$(MAKE) synth RTL_DIR=$(FIX_SRC)/rtl SYNTH_DIR=$(FIX_DIR)/synth
+	SYNTH_ASYNC_FLOPS=1 $(MAKE) synth RTL_DIR=$(FIX_SRC)/rtl SYNTH_DIR=$(FIX_DIR)/synth
 
 fix-equivalence: fix-synth
-	$(MAKE) eqcheck RTL_DIR=$(FIX_SRC)/rtl SYNTH_DIR=$(FIX_DIR)/synth
+	SYNTH_ASYNC_FLOPS=1 $(MAKE) eqcheck RTL_DIR=$(FIX_SRC)/rtl SYNTH_DIR=$(FIX_DIR)/synth
 
 fix-metal-synth: fix-metal-src
-	$(MAKE) synth RTL_DIR=$(FIX_METAL_SRC)/rtl SYNTH_DIR=$(FIX_METAL_DIR)/synth
+	SYNTH_ASYNC_FLOPS=1 $(MAKE) synth RTL_DIR=$(FIX_METAL_SRC)/rtl SYNTH_DIR=$(FIX_METAL_DIR)/synth
 
 fix-metal-equivalence: fix-metal-synth
-	$(MAKE) eqcheck RTL_DIR=$(FIX_METAL_SRC)/rtl SYNTH_DIR=$(FIX_METAL_DIR)/synth
+	SYNTH_ASYNC_FLOPS=1 $(MAKE) eqcheck RTL_DIR=$(FIX_METAL_SRC)/rtl SYNTH_DIR=$(FIX_METAL_DIR)/synth
 
 fix-grade-synth: fix-src
-	$(MAKE) synth RTL_DIR=$(FIX_SRC)/rtl SYNTH_DIR=$(FIX_GRADE_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC)
+	SYNTH_ASYNC_FLOPS=1 $(MAKE) synth RTL_DIR=$(FIX_SRC)/rtl SYNTH_DIR=$(FIX_GRADE_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC)
 
 fix-grade-equivalence: fix-grade-synth
-	$(MAKE) eqcheck RTL_DIR=$(FIX_SRC)/rtl SYNTH_DIR=$(FIX_GRADE_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC)
+	SYNTH_ASYNC_FLOPS=1 $(MAKE) eqcheck RTL_DIR=$(FIX_SRC)/rtl SYNTH_DIR=$(FIX_GRADE_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC)
 
 # every run of the locked testbench and both handshake sweeps on each fixed RTL
 FIX_CASES = $(wildcard tests/cases/handshake_1_6_cases.txt)

@@ -31,10 +31,15 @@ close $library_list
 
 # the platform bars the fractional-drive cells, scan flops and clock gates
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-# DFFHQx4 has no scan twin for the scan swap in layout; DFFASRHQNx1, the kit's one flop with an
-# asynchronous set and clear, serves the handshake's joint reset alone, with a scan multiplexer
-# that the layout puts at its data input
-set_dont_use {DFFHQx4_ASAP7*}
+# DFFHQx4 and DFFASRHQNx1 have no scan twin for the scan swap in layout. The release 1.6 RTL
+# (SYNTH_ASYNC_FLOPS=1) takes DFFASRHQNx1 for the handshake's joint reset alone, and the layout
+# puts a scan multiplexer at its data input. The other RTL keeps the list unchanged, because
+# any change to it moves the synthesis of the whole design.
+if {[info exists ::env(SYNTH_ASYNC_FLOPS)] && $::env(SYNTH_ASYNC_FLOPS) eq "1"} {
+    set_dont_use {DFFHQx4_ASAP7*}
+} else {
+    set_dont_use {DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*}
+}
 
 # sources
 set sources {}

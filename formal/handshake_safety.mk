@@ -37,26 +37,22 @@ handshake-safety-mutants: fix-src fix-metal-src
 	$(PYTHON) formal/handshake_safety/mutants.py --rtl $(FIX_METAL_SRC)/rtl --work $(HANDSHAKE_SAFETY_DIR)/mutants_1_4
 
 # four-state start-up of the two handshake modules alone, as generic gates from every flop unknown
-# (formal/handshake_four_state/run.py): the RTL of releases 1.1 and 1.4 defines both flag loops in
-# every case, and the release 1.6 fix of both functions fails every case (review row R1.6-5)
+# (formal/handshake_four_state/run.py): the RTL of releases 1.1 and 1.4 and the release 1.6 RTL of
+# both functions define both flag loops in every case, and the release 1.6 fix without its joint
+# reset fails
 HANDSHAKE_FOUR_STATE_DIR ?= build/proofs/four_state_part
 
 .PHONY: handshake-four-state-part handshake-four-state-part-rtl
-handshake-four-state-part: handshake-src metal-src fix-src fix-metal-src
+handshake-four-state-part: handshake-src metal-src fix-src fix-metal-src fix-bare-src
 	mkdir -p $(HANDSHAKE_FOUR_STATE_DIR)
 	status=0; \
-	$(PYTHON) formal/handshake_four_state/run.py --rtl $(HANDSHAKE_SRC)/rtl --expect pass \
-		--work $(HANDSHAKE_FOUR_STATE_DIR)/release_1_1 > $(HANDSHAKE_FOUR_STATE_DIR)/release_1_1.log 2>&1 || status=1; \
-	tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/release_1_1.log; \
-	$(PYTHON) formal/handshake_four_state/run.py --rtl $(METAL_SRC)/rtl --expect pass \
-		--work $(HANDSHAKE_FOUR_STATE_DIR)/release_1_4 > $(HANDSHAKE_FOUR_STATE_DIR)/release_1_4.log 2>&1 || status=1; \
-	tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/release_1_4.log; \
-	$(PYTHON) formal/handshake_four_state/run.py --rtl $(FIX_SRC)/rtl --expect fail \
-		--work $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_1 > $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_1.log 2>&1 || status=1; \
-	tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_1.log; \
-	$(PYTHON) formal/handshake_four_state/run.py --rtl $(FIX_METAL_SRC)/rtl --expect fail \
-		--work $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_4 > $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_4.log 2>&1 || status=1; \
-	tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/fix_1_4.log; \
+	for entry in release_1_1:$(HANDSHAKE_SRC):pass release_1_4:$(METAL_SRC):pass fix_1_1:$(FIX_SRC):pass \
+			fix_1_4:$(FIX_METAL_SRC):pass fix_bare:$(FIX_BARE_SRC):fail; do \
+		name=$${entry%%:*}; rest=$${entry#*:}; src=$${rest%%:*}; expect=$${rest#*:}; \
+		$(PYTHON) formal/handshake_four_state/run.py --rtl $$src/rtl --expect $$expect \
+			--work $(HANDSHAKE_FOUR_STATE_DIR)/$$name > $(HANDSHAKE_FOUR_STATE_DIR)/$$name.log 2>&1 || status=1; \
+		tail -1 $(HANDSHAKE_FOUR_STATE_DIR)/$$name.log; \
+	done; \
 	exit $$status
 
 # any other RTL folder, which must pass every case

@@ -22,3 +22,33 @@ module cibch_sync_late (
   end
 
 endmodule
+
+// the same model for a synchronizer with a clear, which empties both stages at once
+module cibch_sync_clear_late (
+  input  logic clk,
+  input  logic clear,
+  input  logic data,
+  output logic synced
+);
+
+  logic stage1;
+  logic held;
+
+  (* anyseq *) wire late;
+
+  always_ff @(posedge clk or posedge clear)
+    if (clear) begin
+      stage1 <= 1'b0;
+      held <= 1'b0;
+      synced <= 1'b0;
+    end else begin
+      if ((data != stage1) & ~held & late) begin
+        held <= 1'b1;
+      end else begin
+        stage1 <= data;
+        held <= 1'b0;
+      end
+      synced <= stage1;
+    end
+
+endmodule

@@ -2,9 +2,10 @@
 """Four-state start-up of the core-bound handshake alone.
 
 The two handshake modules, with the property check's wrapper, are synthesized by Yosys to generic
-gates, with every flop a plain D flop and every reset and enable as logic, so that an unknown
-select gives an unknown, as in a cell netlist. Icarus Verilog then runs the netlist from every flop
-unknown in each case below: both resets low for the shortest power-up reset of the specification
+gates, with every flop a plain D flop and every synchronous reset and enable as logic, so that an
+unknown select gives an unknown, as in a cell netlist; a flop with an asynchronous set or clear
+keeps it. Icarus Verilog then runs the netlist from every flop unknown in each case below: both
+resets low for the shortest power-up reset of the specification
 (7 clk edges after the third hclk edge and 3 hclk edges after the seventh clk edge), hresetn
 released at an hclk edge, rst_n with it or three clk cycles later, and back-to-back core-bound
 accesses (ERRINJ write and ROWCOUNT read in turn, either first) from the first hclk edge after
@@ -71,13 +72,18 @@ def main():
     with open(sources[4]) as handle:
         if re.search(r"input\s+logic\s+period_start", handle.read()):
             defines.append("-D PERIOD_START_PORT")
+    # the release 1.6 RTL has the handshake's joint reset
+    with open(sources[5]) as handle:
+        if re.search(r"output\s+logic\s+joint_reset", handle.read()):
+            defines.append("-D JOINT_RESET")
     netlist = os.path.join(work, "part.v")
     script = os.path.join(work, "synth.ys")
     with open(script, "w") as handle:
         handle.write(f"read_slang {' '.join(defines)} --top handshake_part "
                      f"{' '.join(sources + [CELL_MODELS, os.path.abspath(args.part)])}\n")
         handle.write("hierarchy -top handshake_part\nsynth -flatten -top handshake_part\n")
-        handle.write("dfflegalize -cell $_DFF_P_ x -cell $_DLATCH_P_ x -cell $_DLATCH_N_ x\n")
+        handle.write("dfflegalize -cell $_DFF_P_ x -cell $_DFF_PP0_ x -cell $_DFF_PP1_ x -cell $_DLATCH_P_ x "
+                     "-cell $_DLATCH_N_ x\n")
         handle.write("abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT\nopt_clean\n")
         handle.write(f"write_verilog -noattr {netlist}\n")
     run = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "synth.log"), script],

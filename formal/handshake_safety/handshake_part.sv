@@ -32,6 +32,7 @@ module handshake_part import cibch_pkg::*; (
   logic [POSITION_BITS-1:0] insert_position;
   logic [31:0]              row_count_snapshot;
   logic [31:0]              hrdata;
+  logic                     joint_reset;
 
   // core reset, as the top drives it
   cibch_reset_sync u_reset_sync (
@@ -47,6 +48,9 @@ module handshake_part import cibch_pkg::*; (
     .clk                (clk),
     .scan_en            (1'b0),
     .core_reset         (core_reset),
+`ifdef JOINT_RESET
+    .joint_reset        (joint_reset),
+`endif
     .request            (request),
     .held_write         (held_write),
     .held_position      (held_position),
@@ -69,6 +73,10 @@ module handshake_part import cibch_pkg::*; (
   cibch_ahb_slave u_ahb (
     .hclk               (hclk),
     .hresetn            (hresetn),
+`ifdef JOINT_RESET
+    .core_reset         (core_reset),
+    .joint_reset        (joint_reset),
+`endif
     .scan_en            (1'b0),
     .hsel               (hsel),
     .haddr              (haddr),

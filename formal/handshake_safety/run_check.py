@@ -51,6 +51,10 @@ def main():
     with open(sources[4]) as handle:
         if re.search(r"input\s+logic\s+period_start", handle.read()):
             defines.append("-D PERIOD_START_PORT")
+    # the release 1.6 RTL has the handshake's joint reset
+    with open(sources[5]) as handle:
+        if re.search(r"output\s+logic\s+joint_reset", handle.read()):
+            defines.append("-D JOINT_RESET")
     check_defines = [f"-DROUND_BOUND={args.round_bound}"]
     # the released RTL is checked on the one property whose counterexample it must give
     properties = args.property or (["taken_after_error"] if args.expect == "take-after-error" else PROPERTIES)

@@ -102,11 +102,20 @@ MUTANTS = [
      "assign take = request_synced & ~acknowledge & ~core_flag & ~core_reset_recorded;", "assign take = 1'b0;"),
 ]
 
-# The release 1.6 fix rewrites the core flag return and adds the absorbed fabric reset, so its set keeps every
-# mutant whose text is unchanged, takes the return's mutants on the new line, and adds the fix's own.
+# The release 1.6 fix rewrites the core flag return and adds the absorbed fabric reset and the joint reset, so its
+# set keeps every mutant whose text is unchanged, takes the return's and the acknowledge's mutants on their new
+# lines, and adds the fix's own.
 FIX_RETURN = "core_flag_return <= core_flag_synced & ~request & ~fabric_flag;"
 FIX_ABSORBED = "assign reset_absorbed = ~hresetn & ~fabric_flag & fabric_flag_return_synced;"
-FIX_MUTANTS = [m for m in MUTANTS if m[2] != "core_flag_return <= core_flag_synced & ~request;"] + [
+JOINT = "assign joint_reset = core_reset & fabric_reset_seen & ~scan_en;"
+FIX_TEXTS = {
+    "acknowledge: cleared by a core reset": ("    else if (~request_synced)\n      acknowledge <= 1'b0;",
+                                             "    else if (core_reset | ~request_synced)\n      acknowledge <= 1'b0;"),
+    "recorded reset: never cleared": ("      core_reset_recorded <= 1'b0;\n    end else if (core_reset & ~core_flag)",
+                                      "\n    end else if (core_reset & ~core_flag)"),
+}
+FIX_MUTANTS = [(m[0], m[1], *FIX_TEXTS[m[0]]) if m[0] in FIX_TEXTS else m
+               for m in MUTANTS if m[2] != "core_flag_return <= core_flag_synced & ~request;"] + [
     ("core flag return: request term stuck", SLAVE, FIX_RETURN, "core_flag_return <= core_flag_synced & ~fabric_flag;"),
     ("core flag return: request term inverted", SLAVE, FIX_RETURN,
      "core_flag_return <= core_flag_synced & request & ~fabric_flag;"),
@@ -124,6 +133,37 @@ FIX_MUTANTS = [m for m in MUTANTS if m[2] != "core_flag_return <= core_flag_sync
      "core_flag_return <= 1'b0;"),
     ("absorbed reset: return may rise", SLAVE, "core_flag_return <= core_flag_return & core_flag_synced;",
      "core_flag_return <= core_flag_synced;"),
+] + [
+    ("joint reset stuck at 0", SLAVE, JOINT, "assign joint_reset = 1'b0;"),
+    ("joint reset: fabric reset term stuck", SLAVE, JOINT, "assign joint_reset = core_reset & ~scan_en;"),
+    ("joint reset: core reset term stuck", SLAVE, JOINT, "assign joint_reset = fabric_reset_seen & ~scan_en;"),
+    ("joint reset: fabric flag cleared", SLAVE, "if (joint_reset)\n      fabric_flag <= 1'b1;",
+     "if (joint_reset)\n      fabric_flag <= 1'b0;"),
+    ("joint reset: core flag return set", SLAVE, "if (joint_reset)\n      core_flag_return <= 1'b0;",
+     "if (joint_reset)\n      core_flag_return <= 1'b1;"),
+    ("joint reset: core flag cleared", CONTROL, "if (joint_reset) begin\n      core_flag <= 1'b1;",
+     "if (joint_reset) begin\n      core_flag <= 1'b0;"),
+    ("joint reset: core reset recorded", CONTROL, "core_flag <= 1'b1;\n      core_reset_recorded <= 1'b0;\n    end else if ((",
+     "core_flag <= 1'b1;\n      core_reset_recorded <= 1'b1;\n    end else if (("),
+    ("joint reset: fabric flag return cleared", CONTROL, "if (joint_reset)\n      fabric_flag_return <= 1'b1;",
+     "if (joint_reset)\n      fabric_flag_return <= 1'b0;"),
+    ("joint reset: acknowledge set", CONTROL, "if (joint_reset)\n      acknowledge <= 1'b0;",
+     "if (joint_reset)\n      acknowledge <= 1'b1;"),
+    ("joint reset: acknowledge synchronizer free", SLAVE,
+     "u_acknowledge_sync (\n    .clk    (hclk),\n    .reset  (joint_reset),",
+     "u_acknowledge_sync (\n    .clk    (hclk),\n    .reset  (1'b0),"),
+    ("joint reset: core flag synchronizer cleared", SLAVE, "#(.RESET_VALUE(1'b1)) u_flag_sync (",
+     "#(.RESET_VALUE(1'b0)) u_flag_sync ("),
+    ("joint reset: fabric flag return synchronizer cleared", SLAVE,
+     "#(.RESET_VALUE(1'b1)) u_fabric_flag_return_sync (", "#(.RESET_VALUE(1'b0)) u_fabric_flag_return_sync ("),
+    ("joint reset: request synchronizer free", CONTROL,
+     "u_request_sync (\n    .clk    (clk),\n    .reset  (joint_reset),",
+     "u_request_sync (\n    .clk    (clk),\n    .reset  (1'b0),"),
+    ("joint reset: core flag return synchronizer free", CONTROL,
+     "u_flag_sync (\n    .clk    (clk),\n    .reset  (joint_reset),",
+     "u_flag_sync (\n    .clk    (clk),\n    .reset  (1'b0),"),
+    ("joint reset: fabric flag synchronizer cleared", CONTROL,
+     "#(.RESET_VALUE(1'b1)) u_fabric_flag_sync (", "#(.RESET_VALUE(1'b0)) u_fabric_flag_sync ("),
 ]
 
 # Mutants that the runs do not catch, each a listed miss in signoff/pending. Run Q2 shows each one different from the

@@ -1,5 +1,5 @@
 --- a/rtl/cibch_ahb_slave.sv
-+++ b/rtl/cibch_ahb_slave.sv
++++ b3/rtl/cibch_ahb_slave.sv
 @@ -1,6 +1,8 @@
  module cibch_ahb_slave import cibch_pkg::*; (
    input  logic                     hclk,
@@ -24,12 +24,12 @@
 +  // joint reset of the handshake
 +  // While the core reset is on and an hclk edge has seen hresetn low, every register of the two
 +  // flag loops and of the request and acknowledge crossings is forced at once, in both domains,
-+  // to the state that the two resets leave: both flags raised and seen by neither side, no
-+  // return, no request and no acknowledge. The force is asynchronous, so it defines these
-+  // registers from power-up, where the synchronous rules, which read the loops' own state,
-+  // cannot. It is released at an edge of one clock: in each domain a register is then forced to
-+  // the value that its own reset rule gives, and only a synchronizer's first stage can see a
-+  // change. Scan shift holds it off.
++  // to the state that a long reset of both leaves: both flags raised and seen, the fabric flag
++  // returned, the core flag not yet returned, no request and no acknowledge. The force is
++  // asynchronous, so it defines these registers from power-up, where the synchronous rules,
++  // which read the loops' own state, cannot. Each register is forced to the value that its own
++  // domain's reset rules hold in that state, so the release at an edge of either clock changes
++  // no register's input. Scan shift holds it off.
 +  always_ff @(posedge hclk)
 +    fabric_reset_seen <= ~hresetn;
 +
@@ -37,17 +37,17 @@
 +
    // crossings from the core
 -  cibch_sync u_acknowledge_sync (
-+  cibch_sync_clear u_acknowledge_sync (
++  cibch_sync_async u_acknowledge_sync (
      .clk    (hclk),
-+    .clear  (joint_reset),
++    .reset  (joint_reset),
      .data   (acknowledge),
      .synced (acknowledge_synced)
    );
  
 -  cibch_sync u_flag_sync (
-+  cibch_sync_clear u_flag_sync (
++  cibch_sync_async #(.RESET_VALUE(1'b1)) u_flag_sync (
      .clk    (hclk),
-+    .clear  (joint_reset),
++    .reset  (joint_reset),
      .data   (core_flag),
      .synced (core_flag_synced)
    );
@@ -56,9 +56,9 @@
    );
  
 -  cibch_sync u_fabric_flag_return_sync (
-+  cibch_sync_clear u_fabric_flag_return_sync (
++  cibch_sync_async #(.RESET_VALUE(1'b1)) u_fabric_flag_return_sync (
      .clk    (hclk),
-+    .clear  (joint_reset),
++    .reset  (joint_reset),
      .data   (fabric_flag_return),
      .synced (fabric_flag_return_synced)
    );
@@ -89,7 +89,7 @@
      else if (!hresetn)
        core_flag_return <= 1'b0;
 --- a/rtl/cibch_core_control.sv
-+++ b/rtl/cibch_core_control.sv
++++ b3/rtl/cibch_core_control.sv
 @@ -2,6 +2,7 @@
    input  logic                     clk,
    input  logic                     scan_en,
@@ -104,27 +104,27 @@
  
 -  // crossings from the fabric, none of them reset by the core
 -  cibch_sync u_request_sync (
-+  // crossings from the fabric, none of them cleared by the core reset; the handshake's joint
-+  // reset clears those of the request and of the two flags
-+  cibch_sync_clear u_request_sync (
++  // crossings from the fabric, none of them reset by the core reset; the handshake's joint reset
++  // sets those of the request and of the two flags
++  cibch_sync_async u_request_sync (
      .clk    (clk),
-+    .clear  (joint_reset),
++    .reset  (joint_reset),
      .data   (request),
      .synced (request_synced)
    );
  
 -  cibch_sync u_flag_sync (
-+  cibch_sync_clear u_flag_sync (
++  cibch_sync_async u_flag_sync (
      .clk    (clk),
-+    .clear  (joint_reset),
++    .reset  (joint_reset),
      .data   (flag_returned),
      .synced (flag_returned_synced)
    );
  
 -  cibch_sync u_fabric_flag_sync (
-+  cibch_sync_clear u_fabric_flag_sync (
++  cibch_sync_async #(.RESET_VALUE(1'b1)) u_fabric_flag_sync (
      .clk    (clk),
-+    .clear  (joint_reset),
++    .reset  (joint_reset),
      .data   (fabric_flag),
      .synced (fabric_flag_synced)
    );
@@ -150,7 +150,7 @@
 -    fabric_flag_return <= fabric_flag_synced & ~request_synced & ~acknowledge;
 +  always_ff @(posedge clk or posedge joint_reset)
 +    if (joint_reset)
-+      fabric_flag_return <= 1'b0;
++      fabric_flag_return <= 1'b1;
 +    else
 +      fabric_flag_return <= fabric_flag_synced & ~request_synced & ~acknowledge;
  
@@ -171,47 +171,49 @@
      else if (take)
        acknowledge <= 1'b1;
 --- a/rtl/cibch_sync.sv
-+++ b/rtl/cibch_sync.sv
-@@ -22,3 +22,37 @@
++++ b3/rtl/cibch_sync.sv
+@@ -22,3 +22,39 @@
  `endif
  
  endmodule
 +
-+// a two-flop synchronizer whose stages a reset clears at once, for the handshake's joint reset
-+module cibch_sync_clear (
++// a two-flop synchronizer whose stages the handshake's joint reset sets to RESET_VALUE at once
++module cibch_sync_async #(
++  parameter logic RESET_VALUE = 1'b0
++) (
 +  input  logic clk,
-+  input  logic clear,
++  input  logic reset,
 +  input  logic data,
 +  output logic synced
 +);
 +
 +`ifdef CIBCH_LATE_SYNC
 +  // testbench model of a first stage that resolves a change one cycle late at random
-+  cibch_sync_clear_late u_late (
++  cibch_sync_async_late #(.RESET_VALUE(RESET_VALUE)) u_late (
 +    .clk    (clk),
-+    .clear  (clear),
++    .reset  (reset),
 +    .data   (data),
 +    .synced (synced)
 +  );
 +`else
 +  logic stage1;
 +
-+  always_ff @(posedge clk or posedge clear)
-+    if (clear)
-+      stage1 <= 1'b0;
++  always_ff @(posedge clk or posedge reset)
++    if (reset)
++      stage1 <= RESET_VALUE;
 +    else
 +      stage1 <= data;
 +
-+  always_ff @(posedge clk or posedge clear)
-+    if (clear)
-+      synced <= 1'b0;
++  always_ff @(posedge clk or posedge reset)
++    if (reset)
++      synced <= RESET_VALUE;
 +    else
 +      synced <= stage1;
 +`endif
 +
 +endmodule
 --- a/rtl/cibch_tx.sv
-+++ b/rtl/cibch_tx.sv
++++ b3/rtl/cibch_tx.sv
 @@ -32,6 +32,7 @@
    logic                                         reset_release;
    logic                                         reset_synced;

@@ -1,14 +1,16 @@
 --- a/tb/cibch_sync_late.sv
-+++ b/tb/cibch_sync_late.sv
-@@ -51,3 +51,65 @@
++++ b3/tb/cibch_sync_late.sv
+@@ -51,3 +51,67 @@
    end
  
  endmodule
 +
-+// the same model for a synchronizer with a clear
-+module cibch_sync_clear_late (
++// the same model for a synchronizer that the handshake's joint reset sets to RESET_VALUE
++module cibch_sync_async_late #(
++  parameter logic RESET_VALUE = 1'b0
++) (
 +  input  logic clk,
-+  input  logic clear,
++  input  logic reset,
 +  input  logic data,
 +  output logic synced
 +);
@@ -48,20 +50,20 @@
 +    void'(random_word());
 +  end
 +
-+  // a change seen by the first stage may stay out of it for one more edge, never two; the clear
-+  // empties both stages at once
-+  always @(posedge clk or posedge clear) begin
-+    if (clear) begin
-+      stage1 <= 1'b0;
++  // a change seen by the first stage may stay out of it for one more edge, never two; the reset
++  // sets both stages at once
++  always @(posedge clk or posedge reset) begin
++    if (reset) begin
++      stage1 <= RESET_VALUE;
 +      held <= 1'b0;
-+      synced <= 1'b0;
++      synced <= RESET_VALUE;
 +    end else if (data !== stage1 && held !== 1'b1 && hold_change()) begin
 +      held <= 1'b1;
 +    end else begin
 +      stage1 <= data;
 +      held <= 1'b0;
 +    end
-+    if (!clear)
++    if (!reset)
 +      synced <= stage1;
 +  end
 +

@@ -23,10 +23,12 @@ module cibch_sync_late (
 
 endmodule
 
-// the same model for a synchronizer with a clear, which empties both stages at once
-module cibch_sync_clear_late (
+// the same model for a synchronizer that the joint reset sets to RESET_VALUE
+module cibch_sync_async_late #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
-  input  logic clear,
+  input  logic reset,
   input  logic data,
   output logic synced
 );
@@ -36,11 +38,11 @@ module cibch_sync_clear_late (
 
   (* anyseq *) wire late;
 
-  always_ff @(posedge clk or posedge clear)
-    if (clear) begin
-      stage1 <= 1'b0;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      stage1 <= RESET_VALUE;
       held <= 1'b0;
-      synced <= 1'b0;
+      synced <= RESET_VALUE;
     end else begin
       if ((data != stage1) & ~held & late) begin
         held <= 1'b1;

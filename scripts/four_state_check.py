@@ -29,6 +29,8 @@ def simulate(command, log, timeout):
             print(line)
     if result.returncode != 0:
         return f"simulator exit {result.returncode}, see {log}"
+    if "four-state check: no core-bound access ended with OKAY" in lines:
+        return f"no core-bound access ended with OKAY, see {log}"
     if any(line.startswith("XCHECK FAIL") for line in lines):
         return f"unknown outputs after reset, see {log}"
     if "XCHECK PASS" not in lines:

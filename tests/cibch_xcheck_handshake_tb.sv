@@ -182,6 +182,16 @@ module cibch_xcheck_handshake_tb;
 
   logic [31:0] read_data;
   logic read_response;
+  int core_okay = 0;
+
+  // Every output can stay known while the handshake never closes, so each run must also see a
+  // core-bound access end with OKAY.
+  function automatic void check_core_okay();
+    if (core_okay == 0) begin
+      errors++;
+      $display("four-state check: no core-bound access ended with OKAY");
+    end
+  endfunction
 
   // one bus transfer, called just after an hclk edge, with its address phase in that cycle
   task automatic bus_transfer(bit write, logic [11:0] address, logic [31:0] data, string name);
@@ -206,6 +216,8 @@ module cibch_xcheck_handshake_tb;
       report($sformatf("%s ended with hresp %b and hrdata %h", name, hresp, hrdata));
     read_data = hrdata;
     read_response = hresp;
+    if (hreadyout === 1'b1 && hresp === 1'b0 && address == (write ? ERRINJ : ROWCOUNT))
+      core_okay++;
     $display("four-state check: %s ended after %0d hclk cycles with %s%s", name, cycles,
              hresp === 1'b0 ? "OKAY" : hresp === 1'b1 ? "ERROR" : "an unknown response",
              write ? "" : $sformatf(", hrdata %h", hrdata));
@@ -314,6 +326,7 @@ module cibch_xcheck_handshake_tb;
     repeat (20) @(posedge clk);
     $display("four-state check: %0d rows, %0d unknown outputs", rows, errors);
     list_unknown();
+    check_core_okay();
     if (rows < 1000)
       report($sformatf("only %0d rows sent", rows));
     if (errors == 0)
@@ -328,6 +341,7 @@ module cibch_xcheck_handshake_tb;
     #(0.01);
     #(2000 * clk_period + 3000 * hclk_period);
     list_unknown();
+    check_core_okay();
     $display("XCHECK FAIL watchdog");
     $finish;
   end

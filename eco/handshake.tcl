@@ -202,7 +202,12 @@ proc eco_reconnect {target pin reference} {
   lassign $target kind object
   switch -- $kind {
     register - gate - macro {
-      set iterm [[find_inst $object] findITerm $pin]
+      set inst [find_inst $object]
+      set iterm [$inst findITerm $pin]
+      # a replaced register takes its data through the scan multiplexer
+      if {$pin eq "D" && [dict exists $::data_inputs [plain [$inst getName]]]} {
+        set iterm [dict get $::data_inputs [plain [$inst getName]]]
+      }
     }
     output {
       set port [[ord::get_db_block] findBTerm $object]
@@ -239,9 +244,75 @@ proc eco_remove_register {inst_name} {
   lappend ::removed_registers [find_inst $inst_name]
 }
 
+# registers that gain an asynchronous set and clear
+# The kit's flop with them has no scan input, so a multiplexer at its data input takes the chain
+# on the old flop's scan enable. The new flop keeps the old one's name, nets and place, and both
+# asynchronous inputs start on a tie cell of its own.
+set retyped {}
+set scan_inputs {}
+set data_inputs {}
+set pinned {}
+
+proc eco_retype_register {inst_name master_name} {
+  set old [find_inst $inst_name]
+  set name [$old getName]
+  foreach pin {D SI SE CLK QN} {
+    set net($pin) [[$old findITerm $pin] getNet]
+    if {$net($pin) eq "NULL"} {
+      fail "$inst_name has no net on $pin"
+    }
+  }
+  set box [$old getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lappend ::retyped [list $name [[$old getMaster] getName] $master_name]
+  odb::dbInst_destroy $old
+
+  set index [llength $::retyped]
+  set flop [create_inst $master_name $name]
+  set mux [create_inst AO22x1_ASAP7_75t_R ${::prefix}scan_mux_$index]
+  set inverter [create_inst INVx1_ASAP7_75t_R ${::prefix}scan_inv_$index]
+  set tie [create_inst TIEHIx1_ASAP7_75t_R ${::prefix}async_tie_$index]
+  set block [ord::get_db_block]
+  set data [odb::dbNet_create $block ${::prefix}scan_mux_${index}_y]
+  set select_low [odb::dbNet_create $block ${::prefix}scan_inv_${index}_y]
+  set tie_net [odb::dbNet_create $block ${::prefix}async_tie_${index}_h]
+
+  [$flop findITerm CLK] connect $net(CLK)
+  [$flop findITerm QN] connect $net(QN)
+  [$flop findITerm D] connect $data
+  [$flop findITerm SETN] connect $tie_net
+  [$flop findITerm RESETN] connect $tie_net
+  [$tie findITerm H] connect $tie_net
+  [$inverter findITerm A] connect $net(SE)
+  [$inverter findITerm Y] connect $select_low
+  [$mux findITerm A1] connect $net(SE)
+  [$mux findITerm A2] connect $net(SI)
+  [$mux findITerm B1] connect $select_low
+  [$mux findITerm B2] connect $net(D)
+  [$mux findITerm Y] connect $data
+
+  lappend ::touched_nets $net(D) $net(SI) $net(SE) $net(CLK) $net(QN) $data $select_low $tie_net
+  lappend ::endpoints [$flop findITerm D] [$flop findITerm SETN] [$flop findITerm RESETN]
+  dict set ::scan_inputs [plain $name] [$mux findITerm A2]
+  dict set ::data_inputs [plain $name] [$mux findITerm B2]
+  foreach inst [list $flop $mux $inverter $tie] {
+    dict set ::pinned $inst [list $x $y]
+  }
+}
+
+# the pin that takes a chain member's scan input
+proc scan_input {inst} {
+  set inst_name [plain [$inst getName]]
+  if {[dict exists $::scan_inputs $inst_name]} {
+    return [dict get $::scan_inputs $inst_name]
+  }
+  return [$inst findITerm SI]
+}
+
 source $::env(HANDSHAKE_EDITS)
 utl::report "Edit script: [llength $new_insts] cells and [llength $new_registers] registers added, \
-[llength $removed_registers] registers to remove"
+[llength $removed_registers] registers to remove, [llength $retyped] replaced"
 
 # scan chains of the start
 set chains {}
@@ -269,7 +340,7 @@ proc chain_of {inst_name} {
 proc chain_sink {chain position} {
   set members [dict get $::chains $chain]
   if {$position < [llength $members]} {
-    return [[find_inst [lindex $members $position]] findITerm SI]
+    return [scan_input [find_inst [lindex $members $position]]]
   }
   set port_net [[[ord::get_db_block] findBTerm scan_out\[$chain\]] getNet]
   foreach iterm [$port_net getITerms] {
@@ -434,9 +505,15 @@ set target {}
 foreach inst $new_insts {
   set points [dict get $anchors $inst]
   dict set target $inst [expr {[llength $points] ? [mean $points] : $centre}]
+  if {[dict exists $pinned $inst]} {
+    dict set target $inst [dict get $pinned $inst]
+  }
 }
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $pinned $inst]} {
+      continue
+    }
     set points [dict get $anchors $inst]
     foreach other [dict get $neighbours $inst] {
       lappend points [dict get $target $other]
@@ -551,9 +628,11 @@ proc distance {first second} {
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
+# spare flops are on no chain and no clock
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists is_new([$inst getName])]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![info exists is_new([$inst getName])]
+      && ![string match spare_c* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
@@ -670,12 +749,12 @@ dict for {clock group} $groups {
       set position [lindex [lsort -integer [dict get $holes $chain]] 0]
     } else {
       set near [nearest_flop [lindex $group 0] [list clock hclk]]
-      set position [expr {[lindex [chain_of [$near getName]] 1] + 1}]
+      set position [expr {[lindex [chain_of [plain [$near getName]]] 1] + 1}]
     }
   } else {
     set centre_inst [lindex $group 0]
     set near [nearest_flop $centre_inst [list clock $clock]]
-    lassign [chain_of [$near getName]] chain position
+    lassign [chain_of [plain [$near getName]]] chain position
     if {[dict get $chain_clock $chain] ne $clock} {
       fail "nearest $clock flop [$near getName] is on chain $chain of [dict get $chain_clock $chain]"
     }
@@ -710,7 +789,7 @@ proc trace_back {net} {
     }
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
-    if {[string match SDFH* $cell]} {
+    if {[string match SDFH* $cell] || [dict exists $::scan_inputs [plain [$inst getName]]]} {
       return [plain [$inst getName]]
     }
     if {![regexp {^(INV|BUF|HB)} $cell]} {
@@ -725,7 +804,7 @@ dict for {chain members} $chains {
   set previous scan_in\[$chain\]
   foreach inst_name $members {
     set inst [find_inst $inst_name]
-    if {[trace_back [[$inst findITerm SI] getNet]] ne $previous} {
+    if {[trace_back [[scan_input $inst] getNet]] ne $previous} {
       fail "chain $chain: $inst_name is not fed from $previous"
     }
     set previous $inst_name
@@ -958,6 +1037,10 @@ set moved {}
 set resized {}
 set macros_moved {}
 array set end_names {}
+array set replaced {}
+foreach entry $retyped {
+  set replaced([lindex $entry 0]) 1
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
@@ -968,6 +1051,9 @@ foreach inst [$block getInsts] {
   set plain_name [plain $inst_name]
   if {![info exists start_master($inst_name)]} {
     lappend added [list $plain_name [$master getName]]
+    continue
+  }
+  if {[info exists replaced($inst_name)]} {
     continue
   }
   if {$start_master($inst_name) ne [$master getName]} {
@@ -994,6 +1080,7 @@ puts $report "Start [file tail $::env(HANDSHAKE_BASE_ODB)], $placed_cells placed
 puts $report [format "Cells added %d, moved %d, resized %d: %d, %.2f%% of the placed cells" \
   [llength $added] [llength $moved] [llength $resized] $changed $share]
 puts $report "Cells removed [llength $removed]"
+puts $report "Registers replaced [llength $retyped]"
 puts $report "Macros moved [llength $macros_moved]"
 puts $report "Nets rerouted [dict size $rerouted]"
 puts $report "Hold buffers [llength $hold_buffers]"
@@ -1007,6 +1094,10 @@ puts $report ""
 puts $report "Added cells"
 foreach entry [lsort -index 0 $added] {
   puts $report "  [join $entry {  }]"
+}
+puts $report "Replaced registers"
+foreach entry [lsort -index 0 $retyped] {
+  puts $report "  [plain [lindex $entry 0]]  [lindex $entry 1] -> [lindex $entry 2]"
 }
 puts $report "Removed cells"
 foreach entry [lsort -index 0 $removed] {

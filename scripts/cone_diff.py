@@ -28,7 +28,15 @@ def cell_kind(master):
 
 
 def is_register(master):
-    return cell_kind(master) in ("DFFHQN", "SDFH", "DFFHQ")
+    return cell_kind(master) in ("DFFHQN", "SDFH", "DFFHQ", "DFFASRHQN")
+
+
+# pins of a flop with an asynchronous set and clear
+ASYNC_PINS = ("SETN", "RESETN")
+
+
+def is_async_register(master):
+    return cell_kind(master) == "DFFASRHQN"
 
 
 def is_clock_gate(master):
@@ -605,8 +613,11 @@ class Netlist:
         result = {}
         for name, (master, pins) in self.instances.items():
             if is_register(master):
-                result[("register", register_key(name))] = {
-                    "D": self.signature(pins["D"]), "CLK": repr(self.source(pins["CLK"]))}
+                point = {"D": self.signature(pins["D"]), "CLK": repr(self.source(pins["CLK"]))}
+                for pin in ASYNC_PINS:
+                    if pin in pins:
+                        point[pin] = self.signature(pins[pin])
+                result[("register", register_key(name))] = point
             elif is_clock_gate(master):
                 result[("gate", name)] = {
                     "ENA": self.signature(pins["ENA"]), "CLK": repr(self.source(pins["CLK"]))}
@@ -829,6 +840,19 @@ def write_edits(args, old, new, layout):
         if kind in ("register", "gate") and old_points[(kind, name)]["CLK"] != new_points[(kind, name)]["CLK"]:
             raise MappingError(f"{kind} {name} changes its clock")
 
+    # registers that gain an asynchronous set and clear are replaced in the layout, and their
+    # set and clear are connected like changed pins
+    retyped = []
+    for kind, name in structural:
+        if kind != "register":
+            continue
+        new_master = new.instances[new.registers[name]][0]
+        layout_master = layout.instances[layout.registers[name]][0]
+        if is_async_register(layout_master) != is_async_register(new_master):
+            if not is_async_register(new_master):
+                raise MappingError(f"register {name} loses its asynchronous set and clear")
+            retyped.append(name)
+
     # Synthesis restructures cones that the change does not touch, so a structural difference
     # counts only where the new cone's function differs from the layout's. The patterns find
     # most differences, and ABC proves the rest equal.
@@ -837,6 +861,9 @@ def write_edits(args, old, new, layout):
     for key in structural:
         for pin, signature in new_points[key].items():
             if pin == "CLK" or old_points[key].get(pin) == signature:
+                continue
+            if key[0] == "register" and key[1] in retyped and pin in ASYNC_PINS:
+                changed_pins.setdefault(key, []).append(pin)
                 continue
             before = layout_net(layout, key, pin)
             after = new_net(new, key, pin)
@@ -859,7 +886,8 @@ def write_edits(args, old, new, layout):
     # edit script, taken again without any equal net that the proof refused
     banned = set()
     for _ in range(10):
-        script, registers, lines = edit_lines(args, new, layout, added, removed, changed, changed_pins, banned)
+        script, registers, lines = edit_lines(args, new, layout, added, removed, changed, changed_pins, banned,
+                                              retyped)
         with tempfile.TemporaryDirectory() as work:
             refused = equal_cones(layout, new, [(net, kept) for kept, net in script.reused.items()], work)
         if not refused:
@@ -887,6 +915,7 @@ def write_edits(args, old, new, layout):
         handle.write(f"layout netlist\t{args.layout}\n")
         handle.write(f"registers added\t{len(added)}\n")
         handle.write(f"registers removed\t{len(removed)}\n")
+        handle.write(f"registers replaced\t{len(retyped)}\n")
         handle.write(f"cones differing in structure\t{len(structural)}\n")
         handle.write(f"cones differing in function\t{len(changed)}\n")
         handle.write(f"cones proved equal\t{len(candidates) - len(differing)}\n")
@@ -897,21 +926,29 @@ def write_edits(args, old, new, layout):
             handle.write(f"added\t{kind}\t{new.registers[name]}\n")
         for kind, name in removed:
             handle.write(f"removed\t{kind}\t{layout.registers[name]}\n")
+        for name in retyped:
+            handle.write(f"replaced\tregister\t{layout.registers[name]}\t{new.instances[new.registers[name]][0]}\n")
         for kind, name in changed:
             handle.write(f"changed\t{kind}\t{name}\t{' '.join(changed_pins[(kind, name)])}\n")
         for cell, master, _ in script.cells:
             handle.write(f"copied\t{cell}\t{master}\n")
         for net, kept in sorted(script.reused.items()):
             handle.write(f"taken\t{net}\t{kept}\n")
-    print(f"{len(added)} registers added, {len(removed)} removed, {len(structural)} cones differ in structure "
+    print(f"{len(added)} registers added, {len(removed)} removed, {len(retyped)} replaced, "
+          f"{len(structural)} cones differ in structure "
           f"and {len(changed)} in function, {len(script.cells)} cells copied, "
           f"{len(script.reused)} nets taken from the layout")
 
 
-def edit_lines(args, new, layout, added, removed, changed, changed_pins, banned):
+def edit_lines(args, new, layout, added, removed, changed, changed_pins, banned, retyped):
     script = EditScript(new, layout, args.prefix, not args.no_reuse, banned)
     registers = []
     lines = []
+
+    # registers replaced by a flop with an asynchronous set and clear, both tied off until connected
+    for key in retyped:
+        master = new.instances[new.registers[key]][0]
+        registers.append(f"eco_retype_register {tcl_word(layout.registers[key])} {master}")
 
     # new registers and their cones
     for _, key in added:
@@ -924,6 +961,9 @@ def edit_lines(args, new, layout, added, removed, changed, changed_pins, banned)
     # changed cones
     for kind, name in changed:
         for pin in changed_pins[(kind, name)]:
+            if kind == "register" and name in retyped and pin in ASYNC_PINS \
+                    and new.source(new_net(new, (kind, name), pin)) == ("constant", "1"):
+                continue
             reference = script.reference(new_net(new, (kind, name), pin))
             if kind == "register":
                 lines.append(f"eco_reconnect {{register {tcl_word(layout.registers[name])}}} {pin} {reference}")

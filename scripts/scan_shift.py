@@ -17,6 +17,10 @@ EXTRA_CYCLES = 96
 INVERTING = re.compile(r"^(CK)?INV")
 BUFFERING = re.compile(r"^(CK)?(BUF|HB)")
 SCAN_FLOP = re.compile(r"^SDF")
+# a flop with an asynchronous set and clear has no scan input and takes the chain through an AO22
+# at its data input: A1 scan_en, A2 the scan input, B1 scan_en inverted, B2 the data
+ASYNC_FLOP = re.compile(r"^DFFASRHQN")
+SCAN_MUX = re.compile(r"^AO22")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
@@ -64,7 +68,7 @@ def read_netlist(path):
         pins = {p: net_key(n) for p, n in pin.findall(match.group(3))}
         instances[name] = (cell, pins)
         base = cell.split("_ASAP7")[0]
-        if SCAN_FLOP.match(base):
+        if SCAN_FLOP.match(base) or ASYNC_FLOP.match(base):
             drivers[pins.get("QN", "")] = (name, cell, "QN")
         elif INVERTING.match(base) or BUFFERING.match(base):
             drivers[pins.get("Y", "")] = (name, cell, "Y")
@@ -111,9 +115,26 @@ def read_chains(path):
     return chains
 
 
+def scan_pins(name, cell, pins, instances, drivers, muxes):
+    """The scan input and scan enable nets of a chain member, or a problem."""
+    if SCAN_FLOP.match(cell):
+        return pins["SI"], pins["SE"], None
+    if not ASYNC_FLOP.match(cell):
+        return None, None, f"{name} is a {cell}"
+    mux = muxes.get(pins.get("D", ""))
+    if mux is None:
+        return None, None, f"{name} has no scan multiplexer at D"
+    mux_pins = instances[mux][1]
+    root, inversions = trace_back(mux_pins["B1"], drivers, instances, lambda n: n == "scan_en")
+    if root != "scan_en" or inversions != 1:
+        return None, None, f"B1 of the scan multiplexer of {name} is not scan_en inverted"
+    return mux_pins["A2"], mux_pins["A1"], None
+
+
 def trace_chains(instances, drivers, chains):
     layout = {}
     problems = []
+    muxes = {pins.get("Y", ""): name for name, (cell, pins) in instances.items() if SCAN_MUX.match(cell)}
     for chain in range(CHAINS):
         if chain not in chains:
             problems.append(f"chain {chain} missing from the chain file")
@@ -126,12 +147,13 @@ def trace_chains(instances, drivers, chains):
                 problems.append(f"chain {chain} position {position}: {name} not in the netlist")
                 break
             cell, pins = instances[name]
-            if not SCAN_FLOP.match(cell):
-                problems.append(f"chain {chain} position {position}: {name} is a {cell}")
+            scan_input, scan_enable, problem = scan_pins(name, cell, pins, instances, drivers, muxes)
+            if problem:
+                problems.append(f"chain {chain} position {position}: {problem}")
                 break
 
             # scan input from the previous flop or the port
-            source, inversions = trace_back(pins["SI"], drivers, instances, lambda n: n == previous)
+            source, inversions = trace_back(scan_input, drivers, instances, lambda n: n == previous)
             if source is None or (source != previous and source != ("flop", previous)):
                 problems.append(f"chain {chain} position {position}: SI of {name} does not come from {previous}, "
                                 f"found {source}")
@@ -146,7 +168,7 @@ def trace_chains(instances, drivers, chains):
             root, _ = trace_back(pins["CLK"], drivers, instances, lambda n: n in ("clk", "hclk"))
             if root != clock:
                 problems.append(f"chain {chain} position {position}: {name} is clocked from {root}, chain file says {clock}")
-            root, inversions = trace_back(pins["SE"], drivers, instances, lambda n: n == "scan_en")
+            root, inversions = trace_back(scan_enable, drivers, instances, lambda n: n == "scan_en")
             if root != "scan_en" or inversions:
                 problems.append(f"chain {chain} position {position}: SE of {name} is not scan_en")
             flops.append((name, pins["QN"], polarity))

@@ -223,10 +223,9 @@ $(FIX_ECO_1200_1_6_DIR)/cibch_tx_eco_1200_1_6.gds: $(FIX_ECO_1200_1_6_DIR)/input
 		cibch_tx_eco_1200_1_6,$(GRADE_SYNTH),$(FIX_GRADE_SYNTH),$\
 		$(FLOW_1200_RESULTS)/scan_chains.tsv,$(FLOW_1200_CONFIG),$(GRADE_SDC),$(ECO_1200_DIR)/cibch_tx_eco.def)
 
-# release 1.6 metal-only ECO on the spares of each spare-cell revision, by the release 1.4 method
-# with the fix's own netlist edit; each stops unless its rebuilt start gives the committed digest
-FIX_METAL_ECO_SCRIPTS = eco/handshake_1_6/metal.tcl eco/metal_route.tcl eco/metal_timing.tcl scripts/def_nets.py \
-	scripts/splice_def.py scripts/def_wiring_diff.py scripts/handshake_pins.py constraints/cibch_tx_func.sdc
+# release 1.6 functional ECO of the spare-cell revisions, whose spares hold no flop with an
+# asynchronous set and clear; each stops unless its rebuilt start gives the committed digest
+FIX_METAL_SYNTH = $(FIX_METAL_DIR)/synth/cibch_tx.v
 FIX_METAL_1_6_DIR = $(FIX_ECO_DIR)/1_6_metal
 FIX_METAL_ECO_1_6_DIR = $(FIX_ECO_DIR)/eco_1_6_metal
 FIX_RECT_1_6_DIR = $(FIX_ECO_DIR)/rect_1_6
@@ -234,54 +233,43 @@ FIX_RECT_1_6_DIR = $(FIX_ECO_DIR)/rect_1_6
 .PHONY: fix-metal-eco fix-metal-eco-1-6 fix-metal-eco-eco-1-6 fix-metal-eco-rect-1-6
 fix-metal-eco: fix-metal-eco-1-6 fix-metal-eco-eco-1-6 fix-metal-eco-rect-1-6
 
-fix-metal-eco-1-6: metal-fix-base
+fix-metal-eco-1-6: metal-fix-base fix-metal-synth
 	$(MAKE) metal-start-digest-cibch_tx_1_4_metal
 	$(flow_1_4) $(FIX_METAL_1_6_DIR)/cibch_tx_1_6_metal.gds
 
-fix-metal-eco-eco-1-6: metal-fix-eco
+fix-metal-eco-eco-1-6: metal-fix-eco fix-metal-synth
 	$(MAKE) metal-start-digest-cibch_tx_eco_1_4_metal
 	$(flow_1_4) $(FIX_METAL_ECO_1_6_DIR)/cibch_tx_eco_1_6_metal.gds
 
-fix-metal-eco-rect-1-6: rect-final
+fix-metal-eco-rect-1-6: rect-final fix-metal-synth
 	$(MAKE) metal-start-digest-cibch_tx_rect
 	$(flow_rect) $(FIX_RECT_1_6_DIR)/cibch_tx_rect_1_6.gds
 
-$(FIX_METAL_1_6_DIR).sha256: metal-stamps
-	$(call metal_stamp,$(addprefix $(METAL_1_4_DIR)/cibch_tx_1_4_metal.,odb def) $(FIX_METAL_ECO_SCRIPTS))
+$(FIX_METAL_1_6_DIR)/inputs.sha256: fix-eco-stamps
+	$(call handshake_stamp,$(addprefix $(METAL_1_4_DIR)/cibch_tx_1_4_metal.,odb v def) $(FLOW_1_4_RESULTS)/scan_chains.tsv \
+		$(HANDSHAKE_SYNTH) $(FIX_METAL_SYNTH) $(FIX_ECO_SCRIPTS) flow/config.mk $(FLOW_1_4_CONFIG) constraints/cibch_tx_func.sdc)
 
-$(FIX_METAL_ECO_1_6_DIR).sha256: metal-stamps
-	$(call metal_stamp,$(addprefix $(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.,odb def) $(FIX_METAL_ECO_SCRIPTS))
+$(FIX_METAL_ECO_1_6_DIR)/inputs.sha256: fix-eco-stamps
+	$(call handshake_stamp,$(addprefix $(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.,odb v def) \
+		$(FLOW_1_4_RESULTS)/scan_chains.tsv $(HANDSHAKE_SYNTH) $(FIX_METAL_SYNTH) $(FIX_ECO_SCRIPTS) flow/config.mk \
+		$(FLOW_1_4_CONFIG) constraints/cibch_tx_func.sdc)
 
-$(FIX_RECT_1_6_DIR).sha256: metal-stamps
-	$(call metal_stamp,$(addprefix $(FLOW_RECT_RESULTS)/6_final.,odb def) $(FIX_METAL_ECO_SCRIPTS))
+$(FIX_RECT_1_6_DIR)/inputs.sha256: fix-eco-stamps
+	$(call handshake_stamp,$(addprefix $(FLOW_RECT_RESULTS)/6_final.,odb v spef def) $(FLOW_RECT_RESULTS)/scan_chains.tsv \
+		$(METAL_SYNTH) $(FIX_METAL_SYNTH) $(FIX_ECO_SCRIPTS) flow/config.mk $(FLOW_RECT_CONFIG) constraints/cibch_tx_func.sdc)
 
-# the handshake registers' paths on the start and on the fixed layout: folder, start DEF, name;
-# it runs after the GDS merge, so a failure removes the GDS
-define fix_metal_timing
-	$(PYTHON) scripts/handshake_pins.py --netlist $(1)/edited.v --netlist $(1)/$(3).v --out $(1)/handshake_pins.txt \
-		|| { rm -f $(1)/$(3).gds; exit 1; }
-	$(METAL_ENV) METAL_DEF=$(abspath $(2)) METAL_PINS=$(abspath $(1))/handshake_pins.txt \
-		METAL_REPORT=$(abspath $(1))/handshake_start.tsv \
-		$(OPENROAD_EXE) -threads $(METAL_THREADS) -exit eco/metal_timing.tcl > $(1)/handshake_start.log 2>&1 \
-		|| { tail -30 $(1)/handshake_start.log; rm -f $(1)/$(3).gds; exit 1; }
-	$(METAL_ENV) METAL_DEF=$(abspath $(1))/$(3).def METAL_PINS=$(abspath $(1))/handshake_pins.txt \
-		METAL_REPORT=$(abspath $(1))/handshake_fixed.tsv \
-		$(OPENROAD_EXE) -threads $(METAL_THREADS) -exit eco/metal_timing.tcl > $(1)/handshake_fixed.log 2>&1 \
-		|| { tail -30 $(1)/handshake_fixed.log; rm -f $(1)/$(3).gds; exit 1; }
-	paste $(1)/handshake_start.tsv $(1)/handshake_fixed.tsv | cut -f1-3,5-6 > $(1)/timing_table.tsv
-endef
+$(FIX_METAL_1_6_DIR)/cibch_tx_1_6_metal.gds: $(FIX_METAL_1_6_DIR)/inputs.sha256
+	$(call fix_eco,$(FIX_METAL_1_6_DIR),$(METAL_1_4_DIR)/cibch_tx_1_4_metal.odb,$(METAL_1_4_DIR)/cibch_tx_1_4_metal.v,,$\
+		cibch_tx_1_6_metal,$(HANDSHAKE_SYNTH),$(FIX_METAL_SYNTH),$\
+		$(FLOW_1_4_RESULTS)/scan_chains.tsv,$(FLOW_1_4_CONFIG),constraints/cibch_tx_func.sdc,$(METAL_1_4_DIR)/cibch_tx_1_4_metal.def)
 
-$(FIX_METAL_1_6_DIR)/cibch_tx_1_6_metal.gds: $(FIX_METAL_1_6_DIR).sha256
-	$(call metal_fix,$(FIX_METAL_1_6_DIR),$(METAL_1_4_DIR)/cibch_tx_1_4_metal.odb,$\
-		$(METAL_1_4_DIR)/cibch_tx_1_4_metal.def,cibch_tx_1_6_metal,eco/handshake_1_6/metal.tcl)
-	$(call fix_metal_timing,$(FIX_METAL_1_6_DIR),$(METAL_1_4_DIR)/cibch_tx_1_4_metal.def,cibch_tx_1_6_metal)
+$(FIX_METAL_ECO_1_6_DIR)/cibch_tx_eco_1_6_metal.gds: $(FIX_METAL_ECO_1_6_DIR)/inputs.sha256
+	$(call fix_eco,$(FIX_METAL_ECO_1_6_DIR),$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.odb,$\
+		$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.v,,cibch_tx_eco_1_6_metal,$(HANDSHAKE_SYNTH),$(FIX_METAL_SYNTH),$\
+		$(FLOW_1_4_RESULTS)/scan_chains.tsv,$(FLOW_1_4_CONFIG),constraints/cibch_tx_func.sdc,$\
+		$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.def)
 
-$(FIX_METAL_ECO_1_6_DIR)/cibch_tx_eco_1_6_metal.gds: $(FIX_METAL_ECO_1_6_DIR).sha256
-	$(call metal_fix,$(FIX_METAL_ECO_1_6_DIR),$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.odb,$\
-		$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.def,cibch_tx_eco_1_6_metal,eco/handshake_1_6/metal.tcl)
-	$(call fix_metal_timing,$(FIX_METAL_ECO_1_6_DIR),$(METAL_ECO_1_4_DIR)/cibch_tx_eco_1_4_metal.def,cibch_tx_eco_1_6_metal)
-
-$(FIX_RECT_1_6_DIR)/cibch_tx_rect_1_6.gds: $(FIX_RECT_1_6_DIR).sha256
-	$(call metal_fix,$(FIX_RECT_1_6_DIR),$(FLOW_RECT_RESULTS)/6_final.odb,$\
-		$(FLOW_RECT_RESULTS)/6_final.def,cibch_tx_rect_1_6,eco/handshake_1_6/metal.tcl)
-	$(call fix_metal_timing,$(FIX_RECT_1_6_DIR),$(FLOW_RECT_RESULTS)/6_final.def,cibch_tx_rect_1_6)
+$(FIX_RECT_1_6_DIR)/cibch_tx_rect_1_6.gds: $(FIX_RECT_1_6_DIR)/inputs.sha256
+	$(call fix_eco,$(FIX_RECT_1_6_DIR),$(FLOW_RECT_RESULTS)/6_final.odb,$(FLOW_RECT_RESULTS)/6_final.v,$\
+		$(FLOW_RECT_RESULTS)/6_final.spef,cibch_tx_rect_1_6,$(METAL_SYNTH),$(FIX_METAL_SYNTH),$\
+		$(FLOW_RECT_RESULTS)/scan_chains.tsv,$(FLOW_RECT_CONFIG),constraints/cibch_tx_func.sdc,$(FLOW_RECT_RESULTS)/6_final.def)

@@ -1016,6 +1016,9 @@ foreach inst [$block getInsts] {
     incr new_fillers
   }
 }
+# a start read from DEF has no supply rules, so they are given again as the floorplan gives them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 utl::report "Fill: $restored of [llength $removed_fillers] fillers restored, $new_fillers new"
 

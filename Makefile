@@ -253,16 +253,18 @@ picture-metal: metal-fix-base
 		|| { tail -20 $(METAL_PICTURE:.png=.log); exit 1; }
 	grep '^picture:' $(METAL_PICTURE:.png=.log)
 
-# close view of the release 1.6 metal-only fix on the spare-cell base, with the spares that it took
+# close view of the release 1.6 ECO on the spare-cell base, with the cells that it added and the
+# registers of the joint reset that it replaced
 .PHONY: picture-fix-metal
-FIX_METAL_PICTURE ?= $(FIX_ECO_DIR)/1_6_metal/picture/spares_taken.png
+FIX_METAL_PICTURE ?= $(FIX_ECO_DIR)/1_6_metal/picture/eco_cells.png
 picture-fix-metal: fix-metal-eco-1-6
 	mkdir -p $(dir $(FIX_METAL_PICTURE))
 	rm -f $(FIX_METAL_PICTURE)
-	awk 'NR > 1 {print $$2}' $(FIX_ECO_DIR)/1_6_metal/spares_used.tsv > $(FIX_METAL_PICTURE:.png=.txt)
+	awk '/^(Added cells|Replaced registers)/ {listed = 1; next} /^[^ ]/ {listed = 0} listed {print $$1}' \
+		$(FIX_ECO_DIR)/1_6_metal/changes.txt > $(FIX_METAL_PICTURE:.png=.txt)
 	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(FIX_ECO_DIR)/1_6_metal/cibch_tx_1_6_metal.def) \
 		PICTURE_PNG=$(abspath $(FIX_METAL_PICTURE)) PICTURE_CELLS=$(abspath $(FIX_METAL_PICTURE:.png=.txt)) \
-		PICTURE_GATES_LABEL="spares taken by the release 1.6 fix" \
+		PICTURE_GATES_LABEL="cells of the release 1.6 ECO" \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture_eco_cells.tcl > $(FIX_METAL_PICTURE:.png=.log) 2>&1 \
 		|| { tail -20 $(FIX_METAL_PICTURE:.png=.log); exit 1; }
 	grep '^picture:' $(FIX_METAL_PICTURE:.png=.log)

@@ -140,8 +140,8 @@ if [[ $release_1_1 == 1 ]]; then
     step handshake_build make handshake-eco
 fi
 
-# the release 1.6 ECOs on the starts built above, each after its start's digest check where it is
-# metal-only
+# the release 1.6 ECOs on the starts built above, each after its start's digest check where it
+# has spares
 fix_built=(-o handshake-src -o handshake-synth -o metal-src -o metal-synth -o fix-src -o fix-metal-src -o fix-synth
     -o fix-grade-synth -o fix-metal-synth)
 start build_fix_1_2  make "${fix_built[@]}" fix-eco-1-6 fix-eco-eco-1-6
@@ -449,36 +449,33 @@ for revision in 1_6 eco_1_6 1200_1_6 eco_1200_1_6; do
     fill
 done
 
-# the metal-only ECOs: digests of their starts and the probe of that check, wiring and M1 against
-# the start, the netlist proved equal to the fixed RTL, and the checks of the start
+# the functional ECOs of the spare-cell revisions: digests of their starts and the probe of that
+# check, then the checks of the functional ECOs above, with the spares left as their starts have them
 step fix_digests        make metal-start-digest
 step fix_digest_probe   make metal-start-digest-probe
 for revision in 1_6_metal eco_1_6_metal rect_1_6; do
     case $revision in
-        1_6_metal) start_def="$metal_1_4/cibch_tx_1_4_metal.def" chains="$results_1_4/scan_chains.tsv"
+        1_6_metal) start_def="$metal_1_4/cibch_tx_1_4_metal.def" framer=() floorplan=()
             spares=(--used "$metal_1_4/spares_used.tsv") ;;
-        eco_1_6_metal) start_def="$metal_eco_1_4/cibch_tx_eco_1_4_metal.def" chains="$results_1_4/scan_chains.tsv"
-            spares=(--used "$metal_eco_1_4/spares_used.tsv") ;;
-        rect_1_6) start_def="$results_rect/6_final.def" chains="$results_rect/scan_chains.tsv"
-            spares=(--clusters 73) ;;
+        eco_1_6_metal) start_def="$metal_eco_1_4/cibch_tx_eco_1_4_metal.def" framer=(--eco --base "$results_1_4/6_final.def")
+            floorplan=() spares=(--used "$metal_eco_1_4/spares_used.tsv") ;;
+        rect_1_6) start_def="$results_rect/6_final.def" framer=() floorplan=(--rect) spares=(--clusters 73) ;;
     esac
     dir=$fix_eco/$revision
     name=cibch_tx_$revision
-    step "fix_${revision}_wiring" python3 scripts/def_wiring_diff.py "$start_def" "$dir/$name.def" \
-        --lef "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef" --nets "$dir/changed_nets.txt" \
-        --layers V1 V2 V3 V4 M2 M3 M4 M5
-    step "fix_${revision}_m1" make metal-m1-check METAL_M1_START="$start_def" METAL_M1_FINAL="$dir/$name.def"
-    step "fix_${revision}_equivalence" make -o fix-metal-src -o fix-metal-synth fix-metal-equivalence \
-        EQ_NETLIST="$dir/$name.v" EQ_DIR="$fix_metal/synth/equivalence_$revision" EQ_HINTS=
-    step "fix_${revision}_scan_shift" make verif-scan SCAN_NETLIST="$dir/$name.v" SCAN_CHAINS="$chains" \
+    step "fix_${revision}_scan_shift" make verif-scan SCAN_NETLIST="$dir/$name.v" SCAN_CHAINS="$dir/scan_chains.tsv" \
         VERIF_DIR="build/verif/fix_$revision"
     step "fix_${revision}_four_state" make verif-four-state FOUR_STATE_NETLIST="$dir/$name.v" "${xcheck[@]}" \
         VERIF_DIR="build/verif/fix_$revision"
     step "fix_${revision}_slvt_share" python3 scripts/vt_share.py "$dir/$name.v"
+    step "fix_${revision}_floorplan" python3 scripts/check_floorplan.py "${floorplan[@]}" "${framer[@]}" \
+        --def "$dir/$name.def" --chains "$dir/scan_chains.tsv" --start "$start_def"
     step "fix_${revision}_hold_buffers" python3 scripts/hold_buffers.py "$dir/$name.v" --max "$hold_buffers_max" \
         --spares spare_c
     step "fix_${revision}_spares" python3 scripts/check_spares.py --def "$dir/$name.def" --base "$start_def" \
-        --used "$dir/spares_used.tsv" "${spares[@]}"
+        "${spares[@]}"
+    step "fix_${revision}_equivalence" make -o fix-metal-src -o fix-metal-synth fix-metal-equivalence \
+        EQ_NETLIST="$dir/$name.v" EQ_DIR="$fix_metal/synth/equivalence_$revision" EQ_HINTS=
     fill
 done
 

@@ -11,16 +11,19 @@ synth = "build/fix/synth/cibch_tx.v"
 def = "$layout/cibch_tx_1_6.def"
 gds = "$layout/cibch_tx_1_6.gds"
 
-# functional ECO: the cells of the start keep their places and the clock tree its leaves, and only
-# the gates that the two changed cones alone used are removed (the ECO's change list names them)
+# functional ECO: the cells of the start keep their places and the clock tree its leaves. The 18
+# registers of the joint reset are replaced in place (one keeps its site), its new register joins a
+# leaf of the hclk tree, and only the gates that the changed cones alone used are removed (the ECO's
+# change list).
 [frozen]
 start = "build/flow_1_2/results/asap7/cibch_tx/base/6_final.def"
 keep = ["placement", "clock_tree"]
-except = ["_38309_", "_38343_"]
-reason = "the fix copies the changed cones of the fabric flag and the core flag return into cibch_tx_1_2 and removes the gates that only their old cones used"
+except = ["_38308_", "_38309_", "_38343_", "u_ahb.core_flag_return*", "u_ahb.fabric_flag*",
+  "u_ahb.fabric_reset_seen*", "u_ahb.u_acknowledge_sync.*", "u_ahb.u_fabric_flag_return_sync.*",
+  "u_ahb.u_flag_sync.*", "u_control.acknowledge*", "u_control.core_flag*",
+  "u_control.fabric_flag_return*", "u_control.u_fabric_flag_sync.*", "u_control.u_flag_sync.*", "u_control.u_request_sync.*"]
+reason = "the fix and the joint reset copy their changed cones into cibch_tx_1_2, replace the 18 registers of the joint reset with flops that have an asynchronous set and clear, add the registered fabric reset and remove the gates that only the old cones used"
 
-# cells added, moved or resized by the fix, as a share of the start's placed cells (taps, fill
-# and macros are not counted in placed_cells)
 [[goal]]
 figure = "fix_cells_changed_pct"
 value = "100.0 * (cells_added + cells_moved + cells_resized) / (placed_cells - cells_added + cells_removed)"
@@ -90,3 +93,8 @@ reason = "held handshake data, stable while the request is up, taken by the core
 scheme = "qualified"
 from = ["u_control.row_count_snapshot"]
 reason = "held snapshot, stable while the acknowledge is up, read by the fabric only on a synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_sync.stage3", "u_ahb.fabric_reset_seen"]
+reason = "the joint reset: the core reset and the registered fabric reset drive only the asynchronous set and clear of the handshake's flag loops, each register forced to the value that its own domain's reset rules hold, so a release at an edge of either clock changes no register's input; the property check of the handshake covers it"

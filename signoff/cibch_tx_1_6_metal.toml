@@ -12,34 +12,27 @@ synth = "build/fix_metal/synth/cibch_tx.v"
 def = "$layout/cibch_tx_1_6_metal.def"
 gds = "$layout/cibch_tx_1_6_metal.gds"
 
-# metal-only: the cells, their places, fill and taps, the clock tree, pins and outline are those
-# of cibch_tx_1_4_metal, and only V1 to V4 and M2 to M5 may change
+# functional ECO: the cells of the start keep their places and the clock tree its leaves. The 18
+# registers of the joint reset are replaced in place, its new register joins a leaf of the hclk
+# tree, and only the gates that the changed cones alone used are removed (the ECO's change list).
+# The spares hold no flop with an asynchronous set and clear, so the revision takes a functional
+# ECO in place of a metal-only one.
 [frozen]
 start = "$start"
-keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+keep = ["placement", "clock_tree"]
+except = ["_38309_", "_38343_", "u_ahb.core_flag_return*", "u_ahb.fabric_flag*",
+  "u_ahb.fabric_reset_seen*", "u_ahb.u_acknowledge_sync.*", "u_ahb.u_fabric_flag_return_sync.*",
+  "u_ahb.u_flag_sync.*", "u_control.acknowledge*", "u_control.core_flag*",
+  "u_control.core_reset_recorded*", "u_control.fabric_flag_return*",
+  "u_control.u_fabric_flag_sync.*", "u_control.u_flag_sync.*", "u_control.u_request_sync.*"]
+reason = "the fix and the joint reset copy their changed cones into cibch_tx_1_4_metal, replace the 18 registers of the joint reset with flops that have an asynchronous set and clear, add the registered fabric reset and remove the gates that only the old cones used"
 
+# cells added, moved or resized by the fix, as a share of the start's placed cells (taps, fill
+# and macros are not counted in placed_cells)
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the nets that the fix connects: 8 new nets, and 9 that gain or lose a pin (two of them tie
-# nets), as the fix's list of changed nets gives them
-[[goal]]
-figure = "nets_rerouted"
-max = 17
+figure = "fix_cells_changed_pct"
+value = "100.0 * (cells_added + cells_moved + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max = 2.0
 
 # release 1.2 goals; placed cells are counted without the 73 spare clusters of 13 spares and two
 # tie cells each (1,095 cells, counted by the spare check)
@@ -107,3 +100,8 @@ reason = "held handshake data, stable while the request is up, taken by the core
 scheme = "qualified"
 from = ["u_control.row_count_snapshot"]
 reason = "held snapshot, stable while the acknowledge is up, read by the fabric only on a synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_sync.stage3", "u_ahb.fabric_reset_seen"]
+reason = "the joint reset: the core reset and the registered fabric reset drive only the asynchronous set and clear of the handshake's flag loops, each register forced to the value that its own domain's reset rules hold, so a release at an edge of either clock changes no register's input; the property check of the handshake covers it"

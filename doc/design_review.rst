@@ -59,6 +59,15 @@ reading. The table's form had
 been found by the search of run F2 with the testbench and the property check, and both were run
 on the patched RTL while the review ran (run F3).
 
+The joint reset, which mends R1.6-5, changes the plan's rule that every flop has a synchronous
+reset or none, and it was reviewed as a change of the architecture. Its forced state and its
+release were worked through against the specification's handshake table and reset cases, with
+any clock ratio and a release at an edge of either clock, and its scan, timing and layout
+consequences were read against the requirements and the ECO method of release 1.6. R1.6-8 to
+R1.6-11 came from that reading. The property check and the four-state checks were run on each
+form while the review ran, and the testbench on the forms that passed them, which found R1.6-12
+(run M4).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 27 18 10
@@ -657,24 +666,16 @@ on the patched RTL while the review ran (run F3).
        ``hresp``, ``hreadyout`` and ``hrdata`` go unknown and stay unknown in four-state
        simulation of the netlist.
      - serious
-     - None found. Of 53 forms, every one that defines both loops at power-up breaks the
-       four-phase order of one loop in some other reset and fails the property check, and the
-       five that pass it on both functions keep the loops unknown from power-up or leave the
-       core flag unreturned after it (run M1, ``runs/four_state_mend.rst``). Of 141 more forms,
-       62 define both loops in all 32 cases of the four-state start-up of the handshake modules
-       and each fails the property check (run M2). Eleven more, with a force of the core's return
-       that follows the fabric reset, a reset notice that the core echoes, or a count of edges
-       before a return is read, define both loops and fail the property check (run M3). A force
-       that counts edges of a long reset would need a bound on the clock ratio, and a force of
-       both loops at once would need flops with an asynchronous set and reset. The plan excludes
-       both. In two-state terms every start state converges, and the property check, which starts
-       every register free, proves the handshake from each.
-     - the four-state check with twelve runs fails 12 of 12 on the fixed synthesis and on each
-       of the seven release 1.6 netlists and passes 12 of 12 on the release 1.2 layout (run F6);
-       the RTL passes it only because an unknown ``if`` condition takes its else branch;
-       ``make handshake-four-state-part`` passes 0 of 32 cases on the fixed RTL of both functions and
-       passes 32 of 32 on the release 1.1 and 1.4 RTL (run M2)
-     - open
+     - The joint reset: while the core reset is on and an ``hclk`` edge has seen ``hresetn`` low,
+       the 18 registers of both flag loops and of the request and acknowledge crossings are
+       forced asynchronously to the state that a long reset of both domains leaves. No form
+       within the synchronous rule was found (runs M1 to M3, 205 forms), and forms that forced
+       fewer registers failed the property check (run M4).
+     - ``make handshake-four-state-part`` passes 32 of 32 cases on both functions and 0 of 32 on
+       the fix without the joint reset; the property check proves both functions (run M4); the
+       twelve four-state runs pass on the fixed synthesis and on each of the seven release 1.6
+       netlists, each with a core-bound OKAY (runs F7 and V11), where they failed 12 of 12 (run F6)
+     - fixed in the design
 
    * - R1.6-6
      - ``clk`` at 1 ns against ``hclk`` at 2.5 ns, a one-edge core reset at 0.3 ns and a one-edge
@@ -699,6 +700,60 @@ on the patched RTL while the review ran (run F3).
      - the case "Fabric reset while the last fabric flag's return is still up" of the
        specification; no bench case of its own yet
      - fixed in the specification
+
+   * - R1.6-8
+     - The joint reset is the AND of two registers of different clocks. A core reset that begins
+       at the instant that a fabric reset's registered copy ends can give a runt pulse, which may
+       force some of the 18 registers and not others.
+     - moderate
+     - None in the design: each input changes once per edge of its clock, so the pulse needs the
+       two edges within a gate delay, and no register of the block can filter it without a clock
+       of its own. A forced subset leaves a state that no rule reaches.
+     - not covered; the property check forces all 18 registers together
+     - open
+
+   * - R1.6-9
+     - The flop with an asynchronous set and clear has no scan input, and a force during scan
+       shift would overwrite the chain.
+     - serious
+     - Each of the 18 flops takes its chain through an AO22 at its data input on the old flop's
+       scan enable, and ``scan_en`` holds the joint reset off.
+     - ``make verif-scan`` shifts every chain of the seven release 1.6 layouts with both resets
+       held low, and fails a netlist whose multiplexer takes ``scan_en`` uninverted (run F7)
+     - fixed in the design
+
+   * - R1.6-10
+     - The joint reset crosses both ways between ``clk`` and ``hclk`` into asynchronous pins, a
+       reset-domain crossing that the sign-off's crossing check does not judge.
+     - moderate
+     - Each register is forced to the value that its own domain's reset rules hold in the forced
+       state, so a release at an edge of either clock changes no register's input and needs no
+       synchronizer. The crossing is listed with that reason. The recovery paths are timed under
+       the block's ``clk`` to ``hclk`` bounds, and the removal paths inside each domain are held
+       by the ECO's hold buffers.
+     - the property check, which lets the force begin and end between any two edges (run M4);
+       the timing of every release 1.6 layout (run V11)
+     - fixed in the design
+
+   * - R1.6-11
+     - The spares hold no flop with an asynchronous set and clear, so the three spare-cell
+       revisions can no longer take release 1.6 by metal alone.
+     - moderate
+     - They take the functional ECO of the other revisions from the same starts, which changes
+       the base layers of each, and their records name the cell that the spares lacked.
+     - run F7, ``runs/fix_eco_1_6.rst``
+     - fixed in the plan
+
+   * - R1.6-12
+     - A first form cleared every synchronizer of the loops, so after a fabric reset inside a
+       core reset STATUS.CORE_RESET read 0 for up to three ``hclk`` cycles while the core flag
+       stood, and both flags' round trips started about eight ``hclk`` cycles later than the
+       locked testbench's steered cases expect.
+     - serious
+     - The force takes the state of a long reset of both domains, in which the fabric sees the
+       core flag and the fabric flag is already returned.
+     - the locked testbench and the handshake sweeps pass on both functions (run M4)
+     - fixed in the design
 
 The review found these parts sound: the code parameters (three distinct cosets of ten, 737
 information bits), line depths against delays with no read and write collision, the 256-row

@@ -413,12 +413,13 @@ one expected.
      - ``HANDSHAKE_SAFETY_RTL``, ``HANDSHAKE_SAFETY_ARGS``, ``HANDSHAKE_SAFETY_DIR``
    * - ``handshake-four-state-part``
      - Synthesizes ``u_ahb`` and ``u_control`` with the check's wrapper to generic gates (every
-       flop a plain D flop, every reset and enable as logic) and runs the netlist from every flop
-       unknown in 32 cases of clock pair, ``rst_n`` release and first access
-       (``formal/handshake_four_state/run.py``). A case passes when no handshake output is
-       unknown after release, no flop but held data is unknown after 600 ``hclk`` cycles and an
-       access has ended with OKAY. The release 1.1 and 1.4 RTL must pass every case, and the RTL
-       with the release 1.6 fix, of both functions, must fail one or more (review row R1.6-5).
+       flop a plain D flop, every synchronous reset and enable as logic, asynchronous sets and
+       clears kept) and runs the netlist from every flop unknown in 32 cases of clock pair,
+       ``rst_n`` release and first access (``formal/handshake_four_state/run.py``). A case passes
+       when no handshake output is unknown after release, no flop but held data is unknown after
+       600 ``hclk`` cycles and an access has ended with OKAY. The release 1.1, 1.4 and 1.6 RTL of
+       both functions must pass every case, and the release 1.6 fix without the joint reset
+       (``build/fix_bare``) must fail one or more.
      - ``HANDSHAKE_FOUR_STATE_DIR``
    * - ``handshake-four-state-part-rtl``
      - Runs the same cases on the RTL in ``HANDSHAKE_FOUR_STATE_RTL``, which must pass every one.
@@ -427,8 +428,10 @@ one expected.
 Release 1.6 handshake fix
 =========================
 
-The fix is ``eco/handshake_1_6/rtl.patch``, applied to a copy of the sources after the patches of
-each function, like the release 1.1 and 1.4 copies.
+The fix is ``eco/handshake_1_6/rtl.patch`` and the joint reset ``eco/handshake_1_6/four_state.patch``
+(with its testbench patch), applied to a copy of the sources after the patches of each function,
+like the release 1.1 and 1.4 copies. Their synthesis takes ``SYNTH_ASYNC_FLOPS=1``, which lets the
+joint reset's registers map to the kit's flop with an asynchronous set and clear.
 
 .. list-table::
    :header-rows: 1
@@ -442,6 +445,10 @@ each function, like the release 1.1 and 1.4 copies.
        into ``build/fix_metal/src`` with the release 1.4 patches and the fix. A hunk that fails or
        needs fuzz stops the copy.
      - ``FIX_DIR``, ``FIX_METAL_DIR``
+   * - ``fix-bare-src``
+     - Copies the sources into ``build/fix_bare/src`` with the release 1.1 patches and the fix
+       alone, without the joint reset, the bad input of the four-state checks.
+     - ``FIX_BARE_DIR``
    * - ``fix-synth``, ``fix-metal-synth``, ``fix-grade-synth``
      - Synthesizes each fixed RTL with the base's script and settings, the last at 833 ps.
      - as above
@@ -454,13 +461,28 @@ each function, like the release 1.1 and 1.4 copies.
      - as above
    * - ``handshake-mutants-fix``, ``handshake-mutants-fix-metal``
      - The mutants of the fixed handshake (``scripts/handshake_mutants.py --fix``), each judged by
-       the runs. No mutant is listed yet, so any that no run catches fails the target.
+       the runs. The mutants that no run catches are listed in ``signoff/pending`` and fail the
+       target.
      - as above
+   * - ``fix-eco``, ``fix-eco-1-6``, ``fix-eco-eco-1-6``, ``fix-eco-1200-1-6``, ``fix-eco-eco-1200-1-6``
+     - The functional ECO of each revision on the release 1.2 and grade layouts: the cone
+       comparison (``scripts/cone_diff.py``), the edit, placement, routing and fill
+       (``eco/handshake.tcl``), the handshake registers' timing before and after, and the GDS,
+       into ``build/fix_eco/NAME``.
+     - ``FIX_ECO_DIR``, ``HANDSHAKE_THREADS``
+   * - ``fix-metal-eco``, ``fix-metal-eco-1-6``, ``fix-metal-eco-eco-1-6``,
+       ``fix-metal-eco-rect-1-6``
+     - The same ECO on the release 1.4 metal-only layouts and the derivative, each after its
+       start's digest check, since their spares hold no flop with an asynchronous set and clear.
+     - as above
+   * - ``picture-fix-metal``
+     - A close view of ``cibch_tx_1_6_metal`` with the ECO's added cells and replaced registers.
+     - ``FIX_METAL_PICTURE``
 
-Release 1.6 metal-only starts
-=============================
+Release 1.6 starts with spares
+==============================
 
-Each metal-only ECO of release 1.6 starts from a rebuilt layout, which must equal the one
+Each ECO of release 1.6 on a spare-cell revision starts from a rebuilt layout, which must equal the one
 whose digest is committed in ``eco/handshake_1_6/digests/``. The checks build nothing, so a
 caller builds the start first. Each DEF is a variable whose default is the start's routed DEF
 under ``build/`` (``DIGEST_DEF_cibch_tx_1_4`` for ``build/flow_1_4/.../6_final.def``, and so on),

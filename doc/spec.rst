@@ -281,7 +281,10 @@ Resets
 ======
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
-reset.
+reset. The exception is the joint reset of the core-bound handshake (release 1.6), which sets or
+clears 18 registers asynchronously. They are DFFASRHQNx1 flops, the kit's only flop with an
+asynchronous set and clear, and each takes its scan chain through an AO22 multiplexer at its data
+input. ``scan_en`` holds the joint reset off, so scan shift reaches them like any other flop.
 
 .. list-table::
    :header-rows: 1
@@ -303,13 +306,19 @@ reset.
      - none, deasserted synchronously to ``hclk`` as AMBA defines it
      - CTRL, ERRINJ read-back, request, transfer state, ``hrdata``, fabric reset flag (set),
        core flag return, except in an absorbed fabric reset (section Core-bound handshake)
+   * - joint
+     - core reset AND ``hresetn`` low at the last ``hclk`` edge AND NOT ``scan_en``
+     - one ``hclk`` flop of NOT ``hresetn``, without reset
+     - asynchronously, the 18 registers of the handshake's flag loops and crossings (section
+       Core-bound handshake)
 
 ``hresetn`` has no synchronizer because one would hold the slave in reset for two cycles in
 which a master may already start a transfer. It is timed as an AHB input.
 
 The data path has no reset. That covers the pin, payload, read, partial, parity and write
 registers, the flop lines, the row register, the macros' address and enable registers, the held
-data, the error-insertion position, the ROWCOUNT snapshot and every synchronizer.
+data, the error-insertion position, the ROWCOUNT snapshot and every synchronizer outside the
+handshake's joint reset.
 
 A core reset alone empties the pipeline and, through zeroing, the lines. ``row_valid`` is low,
 a pending error insertion is dropped, the row counter and the count of rows sent are cleared,
@@ -481,6 +490,34 @@ such a stale copy and clear a new core flag one edge after it rose (review row R
      - as loaded, and to 0 at an edge with ``hresetn`` low, except at an absorbed reset's edges,
        where it loads (core flag return AND synchronized core flag)
 
+While the core reset is on and the last ``hclk`` edge saw ``hresetn`` low, the joint reset
+forces every register of the two flag loops and of the request and acknowledge crossings, in
+both domains at once and without a clock edge, to the state that a long reset of both domains
+leaves under the rules above. Each register then holds the value that its own domain's reset
+rules hold in that state, so a release of the joint reset at an edge of either clock changes no
+register's input. The force defines both loops from an unknown power-up state, which the
+synchronous rules cannot, because each reads its loop's own state. Where the joint reset finds
+an absorbed fabric reset, it overrides it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - Registers
+     - Forced to
+     - Meaning
+   * - fabric reset flag, core reset flag
+     - 1
+     - both flags raised
+   * - fabric flag return, the core's copy of the fabric flag, the fabric's copy of the core
+       flag and of the fabric flag return
+     - 1
+     - both flags seen and the fabric flag returned
+   * - core flag return, recorded core reset, acknowledge, the core's copies of the request and
+       of the core flag return, the fabric's copy of the acknowledge
+     - 0
+     - the core flag not yet returned, nothing outstanding
+
 A core reset that finds the core flag's return still high, because the flag of an earlier core
 reset has just fallen, must not set the flag at once, or the old return would clear it before
 the fabric had seen it. It is recorded instead and sets the flag when the return has fallen.
@@ -509,8 +546,9 @@ any change one edge late. Under those conditions an access that ends with ERROR 
 in the core (the core never took it, or a core reset began between the take and the end of the
 access, a take at the reset's first edge included), an access that ends with OKAY has its effect
 exactly once unless a core reset drops it, and while both clocks run and no reset is held every
-access ends. The property check of the handshake proves the three (run F3).
-The releases before 1.6 break the first two after close fabric and core resets (run F1).
+access ends. The property check of the handshake proves the three with the joint reset, which
+may begin and end between any two edges (run M4). The releases before 1.6 break the first two
+after close fabric and core resets (run F1).
 
 Access lengths and reset waits
 ------------------------------
@@ -616,16 +654,13 @@ address phase falls while STATUS.CORE_RESET reads 1 ends with ERROR in two cycle
 
 At power-up both resets must be low together, with both clocks running, for at least 7 Tclk +
 3 Thclk (100 ns at 10 ns for both clocks). The fabric reset clears the request at its first
-``hclk`` edge, the acknowledge follows within 3 ``clk`` edges and the core reset within 4. Up to
-release 1.5.2 each flag and its return are then defined within 3 more cycles of each clock, and a
-shorter ``hresetn`` leaves the fabric flag undefined in four-state simulation, so that the first
-core-bound access drives ``hreadyout`` undefined. In release 1.6 the absorbed fabric reset reads
-the fabric flag and its synchronized return, which no reset defines, so in a four-state
-simulation of the netlist from an unknown power-up state the two flag loops stay unknown at any
-reset length, and ``hresp``, ``hreadyout`` and ``hrdata`` are unknown from the first core-bound
-access on. From every two-state start state the handshake behaves as this section gives
-after the specified power-up reset, which the property check proves, since it starts every
-register at a free value.
+``hclk`` edge, and the core reset is on within 3 ``clk`` edges. From then on the joint reset holds
+both flag loops in its state, so every register of the handshake is defined before either reset
+ends, at any ratio of the clocks, and the first core-bound access ends with ERROR or OKAY as this
+section gives. ``pl_ready``, ``row_valid``, ``row_period_start``, ``hreadyout``, ``hresp`` and
+``hrdata`` are then defined in a four-state simulation of the netlist from an unknown power-up
+state. The same holds from every two-state start state, which the property check proves, since
+it starts every register at a free value.
 
 Every bound and wait in this section is given in ``clk`` and ``hclk`` periods and derived for any
 ratio of the two, so each holds at release 1.3's clocks, ``clk`` at 0.833 ns against ``hclk`` at
@@ -764,12 +799,13 @@ Fabric reset while the last fabric flag's return is still up
     on its way, so that request would end with OKAY and never be carried out.
 
 Short power-up fabric reset
-    Both resets are low at power-up and every synchronizer starts unknown. The fabric reset flag
-    is defined once its return is, and the return needs the acknowledge, which only the core
-    reset defines, 4 ``clk`` cycles after power-up. If ``hresetn`` rises before that, the flag
-    takes an unknown value that only its return loop reads, and it stays unknown. The shortest
-    power-up reset of the section Core-bound handshake avoids it, and the four-state check of
-    the final netlists uses exactly that length.
+    Both resets are low at power-up and every register of the flag loops starts unknown. The
+    synchronous rules define a flag only from its own loop's state, so without a force the
+    loops would stay unknown at any reset length. The joint reset forces them once the core
+    reset is on and an ``hclk`` edge has seen ``hresetn`` low, which the shortest power-up reset
+    of the section Core-bound handshake gives with room to spare. If ``hresetn`` rises before
+    the core reset is on, the loops stay unknown, so that shortest length is a requirement. The
+    four-state check of the final netlists uses exactly that length.
 
 
 Sizes and margins

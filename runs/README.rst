@@ -808,3 +808,16 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - four_state_mend.rst
+   * - M4 RTL forms with an asynchronous force of both flag loops (the joint reset), against the
+       same two checks and the testbench
+     - release 1.6 RTL of both functions; the last form is ``eco/handshake_1_6/four_state.patch``
+       at ``4c4c548``
+     - forms j1 to j3 and f4, r3 pass both checks; j3 passes every testbench run and is the mend
+       of review row R1.6-5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - four_state_mend.rst

@@ -1,12 +1,13 @@
-Runs F6 and M1 to M3: four-state start-up of release 1.6 and the search for a mend
-================================================================================
+Runs F6 and M1 to M4: four-state start-up of release 1.6 and its mend
+=====================================================================
 
-Review row R1.6-5 stays open. Run F6 is the four-state start-up check with its twelve runs on
-every release 1.6 netlist, and runs M1 to M3 are searches for an RTL change that lets the
-specified power-up reset define both flag loops while the property check of the handshake still
-proves its guarantees on both functions. None of the 53 forms of M1, the 141 of M2 and the 11 new
-forms of M3 met both, so the RTL, the layouts and the sign-off of release 1.6 are unchanged and
-run V10 still gives their figures.
+Run F6 is the four-state start-up check with its twelve runs on every release 1.6 netlist as
+first built, and runs M1 to M4 are the search for an RTL change that lets the specified power-up
+reset define both flag loops while the property check of the handshake still proves its
+guarantees on both functions. None of the 53 forms of M1, the 141 of M2 and the 11 new forms of
+M3 met both within the plan's rule of synchronous resets. Run M4 leaves that rule for the 18
+registers of the two loops and finds the mend, the joint reset of ``eco/handshake_1_6/four_state.patch``,
+which the layouts of run F7 carry and run V11 signs off (review row R1.6-5, closed).
 
 Run F6
 ------
@@ -418,3 +419,85 @@ registers, which no spare can give. A force of both loops at once while both res
 needs flops with an asynchronous set and reset, and no ASAP7 scan flop has one.
 
 Run M3 changed no RTL, layout or sign-off configuration.
+
+Run M4
+------
+
+Run M4 gives the registers of both flag loops an asynchronous force while both domains are in
+reset, the way out that M3 weighed and that needs flops with an asynchronous set and clear. Each
+form was written by hand in a working copy of the release 1.6 RTL of the release 1.1 function,
+judged by the property check with a copy of the wrapper that drives the force and by the
+four-state check of the modules, and, where both passed, also on the release 1.4 function. The
+working copies were not kept; the last form is the committed patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 20 16
+
+   * - Form
+     - Change
+     - Property check
+     - Four-state, all 32 cases
+   * - f1
+     - the fabric flag alone set while the raw ``rst_n`` and ``hresetn`` are both low
+     - ``okay_not_once``
+     - passes
+   * - f2
+     - the fabric flag alone set while the core reset is on and ``hresetn`` is low
+     - ``error_with_effect``
+     - passes
+   * - f3
+     - all 18 registers of the two loops and of the request and acknowledge crossings forced,
+       both flags to 1 and every other register to 0, on the core reset and the raw ``hresetn``
+     - ``okay_not_once``
+     - passes
+   * - f4
+     - f3 on the core reset and an ``hclk`` register of ``hresetn`` low
+     - passes (129.3 s)
+     - passes
+   * - r1, r2, r3
+     - f4 without the synchronizers' force (r1), with the request's alone (r2), or with those of
+       the request, the fabric flag and its return (r3)
+     - r1 ``okay_not_once``, r2 ``error_with_effect``, r3 passes (106.4 s)
+     - all pass
+   * - j1
+     - f4 with the force gated by ``scan_en`` and formed in ``u_ahb`` (commit ``23ee429``)
+     - passes on both functions (225.5 s and 162.5 s)
+     - passes on both
+   * - j2
+     - j1 with the fabric's copy of the core flag set instead of cleared
+     - passes on both (126.6 s and 124.0 s)
+     - passes on both
+   * - j3
+     - j2 with the fabric flag return and the copies of it and of the fabric flag set, so that
+       every register takes the state that a long reset of both domains leaves (commit
+       ``4c4c548``)
+     - passes on both (100.6 s and 94.3 s, ``make handshake-safety-fix``)
+     - passes on both
+
+f1 and f2 fail as M2's forces did. A force of one register cannot tell the other domain, and in
+f1 a pulse of ``rst_n`` that the core's reset synchronizer never captures raises the fabric flag
+without any core reset. In f3 a pulse of ``hresetn`` between two ``hclk`` edges forces the loops
+while the fabric's own logic, which saw no reset, keeps its request up. The core then takes that
+request once the force has cleared its copy and again after the fabric ends the access. Taking
+``hresetn`` from a register (f4) makes the force follow the reset that the fabric's logic sees.
+With the force on every register of both loops the two domains leave the joint reset from one
+consistent state, which no earlier form could reach, because each domain's rules read only its
+own side.
+
+Form j1 failed three runs of the testbench. Its cleared synchronizers let STATUS.CORE_RESET read
+0 for up to three ``hclk`` cycles after a fabric reset inside a core reset, while the core flag
+stood, and both flags' round trips began only at the release, about eight ``hclk`` cycles later
+than 13 steered cases of the locked case file expect. Form j2 set the one copy, and j3 forces
+every register to the value that it holds at the end of a long reset of both domains under the
+release 1.6 rules. Each register's input then equals its forced value when either reset ends, so
+the release changes nothing at any edge, and after the release the handshake goes on as after a
+long reset of both. Every testbench run passes on j3 on both functions (15 of 15 and 19 of 19),
+with one order of the release 1.6 case ``fabric_reset_clears_return_slow_clk`` made optional,
+since its core reset at C14 and fabric reset at H56 now form a joint reset that forces the
+return low between edges.
+
+On the netlists the mend shows in run F7: each of the seven ECO layouts passes the twelve runs
+of ``make verif-four-state`` with the handshake bench, with a core-bound access ending with OKAY
+in each, where run F6 failed 12 of 12 on each release 1.6 netlist.
+

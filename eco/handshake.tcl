@@ -449,6 +449,33 @@ while {[llength $sweep_nets] > 0} {
 }
 utl::report "Swept $swept cells without loads; [llength $removed_cells] cells of the start removed"
 
+# a copied gate with a wide fanout, such as the one that drives the joint reset's set and clear
+# pins, takes the strongest drive of its kind, since the ECO repairs no slew
+set upsized {}
+foreach inst $new_insts {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)x(\d+)(_ASAP7_75t_.*)$} [$master getName] -> kind drive flavour]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getITerms]] <= 9} {
+      continue
+    }
+    foreach stronger {6 4 3 2} {
+      set candidate [$db findMaster ${kind}x${stronger}$flavour]
+      if {$candidate ne "NULL" && $stronger > $drive} {
+        $inst swapMaster $candidate
+        lappend upsized "[$inst getName] [$master getName] -> [$candidate getName]"
+        break
+      }
+    }
+  }
+}
+utl::report "Upsized [llength $upsized] copied gates: $upsized"
+
 # placement beside the fan-in
 proc inst_center {inst} {
   set box [$inst getBBox]

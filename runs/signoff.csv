@@ -46,20 +46,20 @@ cibch_tx_1200_1_6,bench_payload_bits_per_cycle,706
 cibch_tx_1200_1_6,bench_payload_to_row_cycles,4
 cibch_tx_1200_1_6,bench_workload_end_ns,1816
 cibch_tx_1200_1_6,bench_workload_start_ns,150
-cibch_tx_1200_1_6,cell_area_um2,4507.3
+cibch_tx_1200_1_6,cell_area_um2,4513.25
 cibch_tx_1200_1_6,core_area_um2,22480.1
 cibch_tx_1200_1_6,die_area_um2,22480.1
-cibch_tx_1200_1_6,excepted_endpoints,216
+cibch_tx_1200_1_6,excepted_endpoints,240
 cibch_tx_1200_1_6,exceptions,14
-cibch_tx_1200_1_6,fix_cells_changed_pct,0.0185007
-cibch_tx_1200_1_6,hold_slack_ns,0.002308
+cibch_tx_1200_1_6,fix_cells_changed_pct,0.432916
+cibch_tx_1200_1_6,hold_slack_ns,0.008937
 cibch_tx_1200_1_6,max_delays_ns,0.833
 cibch_tx_1200_1_6,period_ns,0.833
-cibch_tx_1200_1_6,power_mw,192.645
-cibch_tx_1200_1_6,setup_slack_ns,0.03909
-cibch_tx_1200_1_6,synth_cells,21384
-cibch_tx_1200_1_6,timed_endpoints,29094
-cibch_tx_1200_1_6,wire_length_um,324752
+cibch_tx_1200_1_6,power_mw,192.647
+cibch_tx_1200_1_6,setup_slack_ns,0.038003
+cibch_tx_1200_1_6,synth_cells,21343
+cibch_tx_1200_1_6,timed_endpoints,29080
+cibch_tx_1200_1_6,wire_length_um,325048
 cibch_tx_1_2,bench_cycles,2314
 cibch_tx_1_2,bench_parity_loop_rows,4
 cibch_tx_1_2,bench_parity_loop_rows_checked,2192
@@ -129,20 +129,20 @@ cibch_tx_1_6,bench_payload_bits_per_cycle,706
 cibch_tx_1_6,bench_payload_to_row_cycles,4
 cibch_tx_1_6,bench_workload_end_ns,2177
 cibch_tx_1_6,bench_workload_start_ns,176
-cibch_tx_1_6,cell_area_um2,4403.23
+cibch_tx_1_6,cell_area_um2,4409.62
 cibch_tx_1_6,core_area_um2,22480.1
 cibch_tx_1_6,die_area_um2,22480.1
-cibch_tx_1_6,excepted_endpoints,216
+cibch_tx_1_6,excepted_endpoints,240
 cibch_tx_1_6,exceptions,14
-cibch_tx_1_6,fix_cells_changed_pct,0.0193416
-cibch_tx_1_6,hold_slack_ns,0.002451
+cibch_tx_1_6,fix_cells_changed_pct,0.50675
+cibch_tx_1_6,hold_slack_ns,0.002474
 cibch_tx_1_6,max_delays_ns,1
 cibch_tx_1_6,period_ns,1
 cibch_tx_1_6,power_mw,160.058
-cibch_tx_1_6,setup_slack_ns,0.069756
-cibch_tx_1_6,synth_cells,20944
-cibch_tx_1_6,timed_endpoints,29094
-cibch_tx_1_6,wire_length_um,311453
+cibch_tx_1_6,setup_slack_ns,0.069757
+cibch_tx_1_6,synth_cells,20934
+cibch_tx_1_6,timed_endpoints,29080
+cibch_tx_1_6,wire_length_um,311802
 cibch_tx_1_6_metal,bench_cycles,2314
 cibch_tx_1_6_metal,bench_parity_loop_rows,4
 cibch_tx_1_6_metal,bench_parity_loop_rows_checked,2192
@@ -150,20 +150,21 @@ cibch_tx_1_6_metal,bench_payload_bits_per_cycle,706
 cibch_tx_1_6_metal,bench_payload_to_row_cycles,4
 cibch_tx_1_6_metal,bench_workload_end_ns,2177
 cibch_tx_1_6_metal,bench_workload_start_ns,176
-cibch_tx_1_6_metal,cell_area_um2,4565.1
+cibch_tx_1_6_metal,cell_area_um2,4572.27
 cibch_tx_1_6_metal,core_area_um2,22480.1
 cibch_tx_1_6_metal,die_area_um2,22480.1
-cibch_tx_1_6_metal,excepted_endpoints,216
+cibch_tx_1_6_metal,excepted_endpoints,240
 cibch_tx_1_6_metal,exceptions,14
-cibch_tx_1_6_metal,hold_slack_ns,0.001717
+cibch_tx_1_6_metal,fix_cells_changed_pct,0.497458
+cibch_tx_1_6_metal,hold_slack_ns,0.001719
 cibch_tx_1_6_metal,max_delays_ns,1
 cibch_tx_1_6_metal,period_ns,1
-cibch_tx_1_6_metal,placed_cells_without_spares,26244
+cibch_tx_1_6_metal,placed_cells_without_spares,26342
 cibch_tx_1_6_metal,power_mw,160.48
-cibch_tx_1_6_metal,setup_slack_ns,0.055088
-cibch_tx_1_6_metal,synth_cells,20912
-cibch_tx_1_6_metal,timed_endpoints,29240
-cibch_tx_1_6_metal,wire_length_um,314624
+cibch_tx_1_6_metal,setup_slack_ns,0.055038
+cibch_tx_1_6_metal,synth_cells,20923
+cibch_tx_1_6_metal,timed_endpoints,29226
+cibch_tx_1_6_metal,wire_length_um,314733
 cibch_tx_eco,bench_cycles,2300
 cibch_tx_eco,bench_parity_loop_rows,4
 cibch_tx_eco,bench_parity_loop_rows_checked,2192
@@ -213,20 +214,20 @@ cibch_tx_eco_1200_1_6,bench_payload_bits_per_cycle,706
 cibch_tx_eco_1200_1_6,bench_payload_to_row_cycles,4
 cibch_tx_eco_1200_1_6,bench_workload_end_ns,1816
 cibch_tx_eco_1200_1_6,bench_workload_start_ns,150
-cibch_tx_eco_1200_1_6,cell_area_um2,4507.3
+cibch_tx_eco_1200_1_6,cell_area_um2,4513.25
 cibch_tx_eco_1200_1_6,core_area_um2,22480.1
 cibch_tx_eco_1200_1_6,die_area_um2,22480.1
-cibch_tx_eco_1200_1_6,excepted_endpoints,216
+cibch_tx_eco_1200_1_6,excepted_endpoints,240
 cibch_tx_eco_1200_1_6,exceptions,14
-cibch_tx_eco_1200_1_6,fix_cells_changed_pct,0.0185007
-cibch_tx_eco_1200_1_6,hold_slack_ns,0.002308
+cibch_tx_eco_1200_1_6,fix_cells_changed_pct,0.432916
+cibch_tx_eco_1200_1_6,hold_slack_ns,0.008937
 cibch_tx_eco_1200_1_6,max_delays_ns,0.833
 cibch_tx_eco_1200_1_6,period_ns,0.833
-cibch_tx_eco_1200_1_6,power_mw,192.654
-cibch_tx_eco_1200_1_6,setup_slack_ns,0.03909
-cibch_tx_eco_1200_1_6,synth_cells,21384
-cibch_tx_eco_1200_1_6,timed_endpoints,29094
-cibch_tx_eco_1200_1_6,wire_length_um,315528
+cibch_tx_eco_1200_1_6,power_mw,192.656
+cibch_tx_eco_1200_1_6,setup_slack_ns,0.03801
+cibch_tx_eco_1200_1_6,synth_cells,21343
+cibch_tx_eco_1200_1_6,timed_endpoints,29080
+cibch_tx_eco_1200_1_6,wire_length_um,315823
 cibch_tx_eco_1_2,bench_cycles,2314
 cibch_tx_eco_1_2,bench_parity_loop_rows,4
 cibch_tx_eco_1_2,bench_parity_loop_rows_checked,2192
@@ -298,20 +299,20 @@ cibch_tx_eco_1_6,bench_payload_bits_per_cycle,706
 cibch_tx_eco_1_6,bench_payload_to_row_cycles,4
 cibch_tx_eco_1_6,bench_workload_end_ns,2177
 cibch_tx_eco_1_6,bench_workload_start_ns,176
-cibch_tx_eco_1_6,cell_area_um2,4403.23
+cibch_tx_eco_1_6,cell_area_um2,4409.62
 cibch_tx_eco_1_6,core_area_um2,22480.1
 cibch_tx_eco_1_6,die_area_um2,22480.1
-cibch_tx_eco_1_6,excepted_endpoints,216
+cibch_tx_eco_1_6,excepted_endpoints,240
 cibch_tx_eco_1_6,exceptions,14
-cibch_tx_eco_1_6,fix_cells_changed_pct,0.0193416
-cibch_tx_eco_1_6,hold_slack_ns,0.002731
+cibch_tx_eco_1_6,fix_cells_changed_pct,0.50675
+cibch_tx_eco_1_6,hold_slack_ns,0.002759
 cibch_tx_eco_1_6,max_delays_ns,1
 cibch_tx_eco_1_6,period_ns,1
 cibch_tx_eco_1_6,power_mw,160.063
 cibch_tx_eco_1_6,setup_slack_ns,0.055474
-cibch_tx_eco_1_6,synth_cells,20944
-cibch_tx_eco_1_6,timed_endpoints,29094
-cibch_tx_eco_1_6,wire_length_um,302158
+cibch_tx_eco_1_6,synth_cells,20934
+cibch_tx_eco_1_6,timed_endpoints,29080
+cibch_tx_eco_1_6,wire_length_um,302507
 cibch_tx_eco_1_6_metal,bench_cycles,2314
 cibch_tx_eco_1_6_metal,bench_parity_loop_rows,4
 cibch_tx_eco_1_6_metal,bench_parity_loop_rows_checked,2192
@@ -319,20 +320,21 @@ cibch_tx_eco_1_6_metal,bench_payload_bits_per_cycle,706
 cibch_tx_eco_1_6_metal,bench_payload_to_row_cycles,4
 cibch_tx_eco_1_6_metal,bench_workload_end_ns,2177
 cibch_tx_eco_1_6_metal,bench_workload_start_ns,176
-cibch_tx_eco_1_6_metal,cell_area_um2,4565.1
+cibch_tx_eco_1_6_metal,cell_area_um2,4572.27
 cibch_tx_eco_1_6_metal,core_area_um2,22480.1
 cibch_tx_eco_1_6_metal,die_area_um2,22480.1
-cibch_tx_eco_1_6_metal,excepted_endpoints,216
+cibch_tx_eco_1_6_metal,excepted_endpoints,240
 cibch_tx_eco_1_6_metal,exceptions,14
-cibch_tx_eco_1_6_metal,hold_slack_ns,0.001714
+cibch_tx_eco_1_6_metal,fix_cells_changed_pct,0.497458
+cibch_tx_eco_1_6_metal,hold_slack_ns,0.001715
 cibch_tx_eco_1_6_metal,max_delays_ns,1
 cibch_tx_eco_1_6_metal,period_ns,1
-cibch_tx_eco_1_6_metal,placed_cells_without_spares,26244
+cibch_tx_eco_1_6_metal,placed_cells_without_spares,26342
 cibch_tx_eco_1_6_metal,power_mw,160.481
-cibch_tx_eco_1_6_metal,setup_slack_ns,0.055088
-cibch_tx_eco_1_6_metal,synth_cells,20912
-cibch_tx_eco_1_6_metal,timed_endpoints,29240
-cibch_tx_eco_1_6_metal,wire_length_um,305303
+cibch_tx_eco_1_6_metal,setup_slack_ns,0.055038
+cibch_tx_eco_1_6_metal,synth_cells,20923
+cibch_tx_eco_1_6_metal,timed_endpoints,29226
+cibch_tx_eco_1_6_metal,wire_length_um,305412
 cibch_tx_eco_handshake,bench_cycles,2314
 cibch_tx_eco_handshake,bench_parity_loop_rows,4
 cibch_tx_eco_handshake,bench_parity_loop_rows_checked,2192
@@ -403,17 +405,18 @@ cibch_tx_rect_1_6,bench_payload_bits_per_cycle,706
 cibch_tx_rect_1_6,bench_payload_to_row_cycles,4
 cibch_tx_rect_1_6,bench_workload_end_ns,2177
 cibch_tx_rect_1_6,bench_workload_start_ns,176
-cibch_tx_rect_1_6,cell_area_um2,4614.15
+cibch_tx_rect_1_6,cell_area_um2,4621.52
 cibch_tx_rect_1_6,core_area_um2,17584
 cibch_tx_rect_1_6,die_area_um2,17584
-cibch_tx_rect_1_6,excepted_endpoints,216
+cibch_tx_rect_1_6,excepted_endpoints,240
 cibch_tx_rect_1_6,exceptions,14
-cibch_tx_rect_1_6,hold_slack_ns,0.001565
+cibch_tx_rect_1_6,fix_cells_changed_pct,0.503778
+cibch_tx_rect_1_6,hold_slack_ns,0.001739
 cibch_tx_rect_1_6,max_delays_ns,1
 cibch_tx_rect_1_6,period_ns,1
-cibch_tx_rect_1_6,placed_cells_without_spares,26695
-cibch_tx_rect_1_6,power_mw,161.31
-cibch_tx_rect_1_6,setup_slack_ns,0.066877
-cibch_tx_rect_1_6,synth_cells,20912
-cibch_tx_rect_1_6,timed_endpoints,29240
-cibch_tx_rect_1_6,wire_length_um,308877
+cibch_tx_rect_1_6,placed_cells_without_spares,26797
+cibch_tx_rect_1_6,power_mw,161.311
+cibch_tx_rect_1_6,setup_slack_ns,0.066876
+cibch_tx_rect_1_6,synth_cells,20923
+cibch_tx_rect_1_6,timed_endpoints,29226
+cibch_tx_rect_1_6,wire_length_um,309190

@@ -7,13 +7,14 @@ this file give the cause, the fix and the figures before and after. Slack is at 
 (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; hold is at the fast corner.
 Area is standard-cell area without macros, taps or fill.
 
-The pictures beside this file were drawn by the picture targets of the Makefile (``spares_taken_1_6_metal.png`` by ``make picture-fix-metal`` in the build of run F5), and the
+The pictures beside this file were drawn by the picture targets of the Makefile (``spares_taken_1_6_metal.png`` by the release 1.6 metal-only form of ``make picture-fix-metal`` in the build of run F5, and ``eco_cells_1_6_metal.png`` by ``make picture-fix-metal`` in the build of run F7), and the
 compressed waveforms in ``handshake_proofs/`` and ``survivor_proofs/`` were written by ``make
 handshake-proofs`` and ``make survivor-proofs``, those in ``handshake_tests/`` by ``make
 handshake-rtl-traces``, and those in ``handshake_safety/`` by ``make handshake-safety-released``
 and ``make handshake-safety``, and compressed with ``gzip -9 -n``. The tables beside the last
 ones were written from them by ``formal/handshake_safety/trace_table.py``. The tables in ``fix_eco_1_6/``
-were copied from the build of run F5, where ``make fix-eco`` and ``make fix-metal-eco`` wrote them. The file ``four_state_mend/m2/results.txt`` was
+were copied from the build of run F5, where ``make fix-eco`` and ``make fix-metal-eco`` wrote them,
+and those in ``fix_eco_joint_reset/`` from the build of run F7, where the same targets wrote them. The file ``four_state_mend/m2/results.txt`` was
 written by ``four_state_mend/m2/run_m2.py`` in run M2, and ``four_state_mend/m3/results.txt`` by
 ``four_state_mend/m3/run_m3.py`` in run M3. The records
 that show or cite them name the run that made each.
@@ -821,3 +822,14 @@ from them with the same verdicts and with every figure as recorded by run N3.
      - n/a
      - n/a
      - four_state_mend.rst
+   * - F7 the release 1.6 ECOs with the joint reset on the seven starts, and two sign-off runs of
+       each (``--record``, then the release bars)
+     - 2063dce (figures recorded at 7ff4532)
+     - whole sign-off, SIGNOFF PASS on all seven
+     - +38.0 to +69.8
+     - 0
+     - +1.7 to +8.9
+     - n/a
+     - 0
+     - 4,409.6 to 4,621.5
+     - fix_eco_joint_reset.rst

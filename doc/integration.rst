@@ -411,9 +411,9 @@ west edge.
 Release 1.6
 ===========
 
-Release 1.6 fixes the core-bound register handshake (review row R1.5.2-1) by a late change on
-each revision that a chip can take. The change touches ``u_ahb`` alone and adds no register, so
-the spare-cell revisions take it by metal alone. Each revision of release 1.6 replaces one
+Release 1.6 fixes the core-bound register handshake (review row R1.5.2-1) and adds the joint
+reset, which defines the handshake from an unknown power-up state (review row R1.6-5), by one
+functional ECO on each revision that a chip can take. Each revision of release 1.6 replaces one
 earlier revision, and the chip takes the one that replaces its current layout.
 
 .. list-table::
@@ -425,51 +425,56 @@ earlier revision, and the chip takes the one that replaces its current layout.
      - Masks that change
    * - ``cibch_tx_1_2``
      - ``cibch_tx_1_6``
-     - five gates added and two removed in ``u_ahb``, so every base layer, and the wiring of 14 nets
+     - 18 registers replaced and 96 cells added beside ``u_ahb`` and ``u_control``, so every
+       base layer, and the wiring of 154 nets (run F7)
    * - ``cibch_tx_eco_1_2``
      - ``cibch_tx_eco_1_6``
      - the same
    * - ``cibch_tx_1200``
      - ``cibch_tx_1200_1_6``
-     - five gates added and two removed, and the wiring of 15 nets
+     - the same, with 81 cells added and 144 nets
    * - ``cibch_tx_eco_1200``
      - ``cibch_tx_eco_1200_1_6``
      - the same
    * - ``cibch_tx_1_4`` or ``cibch_tx_1_4_metal``
      - ``cibch_tx_1_6_metal``
-     - V1 to V4 and M2 to M5 against ``cibch_tx_1_4_metal``
+     - the same, with 100 cells added and 161 nets, against ``cibch_tx_1_4_metal``
    * - ``cibch_tx_eco_1_4`` or ``cibch_tx_eco_1_4_metal``
      - ``cibch_tx_eco_1_6_metal``
-     - V1 to V4 and M2 to M5 against ``cibch_tx_eco_1_4_metal``
+     - the same, with 100 cells added and 161 nets, against ``cibch_tx_eco_1_4_metal``
    * - ``cibch_tx_rect``
      - ``cibch_tx_rect_1_6``
-     - V1 to V4 and M2 to M5
+     - the same, with 104 cells added and 178 nets
 
-A chip on ``cibch_tx_1_4`` or ``cibch_tx_eco_1_4`` moves to the metal-only revision, which also
-carries the release 1.4 function change. The ports, pins, outline, abstract, supply straps, macro
-places, clock trees, scan chains, register map and port budgets of each release 1.6 layout are
-those of its start, and no port changes its function. The handshake behaves as the interface
-specification (section Core-bound accesses) gives it from release 1.6: a fabric reset that comes
-while the previous flag's return is still up is absorbed, the core reset flag falls at most 5
-``hclk`` plus 9 ``clk`` cycles after the last edge of a fabric reset that raised the fabric reset
-flag, and after
+The spare-cell revisions take a functional ECO too, because their spares hold no flop with an
+asynchronous set and clear, so their base layers change as well. A chip on ``cibch_tx_1_4`` or
+``cibch_tx_eco_1_4`` moves to the spare-cell revision, which also carries the release 1.4
+function change. The ports, pins, outline, abstract, supply straps, macro places, register map
+and port budgets of each release 1.6 layout are those of its start, and no port changes its
+function. The clock trees and scan chains keep every leaf and member, and gain the registered
+fabric reset on an ``hclk`` leaf and on chain 11. The handshake behaves as the interface specification (section
+Core-bound accesses) gives it from release 1.6: a fabric reset that comes while the previous
+flag's return is still up is absorbed, the core reset flag falls at most 5 ``hclk`` plus 9
+``clk`` cycles after the last edge of a fabric reset that raised the fabric reset flag, and after
 power-up a core-bound access may end with ERROR for up to 9 ``hclk`` plus 9 ``clk`` cycles after
 both resets end. Firmware that retries a core-bound access after ERROR needs no change.
 
-A gate-level simulation of the chip that starts every flop unknown sees ``hresp``,
-``hreadyout`` and ``hrdata`` of the block unknown from its first core-bound access after the
-power-up reset on, at any reset length, because the fabric reset reads the fabric flag and its
-synchronized return, which no reset forces (review row R1.6-5). On the shared AHB-Lite bus the
-unknown ``hreadyout`` reaches every master. In silicon every start state converges, and the
-property check of the handshake proves it from each. Such a simulation must start the block's
-flops at 0 or 1, as the sign-off's gate-level runs do.
+The power-up reset must keep both resets low together for 7 ``clk`` plus 3 ``hclk`` cycles, as
+before. The block then drives ``pl_ready``, ``row_valid``, ``row_period_start``, ``hreadyout``,
+``hresp`` and ``hrdata`` defined in a gate-level simulation that starts every flop unknown, and
+every core-bound access ends with ERROR or OKAY. A chip's four-state simulation needs no
+initialisation of the block's flops. The 18 registers of the joint reset are DFFASRHQNx1 flops,
+each on its scan chain through a multiplexer at its data input. ``scan_en`` holds their
+asynchronous set and clear off, so an ATPG model must see them as scan flops with the
+multiplexer, and a test that pulses both resets in capture forces them.
 
 The timing models of each release 1.6 layout, read by ``scripts/model_figures.py`` from the views
-of run V10, give the figures of its start's views within 0.4 ps. ``hrdata`` leaves up to 0.4 ps
-later, since the fix loads the AHB-Lite slave's flops a little more, and every other figure of
-the tables above is unchanged. Power at TT on the workload is that of the start within 0.01 mW
-(160.06 mW for ``cibch_tx_1_6``, 192.65 mW for the grade, 160.48 mW for the metal-only L
-revisions and 161.31 mW for the derivative, run V10).
+of run F7, give the figures of its start's views within 0.2 ps, except ``hrdata``, whose clock to
+output moves by the few cells that the ECO adds beside the AHB-Lite slave: 1.4 ps later at SS and
+0.5 ps at FF on ``cibch_tx_1_6``, and 2.3 ps and 1.2 ps earlier on the derivative. The grade's
+figures are those of its start. Power at TT on the workload is 160.06 mW for
+``cibch_tx_1_6``, 192.65 mW for the grade, 160.48 mW for the spare-cell L revisions and
+161.31 mW for the derivative (run F7).
 
 Views
 =====

@@ -18,7 +18,7 @@ each one for the level above.
      - Release
      - Function
      - Layout
-     - Status at run V10
+     - Status at run F7
    * - ``cibch_tx``
      - 1.0
      - release 1.0 RTL, frozen at ``3d0b9d1``
@@ -92,40 +92,40 @@ each one for the level above.
      - superseded by ``cibch_tx_rect_1_6``, SIGNOFF PASS in run V8, SIGNOFF FAIL in runs V9
        and V10 on the function checks (review row R1.5.2-1)
    * - ``cibch_tx_1_6``
-     - 1.6
-     - release 1.1 RTL with the handshake fix
+     - 1.6.1
+     - release 1.1 RTL with the handshake fix and the joint reset
      - functional ECO on ``cibch_tx_1_2``
-     - ships, SIGNOFF PASS in run V10
+     - ships, SIGNOFF PASS with the release bars in run F7
    * - ``cibch_tx_eco_1_6``
-     - 1.6
-     - release 1.1 RTL with the fix
+     - 1.6.1
+     - release 1.1 RTL with the fix and the joint reset
      - functional ECO on ``cibch_tx_eco_1_2``
-     - ships, SIGNOFF PASS in run V10
+     - ships, SIGNOFF PASS with the release bars in run F7
    * - ``cibch_tx_1200_1_6``
-     - 1.6
-     - release 1.1 RTL with the fix at 1.2 GHz
+     - 1.6.1
+     - release 1.1 RTL with the fix and the joint reset at 1.2 GHz
      - functional ECO on ``cibch_tx_1200``
-     - ships, SIGNOFF PASS in run V10
+     - ships, SIGNOFF PASS with the release bars in run F7
    * - ``cibch_tx_eco_1200_1_6``
-     - 1.6
-     - release 1.1 RTL with the fix at 1.2 GHz
+     - 1.6.1
+     - release 1.1 RTL with the fix and the joint reset at 1.2 GHz
      - functional ECO on ``cibch_tx_eco_1200``
-     - ships, SIGNOFF PASS in run V10
+     - ships, SIGNOFF PASS with the release bars in run F7
    * - ``cibch_tx_1_6_metal``
-     - 1.6
-     - release 1.4 RTL with the fix
-     - metal-only ECO on ``cibch_tx_1_4_metal``
-     - ships, not signed off: SIGNOFF FAIL in run V10 on the frozen M1 item alone ('tool:' row)
+     - 1.6.1
+     - release 1.4 RTL with the fix and the joint reset
+     - functional ECO on ``cibch_tx_1_4_metal``
+     - ships, SIGNOFF PASS with the release bars in run F7
    * - ``cibch_tx_eco_1_6_metal``
-     - 1.6
-     - release 1.4 RTL with the fix
-     - metal-only ECO on ``cibch_tx_eco_1_4_metal``
-     - as ``cibch_tx_1_6_metal``
+     - 1.6.1
+     - release 1.4 RTL with the fix and the joint reset
+     - functional ECO on ``cibch_tx_eco_1_4_metal``
+     - ships, SIGNOFF PASS with the release bars in run F7
    * - ``cibch_tx_rect_1_6``
-     - 1.6
-     - release 1.4 RTL with the fix
-     - metal-only ECO on ``cibch_tx_rect``
-     - as ``cibch_tx_1_6_metal``
+     - 1.6.1
+     - release 1.4 RTL with the fix and the joint reset
+     - functional ECO on ``cibch_tx_rect``
+     - ships, SIGNOFF PASS with the release bars in run F7
 
 Releases 1.0 and 1.1 are superseded. ``make signoff`` still builds the release 1.0 layouts,
 because the floorplan checks compare later layouts with them, but signs them off only with
@@ -192,6 +192,11 @@ layout checks, and signed off only with ``SIGNOFF_1_5=1``.
        ``signoff/cibch_tx_1200_1_6.toml``, ``signoff/cibch_tx_eco_1200_1_6.toml``,
        ``signoff/cibch_tx_1_6_metal.toml``, ``signoff/cibch_tx_eco_1_6_metal.toml``,
        ``signoff/cibch_tx_rect_1_6.toml``
+   * - 1.6.1
+     - none (F7)
+     - ``2063dce``
+     - ``runs/fix_eco_joint_reset.rst``
+     - none; the seven release 1.6 configurations sign off the layouts with the joint reset
 
 Each release below lists its weaknesses and open items as they stood at its release run. The
 column "Holds for" names the shipping revisions for which the records show that the item still
@@ -1765,5 +1770,96 @@ closed in the RTL, and these hold:
      - every release 1.6 revision
    * - The frozen check's M1 item is judged by the project's own M1 check in its place.
      - the three metal-only revisions
+   * - The six listed handshake mutants are settled by searches that are not proofs.
+     - every revision
+
+Release 1.6.1
+=============
+
+Release 1.6.1 mends review row R1.6-5. The joint reset forces the 18 registers of both flag
+loops and of the request and acknowledge crossings, asynchronously, to the state that a long
+reset of both domains leaves, while the core reset is on and an ``hclk`` edge has seen
+``hresetn`` low. The specified power-up reset then defines the handshake, and the block's
+control outputs are known in a four-state simulation from an unknown start. The registers are
+the kit's DFFASRHQNx1, each with a scan multiplexer, so the plan's rule of synchronous resets has
+an exception, reviewed as rows R1.6-8 to R1.6-12. The spares hold no such flop, so each of the
+seven revisions takes one functional ECO from its release 1.6 start, which carries the release
+1.6 fix as well (run F7, ``runs/fix_eco_joint_reset.rst``). The configurations and their names
+are those of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Commit
+     - Change
+   * - ``c087bfc`` to ``4c4c548``, ``9b64326``
+     - the joint reset and its testbench model, the synthesis switch for the flop, the property
+       check and the four-state checks with the joint reset and their bad input (run M4)
+   * - ``6e17ea3``, ``49271f7``, ``93f646a``, ``2063dce``
+     - the ECO's replacement of a register, the scan check through the multiplexer, the
+       functional ECO of the spare-cell revisions, the supply rules of a DEF start and the drive
+       of a wide copied gate
+   * - ``a6570cd``, ``33e5e24``, ``57d7a89``
+     - three cases for the joint reset's mutants, the configurations, the specification, the
+       review and the run record
+   * - the landing commits
+     - run F7's record and figures, the integration notes, the README and this section
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - sign-off with the release bars, seven release 1.6 configurations (F7)
+     - SIGNOFF PASS for all seven, each after a run with ``--record``
+   * - setup, hold and power (F7)
+     - +69.8, +55.5, +38.0, +38.0, +55.0, +55.0, +66.9 ps; +2.5, +2.8, +8.9, +8.9, +1.7, +1.7, +1.7 ps;
+       160.06, 160.06, 192.65, 192.66, 160.48, 160.48, 161.31 mW, in the order of the revision table
+   * - property check of the handshake (M4)
+     - proved on the RTL of both functions with the joint reset (100.6 s and 94.3 s), and fails
+       the release 1.1 and 1.4 RTL with a take after an ERROR end
+   * - four-state check of the handshake modules (M4)
+     - 32 of 32 cases on both functions, 0 of 32 on the fix without the joint reset
+   * - four-state start-up of the seven netlists (F7)
+     - passes 12 of 12 on each, each run with a core-bound OKAY
+   * - scan shift and equivalence of the seven netlists (F7)
+     - every chain shifts with both resets low; each final netlist is equivalent to its synthesis
+   * - mutants of the fixed RTL (M4)
+     - 57 on each function: 40 caught by the testbench on the release 1.1 function; the sign-off's
+       mutant draw catches 93.3% and 95%
+   * - landing checks on a clean clone of ``7ff4532``, empty ``HOME``
+     - 44 steps passed, 0 failed, in 15 minutes 28 s
+
+Weaknesses and open items
+-------------------------
+
+For the release 1.6 revisions, R1.6-5 is closed and these hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - Holds for
+   * - The joint reset is the AND of two registers of different clocks, and a runt pulse when
+       the core reset begins as the registered fabric reset ends may force only some of the 18
+       registers (R1.6-8).
+     - every release 1.6 revision
+   * - The testbench misses 17 of the 57 handshake mutants of the release 1.1 function. The
+       six listed ones, one that only the four-state check of the modules kills, five that only
+       the property check kills, and five that pass both are listed in the pending row
+       ``handshake_mutants_fix`` (R1.6-3).
+     - every release 1.6 revision
+   * - The property check leaves out scan, the datapath, held data values, other registers,
+       ERRINJ positions above 767, clock-gate glitches and metastability beyond one late edge.
+     - every release 1.6 revision
+   * - No clean-clone release run was made for release 1.6.1; the seven configurations were
+       signed off with the release bars on the working build of run F7.
+     - every release 1.6 revision
    * - The six listed handshake mutants are settled by searches that are not proofs.
      - every revision

@@ -232,7 +232,8 @@ def check_straps(design, macros, fp, sizes, check):
 
 def check_chains(path, design, check):
     chains, clocks = read_chains(path)
-    flops = sum(1 for c in design["components"] if c[1].startswith("SDFH"))
+    # the joint reset's flops take their chain through a multiplexer
+    flops = sum(1 for c in design["components"] if c[1].startswith(("SDFH", "DFFASRHQN")))
     chained = sum(len(chain) for chain in chains.values())
     core = [len(chains.get(c, [])) for c in range(CORE_CHAINS)]
     print(f"{len(chains)} chains, {chained} flops chained of {flops}, "

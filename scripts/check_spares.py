@@ -22,6 +22,9 @@ REPEATER = re.compile(r"^(CK)?(BUF|HB|INV)")
 INVERTER = re.compile(r"^(CK)?INV")
 TIE = re.compile(r"^TIE(LO|HI)")
 SCAN_FLOP = re.compile(r"^SDFH")
+# a flop with an asynchronous set and clear takes its chain through an AO22 at D, on input A2
+ASYNC_FLOP = re.compile(r"^DFFASRHQN")
+SCAN_MUX = re.compile(r"^AO22")
 
 
 class Missing(Exception):
@@ -181,6 +184,8 @@ class Design:
                     found.append(pin)
                 elif owner != "PIN" and SCAN_FLOP.match(self.master(owner)) and pin == "SI":
                     found.append(f"{owner}/SI")
+                elif owner != "PIN" and SCAN_MUX.match(self.master(owner)) and pin == "A2":
+                    found.append(f"{owner}/A2")
                 elif owner != "PIN" and self.is_repeater(owner):
                     output = self.signal_pins(owner, "OUTPUT")[0]
                     if (owner, output) in self.net_of:
@@ -190,16 +195,23 @@ class Design:
     def chain_place(self, flop):
         """Scan input port and position of a flop, counted back along SI."""
         position = 0
-        owner = flop
+        owner, pin = flop, "SI"
         while True:
-            driver, _ = self.trace_back(owner, "SI")
+            driver, _ = self.trace_back(owner, pin)
             if driver is None:
                 return None
             if driver[0] == "PIN":
                 return (driver[1], position) if driver[1].startswith("scan_in") else None
-            if not SCAN_FLOP.match(self.master(driver[0])) or position > len(self.components):
+            if position > len(self.components):
                 return None
-            owner = driver[0]
+            owner, pin = driver[0], "SI"
+            if ASYNC_FLOP.match(self.master(owner)):
+                mux, _ = self.trace_back(owner, "D")
+                if mux is None or mux[0] == "PIN" or not SCAN_MUX.match(self.master(mux[0])):
+                    return None
+                owner, pin = mux[0], "A2"
+            elif not SCAN_FLOP.match(self.master(owner)):
+                return None
             position += 1
 
 

@@ -1796,10 +1796,10 @@ are those of release 1.6.
    * - ``c087bfc`` to ``4c4c548``, ``9b64326``
      - the joint reset and its testbench model, the synthesis switch for the flop, the property
        check and the four-state checks with the joint reset and their bad input (run M4)
-   * - ``6e17ea3``, ``49271f7``, ``93f646a``, ``2063dce``
+   * - ``6e17ea3``, ``49271f7``, ``93f646a``, ``2063dce``, ``d87bca7``
      - the ECO's replacement of a register, the scan check through the multiplexer, the
-       functional ECO of the spare-cell revisions, the supply rules of a DEF start and the drive
-       of a wide copied gate
+       functional ECO of the spare-cell revisions, the supply rules of a DEF start, the drive
+       of a wide copied gate, and the floorplan and spare checks through the multiplexer
    * - ``a6570cd``, ``33e5e24``, ``57d7a89``
      - three cases for the joint reset's mutants, the configurations, the specification, the
        review and the run record

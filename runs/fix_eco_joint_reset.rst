@@ -200,4 +200,8 @@ then compared against them. Both runs of each gave SIGNOFF PASS.
 The testbench, coverage, gate-level runs and the sign-off's mutant draw pass on both functions
 (93.3% of all and 95% of control mutants caught on ``cibch_tx_1_6``). The equivalence of each
 final netlist with its synthesis (``make fix-equivalence`` and its grade and release 1.4 forms)
-passed on all seven. The hand-off views were written again by ``make views-fix``.
+passed on all seven, and so did the SLVT share, the hold buffer count, the floorplan check against
+each start and, on the spare-cell revisions, the spare check, the last two after they learned to
+follow a chain through the new multiplexers (commit ``d87bca7``). The hand-off views were written
+again by ``make views-fix``. The latency runs and the path excerpts of ``make signoff`` were not
+run.

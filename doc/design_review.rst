@@ -674,7 +674,7 @@ form while the review ran, and the testbench on the forms that passed them, whic
      - ``make handshake-four-state-part`` passes 32 of 32 cases on both functions and 0 of 32 on
        the fix without the joint reset; the property check proves both functions (run M4); the
        twelve four-state runs pass on the fixed synthesis and on each of the seven release 1.6
-       netlists, each with a core-bound OKAY (runs F7 and V11), where they failed 12 of 12 (run F6)
+       netlists, each with a core-bound OKAY (run F7), where they failed 12 of 12 (run F6)
      - fixed in the design
 
    * - R1.6-6
@@ -732,7 +732,7 @@ form while the review ran, and the testbench on the forms that passed them, whic
        the block's ``clk`` to ``hclk`` bounds, and the removal paths inside each domain are held
        by the ECO's hold buffers.
      - the property check, which lets the force begin and end between any two edges (run M4);
-       the timing of every release 1.6 layout (run V11)
+       the timing of every release 1.6 layout (run F7)
      - fixed in the design
 
    * - R1.6-11

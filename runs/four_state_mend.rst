@@ -7,7 +7,7 @@ reset define both flag loops while the property check of the handshake still pro
 guarantees on both functions. None of the 53 forms of M1, the 141 of M2 and the 11 new forms of
 M3 met both within the plan's rule of synchronous resets. Run M4 leaves that rule for the 18
 registers of the two loops and finds the mend, the joint reset of ``eco/handshake_1_6/four_state.patch``,
-which the layouts of run F7 carry and run V11 signs off (review row R1.6-5, closed).
+which the layouts of run F7 carry and sign off (review row R1.6-5, closed).
 
 Run F6
 ------

@@ -1832,8 +1832,8 @@ Results
    * - mutants of the fixed RTL (M4)
      - 57 on each function: 40 caught by the testbench on the release 1.1 function; the sign-off's
        mutant draw catches 93.3% and 95%
-   * - landing checks on a clean clone of ``7ff4532``, empty ``HOME``
-     - 44 steps passed, 0 failed, in 15 minutes 28 s
+   * - landing checks on a clean clone of ``d87bca7``, empty ``HOME``
+     - 44 steps passed, 0 failed, in 8 minutes 42 s
 
 Weaknesses and open items
 -------------------------

@@ -281,7 +281,7 @@ Resets
 ======
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
-reset. The exception is the joint reset of the core-bound handshake (release 1.6), which sets or
+reset. The exception is the joint reset of the core-bound handshake (release 1.6.1), which sets or
 clears 18 registers asynchronously. They are DFFASRHQNx1 flops, the kit's only flop with an
 asynchronous set and clear, and each takes its scan chain through an AO22 multiplexer at its data
 input. ``scan_en`` holds the joint reset off, so scan shift reaches them like any other flop.

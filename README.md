@@ -65,8 +65,8 @@ spare-cell revisions take the functional ECO too. The configurations that releas
 are still built as their starts and are signed off only with `SIGNOFF_1_5=1`. Which revision a
 chip takes, and what changes for it, is in `doc/integration.rst`, section Release 1.6.
 
-The landing checks (`.ci/run` with an empty `HOME` on a clean clone of `7ff4532`) passed
-44 steps, 0 failed, in 15 minutes 28 s.
+The landing checks (`.ci/run` with an empty `HOME` on a clean clone of `d87bca7`) passed
+44 steps, 0 failed, in 8 minutes 42 s.
 
 ## Closed and open
 
